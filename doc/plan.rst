@@ -1,0 +1,563 @@
+.. ===========================================================================
+.. plan.rst : floorplan, clocking and budgets of the block
+.. ===========================================================================
+
+=================
+Listowel-BLW plan
+=================
+
+1. Design
+=========
+
+Listowel-BLW is the baseline-wander and nonlinear echo compensator of a
+1000BASE-T PHY. It sits between the equalizer sum and the trellis decoder,
+serves four pairs at one symbol per 8 ns cycle and never stalls. It is built
+in IHP SG13G2 at 125 MHz as one top, ``blw_top``, holding four instances of
+one hardened partition, ``blw_pair``. The instances ``u_pair_a`` to
+``u_pair_d`` stand from west to east. Behaviour at the ports and registers is
+specified in "Listowel-BLW interface and function" and is not repeated here.
+
+The two levels are listed below with their planned size.
+
+==========  =========  ==================================================  ======  =====
+Level       Instances  Contents                                            Cells   SRAMs
+==========  =========  ==================================================  ======  =====
+blw_pair    4          input and error formation, baseline restorer,       16,800  2
+                       lookup canceller, adaptation aligner, error-power
+                       monitor
+blw_top     1          configuration decoder, command bridge, register      9,000  0
+                       banks, clock-stop and reset controller, clock
+                       gates, distribution pipelines
+==========  =========  ==================================================  ======  =====
+
+The partition's modules are listed below.
+
+=================  ========================================================
+Module             Unit
+=================  ========================================================
+``blw_input``      input registers, decision to level map, error formation
+``blw_restorer``   baseline and ungained integrators, gain update
+``blw_canceller``  table address, table copies C and U, table update
+``blw_aligner``    ``ALIGN_DEPTH`` stages of restored samples, address, U
+``blw_monitor``    error-power monitor
+``blw_table_ram``  wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+=================  ========================================================
+
+``ALIGN_DEPTH`` is the only sizing parameter. It is 24 by default and may lie
+between 16 and 28. Section 7.2 ties it to the decoder's latency.
+
+2. Clocks and modes
+===================
+
+The block has five clock inputs, and the top generates one clock per
+partition at its clock gate. Setup uncertainty is 3% of each period and hold
+uncertainty is 0.05 ns. The clocks are listed below with their SDC names.
+
+==============================  ======  ===========  ===================================  =====
+Clock                           Period  Uncertainty  Registers                            Mode
+==============================  ======  ===========  ===================================  =====
+``dsp_clk``                     8 ns    0.24 ns      the top's pipelines, register        func
+                                                     banks, bridge read side, pair
+                                                     reset registers, clock gates
+``pclk_a`` to ``pclk_d``        8 ns    0.24 ns      one partition each, on its           func
+                                                     ``pclk`` port
+``cfg_clk``                     20 ns   0.60 ns      configuration decoder, bridge        func
+                                                     write side
+``ref_clk``                     40 ns   1.20 ns      clock-stop and reset controller,     func
+                                                     clock-loss detector
+``scan_clk``                    40 ns   1.20 ns      every register                       shift
+==============================  ======  ===========  ===================================  =====
+
+``dsp_clk`` comes from the PHY's timing-recovery PLL and stops whenever the
+PLL loses lock. ``cfg_clk`` comes from the management controller and
+``ref_clk`` from the crystal. Both are asynchronous, and ``ref_clk`` never
+stops. Each ``pclk_x`` is ``dsp_clk`` through its own ``blw_clock_gate``
+(``sg13g2_slgcp_1`` behind a wrapper) above the partition. A gate closes
+alone for cable diagnostics and two-pair downshift, and all four close in
+low-power idle.
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` is 1 and
+selects ``scan_clk`` at the root of every domain through a ``blw_clock_mux``,
+and ``scan_en`` enables every clock gate through its test enable. Inside the
+partition, ``scan_clk`` arrives on the ``pclk`` port. Capture runs on
+``scan_clk`` and is not timed as a mode of its own. Its paths within one
+domain are the functional paths at a longer period. Its paths between
+domains, which capture clocks from one root, are left unchecked.
+
+``dsp_clk``, ``cfg_clk`` and ``ref_clk`` are asynchronous to each other. Every
+crossing passes a two-stage synchronizer or the Gray-coded command FIFO and is
+bounded by a maximum delay of at most one ``dsp_clk`` period (8.0 ns), with
+its hold check removed. No crossing is cut by a false path or a clock group.
+
+3. Resets
+=========
+
+Every domain's reset asserts asynchronously and releases through a
+``blw_reset_sync`` of its own clock. The domains, their sources and what a
+reset of one domain alone does are given in "Listowel-BLW interface and
+function", section 6.2.
+
+Each pair's reset is launched by one ``dsp_clk`` register in the spine, placed
+above the partition's centre. It enters the partition on its ``rst_n`` pin and
+reaches about 3,000 reset pins. Its release is timed as a synchronous path of
+one period, and recovery and removal are closed at both corners (section 6.5).
+
+The clock-loss flag of the ``ref_clk`` controller asynchronously resets the
+two-stage ``dsp_clk`` synchronizer and the 4-bit ``dsp_clk`` counter that
+gate the release of the pair resets, so no pair leaves reset before the
+returning clock has run 16 cycles.
+
+In ``scan_mode`` every reset that a register drives, the four pair resets
+included, is replaced by the ``rst_n`` pin through a mux placed after its last
+register. Shift therefore never clears a flop.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+The die is a rectangle of about 3,360 x 1,640 um (5.51 mm2, aspect 2.05). The
+four partitions stand in a row along the south, and a spine 180 um tall runs
+along the north edge and holds all of the top's logic. The regions are listed
+below in um, with the origin at the south-west corner.
+
+=========================  ==============  ==============  ===========
+Region                     x               y               Size
+=========================  ==============  ==============  ===========
+``u_pair_a``                  50 to   850     40 to 1,440    800 x 1,400
+``u_pair_b``                 870 to 1,670     40 to 1,440    800 x 1,400
+``u_pair_c``               1,690 to 2,490     40 to 1,440    800 x 1,400
+``u_pair_d``               2,510 to 3,310     40 to 1,440    800 x 1,400
+channel below the spine        0 to 3,360  1,440 to 1,460  3,360 x 20
+spine                          0 to 3,360  1,460 to 1,640  3,360 x 180
+=========================  ==============  ==============  ===========
+
+The width is 4 x 800 + 3 x 20 + 2 x 50 = 3,360 um and the height is
+40 + 1,400 + 20 + 180 = 1,640 um. The partitions are separated by channels of
+20 um, within the specification's 30 um. The channel below the spine gives
+the top's wires room to reach the partition pins. The margins of 50 um at the
+west and east ends and 40 um along the south keep the partitions clear of the
+die edge. The partition outline follows from its core area (section 5.2) and
+is frozen with the RTL.
+
+The top routes signals up to TopMetal1, which is vertical, and partitions use
+TopMetal1 for their own grid. No horizontal top signal can therefore cross a
+partition, and every path between the west and east edges runs in the spine.
+
+4.2 Spine
+---------
+
+The west end of the spine holds the input registers of ``rx_sample``,
+``rx_valid`` and ``tx_symbol``. The east end holds the input registers of
+``dec_symbol`` and ``dec_valid`` and the output registers of ``out_sample`` and
+``out_valid``. Above each partition's centre stand its clock gate, its reset
+register, its register bank and its distribution taps, so that ``reg_*``,
+``tbl_*`` and ``sts_*`` run straight down to the partition's north edge. The
+configuration decoder, both sides of the command bridge and the clock-stop
+and reset controller sit at the centre of the spine beside their pins.
+
+The spine has about 430 horizontal tracks on each of Metal3 and Metal5
+(180 um at a pitch of 0.42 um). Its busiest cut, between two partitions,
+carries about 210 signals: the samples of up to three pairs, decisions and
+restored samples of one or two pairs, and the command and response buses
+(an estimate from the port widths). That is about a quarter of the tracks,
+before the top's power straps are taken out.
+
+4.3 Pin edges
+-------------
+
+The pins of each edge are listed below.
+
+========  ===============================================================  ====
+Edge      Ports                                                            Pins
+========  ===============================================================  ====
+west      ``rx_sample``, ``rx_valid``, ``tx_symbol``                       109
+east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``     113
+north     ``cfg_in_*``, ``cfg_out_*``, ``pwr_*``, clocks, resets, scan     79
+south     none                                                             0
+========  ===============================================================  ====
+
+The west and east pins are placed on the spine's 180 um of their edge, beside
+their registers, on Metal3 and Metal5. ``dsp_clk`` enters at the centre of the
+north edge (x = 1,680 um), so that the trunk to the farthest clock gate, above
+``u_pair_a`` or ``u_pair_d``, is about 1.23 mm long. The configuration and
+stop pins are placed beside the centre of the north edge, and the scan pins
+beside the partitions that their chains serve.
+
+Each partition has 344 pins, every one on its north edge facing the spine, on
+the vertical layers Metal2 and Metal4. The edge offers about 3,300 vertical
+tracks on those two layers (2 x 800 um / 0.48 um), so the pins take about 10%
+of them.
+
+4.4 Inside a partition
+----------------------
+
+The two SRAMs stand at the south of the partition, centred and unrotated,
+with their pins facing each other. Copy U is placed at the south edge in MX
+with its pins on its upper edge, and copy C is placed above it in R0 with its
+pins on its lower edge. The canceller fills the 90 um band between them. The
+stack is 2 x 136.97 + 90 = 364 um tall, and the ports and the main logic
+(input, restorer, aligner, monitor and error formation) fill the rows above
+it.
+
+A signal cannot cross an SRAM vertically, because the macro blocks Metal1 and
+Metal3 entirely and most of Metal2 and Metal4, and Metal5 runs horizontally.
+The 160 or so signals between the main logic and the canceller therefore pass
+through the side channels beside copy C. Each side channel is
+(800 - 702.83) / 2 = 48.6 um wide and offers about 100 tracks on each of
+Metal2 and Metal4, about 400 in both channels together. Placement density in
+the side channels is held low to keep those tracks free.
+
+Every SRAM input needs about 0.85 to 1.07 ns of hold at slow (section 5.4),
+so the registers that drive a macro are placed in the band beside its pins,
+with a halo around each macro that leaves room for delay cells. Both corners
+bind, because the macro needs the most hold at slow while a delay cell gives
+the least delay at fast. The SRAM read word is registered at the macro with no
+logic after it in that cycle.
+
+4.5 Routing layers
+------------------
+
+The layers of each level are listed below.
+
+==========  ==========================  ===================================
+Level       Signals                     Power
+==========  ==========================  ===================================
+blw_pair    Metal1 to Metal5            Metal1 rails, Metal5 and TopMetal1
+blw_top     Metal1 to TopMetal1         TopMetal2 over the die, and in the
+                                        spine as in a partition
+==========  ==========================  ===================================
+
+Metal1, Metal3 and Metal5 are horizontal, and Metal2, Metal4 and TopMetal1 are
+vertical.
+
+4.6 Power grid
+--------------
+
+In a partition the cell rails on Metal1 are strapped by horizontal Metal5 and
+vertical TopMetal1, and the partition's supply pins are its TopMetal1 straps.
+Metal5 straps also cross each SRAM and reach its supply pins on Metal4
+through via stacks, with both ``VDD!`` and ``VDDARRAY!`` on VDD. At the top,
+TopMetal2 straps run east to west over the whole die and drop onto the
+partitions' TopMetal1 pins and onto the spine's own grid. Strap widths and
+pitches are set in the grid script and judged by the IR-drop check of each
+level (section 6.6).
+
+5. Sizes
+========
+
+5.1 Cell estimates
+------------------
+
+The estimates below take an average area of 24 um2 per cell, with scan
+flops and repair buffers included. A scan flop (``sg13g2_sdfrbp_1``) alone is
+68.9 um2, and each partition holds about 3,000 of them (estimate). The counts
+measured after the first synthesis replace these estimates.
+
+============================  ===========  ==========  =====================
+Item                          Cells        Cell area   Note
+============================  ===========  ==========  =====================
+one partition                 16,800       0.403 mm2   estimate
+the top's own logic           9,000        0.216 mm2   estimate
+unique cells                  25,800                   16,800 + 9,000
+placed instances              76,200                   4 x 16,800 + 9,000, about 76,000
+SRAMs                         8                        two per partition
+============================  ===========  ==========  =====================
+
+5.2 Partition core
+------------------
+
+Utilization counts standard cells (without fill) and macros over the core, on
+the routed database, and its target is 53%. With the estimates above:
+
+- standard cells: 16,800 x 24 um2 = 0.403 mm2
+- SRAMs: 2 x 702.83 x 136.97 um2 = 0.193 mm2
+- core: (0.403 + 0.193) / 0.53 = 1.124 mm2, about 800 x 1,400 um
+
+The width of 800 um is set by the SRAM (702.83 um) and the two side channels,
+and the height follows from the area. One aligner stage holds 67 bits (two
+12-bit samples, an 8-bit address, the 34-bit U and valid), which is 67 x 68.9
+= 4,620 um2 of scan flops. At ``ALIGN_DEPTH`` 28 the four extra stages add
+0.018 mm2 of cells and the core grows to about 1.16 mm2 (about 1,450 um tall).
+At 16 it shrinks to about 1.05 mm2 (about 1,320 um tall).
+
+5.3 Spine
+---------
+
+The spine is 3,360 x 180 um = 0.605 mm2. The top's 9,000 cells at 24 um2 take
+0.216 mm2 of it, about 36%, which leaves room for the repeaters of the long
+spine wires and the hold cells of the port registers.
+
+5.4 SRAM
+--------
+
+The facts of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` that the plan uses are
+listed below, read from the PDK's LEF and slow Liberty.
+
+==========================  ===============================================
+Item                        Value
+==========================  ===============================================
+size                        702.83 x 136.97 um (96,267 um2)
+signal pins                 Metal2, every one on the lower edge in R0
+supply pins                 Metal4 (``VDD!``, ``VSS!``, ``VDDARRAY!``)
+obstructions                Metal1 and Metal3 whole, Metal2 and Metal4 in
+                            part
+clock to output, slow       about 5.3 to 5.5 ns
+input hold, slow            0.85 to 0.95 ns (address), up to 1.07 ns (data)
+input hold, fast            0.34 to 0.64 ns
+input setup, slow           at most 0.85 ns
+==========================  ===============================================
+
+The macro's fast view is characterized at 1.32 V and -55 C, colder than the
+cells' fast corner of 1.32 V and -40 C, and it is used as the macro's fast
+view as it is.
+
+6. Budgets
+==========
+
+6.1 Summary
+-----------
+
+The budgets below are for the slow corner (1.08 V, 125 C) with 5% OCV and
+0.24 ns of setup uncertainty, unless stated otherwise.
+
+===============================================  ===========================
+Budget                                           Value
+===============================================  ===========================
+partition, input pin to first register           2.5 ns at most
+partition, last register to output pin           2.0 ns at most
+top, spine register to a partition pin or back   about 3.9 ns, up to 3.3 mm
+``dsp_clk`` insertion, pin to every clock pin    4.6 ns limit
+skew across the top and all partitions           0.7 ns limit
+pair reset, spine register to every reset pin    one period
+static IR drop per rail                          1.5% partition, 1.0% top
+wake, request to first restored sample           40 cycles limit
+loop, decision to restored sample                7 cycles limit
+===============================================  ===========================
+
+6.2 Clock insertion and skew
+----------------------------
+
+The specification limits the ``dsp_clk`` insertion delay to 4.6 ns, from the
+block pin to every flop and SRAM clock pin, through the top's clock gates.
+It is split as listed below.
+
+=================================================  =======
+Part                                               Delay
+=================================================  =======
+top trunk from the pin and the clock gate           1.6 ns
+partition, ``pclk`` pin to every flop and SRAM      2.3 ns
+margin                                              0.7 ns
+total                                               4.6 ns
+=================================================  =======
+
+The partition's share is the larger, because its tree reaches the SRAM clock
+pins in the band through the side channels, around macros that block Metal1
+to Metal4. The top's registers are balanced to the partitions' mean arrival,
+which is about 1.6 + 2.3 = 3.9 ns when the partition uses its whole share.
+
+The 0.7 ns skew limit is split into 0.35 ns inside a partition and 0.35 ns for
+the spread of the four ``pclk`` arrivals and the top's registers about the
+partitions' mean. Insertion and skew are measured by the project's flat
+timing script on the routed top with each partition's parasitics, because the
+top's own sign-off counts only its own registers.
+
+6.3 Spine paths
+---------------
+
+A path from a spine register to a partition pin can run from the west end of
+the spine to the far edge of ``u_pair_d`` (3,310 - 50 = 3.26 mm), and the
+decision path runs as far the other way. Every spine path closes in one
+cycle, with no repeater stage (section 7.1). The budget of the spine wire is
+derived below for a path into a partition.
+
+================================================  ========
+Item                                              Time
+================================================  ========
+period                                             8.00 ns
+setup uncertainty                                 -0.24 ns
+skew limit between the two registers              -0.70 ns
+launch clock to output (``sg13g2_sdfrbp_1``)      -0.45 ns
+partition's share, pin to register with setup     -2.50 ns
+5% OCV on the remaining data path                 -0.20 ns
+left for the spine wire and its repeaters          3.91 ns
+================================================  ========
+
+In the other direction the partition keeps 2.0 ns with its clock to output,
+and the spine register needs about 0.35 ns of setup. With the same skew and
+OCV that leaves about 4.5 ns. The delay of a repeated 3.3 mm wire at slow is
+to be measured at the top's first placement.
+
+6.4 Port budgets
+----------------
+
+The port delays of the specification count from the mean clock arrival at
+the port registers, so insertion delay is not part of them. The time left
+inside the block at slow is listed below. Every input also has a minimum
+delay of 0.0 ns, held against the 0.05 ns hold uncertainty.
+
+===========================  =========  ======  ===========  ===========  ===========
+Ports                        Clock      Period  Delay        Uncertainty  Left inside
+===========================  =========  ======  ===========  ===========  ===========
+``rx_*``                     dsp_clk    8 ns     3.6 ns in   0.24 ns       4.16 ns
+``tx_*``                     dsp_clk    8 ns     4.4 ns in   0.24 ns       3.36 ns
+``dec_*``                    dsp_clk    8 ns     4.0 ns in   0.24 ns       3.76 ns
+``out_*``                    dsp_clk    8 ns     2.8 ns out  0.24 ns       4.96 ns
+``cfg_in_*``                 cfg_clk    20 ns    9.0 ns in   0.60 ns      10.40 ns
+``cfg_out_*``                cfg_clk    20 ns    9.0 ns out  0.60 ns      10.40 ns
+``pwr_stop``, ``pwr_lpi``    ref_clk    40 ns   18.0 ns in   1.20 ns      20.80 ns
+``pwr_awake``                ref_clk    40 ns   18.0 ns out  1.20 ns      20.80 ns
+===========================  =========  ======  ===========  ===========  ===========
+
+The time left holds the port buffer, the short wire to the register at the
+spine's end and its setup, or the clock to output and the wire out. The
+transmit symbols have the least, 3.36 ns.
+
+6.5 Pair reset
+--------------
+
+Each pair reset runs from its register above the partition's centre to about
+3,000 reset pins, the farthest about 1.9 mm away (400 um across, 1,400 um
+down and about 100 um in the spine). It must recover within one period,
+which leaves about 8.00 - 0.24 - 0.70 - 0.45 - 0.50 = 6.1 ns for the wire and
+its buffer tree. The 0.5 ns of recovery time at the reset pins at slow is an
+estimate for a slow reset edge. Removal is checked at fast against the same
+tree. The tree's delay is to be measured.
+
+6.6 IR drop
+-----------
+
+The specification allows a static drop of 2.5% per rail. The partition's
+grid hangs from its TopMetal1 pins, which the top feeds through TopMetal2, so
+the drops of the two levels add. The 2.5% is split into 1.5% in a
+partition and 1.0% in the top, which is 18 mV and 12 mV of the typical
+1.20 V supply. The partition takes the larger share because it draws most of
+the current through its thinner Metal5 and TopMetal1 straps, while the top's
+TopMetal2 only carries the current across. Power and drop are
+to be measured on the workload run.
+
+7. Latencies and depths
+=======================
+
+7.1 Loop latency
+----------------
+
+The decision path has five register edges from ``dec_symbol`` to
+``out_sample``: the top's east input register, the partition's input
+register, the integrators, the restored sample register and the top's east
+output register. A decision at the port in cycle 0 therefore first shows in
+``out_sample`` in cycle 5, against a limit of 7 cycles. Because every spine
+path closes in one cycle, no repeater stage is planned, and one would spend
+a cycle of the 2-cycle margin and move the relation of section 7.2.
+
+7.2 Aligner depth
+-----------------
+
+The restored sample of a symbol is in the partition's output register from
+cycle 6, counted from its sample at ``rx_sample``, and at ``out_sample`` in
+cycle 7. With a decoder latency of D cycles from ``out_sample`` to
+``dec_symbol``, its decision is at the port in cycle 7 + D and in the
+partition's input register from cycle 9 + D. The aligner's last stage holds
+the sample from cycle 6 + ``ALIGN_DEPTH``. The two meet when
+
+``ALIGN_DEPTH = D + 3``
+
+so the default of 24 matches the planned decoder latency of 21 cycles, and
+the accepted range of 16 to 28 covers D = 13 to 25. Every pair has the same
+stage count, so the four outputs stay aligned.
+
+7.3 Wake
+--------
+
+The wake latency is counted from the cycle in which the stop request is first
+seen low at the port to the first cycle with ``out_valid[x]`` high, and is
+limited to 40 cycles. The budget gives the clock gate until cycle 30 and the
+pipeline the rest. The structure takes the cycles listed below.
+
+=====================================================  ===========
+Step                                                   Cycles
+=====================================================  ===========
+capture in ``ref_clk`` (one period is 5 cycles)        up to 6
+two-stage ``dsp_clk`` synchronizer                     up to 3
+gate enable register                                   1
+gate enable holds 1                                    by cycle 10
+first ``pclk`` edge                                    1
+five edges to the partition's output register          4
+top's east output register                             1
+first restored sample at the port                      by cycle 16
+=====================================================  ===========
+
+If the gate opens as late as its budget of cycle 30 allows, the first
+restored sample leaves in cycle 36, which keeps 4 cycles of the limit. The
+sample it carries was taken after the wake, because the partition's input
+register takes its first sample at the first ``pclk`` edge. The structural
+count of 16 cycles is an estimate, and the figure is to be measured by the
+stop and wake run for each pair and for low-power idle.
+
+7.4 Command FIFO
+----------------
+
+The configuration stream has no backpressure. A table load brings four bytes
+per word at one byte per ``cfg_clk`` cycle, so a command is captured at most
+once every 4 cycles (80 ns). The ``dsp_clk`` side pops one command per 8 ns
+cycle, ten times faster, so the FIFO never fills in steady state. Its depth
+only has to cover the time for which the write side still counts an entry as
+taken. That time is listed below.
+
+==============================================================  ========
+Step                                                            Time
+==============================================================  ========
+write pointer to the read side, two ``dsp_clk`` stages           24 ns
+pop                                                               8 ns
+read pointer back to the write side, two ``cfg_clk`` stages      60 ns
+total                                                            92 ns
+==============================================================  ========
+
+Each synchronizer is counted at three cycles, one for the phase of the
+asynchronous edge and two for its stages. 92 ns is less than 5 ``cfg_clk``
+cycles, so with a push at most every 4 cycles the write side sees at most
+two entries taken. Each command waits three ``cfg_clk`` cycles in its staging
+registers before the push. That delays the pushes but keeps their spacing,
+and since 3 cycles are fewer than 4, at most one command is staged at a
+time. Counted with that one, three entries are needed, and eight leave five
+spare.
+
+While ``dsp_clk`` is lost nothing is popped. The clock-loss flag is set at
+most 9 ``ref_clk`` cycles (360 ns) after the clock stops, three to see the
+toggle's last change and six without a change, and reaches ``cfg_clk``
+within 60 ns. In those 420 ns up to six more commands can be pushed, which
+can just fill the FIFO. A command that finds the FIFO full is answered
+REFUSED, so no word is lost without a report.
+
+8. Scan
+=======
+
+Full scan uses ``sg13g2_sdfrbp`` flops in 20 chains. The top has four chains,
+two on ``dsp_clk`` and one each on ``cfg_clk`` and ``ref_clk``. Each partition
+has four chains of about 750 flops (estimate), so one load takes about 30 us
+at 25 MHz. No chain crosses a clock domain or ends on a synchronizer's first
+stage. Scan ports are declared in the RTL with outputs tied low, and chains
+are stitched by location after global placement. Chain lengths are to be
+measured after stitching.
+
+9. Figures to be measured
+=========================
+
+Every figure below is to be measured by the run named. Until it is, the
+estimates of this plan stand.
+
+==================================  ===============  ===================================
+Figure                              Target           Run
+==================================  ===============  ===================================
+cells per partition and top         16,800, 9,000    first synthesis (estimates)
+partition utilization               53%              partition's placement and sign-off
+symbols per cycle                   at least 1.0     workload testbench run
+loop latency                        at most 7        workload testbench run
+wake latency                        at most 40       stop and wake testbench run
+``dsp_clk`` insertion delay         at most 4.6 ns   flat timing script, routed top
+skew                                at most 0.7 ns   flat timing script, routed top
+static IR drop                      1.5% and 1.0%    sign-off of each level
+power                                                sign-off, workload activity
+scan chain lengths                  about 750        stitching after global placement
+==================================  ===============  ===================================
