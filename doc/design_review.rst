@@ -1,0 +1,150 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================
+Listowel-BLW design review
+==========================
+
+1. Review of the plan
+=====================
+
+The plan of Listowel-BLW, as given in "Listowel-BLW plan" and "Listowel-BLW
+interface and function", was reviewed against the requirements before design
+work began. Concrete cases were worked through it step by step, and its
+budgets were recomputed. Each fault below was shown with a failing case, and
+the plan was changed as stated. Where no change was made, the reason is
+given.
+
+The findings of the first review are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+R1    Copy C port A reads the cancellation      high      On an address match the port A read is    test=collide, with constant,
+      address in the cycle in which port B                dropped and the written or forwarded      alternating and random
+      writes it, about once in 190 cycles with            word is used. The SRAM wrapper asserts    transmit patterns and the
+      random symbols and every cycle with a               that port A never reads an address that   wrapper assertion live
+      constant or alternating pattern. The                port B writes.
+      macro has no collision handling.
+
+R2    A readback of a stopped pair's table      high      The top answers BUSY without raising      test=table (during a stop and
+      raises ``tbl_req``, nothing clocked                 ``tbl_req`` while the pair's gate is      a soft reset) and
+      answers, and later packets for the other            closed or its reset is asserted. A stop   test=clockloss, each followed
+      pairs are lost. A soft reset or a clock             waits for an open transfer, and commands  by a register write to another
+      loss does the same.                                 are REFUSED while the clock is lost.      pair
+
+R3    A four-phase handshake takes 6 to 10      high      An asynchronous command FIFO of eight     test=table, a 225-word load at
+      ``cfg_clk`` cycles per transfer while a             entries with Gray pointers, reset by      the full byte rate and
+      table word arrives every 4 cycles, so               ``rst_n`` only. A full FIFO answers       readback of every word
+      words are lost during a table load.                 REFUSED. The depth is derived in
+                                                          Listowel-BLW plan, section 7.4.
+
+R4    The pair reset registers are scan flops,  high      In scan mode every reset that a register  scan shift simulation through
+      so shifting through them asserts a pair             drives is replaced by the ``rst_n`` pin   every chain, alternating and
+      reset and about 3,000 flops clear                   through a mux after its last register.    random patterns
+      mid-shift.
+
+R5    The clock-loss toggle stops at any        high      The clock-loss flag resets a two-stage    test=clockloss, stopping
+      count, so its first change after the                ``dsp_clk`` synchronizer and a 4-bit      ``dsp_clk`` at each phase of
+      clock returns can end the loss within               counter, and the pairs leave reset after  the divider
+      about 6 cycles, and the release reaches             16 counted edges of the returning clock.
+      the pairs through a single ``dsp_clk``
+      register.
+
+R6    ``cfg_rst_n`` clears the request and      high      The bridge is reset by ``rst_n`` only,    test=resets, ``cfg_rst_n``
+      data of a transfer between synchronizer             and ``cfg_rst_n`` resets only the         pulsed at every cycle offset
+      stages, and the ``dsp_clk`` side writes             decoder, which pushes whole commands      of a register write
+      the cleared data to register 0.                     (see S1).
+
+R7    During a stop the top's output register   high      ``out_valid[x]`` stays low while the      test=stopwake, checking the
+      keeps the last sample with ``out_valid``            gate is closed and until the pipeline     baseline across the stop and
+      high, and after wake about 24 decisions             holds new samples, and for ALIGN_DEPTH +  the outputs against the model
+      that answer samples from before the stop            4 edges after wake the integrators take   after wake
+      drive the integrator.                               d = 0 and the updates are held off.
+
+R8    The SRAM starts unknown, so the first     high      After every pair reset both copies are    four-state reset simulation,
+      cancellation read, the update, the gain             cleared through port B in 256 cycles,     and test=resets with traffic
+      and the integrator become unknown and               with corrections at 0 and adaptation      from the first cycle after
+      stay so.                                            held off.                                 reset
+
+R9    With optional repeater stages in the      high      ALIGN_DEPTH = D + 3 for a decoder         test=converge, with the
+      spine the decisions arrive two cycles               latency D, with no repeater stage in the  decoder model at D =
+      later than the aligner expects, so every            spine (Listowel-BLW plan, section 7.2).   ALIGN_DEPTH - 3
+      update pairs the wrong sample and
+      decision.
+
+R10   The sample pipeline left out the SRAM's   medium    The sample path has seven register        bit-exact comparison at a
+      own address latch, so the partition                 edges, and the loop stays at five         fixed latency in test=workload
+      input register and the registered table             cycles.
+      word could not both hold.
+
+R11   The clock gate could open as late as      medium    The gate opens by cycle 30, and the       test=stopwake, printing the
+      cycle 40, which left no cycles for the              latency counts to the first restored      wake latency of each pair and
+      pipeline before the restored sample                 sample of a symbol taken after wake       of low-power idle
+      reaches the port.                                   (Listowel-BLW plan, section 7.3).
+
+R12   The ``reg_*`` inputs were called static,  medium    ``reg_*`` and ``sts_*`` are timed         test=regs, writing step size
+      so a field could be taken a cycle late              single-cycle paths, every field of a      and leak in mid-traffic
+      or torn, with a step size seen as 0 for             register changes at one edge, and the
+      one cycle.                                          landing edge is specified.
+
+R13   The gain enters the only integrator, so   medium    A second, ungained integrator U drives    test=converge, starting from
+      a gain that starts at 0 never moves.                the gain update.                          gain 0
+
+R14   ``B_BM`` tied low like the other unused   medium    ``B_BM`` is tied to all ones.             test=table, load and readback
+      SRAM inputs masks every write.
+
+R15   With about 20 bits, truncation of S >>>   medium    The integrators carry at least as many    test=decay, after a long
+      L leaves a dead zone of up to 32 LSB.               fraction bits as the largest leak shift.  DC-heavy pattern
+
+R16   Every SRAM input needs 0.85 to 1.0 ns of  medium    The registers that drive a macro sit      hold at slow and fast in the
+      hold at slow, which the plan did not                beside it with room for delay cells, and  partition's sign-off
+      provide for.                                        hold is repaired at both corners.
+
+R17   With the output registers balanced to     none      No change. The port budgets count from    port budgets in the top's
+      3.9 ns of insertion delay, the 2.8 ns               the mean clock arrival at the port        sign-off
+      output budget seemed to leave about 0.26            registers, so insertion delay is not
+      ns.                                                 part of them (Listowel-BLW plan, section
+                                                          6.4).
+====  ========================================  ========  ========================================  ==============================
+
+2. Second review
+================
+
+The plan with the fixes above was reviewed again for resets, clears and
+transfers that meet in mid-traffic. The findings are listed below. Their
+fixes are specified in "Listowel-BLW interface and function", sections 4.7,
+4.9 and 5.4.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+S1    ``cfg_rst_n`` in mid-traffic could tear   high      Each command is staged in registers       test=resets, ``cfg_rst_n``
+      a command or corrupt the FIFO write                 reset only by ``rst_n`` and pushed three  pulsed at every ``cfg_clk``
+      pointer, because the decoder's push and             ``cfg_clk`` cycles later, only if a       offset of a register write and
+      command registers clear asynchronously              synchronized copy of the decoder's reset  of a table load
+      while the FIFO keeps running on                     stayed inactive since the capture.
+      ``cfg_clk``.
+
+S2    A table load during the 256-cycle clear   high      The end of the clear is a condition for   test=table, a load from the
+      after a pair reset was accepted and then            service, requests during the clear are    first cycle after a soft reset
+      lost, because every stated condition for            answered BUSY, and ``sts_clearing``       ends and through the clear
+      service held while port B was busy with             shows the clear.
+      the clear.
+
+S3    A pair reset during an open table         high      Assertion of a pair's reset ends its      test=resets and
+      transfer left the transfer open for ever            open transfers in the top with BUSY and   test=clockloss, a reset during
+      and blocked later stops.                            releases the stop interlock, and the      a readback followed by a stop
+                                                          pair's acknowledges are ignored until     of that pair
+                                                          its reset has ended.
+====  ========================================  ========  ========================================  ==============================
+
+3. Coverage
+===========
+
+The runs named ``test=`` are runs of the top-level testbench. The scan shift
+simulation and the four-state reset simulation are the project's own scripts,
+and the hold and port budget checks are part of the sign-off of the level
+named. None of the covering runs has been made yet, and each result is to be
+recorded with its run. A row stays open until its covering run passes.
