@@ -1,0 +1,16 @@
+# ==========================================================================
+# flow.mk : tool commands behind the make flow
+# ==========================================================================
+
+# Synthesis
+SYNTH         ?= gatesyn
+SYNTH_SCRIPT  ?= tools/synth.tcl
+SYNTH_VERSION  = $(shell $(SYNTH) --version 2>/dev/null | head -1)
+
+# Floorplan, placement, clock tree and routing
+PNR           ?= laypnr
+PNR_RUN        = $(PNR) -exit
+PNR_VERSION    = $(shell $(PNR) -version 2>/dev/null | head -1)
+
+# Sign-off command
+SIGNOFF       ?= signoff
