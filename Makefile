@@ -1,0 +1,8 @@
+# ==========================================================================
+# Makefile : build entry points of Listowel-BLW
+# ==========================================================================
+
+.DEFAULT_GOAL := place-pair
+
+include tools/flow.mk
+include flow/stages.mk

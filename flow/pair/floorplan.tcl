@@ -1,0 +1,127 @@
+# ==========================================================================
+# floorplan.tcl : pair outline, SRAM placement, keep-outs and pins
+# ==========================================================================
+
+source flow/setup.tcl
+source flow/pair/settings.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Outline from the cell area
+# --------------------------------------------------------------------------
+# Standard-cell area of the netlist, the growth of each flop when it
+# becomes a scan flop, and the SRAMs.
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set scan_area   [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
+set cell_area  0.0
+set scan_extra 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match sg13g2_dfrbp* [$master getName]]} {
+        set scan_extra [expr {$scan_extra + $scan_area - $area}]
+    }
+}
+set routed_area [expr {($cell_area + $scan_extra) * (1.0 + $repair_growth) + $macro_area}]
+set core_area   [expr {$routed_area / $target_utilization}]
+
+# The SRAM stack and its band set a floor on the height.
+set sram_master [[ord::get_db] findMaster $sram]
+set sram_width  [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set row_height  3.78
+set least_height [expr {2 * $sram_height + $canceller_band + 40 * $row_height}]
+set core_height [expr {max($core_area / $core_width, $least_height)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, growth %.0f%%, macros %.0f um2" \
+          $cell_area $scan_extra [expr {100 * $repair_growth}] $macro_area]
+puts [format "floorplan: core %.2f x %.2f um for %.0f%% at routing" \
+          $core_width $core_height [expr {100 * $target_utilization}]]
+
+set rows  [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / 0.48)}]
+initialize_floorplan -site CoreSite -rows $rows -sites $sites \
+    -core_space [list $row_height $row_height $core_margin $core_margin]
+
+set core    [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# --------------------------------------------------------------------------
+# Tracks
+# --------------------------------------------------------------------------
+# Metal1 to Metal5 on the cells' grid of 0.48 by 0.42 um.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# --------------------------------------------------------------------------
+# SRAMs
+# --------------------------------------------------------------------------
+# Both copies stand at the south, centred, pins facing each other across
+# the canceller band: copy U on the south edge mirrored so that its pins
+# face up, copy C above the band with its pins on its lower edge.
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+set copy_c [lindex [get_cells -hierarchical $copy_c_pattern -filter "ref_name == $sram"] 0]
+set copy_u [lindex [get_cells -hierarchical $copy_u_pattern -filter "ref_name == $sram"] 0]
+if {$copy_c eq "" || $copy_u eq ""} {
+    error "floorplan: table copies $copy_c_pattern and $copy_u_pattern not found"
+}
+
+set sram_x   [expr {$core_lx + [snap [expr {($core_width - $sram_width) / 2}] 0.48]}]
+set copy_u_y $core_ly
+set copy_c_y [expr {$core_ly + [snap [expr {$sram_height + $canceller_band}] $row_height]}]
+
+place_macro -macro_name [get_full_name $copy_u] -location [list $sram_x $copy_u_y] \
+    -orientation $copy_u_orient -exact
+place_macro -macro_name [get_full_name $copy_c] -location [list $sram_x $copy_c_y] \
+    -orientation $copy_c_orient -exact
+foreach inst [list [get_full_name $copy_c] [get_full_name $copy_u]] {
+    [$block findInst $inst] setPlacementStatus FIRM
+}
+
+# Rows are cut around each SRAM with a halo, which also leaves room at
+# the pins for the hold delay cells of the macro inputs.
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# --------------------------------------------------------------------------
+# Keep-outs
+# --------------------------------------------------------------------------
+# Side channels beside copy C carry about 160 signals between the main
+# logic and the canceller, so placement there is held to a low density.
+set channel_low  $copy_c_y
+set channel_high [expr {$copy_c_y + $sram_height}]
+create_blockage -region [list $core_lx $channel_low $sram_x $channel_high] \
+    -max_density $channel_density
+create_blockage -region [list [expr {$sram_x + $sram_width}] $channel_low $core_ux $channel_high] \
+    -max_density $channel_density
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+# Every port faces the spine of the top, on the north edge.
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
+    -exclude left:* -exclude right:* -exclude bottom:* \
+    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# --------------------------------------------------------------------------
+# Checkpoint
+# --------------------------------------------------------------------------
+write_db  $::env(FLOW_OUT)/floorplan.odb
+write_def $::env(FLOW_OUT)/floorplan.def

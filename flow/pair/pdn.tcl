@@ -1,0 +1,47 @@
+# ==========================================================================
+# pdn.tcl : pair power grid on Metal5 and TopMetal1
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+source flow/setup.tcl
+source flow/pair/settings.tcl
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+# The SRAM's periphery (VDD!) and array (VDDARRAY!) share the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$}      -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$}      -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+# Metal1 rails along the rows, joined to upright TopMetal1 straps, which
+# are the partition's supply pins for the top's TopMetal2 grid.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 \
+    -spacing 26.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# --------------------------------------------------------------------------
+# SRAM grid
+# --------------------------------------------------------------------------
+# The SRAM's supply pins run upright on Metal4 and the grid does not reach
+# them from above, so flat Metal5 straps cross them over each macro and
+# join the TopMetal1 straps.
+define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.6 -pitch 20.16 -offset 5.0 -spacing 7.48
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+write_db  $::env(FLOW_OUT)/pdn.odb
+write_def $::env(FLOW_OUT)/pdn.def

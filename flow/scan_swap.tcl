@@ -1,0 +1,96 @@
+# ==========================================================================
+# scan_swap.tcl : replace every flop by the scan flop
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+source flow/setup.tcl
+
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set scan_ff [$db findMaster sg13g2_sdfrbp_1]
+set scan_en [[$block findBTerm scan_en] getNet]
+
+# --------------------------------------------------------------------------
+# Flops
+# --------------------------------------------------------------------------
+# The scan flop has the pins of the plain one plus SCD and SCE, so each
+# flop is made anew under its own name and takes over its nets. SCD loops
+# back from Q until the chains are stitched by location, to avoid one
+# tie net with thousands of loads before placement.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_dfrbp*_1 $master]} continue
+
+    set name   [$inst getName]
+    set nets   {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+
+    set flop [odb::dbInst_create $block $scan_ff $name]
+    dict for {pin net} $nets {
+        [$flop findITerm $pin] connect $net
+    }
+    if {![dict exists $nets Q]} {
+        set q_net [odb::dbNet_create $block ${name}_q]
+        [$flop findITerm Q] connect $q_net
+        dict set nets Q $q_net
+    }
+    [$flop findITerm SCD] connect [dict get $nets Q]
+    [$flop findITerm SCE] connect $scan_en
+    incr swapped
+}
+puts "scan: $swapped flops swapped to [$scan_ff getName]"
+
+# --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+# Gates that synthesis inferred have their test enable tied low. It goes
+# to scan_en, so that shift clocks every flop behind them.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test [$inst findITerm SCE]
+    set net  [$test getNet]
+    if {$net eq "NULL" || $net eq $scan_en} {
+        if {$net eq "NULL"} {
+            $test connect $scan_en
+            incr gates
+        }
+        continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            set tied 1
+        }
+    }
+    if {$tied} {
+        $test disconnect
+        $test connect $scan_en
+        incr gates
+    }
+}
+puts "scan: $gates clock gates enabled by scan_en"
+
+# Tie cells left without a load go.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+}
+
+write_db  $::env(FLOW_OUT)/scan.odb
+write_def $::env(FLOW_OUT)/scan.def

@@ -1,0 +1,213 @@
+# ==========================================================================
+# stages.mk : synthesis and layout stages of the pair and the top
+# ==========================================================================
+
+FLOW        := build/flow
+PAIR        := $(FLOW)/pair
+TOP         := $(FLOW)/top
+THREADS     ?= 8
+
+RTL         := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+PAIR_SDC    := constraints/blw_pair.func.sdc
+TOP_SDC     := constraints/blw_top.func.sdc
+PAIR_TCL    := flow/setup.tcl flow/pair/settings.tcl
+TOP_TCL     := flow/setup.tcl flow/top/settings.tcl
+SCAN_TCL    := flow/scan_swap.tcl
+STITCH_TCL  := flow/scan_stitch.tcl
+REPORT_TCL  := flow/report.tcl
+
+export FLOW_THREADS        := $(THREADS)
+export FLOW_CORNERS        := slow
+export FLOW_BLOCK_LEF      :=
+export FLOW_BLOCK_LIB_slow :=
+export FLOW_BLOCK_LIB_fast :=
+
+$(PAIR)/%: export FLOW_LEVEL   = pair
+$(PAIR)/%: export FLOW_DESIGN  = blw_pair
+$(PAIR)/%: export FLOW_SDC     = $(PAIR_SDC)
+$(PAIR)/%: export FLOW_NETLIST = $(PAIR)/synth/blw_pair.v
+$(TOP)/%:  export FLOW_LEVEL   = top
+$(TOP)/%:  export FLOW_DESIGN  = blw_top
+$(TOP)/%:  export FLOW_SDC     = $(TOP_SDC)
+$(TOP)/%:  export FLOW_NETLIST = $(TOP)/synth/blw_top.v
+$(TOP)/%:  export FLOW_BLOCK_LEF      = $(PAIR)/abstract/blw_pair.lef
+$(TOP)/%:  export FLOW_BLOCK_LIB_slow = $(PAIR)/abstract/blw_pair_slow.lib
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-pair floorplan-pair global-pair place-pair abstract-pair \
+        synth-top floorplan-top global-top place-top ci-place check-floorplan \
+        check-floorplan-top check-floorplan-fails
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+# A stage depends on a list of the hashes of all it reads. The list is
+# rewritten only when a hash changes, so a stage reruns on content alone,
+# never because a file was touched or rebuilt the same.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.tmp
+@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+endef
+
+# A layout stage: $(1) is its script, $(2) the checkpoint that it reads and
+# $(3) the corners, if not the slow one alone.
+define run_stage
+@echo "stage $(@D) $(3)"
+@FLOW_IN=$(2) FLOW_OUT=$(@D) FLOW_CORNERS="$(or $(3),$(FLOW_CORNERS))" \
+    $(PNR_RUN) $(1) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+endef
+
+# Synthesis of one level: $(1) is the module and $(2) the black box or -.
+define run_synth
+@echo "stage $(@D)"
+@rm -rf $(@D)/stages
+@$(SYNTH) $(SYNTH_SCRIPT) $(1) $(@D) $(FLOW_SDC) $(2) $(THREADS) $(RTL) \
+    > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+@grep -E "FLOW-040" $(@D)/log.txt
+endef
+
+# --------------------------------------------------------------------------
+# Pair partition
+# --------------------------------------------------------------------------
+synth-pair:     $(PAIR)/synth/blw_pair.v
+floorplan-pair: $(PAIR)/floorplan/floorplan.odb
+global-pair:    $(PAIR)/global/global.odb
+place-pair:     $(PAIR)/place/place.odb $(PAIR)/report/timing.rpt
+abstract-pair:  $(PAIR)/abstract/blw_pair.lef
+
+$(PAIR)/synth/inputs: $(RTL) $(SYNTH_SCRIPT) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/synth/blw_pair.v: $(PAIR)/synth/inputs
+	$(call run_synth,blw_pair,-)
+
+$(PAIR)/floorplan/inputs: $(PAIR)/synth/blw_pair.v flow/pair/floorplan.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/floorplan/floorplan.odb: $(PAIR)/floorplan/inputs
+	$(call run_stage,flow/pair/floorplan.tcl,)
+
+$(PAIR)/scan/inputs: $(PAIR)/floorplan/floorplan.odb $(SCAN_TCL) $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/scan/scan.odb: $(PAIR)/scan/inputs
+	$(call run_stage,$(SCAN_TCL),$(PAIR)/floorplan/floorplan.odb)
+
+$(PAIR)/pdn/inputs: $(PAIR)/scan/scan.odb flow/pair/pdn.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/pdn/pdn.odb: $(PAIR)/pdn/inputs
+	$(call run_stage,flow/pair/pdn.tcl,$(PAIR)/scan/scan.odb)
+
+$(PAIR)/global/inputs: $(PAIR)/pdn/pdn.odb flow/pair/global.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/global/global.odb: $(PAIR)/global/inputs
+	$(call run_stage,flow/pair/global.tcl,$(PAIR)/pdn/pdn.odb)
+
+$(PAIR)/stitch/inputs: $(PAIR)/global/global.odb $(STITCH_TCL) $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/stitch/stitch.odb: $(PAIR)/stitch/inputs
+	$(call run_stage,$(STITCH_TCL),$(PAIR)/global/global.odb)
+
+$(PAIR)/place/inputs: $(PAIR)/stitch/stitch.odb flow/pair/place.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/place/place.odb: $(PAIR)/place/inputs
+	$(call run_stage,flow/pair/place.tcl,$(PAIR)/stitch/stitch.odb)
+
+$(PAIR)/report/inputs: $(PAIR)/place/place.odb $(REPORT_TCL) $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/report/timing.rpt: $(PAIR)/report/inputs
+	$(call run_stage,$(REPORT_TCL),$(PAIR)/place/place.odb)
+	@grep -E "^(wns|tns|hold|utilization)" $@
+
+$(PAIR)/abstract/inputs: $(PAIR)/place/place.odb flow/pair/abstract.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/abstract/blw_pair.lef: $(PAIR)/abstract/inputs
+	$(call run_stage,flow/pair/abstract.tcl,$(PAIR)/place/place.odb)
+	@mv $(@D)/log.txt $(@D)/log_slow.txt
+	$(call run_stage,flow/pair/abstract.tcl,$(PAIR)/place/place.odb,fast)
+
+# --------------------------------------------------------------------------
+# Top
+# --------------------------------------------------------------------------
+synth-top:     $(TOP)/synth/blw_top.v
+floorplan-top: $(TOP)/floorplan/floorplan.odb
+global-top:    $(TOP)/global/global.odb
+place-top:     $(TOP)/place/place.odb $(TOP)/report/timing.rpt
+
+$(TOP)/synth/inputs: $(RTL) $(SYNTH_SCRIPT) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/synth/blw_top.v: $(TOP)/synth/inputs
+	$(call run_synth,blw_top,blw_pair)
+
+$(TOP)/floorplan/inputs: $(TOP)/synth/blw_top.v $(PAIR)/abstract/blw_pair.lef \
+                         flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs
+	$(call run_stage,flow/top/floorplan.tcl,)
+
+$(TOP)/scan/inputs: $(TOP)/floorplan/floorplan.odb $(SCAN_TCL) $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/scan/scan.odb: $(TOP)/scan/inputs
+	$(call run_stage,$(SCAN_TCL),$(TOP)/floorplan/floorplan.odb)
+
+$(TOP)/pdn/inputs: $(TOP)/scan/scan.odb flow/top/pdn.tcl $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/pdn/pdn.odb: $(TOP)/pdn/inputs
+	$(call run_stage,flow/top/pdn.tcl,$(TOP)/scan/scan.odb)
+
+$(TOP)/global/inputs: $(TOP)/pdn/pdn.odb flow/top/global.tcl $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/global/global.odb: $(TOP)/global/inputs
+	$(call run_stage,flow/top/global.tcl,$(TOP)/pdn/pdn.odb)
+
+$(TOP)/stitch/inputs: $(TOP)/global/global.odb $(STITCH_TCL) $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/stitch/stitch.odb: $(TOP)/stitch/inputs
+	$(call run_stage,$(STITCH_TCL),$(TOP)/global/global.odb)
+
+$(TOP)/place/inputs: $(TOP)/stitch/stitch.odb flow/top/place.tcl $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/place/place.odb: $(TOP)/place/inputs
+	$(call run_stage,flow/top/place.tcl,$(TOP)/stitch/stitch.odb)
+
+$(TOP)/report/inputs: $(TOP)/place/place.odb $(PAIR)/abstract/blw_pair.lef $(REPORT_TCL) \
+                      $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/report/timing.rpt: $(TOP)/report/inputs
+	$(call run_stage,$(REPORT_TCL),$(TOP)/place/place.odb)
+	@grep -E "^(wns|tns|hold|utilization)" $@
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+# $(1) is the check script, $(2) the checkpoint, $(3) the level, $(4) the
+# constraints and $(5) the log's name.
+define run_check
+@mkdir -p $(FLOW)/checks
+@FLOW_IN=$(2) FLOW_LEVEL=$(3) FLOW_DESIGN=blw_$(3) FLOW_SDC=$(4) \
+    $(PNR_RUN) $(1) > $(FLOW)/checks/$(5).txt 2>&1 \
+    || { grep -E "^(FAIL|Error)|ERROR" $(FLOW)/checks/$(5).txt; exit 1; }
+@tail -1 $(FLOW)/checks/$(5).txt
+endef
+
+# The partition through global placement, with its constraints in both
+# modes, its SRAMs and its supplies checked.
+ci-place: $(PAIR)/global/global.odb
+	$(call run_check,scripts/check_placed.tcl,$(PAIR)/global/global.odb,pair,$(PAIR_SDC),pair_func)
+	$(call run_check,scripts/check_placed.tcl,$(PAIR)/global/global.odb,pair,constraints/blw_pair.shift.sdc,pair_shift)
+
+check-floorplan: $(PAIR)/place/place.odb
+	$(call run_check,scripts/check_floorplan.tcl,$(PAIR)/place/place.odb,pair,$(PAIR_SDC),pair_floorplan)
+
+check-floorplan-top: $(TOP)/place/place.odb
+	$(call run_check,scripts/check_floorplan.tcl,$(TOP)/place/place.odb,top,$(TOP_SDC),top_floorplan)
+
+# The floorplan check must fail on a spoiled copy of the placed pair.
+check-floorplan-fails: $(PAIR)/place/place.odb
+	@mkdir -p $(FLOW)/checks/bad
+	@FLOW_IN=$(PAIR)/place/place.odb FLOW_OUT=$(FLOW)/checks/bad \
+	    $(PNR_RUN) tests/cases/floorplan_bad.tcl > $(FLOW)/checks/bad/spoil.txt 2>&1
+	@if FLOW_IN=$(FLOW)/checks/bad/floorplan_bad.odb FLOW_LEVEL=pair FLOW_DESIGN=blw_pair \
+	    FLOW_SDC=$(PAIR_SDC) FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW)/checks/bad/check.txt 2>&1; \
+	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
+	else grep -c "^FAIL" $(FLOW)/checks/bad/check.txt | sed 's/^/check_floorplan: failures on the spoiled floorplan: /'; fi

@@ -1,0 +1,306 @@
+# ==========================================================================
+# check_floorplan.tcl : placed design and settings against the floorplan
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+source flow/setup.tcl
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS)
+              : "flow/$::env(FLOW_LEVEL)/settings.tcl"}]
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set failures 0
+proc check {ok text} {
+    if {$ok} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+proc level_of {layer} {
+    [$::tech findLayer $layer] getRoutingLevel
+}
+proc overlaps {a b} {
+    expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}
+}
+
+# --------------------------------------------------------------------------
+# Targets of the plan
+# --------------------------------------------------------------------------
+# Pair: 800 um wide, SRAMs at the south facing each other across a 90 um
+# band, every pin north, signals to Metal5, grid on Metal5 and TopMetal1,
+# four chains on pclk. The plan's 1400 um height rested on 16,800 cells;
+# the first synthesis (9,072 cells, 2,688 flops) gives 1150 um at 53%.
+# Top: 3360 um wide and 40 + 1150 + 20 + 180 = 1390 um tall, partitions in
+# a row along the south with channels of 30 um at most, samples and
+# transmit symbols west, restored samples and decisions east, the rest
+# north, signals to TopMetal1, grid on TopMetal2, four chains (two
+# dsp_clk, one cfg_clk, one ref_clk).
+set level $::env(FLOW_LEVEL)
+if {$level eq "pair"} {
+    set outline      {800 1150}
+    set outline_tol  {0.03 0.10}
+    set utilization  {0.53 0.40 0.545}
+    set top_signal   Metal5
+    set supply_set   {Metal1 Metal4 Metal5 TopMetal1}
+    set chain_clocks {pclk pclk pclk pclk}
+} else {
+    set outline      {3360 1390}
+    set outline_tol  {0.03 0.10}
+    set utilization  {0.0 0.0 1.0}
+    set top_signal   TopMetal1
+    set supply_set   {Metal1 TopMetal1 TopMetal2}
+    set chain_clocks {dsp_clk dsp_clk cfg_clk ref_clk}
+}
+
+# --------------------------------------------------------------------------
+# Outline and utilization
+# --------------------------------------------------------------------------
+set width  [um [$die dx]]
+set height [um [$die dy]]
+check [expr {abs($width / [lindex $outline 0] - 1) <= [lindex $outline_tol 0]}] \
+    [format "outline width %.1f um, planned %d" $width [lindex $outline 0]]
+check [expr {abs($height / [lindex $outline 1] - 1) <= [lindex $outline_tol 1]}] \
+    [format "outline height %.1f um, planned %d" $height [lindex $outline 1]]
+
+if {$level eq "pair"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
+    lassign $utilization target least most
+    check [expr {$target_utilization == $target}] \
+        [format "utilization target %.2f in the settings, planned %.2f" $target_utilization $target]
+    check [expr {$used >= $least && $used <= $most}] \
+        [format "placed utilization %.1f%%, within %.0f%% to %.1f%% before the tree" \
+             [expr {100 * $used}] [expr {100 * $least}] [expr {100 * $most}]]
+}
+
+# --------------------------------------------------------------------------
+# Macros and keep-outs
+# --------------------------------------------------------------------------
+if {$level eq "pair"} {
+    set copy_c [lindex [get_cells -hierarchical $copy_c_pattern -filter "ref_name == $sram"] 0]
+    set copy_u [lindex [get_cells -hierarchical $copy_u_pattern -filter "ref_name == $sram"] 0]
+    set copy_c [$block findInst [get_full_name $copy_c]]
+    set copy_u [$block findInst [get_full_name $copy_u]]
+    set box_c  [$copy_c getBBox]
+    set box_u  [$copy_u getBBox]
+    check [expr {[$copy_c getOrient] eq "R0"}] "copy C is R0 with its pins on its lower edge ([$copy_c getOrient])"
+    check [expr {[$copy_u getOrient] eq "MX"}] "copy U is MX with its pins on its upper edge ([$copy_u getOrient])"
+    check [expr {[$box_u yMin] == [$core yMin]}] "copy U stands on the south edge of the core"
+    set band [um [expr {[$box_c yMin] - [$box_u yMax]}]]
+    check [expr {abs($band - 90.0) <= 4.0}] [format "canceller band %.1f um, planned 90" $band]
+    set west [um [expr {[$box_c xMin] - [$core xMin]}]]
+    set east [um [expr {[$core xMax] - [$box_c xMax]}]]
+    check [expr {$west >= 40.0 && $east >= 40.0}] \
+        [format "side channels beside copy C %.1f and %.1f um, planned 48" $west $east]
+
+    # Keep-outs: a halo free of cells round each SRAM, and low-density
+    # blockages in both side channels.
+    lassign $macro_halo halo_x halo_y
+    foreach macro [list $copy_c $copy_u] {
+        set box [$macro getBBox]
+        set keep [odb::Rect]
+        $keep init [expr {[$box xMin] - round($halo_x * $dbu) + 1}] [expr {[$box yMin] - round($halo_y * $dbu) + 1}] \
+                   [expr {[$box xMax] + round($halo_x * $dbu) - 1}] [expr {[$box yMax] + round($halo_y * $dbu) - 1}]
+        set inside 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+            if {[overlaps [$inst getBBox] $keep]} { incr inside }
+        }
+        check [expr {$inside == 0}] "no cell within the halo of [$macro getName] ($inside found)"
+    }
+    set channels 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage getMaxDensity] > 0 && [$box yMin] >= [$box_c yMin] && [$box yMax] <= [$box_c yMax]} {
+            incr channels
+        }
+    }
+    check [expr {$channels == 2}] "density keep-outs in both side channels of copy C ($channels found)"
+} else {
+    set pairs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "blw_pair"} { lappend pairs $inst }
+    }
+    set pairs [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pairs]
+    check [expr {[llength $pairs] == 4}] "four partitions ([llength $pairs] found)"
+    set names [lmap inst $pairs { $inst getName }]
+    check [expr {$names eq {u_pair_a u_pair_b u_pair_c u_pair_d}}] "partitions west to east: $names"
+    set row_y [lsort -unique [lmap inst $pairs { [$inst getBBox] yMin }]]
+    check [expr {[llength $row_y] == 1 && [lindex $row_y 0] - [$core yMin] < 40 * $dbu}] \
+        "partitions in one row along the south edge"
+    set widest 0
+    foreach west [lrange $pairs 0 end-1] east [lrange $pairs 1 end] {
+        set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        set widest [expr {max($widest, $gap)}]
+    }
+    check [expr {$widest <= 30.0}] [format "channels between partitions at most %.1f um, limit 30" $widest]
+    foreach inst $pairs {
+        check [expr {[$inst getOrient] eq "R0" && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
+            "[$inst getName] fixed in R0 ([$inst getOrient])"
+    }
+}
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+# The edge of each signal pin, and its layer.
+proc pin_edge {bterm} {
+    set box [$bterm getBBox]
+    set die [$::block getDieArea]
+    if {[$box yMax] >= [$die yMax]} { return top }
+    if {[$box yMin] <= [$die yMin]} { return bottom }
+    if {[$box xMin] <= [$die xMin]} { return left }
+    if {[$box xMax] >= [$die xMax]} { return right }
+    return inside
+}
+proc planned_edge {name} {
+    if {$::level eq "pair"} { return top }
+    if {[regexp {^(rx_|tx_)} $name]} { return left }
+    if {[regexp {^(out_|dec_)} $name]} { return right }
+    return top
+}
+set misplaced {}
+set too_high  {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[pin_edge $bterm] ne [planned_edge $name]} {
+        lappend misplaced "$name on [pin_edge $bterm]"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [level_of $top_signal]} {
+                lappend too_high $name
+            }
+        }
+    }
+}
+check [expr {![llength $misplaced]}] "signal pins on their planned edges [lrange $misplaced 0 4]"
+check [expr {![llength $too_high]}] "signal pins at or below $top_signal [lrange $too_high 0 4]"
+
+# --------------------------------------------------------------------------
+# Layers
+# --------------------------------------------------------------------------
+lassign [split $signal_layers -] low high
+check [expr {[level_of $high] <= [level_of $top_signal]}] "signal layers $signal_layers end at or below $top_signal"
+foreach layer $grid_layers {
+    check [expr {$layer in $supply_set}] "grid layer $layer is one of $supply_set"
+}
+set grid_used {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL"} { lappend grid_used [$layer getName] }
+        }
+    }
+}
+set grid_used [lsort -unique $grid_used]
+set stray {}
+foreach layer $grid_used {
+    if {$layer ni $supply_set} { lappend stray $layer }
+}
+check [expr {![llength $stray]}] "grid metal on $grid_used, within $supply_set"
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+# Each chain is traced from its scan_in port through SCD and Q to its
+# scan_out port. It holds flops of its planned clock only, and every scan
+# flop is on one chain.
+check [expr {$scan_chain_clocks eq $chain_clocks ||
+             [lmap c $scan_chain_clocks { lindex $c 0 }] eq $chain_clocks}] \
+    "chain clocks in the settings: $scan_chain_clocks"
+
+# Where repair has buffered a chain net, the trace goes through the
+# buffers and inverter pairs.
+proc next_on_chain {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [next_on_chain [$output getNet]]
+                    if {$found ne ""} { return $found }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set clocked [dict create]
+foreach clock [lsort -unique $chain_clocks] {
+    foreach found [get_clocks $clock*] {
+        foreach cell [all_registers -clock [get_name $found] -edge_triggered] {
+            dict set clocked $clock [$block findInst [get_full_name $cell]] 1
+        }
+    }
+}
+
+set chained [dict create]
+for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
+    set port  [expr {$index + $scan_first_chain}]
+    set clock [lindex $chain_clocks $index]
+    set net   [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set count 0
+    set wrong 0
+    set tail  {}
+    set end   {}
+    while {$net ne "NULL" && $count <= 100000} {
+        lassign [next_on_chain $net] kind item
+        if {$kind eq "port"} {
+            set end $item
+            break
+        }
+        if {$kind ne "flop"} break
+        dict set chained $item 1
+        incr count
+        if {![dict exists $clocked $clock $item]} { incr wrong }
+        set tail $item
+        set net  [[$item findITerm Q] getNet]
+    }
+    if {$end eq ""} {
+        puts "      chain $port stops at net [$net getName]"
+    }
+    check [expr {$end eq "scan_out\[$port\]" && $count > 0}] \
+        "chain $port runs from scan_in to scan_out through $count flops"
+    check [expr {$wrong == 0}] "chain $port holds $clock flops only ($wrong others)"
+    if {$tail ne "" && $sync_first_pattern ne ""} {
+        check [expr {![string match $sync_first_pattern [$tail getName]]}] \
+            "chain $port does not end on a synchronizer's first stage"
+    }
+}
+set loose 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+        incr loose
+    }
+}
+check [expr {$loose == 0}] "every scan flop on a chain ($loose off)"
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: clean"

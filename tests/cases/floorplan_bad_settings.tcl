@@ -1,0 +1,7 @@
+# ==========================================================================
+# floorplan_bad_settings.tcl : pair settings spoiled for the check
+# ==========================================================================
+
+source flow/pair/settings.tcl
+set signal_layers      Metal2-TopMetal1
+set target_utilization 0.60
