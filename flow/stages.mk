@@ -37,7 +37,7 @@ $(TOP)/%:  export FLOW_BLOCK_LIB_slow = $(PAIR)/abstract/blw_pair_slow.lib
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-pair floorplan-pair global-pair place-pair abstract-pair \
         synth-top floorplan-top global-top place-top ci-place check-floorplan \
-        check-floorplan-top check-floorplan-fails
+        check-floorplan-top check-floorplan-fails ci-place-top
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -116,7 +116,7 @@ $(PAIR)/report/inputs: $(PAIR)/place/place.odb $(REPORT_TCL) $(PAIR_TCL) $(PAIR_
 	$(stamp)
 $(PAIR)/report/timing.rpt: $(PAIR)/report/inputs
 	$(call run_stage,$(REPORT_TCL),$(PAIR)/place/place.odb)
-	@grep -E "^(wns|tns|hold|utilization)" $@
+	@grep -E "^(wns|tns|hold|utilization|row_density)" $@
 
 $(PAIR)/abstract/inputs: $(PAIR)/place/place.odb flow/pair/abstract.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
 	$(stamp)
@@ -174,16 +174,18 @@ $(TOP)/report/inputs: $(TOP)/place/place.odb $(PAIR)/abstract/blw_pair.lef $(REP
 	$(stamp)
 $(TOP)/report/timing.rpt: $(TOP)/report/inputs
 	$(call run_stage,$(REPORT_TCL),$(TOP)/place/place.odb)
-	@grep -E "^(wns|tns|hold|utilization)" $@
+	@grep -E "^(wns|tns|hold|utilization|row_density)" $@
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 # $(1) is the check script, $(2) the checkpoint, $(3) the level, $(4) the
-# constraints and $(5) the log's name.
+# constraints and $(5) the log's name. The top reads the pair's views.
+TOP_VIEWS := FLOW_BLOCK_LIB_slow=$(PAIR)/abstract/blw_pair_slow.lib
+
 define run_check
 @mkdir -p $(FLOW)/checks
-@FLOW_IN=$(2) FLOW_LEVEL=$(3) FLOW_DESIGN=blw_$(3) FLOW_SDC=$(4) \
+@$(if $(filter top,$(3)),$(TOP_VIEWS)) FLOW_IN=$(2) FLOW_LEVEL=$(3) FLOW_DESIGN=blw_$(3) FLOW_SDC=$(4) \
     $(PNR_RUN) $(1) > $(FLOW)/checks/$(5).txt 2>&1 \
     || { grep -E "^(FAIL|Error)|ERROR" $(FLOW)/checks/$(5).txt; exit 1; }
 @tail -1 $(FLOW)/checks/$(5).txt
@@ -194,6 +196,10 @@ endef
 ci-place: $(PAIR)/global/global.odb
 	$(call run_check,scripts/check_placed.tcl,$(PAIR)/global/global.odb,pair,$(PAIR_SDC),pair_func)
 	$(call run_check,scripts/check_placed.tcl,$(PAIR)/global/global.odb,pair,constraints/blw_pair.shift.sdc,pair_shift)
+
+ci-place-top: $(TOP)/global/global.odb
+	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,$(TOP_SDC),top_func)
+	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,constraints/blw_top.shift.sdc,top_shift)
 
 check-floorplan: $(PAIR)/place/place.odb
 	$(call run_check,scripts/check_floorplan.tcl,$(PAIR)/place/place.odb,pair,$(PAIR_SDC),pair_floorplan)

@@ -50,7 +50,7 @@ if {$level eq "pair"} {
     set outline_tol  {0.03 0.10}
     set utilization  {0.53 0.40 0.545}
     set top_signal   Metal5
-    set supply_set   {Metal1 Metal4 Metal5 TopMetal1}
+    set supply_set   {Metal1 Metal5 TopMetal1}
     set chain_clocks {pclk pclk pclk pclk}
 } else {
     set outline      {3360 1390}
@@ -139,7 +139,7 @@ if {$level eq "pair"} {
     set names [lmap inst $pairs { $inst getName }]
     check [expr {$names eq {u_pair_a u_pair_b u_pair_c u_pair_d}}] "partitions west to east: $names"
     set row_y [lsort -unique [lmap inst $pairs { [$inst getBBox] yMin }]]
-    check [expr {[llength $row_y] == 1 && [lindex $row_y 0] - [$core yMin] < 40 * $dbu}] \
+    check [expr {[llength $row_y] == 1 && [lindex $row_y 0] - [$core yMin] <= 40 * $dbu}] \
         "partitions in one row along the south edge"
     set widest 0
     foreach west [lrange $pairs 0 end-1] east [lrange $pairs 1 end] {
@@ -204,8 +204,8 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            set layer [$box getTechLayer]
-            if {$layer ne "NULL"} { lappend grid_used [$layer getName] }
+            if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
+            lappend grid_used [[$box getTechLayer] getName]
         }
     }
 }

@@ -1,0 +1,35 @@
+# ==========================================================================
+# place.tcl : top repair and detailed placement
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+source flow/setup.tcl
+source flow/top/settings.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Electrical repair
+# --------------------------------------------------------------------------
+# Buffers trees for fan-out, slew and load, scan_en and the pair reset
+# among them.
+repair_design
+
+# --------------------------------------------------------------------------
+# Legal placement
+# --------------------------------------------------------------------------
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Setup repair
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+write_db  $::env(FLOW_OUT)/place.odb
+write_def $::env(FLOW_OUT)/place.def

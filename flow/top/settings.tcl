@@ -1,0 +1,38 @@
+# ==========================================================================
+# settings.tcl : floorplan and scan settings of the top
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+# Four partitions in a row along the south, channels between them, and a
+# spine along the north edge for the top's logic. The height follows the
+# partition's abstract.
+set pair_names          {u_pair_a u_pair_b u_pair_c u_pair_d}
+set end_margin          50.0
+set south_margin        40.0
+set pair_channel        20.0
+set spine_channel       20.0
+set spine_height        180.0
+
+# --------------------------------------------------------------------------
+# Pins and layers
+# --------------------------------------------------------------------------
+set west_ports          {rx_sample* rx_valid tx_symbol*}
+set east_ports          {dec_symbol* dec_valid out_sample* out_valid*}
+set pin_layers_h        {Metal3 Metal5}
+set pin_layers_v        {Metal2 Metal4}
+set signal_layers       Metal2-TopMetal1
+set clock_layers        Metal3-TopMetal1
+set grid_layers         {Metal1 TopMetal1 TopMetal2}
+
+# --------------------------------------------------------------------------
+# Placement and scan
+# --------------------------------------------------------------------------
+set place_density       0.55
+
+# Two chains on dsp_clk, one each on cfg_clk and ref_clk, on scan_in[3:0].
+set scan_chain_clocks   {dsp_clk dsp_clk cfg_clk ref_clk}
+set scan_first_chain    0
+set scan_band           20.0
+set sync_first_pattern  {*first_stage*}
