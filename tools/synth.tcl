@@ -64,3 +64,19 @@ report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 write_register_record $out_dir/registers.tsv
 write_netlist $out_dir/$top.v
+
+# Logic cells are counted without buffers, tie cells and macros, which
+# layout repair rebuilds or which are no logic.
+set total     [llength [get_cells *]]
+set buffers   [llength [get_cells * -filter "ref_name =~ sg13g2_buf_*"]]
+set ties      [llength [get_cells * -filter "ref_name =~ sg13g2_tie*"]]
+set macros    [llength [get_cells * -filter "is_macro == true"]]
+set registers [llength [get_cells * -filter "ref_name =~ sg13g2_dfrbp*"]]
+set counts [open $out_dir/counts.rpt w]
+puts $counts "cells     $total"
+puts $counts "buffers   $buffers"
+puts $counts "ties      $ties"
+puts $counts "macros    $macros"
+puts $counts "registers $registers"
+puts $counts "logic     [expr {$total - $buffers - $ties - $macros}]"
+close $counts
