@@ -66,6 +66,7 @@ define run_synth
 @$(SYNTH) $(SYNTH_SCRIPT) $(1) $(@D) $(FLOW_SDC) $(2) $(THREADS) $(RTL) \
     > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
 @grep -E "FLOW-040" $(@D)/log.txt
+@grep -E "^(logic|registers)" $(@D)/counts.rpt
 endef
 
 # --------------------------------------------------------------------------
