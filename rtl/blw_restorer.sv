@@ -142,11 +142,14 @@ module blw_restorer (
   logic                gain_stage_b;
   logic signed [13:0]  error_sum;
   logic signed [33:0]  error_ungained;
-  logic signed [47:0]  gain_product;
-  logic signed [47:0]  gain_step;
-  logic [48:0]         gain_total;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [47:0]  product_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [35:0]  gain_product;
+  logic signed [35:0]  gain_step;
+  logic [17:0]         step_clipped;
+  logic [18:0]         gain_total;
   logic [15:0]         gain_next;
-  logic [5:0]          gain_shift;
   logic                error_stage_clk;
   logic                product_stage_clk;
   logic                gain_clk;
@@ -181,7 +184,9 @@ module blw_restorer (
     end
   end
 
-  // Product
+  // Product, kept from bit 12 up since the step shifts by 12 or more
+  assign product_full = error_sum * error_ungained;
+
   blw_clock_gate u_gate_product_stage (
     .clk         (clk),
     .enable      (gain_stage_a),
@@ -193,20 +198,29 @@ module blw_restorer (
     if (!rst_n) begin
       gain_product <= '0;
     end else begin
-      gain_product <= error_sum * error_ungained;
+      gain_product <= product_full[47:12];
     end
   end
 
-  // Scaled step and saturated gain
-  assign gain_shift = {1'b0, gain_mu} + 6'd12;
-  assign gain_step = gain_product >>> gain_shift;
-  assign gain_total = {{33{gain_value[15]}}, gain_value} + {gain_step[47], gain_step};
+  // A step beyond 18 bits saturates the gain as the clipped step does, so
+  // the sum can stay 19 bits wide.
+  assign gain_step = gain_product >>> gain_mu;
 
   always_comb begin
-    if (gain_total[48:15] == {34{1'b0}} || gain_total[48:15] == {34{1'b1}}) begin
+    if (gain_step[35:17] == {19{1'b0}} || gain_step[35:17] == {19{1'b1}}) begin
+      step_clipped = gain_step[17:0];
+    end else begin
+      step_clipped = {gain_step[35], {17{~gain_step[35]}}};
+    end
+  end
+
+  assign gain_total = {{3{gain_value[15]}}, gain_value} + {step_clipped[17], step_clipped};
+
+  always_comb begin
+    if (gain_total[18:15] == 4'b0000 || gain_total[18:15] == 4'b1111) begin
       gain_next = gain_total[15:0];
     end else begin
-      gain_next = {gain_total[48], {15{~gain_total[48]}}};
+      gain_next = {gain_total[18], {15{~gain_total[18]}}};
     end
   end
 
