@@ -41,17 +41,23 @@ module blw_canceller (
   logic        port_b_write;
   logic [7:0]  port_b_address;
   logic [31:0] port_b_word;
+  logic        clear_run;
   logic        clear_continue;
 
   // The port B registers come out of reset holding a write of zero to
   // address 0, so the clear lands its first word at the first edge.
-  assign clear_continue = clearing & (port_b_address != 8'd255);
+  assign clear_continue = clear_run & (port_b_address != 8'd255);
 
+  // The status follows the clear by one cycle, so that it reads 0 in reset
+  // like every other output. Nothing can reach the table in the first
+  // cycle after reset, because every input register still holds zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clearing <= 1'b1;
+      clear_run <= 1'b1;
+      clearing <= 1'b0;
     end else begin
-      clearing <= clear_continue;
+      clear_run <= clear_continue;
+      clearing <= clear_run;
     end
   end
 
@@ -459,7 +465,7 @@ module blw_canceller (
       tbl_ack <= 1'b0;
       tbl_busy <= 1'b0;
       tbl_rdata <= '0;
-      idle <= 1'b1;
+      idle <= 1'b0;
     end else begin
       tbl_ack <= stage_b_request;
       tbl_busy <= stage_b_request & ~stage_b_serve;
