@@ -88,6 +88,7 @@ module blw_canceller (
 
   blw_table_ram u_table_c (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_mode     (scan_mode),
     .read_enable   (cancel_read_enable),
     .read_address  (table_address),
@@ -194,6 +195,7 @@ module blw_canceller (
 
   blw_table_ram u_table_u (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_mode     (scan_mode),
     .read_enable   (update_read_enable),
     .read_address  (issue_address),

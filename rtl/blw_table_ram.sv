@@ -4,6 +4,7 @@
 
 module blw_table_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_mode,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
@@ -60,9 +61,13 @@ module blw_table_ram (
   );
 
   // The macro has no collision handling, so the canceller must never read
-  // an address on port A at the edge that writes it on port B.
+  // an address on port A at the edge that writes it on port B. The check is
+  // off in reset, where the driving registers may not have cleared yet.
+  /* verilator lint_off SYNCASYNCNET */
   no_read_during_write: assert property (
-    @(posedge clk) !(read_active && write_active && (read_address == write_address))
+    @(posedge clk) disable iff (!rst_n)
+    !(read_active && write_active && (read_address == write_address))
   );
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
