@@ -257,10 +257,14 @@ address in the cycle in which port B writes it: the read is dropped and the
 written or forwarded word is used instead.
 
 After every pair reset the partition writes zero to both copies at
-addresses 0 to 255, one per cycle, starting with the first edge after reset.
-``sts_clearing`` is 1 during the 256 cycles of the clear. While it is 1 the
-corrections are 0, the table and gain updates are held off, and table
-requests are refused.
+addresses 0 to 255, one per edge, at the first 256 edges after the reset is
+released. Counting the release as edge 0, ``sts_clearing`` is 1 in cycles 1
+to 256 and 0 in reset. In every cycle in which it is 1, a cancellation read
+gives corrections of 0, the update cycle is not valid for the table or the
+gain update, and a table request is refused.
+
+The table step ``reg_tbl_mu`` and the gain step ``reg_gain_mu`` are taken
+as registered in cycle T+2 of the update that uses them.
 
 4.8 Error-power monitor
 -----------------------
@@ -269,7 +273,9 @@ With N = ``reg_mon_window`` + 4, the monitor sums ``E_0^2 + E_1^2`` over
 2^N monitor-valid update cycles and then loads ``sts_err_power`` with the sum
 shifted right by N (the mean square error per symbol, both phases added).
 The sum then restarts from zero. The square is registered at edge T+2 and
-added at edge T+3. The accumulator is 45 bits and the result 26 bits, so
+added at edge T+3, and N is taken as registered in cycle T+2. A window that
+is shortened while it runs ends at the next monitor-valid cycle in which
+the count has reached 2^N - 1 or more, and its result is clamped to 26 bits. The accumulator is 45 bits and the result 26 bits, so
 neither can overflow. The window count, the accumulator and the result are
 0 after reset.
 
@@ -286,7 +292,12 @@ acknowledge and nothing is accessed.
 
 A served write stores ``tbl_wdata`` in both copies. A served read returns in
 ``tbl_rdata`` the word of copy U at ``tbl_addr``, as left by every earlier
-request. ``tbl_rdata`` is 0 with a write or a busy answer. Table requests
+request. ``tbl_rdata`` is 0 in every cycle other than the acknowledge of
+a served read.
+
+``sts_idle`` is 1 in cycle k when none of the update cycles k-3 to k-1 was
+valid for the table update. Table requests, gain updates and the clear do
+not count, so requests made back to back are all served. Table requests
 pass through the same three-edge read pipeline as updates, so requests and
 updates are served in order.
 
