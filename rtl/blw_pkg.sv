@@ -5,7 +5,7 @@
 package blw_pkg;
 
   // Aligner depth, decoder latency plus three
-  localparam int ALIGN_DEPTH = 24;
+  localparam int ALIGN_DEPTH = 28;
 
   // PAM-5 code to value, invalid codes read as 0
   function automatic logic signed [2:0] symbol_value(input logic [2:0] code);
