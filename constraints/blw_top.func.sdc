@@ -102,14 +102,16 @@ set_output_delay {*}$ref_outside -min 0.0  [get_ports {pwr_awake[*]}]
 # Outside shift the chain ends still load and drive flops, so each is
 # timed on the clock of its chain with a quarter of the period outside:
 # chains 0 and 1 dsp_clk, 2 cfg_clk, 3 ref_clk, 4x+4 to 4x+7 pair x.
-set chain_clocks {dsp_clk dsp_clk cfg_clk ref_clk}
-foreach pair {a b c d} {
-    lappend chain_clocks pclk_$pair pclk_$pair pclk_$pair pclk_$pair
+set chain_clocks {
+    dsp_clk 2.0  dsp_clk 2.0  cfg_clk 5.0  ref_clk 10.0
+    pclk_a  2.0  pclk_a  2.0  pclk_a  2.0  pclk_a  2.0
+    pclk_b  2.0  pclk_b  2.0  pclk_b  2.0  pclk_b  2.0
+    pclk_c  2.0  pclk_c  2.0  pclk_c  2.0  pclk_c  2.0
+    pclk_d  2.0  pclk_d  2.0  pclk_d  2.0  pclk_d  2.0
 }
 set chain 0
-foreach clock $chain_clocks {
+foreach {clock quarter} $chain_clocks {
     set outside [at_mean_arrival $clock]
-    set quarter [expr {[get_property [get_clocks $clock] period] / 4.0}]
     set_input_delay  {*}$outside -max $quarter [get_ports "scan_in\[$chain\]"]
     set_input_delay  {*}$outside -min 0.0      [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max $quarter [get_ports "scan_out\[$chain\]"]

@@ -15,8 +15,10 @@ set_thread_count $::env(FLOW_THREADS)
 # load the fast corner too, for hold.
 set corners [split [string trim $::env(FLOW_CORNERS)]]
 set corner_lib(slow) slow_1p08V_125C
+set corner_lib(typ)  typ_1p20V_25C
 set corner_lib(fast) fast_1p32V_m40C
 set sram_lib(slow)   slow_1p08V_125C
+set sram_lib(typ)    typ_1p20V_25C
 set sram_lib(fast)   fast_1p32V_m55C
 
 if {[llength $corners] > 1} {
@@ -26,7 +28,7 @@ foreach corner $corners {
     set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
     read_liberty {*}$scope $platform/lib/sg13g2_stdcell_$corner_lib($corner).lib
     read_liberty {*}$scope $sram_dir/lib/${sram}_$sram_lib($corner).lib
-    foreach block_lib [split [string trim $::env(FLOW_BLOCK_LIB_$corner)]] {
+    foreach block_lib [split [string trim [lindex [array get ::env FLOW_BLOCK_LIB_$corner] 1]]] {
         read_liberty {*}$scope $block_lib
     }
 }

@@ -124,6 +124,8 @@ $(PAIR)/abstract/inputs: $(PAIR)/place/place.odb flow/pair/abstract.tcl $(PAIR_T
 $(PAIR)/abstract/blw_pair.lef: $(PAIR)/abstract/inputs
 	$(call run_stage,flow/pair/abstract.tcl,$(PAIR)/place/place.odb)
 	@mv $(@D)/log.txt $(@D)/log_slow.txt
+	$(call run_stage,flow/pair/abstract.tcl,$(PAIR)/place/place.odb,typ)
+	@mv $(@D)/log.txt $(@D)/log_typ.txt
 	$(call run_stage,flow/pair/abstract.tcl,$(PAIR)/place/place.odb,fast)
 
 # --------------------------------------------------------------------------
