@@ -186,6 +186,9 @@ module blw_cfg_decoder
         if (outcome && push_last && push_refused) begin
           reply = 1'b1;
           reply_status_next = malformed ? STATUS_MALFORMED : STATUS_REFUSED;
+        end else if (wait_count == 8'hFF) begin
+          reply = 1'b1;
+          reply_status_next = STATUS_TIMEOUT;
         end
       end
       WAIT: begin
@@ -267,9 +270,11 @@ module blw_cfg_decoder
         table_address <= table_address + 8'd1;
       end
 
+      // The answer is timed from the last byte of the packet
       if (end_packet && capture_valid) begin
-        state     <= CLOSE;
-        malformed <= end_capture;
+        state      <= CLOSE;
+        malformed  <= end_capture;
+        wait_count <= 8'd0;
       end
 
       // Push outcomes of this packet
@@ -278,11 +283,10 @@ module blw_cfg_decoder
       end
 
       if (state == CLOSE && outcome && push_last && !push_refused) begin
-        state      <= WAIT;
-        wait_count <= 8'd0;
+        state <= WAIT;
       end
 
-      if (state == WAIT) begin
+      if (state == CLOSE || state == WAIT) begin
         wait_count <= wait_count + 8'd1;
       end
 
