@@ -2,9 +2,9 @@
 .. pair_place_first.rst : first placement of the pair partition
 .. ==========================================================================
 
-=====================================
+===========================================
 Run pair_place_first and pair_place_depth28
-=====================================
+===========================================
 
 The pair partition was taken from the first complete RTL through
 synthesis, floorplan, scan swap, power grid, global placement, scan
