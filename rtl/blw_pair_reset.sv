@@ -91,13 +91,33 @@ module blw_pair_reset (
     end
   end
 
-  for (genvar x = 0; x < 4; x++) begin : g_pair
-    blw_reset_mux u_pair_reset_mux (
-      .scan_mode        (scan_mode),
-      .functional_rst_n (pair_running[x]),
-      .pin_rst_n        (pin_rst_n),
-      .rst_n            (pair_rst_n[x])
-    );
-  end
+  // Pin reset in scan
+  blw_reset_mux u_pair_reset_mux_a (
+    .scan_mode        (scan_mode),
+    .functional_rst_n (pair_running[0]),
+    .pin_rst_n        (pin_rst_n),
+    .rst_n            (pair_rst_n[0])
+  );
+
+  blw_reset_mux u_pair_reset_mux_b (
+    .scan_mode        (scan_mode),
+    .functional_rst_n (pair_running[1]),
+    .pin_rst_n        (pin_rst_n),
+    .rst_n            (pair_rst_n[1])
+  );
+
+  blw_reset_mux u_pair_reset_mux_c (
+    .scan_mode        (scan_mode),
+    .functional_rst_n (pair_running[2]),
+    .pin_rst_n        (pin_rst_n),
+    .rst_n            (pair_rst_n[2])
+  );
+
+  blw_reset_mux u_pair_reset_mux_d (
+    .scan_mode        (scan_mode),
+    .functional_rst_n (pair_running[3]),
+    .pin_rst_n        (pin_rst_n),
+    .rst_n            (pair_rst_n[3])
+  );
 
 endmodule

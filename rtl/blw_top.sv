@@ -344,49 +344,168 @@ module blw_top
   // Register banks and gate control of each pair
   // ===========================================================================
 
-  for (genvar x = 0; x < 4; x++) begin : g_pair
-    blw_reg_bank u_reg_bank (
-      .clk            (dsp_clk_root),
-      .rst_n          (dsp_rst_n),
-      .write_enable   (bank_write[x]),
-      .address        (bank_address),
-      .write_data     (bank_write_data),
-      .read_data      (bank_read_data[x]),
-      .pair_in_reset  (!pair_running[x]),
-      .gate_open      (gate_enable[x]),
-      .sts_err_power  (sts_err_power[x]),
-      .sts_gain       (sts_gain[x]),
-      .sts_baseline   (sts_baseline[x]),
-      .sts_clearing   (sts_clearing[x]),
-      .sts_idle       (sts_idle[x]),
-      .soft_reset     (soft_reset[x]),
-      .reg_tbl_adapt  (reg_tbl_adapt[x]),
-      .reg_gain_adapt (reg_gain_adapt[x]),
-      .reg_leak       (reg_leak[x]),
-      .reg_tbl_mu     (reg_tbl_mu[x]),
-      .reg_gain_mu    (reg_gain_mu[x]),
-      .reg_mon_window (reg_mon_window[x]),
-      .reg_level_p0   (reg_level_p0[x]),
-      .reg_level_p1   (reg_level_p1[x])
-    );
+  // Pair a
+  blw_reg_bank u_reg_bank_a (
+    .clk            (dsp_clk_root),
+    .rst_n          (dsp_rst_n),
+    .write_enable   (bank_write[0]),
+    .address        (bank_address),
+    .write_data     (bank_write_data),
+    .read_data      (bank_read_data[0]),
+    .pair_in_reset  (!pair_running[0]),
+    .gate_open      (gate_enable[0]),
+    .sts_err_power  (sts_err_power[0]),
+    .sts_gain       (sts_gain[0]),
+    .sts_baseline   (sts_baseline[0]),
+    .sts_clearing   (sts_clearing[0]),
+    .sts_idle       (sts_idle[0]),
+    .soft_reset     (soft_reset[0]),
+    .reg_tbl_adapt  (reg_tbl_adapt[0]),
+    .reg_gain_adapt (reg_gain_adapt[0]),
+    .reg_leak       (reg_leak[0]),
+    .reg_tbl_mu     (reg_tbl_mu[0]),
+    .reg_gain_mu    (reg_gain_mu[0]),
+    .reg_mon_window (reg_mon_window[0]),
+    .reg_level_p0   (reg_level_p0[0]),
+    .reg_level_p1   (reg_level_p1[0])
+  );
 
-    blw_pair_gate u_pair_gate (
-      .clk             (dsp_clk_root),
-      .rst_n           (dsp_rst_n),
-      .relock_rst_n    (relock_rst_n),
-      .stop_request    (stop_request[x]),
-      .table_in_flight (table_in_flight[x]),
-      .pair_running    (pair_running[x]),
-      .stop_synced     (stop_synced[x]),
-      .gate_enable     (gate_enable[x]),
-      .decision_enable (decision_enable[x]),
-      .output_enable   (output_enable[x]),
-      .awake           (pair_awake[x])
-    );
+  blw_pair_gate u_pair_gate_a (
+    .clk             (dsp_clk_root),
+    .rst_n           (dsp_rst_n),
+    .relock_rst_n    (relock_rst_n),
+    .stop_request    (stop_request[0]),
+    .table_in_flight (table_in_flight[0]),
+    .pair_running    (pair_running[0]),
+    .stop_synced     (stop_synced[0]),
+    .gate_enable     (gate_enable[0]),
+    .decision_enable (decision_enable[0]),
+    .output_enable   (output_enable[0]),
+    .awake           (pair_awake[0])
+  );
 
-    // Decisions held off after a wake
-    assign pair_dec_valid[x] = dec_valid_q && decision_enable[x];
-  end
+  // Pair b
+  blw_reg_bank u_reg_bank_b (
+    .clk            (dsp_clk_root),
+    .rst_n          (dsp_rst_n),
+    .write_enable   (bank_write[1]),
+    .address        (bank_address),
+    .write_data     (bank_write_data),
+    .read_data      (bank_read_data[1]),
+    .pair_in_reset  (!pair_running[1]),
+    .gate_open      (gate_enable[1]),
+    .sts_err_power  (sts_err_power[1]),
+    .sts_gain       (sts_gain[1]),
+    .sts_baseline   (sts_baseline[1]),
+    .sts_clearing   (sts_clearing[1]),
+    .sts_idle       (sts_idle[1]),
+    .soft_reset     (soft_reset[1]),
+    .reg_tbl_adapt  (reg_tbl_adapt[1]),
+    .reg_gain_adapt (reg_gain_adapt[1]),
+    .reg_leak       (reg_leak[1]),
+    .reg_tbl_mu     (reg_tbl_mu[1]),
+    .reg_gain_mu    (reg_gain_mu[1]),
+    .reg_mon_window (reg_mon_window[1]),
+    .reg_level_p0   (reg_level_p0[1]),
+    .reg_level_p1   (reg_level_p1[1])
+  );
+
+  blw_pair_gate u_pair_gate_b (
+    .clk             (dsp_clk_root),
+    .rst_n           (dsp_rst_n),
+    .relock_rst_n    (relock_rst_n),
+    .stop_request    (stop_request[1]),
+    .table_in_flight (table_in_flight[1]),
+    .pair_running    (pair_running[1]),
+    .stop_synced     (stop_synced[1]),
+    .gate_enable     (gate_enable[1]),
+    .decision_enable (decision_enable[1]),
+    .output_enable   (output_enable[1]),
+    .awake           (pair_awake[1])
+  );
+
+  // Pair c
+  blw_reg_bank u_reg_bank_c (
+    .clk            (dsp_clk_root),
+    .rst_n          (dsp_rst_n),
+    .write_enable   (bank_write[2]),
+    .address        (bank_address),
+    .write_data     (bank_write_data),
+    .read_data      (bank_read_data[2]),
+    .pair_in_reset  (!pair_running[2]),
+    .gate_open      (gate_enable[2]),
+    .sts_err_power  (sts_err_power[2]),
+    .sts_gain       (sts_gain[2]),
+    .sts_baseline   (sts_baseline[2]),
+    .sts_clearing   (sts_clearing[2]),
+    .sts_idle       (sts_idle[2]),
+    .soft_reset     (soft_reset[2]),
+    .reg_tbl_adapt  (reg_tbl_adapt[2]),
+    .reg_gain_adapt (reg_gain_adapt[2]),
+    .reg_leak       (reg_leak[2]),
+    .reg_tbl_mu     (reg_tbl_mu[2]),
+    .reg_gain_mu    (reg_gain_mu[2]),
+    .reg_mon_window (reg_mon_window[2]),
+    .reg_level_p0   (reg_level_p0[2]),
+    .reg_level_p1   (reg_level_p1[2])
+  );
+
+  blw_pair_gate u_pair_gate_c (
+    .clk             (dsp_clk_root),
+    .rst_n           (dsp_rst_n),
+    .relock_rst_n    (relock_rst_n),
+    .stop_request    (stop_request[2]),
+    .table_in_flight (table_in_flight[2]),
+    .pair_running    (pair_running[2]),
+    .stop_synced     (stop_synced[2]),
+    .gate_enable     (gate_enable[2]),
+    .decision_enable (decision_enable[2]),
+    .output_enable   (output_enable[2]),
+    .awake           (pair_awake[2])
+  );
+
+  // Pair d
+  blw_reg_bank u_reg_bank_d (
+    .clk            (dsp_clk_root),
+    .rst_n          (dsp_rst_n),
+    .write_enable   (bank_write[3]),
+    .address        (bank_address),
+    .write_data     (bank_write_data),
+    .read_data      (bank_read_data[3]),
+    .pair_in_reset  (!pair_running[3]),
+    .gate_open      (gate_enable[3]),
+    .sts_err_power  (sts_err_power[3]),
+    .sts_gain       (sts_gain[3]),
+    .sts_baseline   (sts_baseline[3]),
+    .sts_clearing   (sts_clearing[3]),
+    .sts_idle       (sts_idle[3]),
+    .soft_reset     (soft_reset[3]),
+    .reg_tbl_adapt  (reg_tbl_adapt[3]),
+    .reg_gain_adapt (reg_gain_adapt[3]),
+    .reg_leak       (reg_leak[3]),
+    .reg_tbl_mu     (reg_tbl_mu[3]),
+    .reg_gain_mu    (reg_gain_mu[3]),
+    .reg_mon_window (reg_mon_window[3]),
+    .reg_level_p0   (reg_level_p0[3]),
+    .reg_level_p1   (reg_level_p1[3])
+  );
+
+  blw_pair_gate u_pair_gate_d (
+    .clk             (dsp_clk_root),
+    .rst_n           (dsp_rst_n),
+    .relock_rst_n    (relock_rst_n),
+    .stop_request    (stop_request[3]),
+    .table_in_flight (table_in_flight[3]),
+    .pair_running    (pair_running[3]),
+    .stop_synced     (stop_synced[3]),
+    .gate_enable     (gate_enable[3]),
+    .decision_enable (decision_enable[3]),
+    .output_enable   (output_enable[3]),
+    .awake           (pair_awake[3])
+  );
+
+  // Decisions held off after a wake
+  assign pair_dec_valid = {4{dec_valid_q}} & decision_enable;
 
   // ===========================================================================
   // Spine registers
