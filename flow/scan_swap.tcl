@@ -14,15 +14,17 @@ set scan_en [[$block findBTerm scan_en] getNet]
 # Flops
 # --------------------------------------------------------------------------
 # The scan flop has the pins of the plain one plus SCD and SCE, so each
-# flop is made anew under its own name and takes over its nets. SCD loops
-# back from Q until the chains are stitched by location, to avoid one
-# tie net with thousands of loads before placement.
+# flop is made anew under its own name, in its own placement group, and
+# takes over its nets. SCD loops back from Q until the chains are stitched
+# by location, to avoid one tie net with thousands of loads before
+# placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_dfrbp*_1 $master]} continue
 
     set name   [$inst getName]
+    set group  [$inst getGroup]
     set nets   {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -33,6 +35,9 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
 
     set flop [odb::dbInst_create $block $scan_ff $name]
+    if {$group ne "NULL"} {
+        $group addInst $flop
+    }
     dict for {pin net} $nets {
         [$flop findITerm $pin] connect $net
     }

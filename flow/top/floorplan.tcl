@@ -59,6 +59,32 @@ set pair_top [expr {$south_margin + $pair_height}]
 create_blockage -region [list 0 0 $die_width $pair_top]
 
 # --------------------------------------------------------------------------
+# Port registers
+# --------------------------------------------------------------------------
+# The input registers of samples and transmit symbols are kept to the west
+# end of the spine, and those of decisions and restored samples to the
+# east end, each beside its pins. Other cells may share these regions.
+proc end_region {name patterns x_low x_high} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x_low * $::dbu)}] [expr {round($::spine_low * $::dbu)}] \
+        [expr {round($x_high * $::dbu)}] [expr {round($::die_height * $::dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach pattern $patterns {
+        foreach inst [$::block getInsts] {
+            if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+                $group addInst $inst
+                incr count
+            }
+        }
+    }
+    puts "floorplan: $count port registers in $name"
+}
+end_region west_ports $west_registers 0 $end_region_width
+end_region east_ports $east_registers [expr {$die_width - $end_region_width}] $die_width
+
+# --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
 # Samples and transmit symbols enter at the west end of the spine, and

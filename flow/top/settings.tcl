@@ -15,6 +15,11 @@ set pair_channel        20.0
 set spine_channel       20.0
 set spine_height        180.0
 
+# Port registers stand at the ends of the spine, beside their pins.
+set west_registers      {rx_sample_q* rx_valid_q* tx_symbol_q*}
+set east_registers      {dec_symbol_q* dec_valid_q* out_sample* out_valid*}
+set end_region_width    240.0
+
 # --------------------------------------------------------------------------
 # Pins and layers
 # --------------------------------------------------------------------------
