@@ -362,13 +362,20 @@ Code    Name       Meaning
 0x04    TIMEOUT    no answer from the ``dsp_clk`` side within 256 cycles
 ======  =========  ===========================================================
 
-For TBL_LOAD the status is OK if every word was written, BUSY if any was
-refused, and REFUSED if any could not be queued. Words that were written
-stay written.
+Where several status codes apply, MALFORMED wins over REFUSED, REFUSED
+over BUSY and BUSY over OK. For TBL_LOAD the status is OK if every word was
+written, BUSY if any was refused by the pair, and REFUSED if a word could
+not be queued. A TBL_LOAD that turns out MALFORMED (cut inside a word, or
+too long) still writes the complete words before the fault, and its data
+gives their number. Words that were written stay written. When the last
+command of a packet cannot be queued, the answer REFUSED is sent at once
+with data 0, even if earlier words of the packet were queued and will
+still be written.
 
 The decoder handles one packet at a time. A packet whose start byte arrives
-while an earlier packet is being received, is waiting for its answer or is
-having its response sent is ignored and gets no response. A byte with
+while an earlier packet is waiting for its answer or is having its response
+sent, up to and including the cycle of ``cfg_out_end``, is ignored and gets
+no response. A start byte in the next cycle is accepted. A byte with
 ``cfg_in_valid`` high outside a packet is ignored. A start byte inside a
 packet begins a new packet, and the unfinished one gets no response.
 
@@ -399,8 +406,9 @@ Address  Name         Type  Fields                                            Re
 =======  ===========  ====  ================================================  ============
 
 Bits of a RW register that no field uses read 0. Every field of a register
-changes at the same edge, and the partition sees the new value at its input
-register exactly two ``dsp_clk`` edges after the bank register loads. A
+changes at the same edge, and the bank drives the partition's ``reg_*``
+pins straight from its registers, so the partition's input register takes
+the new value at the first edge after the bank register loads. A
 pair that is stopped sees it at its first edge after the gate opens.
 SOFT_RESET holds the pair in reset while it is 1 (section 6.2).
 
@@ -418,7 +426,8 @@ A ``cfg_rst_n`` pulse therefore never stores a torn command.
 The ``dsp_clk`` side executes one command per cycle in order. A register
 write or read takes one cycle. A table command for pair x is answered BUSY by
 the top without a request on ``tbl_*`` while the pair's gate is closed, its
-stop request is asserted or its reset is asserted. Otherwise it raises
+stop request (as synchronized into ``dsp_clk``) is asserted or its reset is
+asserted. Otherwise it raises
 ``tbl_req``, and several requests may be in flight. If the pair's reset is
 asserted while requests are in flight, they end as BUSY and the pair's later
 acknowledges are ignored until its reset has ended.
@@ -426,7 +435,8 @@ acknowledges are ignored until its reset has ended.
 When the last command of a packet has completed, the ``dsp_clk`` side
 returns a response with the packet's 4-bit sequence tag through a toggle
 handshake. The ``cfg_clk`` side waits up to 256 cycles for the response with
-its own tag and otherwise sends TIMEOUT. A response with another tag is
+its own tag, counted from the cycle in which the decoder takes the
+packet's last byte, and otherwise sends TIMEOUT. A response with another tag is
 dropped. The tag counter is reset by ``rst_n`` only.
 
 While ``dsp_clk`` is lost (section 6.3), as seen through a synchronizer in
@@ -466,6 +476,8 @@ asynchronously with ``rst_n`` or the clock-loss flag, and synchronously one
 edge after SOFT_RESET is written 1. It releases at an edge at which
 SOFT_RESET is 0 and a counter has seen 16 ``dsp_clk`` edges since ``rst_n``
 and the clock-loss flag were both released through a two-stage synchronizer.
+For ``rst_n`` rising in cycle c, with ``dsp_clk`` running, the pair resets
+release at edge c+19.
 
 A pair in reset drives 0 on every output. The table clear starts at its first
 edge after release. In scan mode every reset that a register drives is
@@ -516,7 +528,8 @@ because those decisions answer samples from before the stop.
 
 ``pwr_awake[x]`` is the pair's gate enable and reset state (1 when the gate
 is open and the reset released), registered in ``dsp_clk`` and synchronized
-into ``ref_clk`` through two stages.
+into ``ref_clk`` through two stages. The clock-loss flag clears that
+``dsp_clk`` register at once, because ``dsp_clk`` is not running to update it.
 
 The wake latency is counted from the ``dsp_clk`` cycle in which
 ``pwr_stop[x]`` (or ``pwr_lpi``) is first seen low at the port to the first
