@@ -2,3 +2,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct
 pair_place_first,blw_pair,detailed placement,0.420,0.000,0.090,0.0999,not routed,263384,49.7,838b772
 pair_place_depth28,blw_pair,detailed placement,0.482,0.000,0.011,0.0984,not routed,281961,49.8,e3d878d
 top_place_first,blw_top,detailed placement,2.709,0.000,0.212,0.0991,not routed,206911,21.5,e3d878d
+top_place_ports,blw_top,detailed placement,2.448,0.000,0.190,0.0980,not routed,208237,21.7,f8e73f3

@@ -2,9 +2,9 @@
 .. top_place_first.rst : first placement of the top
 .. ==========================================================================
 
-=====================
-Run top_place_first
-=====================
+=====================================
+Run top_place_first and top_place_ports
+=====================================
 
 The top was synthesized with ``blw_pair`` as a black box, and placed with
 the four partitions as blocks from the pair's abstract of run
@@ -49,6 +49,27 @@ the pairs had their budgets written per chain: a generated clock has no
 period while the constraints are read, so the first try gave those ports a
 zero delay. The first early run also called the pair's view typical only;
 the abstract stage now writes slow, typical and fast views.
+
+Port registers
+==============
+
+In the first run the timing-driven placer pulled the west input registers
+of ``rx_sample`` up to 890 um into the spine, toward the partitions that
+read them, where the plan puts them at the west end beside their pins.
+Run top_place_ports keeps the port registers in regions 240 um wide at
+each end of the spine.
+
+==============================  ===============  ===============
+Figure                          top_place_first  top_place_ports
+==============================  ===============  ===============
+``rx_sample_q`` x range         303 to 892 um    35 to 222 um
+``out_sample`` registers x      2,675 to 3,027   3,136 to 3,292
+worst setup slack               2.71 ns          2.45 ns
+tightest path into a partition  3.2 ns           3.2 ns
+==============================  ===============  ===============
+
+The utilization column of ``runs.csv`` gives, for the top, the density of
+its own cells in the spine's rows.
 
 Not checked
 ===========
