@@ -2,9 +2,9 @@
 .. top_place_first.rst : first placement of the top
 .. ==========================================================================
 
-=====================================
+=======================================
 Run top_place_first and top_place_ports
-=====================================
+=======================================
 
 The top was synthesized with ``blw_pair`` as a black box, and placed with
 the four partitions as blocks from the pair's abstract of run
