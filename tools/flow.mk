@@ -14,3 +14,6 @@ PNR_VERSION    = $(shell $(PNR) -version 2>/dev/null | head -1)
 
 # Sign-off command
 SIGNOFF       ?= signoff
+
+# Equivalence of a layout netlist with the RTL
+EQUIV         ?= bash tools/equiv.sh
