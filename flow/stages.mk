@@ -37,7 +37,7 @@ $(TOP)/%:  export FLOW_BLOCK_LIB_slow = $(PAIR)/abstract/blw_pair_slow.lib
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-pair floorplan-pair global-pair place-pair abstract-pair \
         synth-top floorplan-top global-top place-top ci-place check-floorplan \
-        check-floorplan-top check-floorplan-fails ci-place-top
+        check-floorplan-top check-floorplan-fails ci-place-top equiv-pair equiv-top
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -203,6 +203,18 @@ ci-place: $(PAIR)/global/global.odb
 ci-place-top: $(TOP)/global/global.odb
 	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,$(TOP_SDC),top_func)
 	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,constraints/blw_top.shift.sdc,top_shift)
+
+# The last netlist of the CI flow against the RTL, with scan_en at 0.
+equiv-pair: $(PAIR)/global/global.odb
+	@mkdir -p $(FLOW)/equiv/pair
+	@FLOW_IN=$< FLOW_OUT=$(FLOW)/equiv/pair $(PNR_RUN) flow/write_netlist.tcl > $(FLOW)/equiv/pair/write.log 2>&1
+	@$(EQUIV) blw_pair $(FLOW)/equiv/pair/netlist.v $(FLOW)/equiv/pair/check pclk - $(RTL)
+
+equiv-top: $(TOP)/global/global.odb
+	@mkdir -p $(FLOW)/equiv/top
+	@FLOW_IN=$< FLOW_OUT=$(FLOW)/equiv/top $(PNR_RUN) flow/write_netlist.tcl > $(FLOW)/equiv/top/write.log 2>&1
+	@$(EQUIV) blw_top $(FLOW)/equiv/top/netlist.v $(FLOW)/equiv/top/check \
+	    dsp_clk,cfg_clk,ref_clk blw_pair $(RTL)
 
 check-floorplan: $(PAIR)/place/place.odb
 	$(call run_check,scripts/check_floorplan.tcl,$(PAIR)/place/place.odb,pair,$(PAIR_SDC),pair_floorplan)
