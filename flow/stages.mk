@@ -12,7 +12,8 @@ RTL         := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(w
 PAIR_SDC    := constraints/blw_pair.func.sdc
 TOP_SDC     := constraints/blw_top.func.sdc
 PAIR_TCL    := flow/setup.tcl flow/pair/settings.tcl
-TOP_TCL     := flow/setup.tcl flow/top/settings.tcl
+TOP_TCL     := flow/setup.tcl flow/top/settings.tcl $(FLOW)/pair/abstract/blw_pair.lef \
+               $(FLOW)/pair/abstract/blw_pair_slow.lib
 SCAN_TCL    := flow/scan_swap.tcl
 STITCH_TCL  := flow/scan_stitch.tcl
 REPORT_TCL  := flow/report.tcl
@@ -121,6 +122,7 @@ $(PAIR)/report/timing.rpt: $(PAIR)/report/inputs
 
 $(PAIR)/abstract/inputs: $(PAIR)/place/place.odb flow/pair/abstract.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
 	$(stamp)
+$(PAIR)/abstract/blw_pair_slow.lib: $(PAIR)/abstract/blw_pair.lef ;
 $(PAIR)/abstract/blw_pair.lef: $(PAIR)/abstract/inputs
 	$(call run_stage,flow/pair/abstract.tcl,$(PAIR)/place/place.odb)
 	@mv $(@D)/log.txt $(@D)/log_slow.txt
@@ -141,8 +143,7 @@ $(TOP)/synth/inputs: $(RTL) $(SYNTH_SCRIPT) $(TOP_SDC) FORCE
 $(TOP)/synth/blw_top.v: $(TOP)/synth/inputs
 	$(call run_synth,blw_top,blw_pair)
 
-$(TOP)/floorplan/inputs: $(TOP)/synth/blw_top.v $(PAIR)/abstract/blw_pair.lef \
-                         flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) FORCE
+$(TOP)/floorplan/inputs: $(TOP)/synth/blw_top.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs
 	$(call run_stage,flow/top/floorplan.tcl,)
@@ -172,8 +173,7 @@ $(TOP)/place/inputs: $(TOP)/stitch/stitch.odb flow/top/place.tcl $(TOP_TCL) $(TO
 $(TOP)/place/place.odb: $(TOP)/place/inputs
 	$(call run_stage,flow/top/place.tcl,$(TOP)/stitch/stitch.odb)
 
-$(TOP)/report/inputs: $(TOP)/place/place.odb $(PAIR)/abstract/blw_pair.lef $(REPORT_TCL) \
-                      $(TOP_TCL) $(TOP_SDC) FORCE
+$(TOP)/report/inputs: $(TOP)/place/place.odb $(REPORT_TCL) $(TOP_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/report/timing.rpt: $(TOP)/report/inputs
 	$(call run_stage,$(REPORT_TCL),$(TOP)/place/place.odb)
