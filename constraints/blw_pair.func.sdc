@@ -56,8 +56,9 @@ set_max_transition 0.75 $outputs
 # from its last register to an output pin, and the top takes the rest:
 #   input delay  = 8.0 - 2.5 = 5.5 ns
 #   output delay = 8.0 - 2.0 = 6.0 ns
-# rst_n is launched by a pclk register of the top's spine and is timed as
-# data here, so that its recovery and removal close in one period.
+# rst_n is launched by a dsp_clk register in the top's spine, synchronous
+# to pclk, and is timed as data here, so that its recovery and removal
+# close in one period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival pclk]
 
