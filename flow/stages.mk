@@ -38,7 +38,7 @@ $(TOP)/%:  export FLOW_BLOCK_LIB_slow = $(PAIR)/abstract/blw_pair_slow.lib
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-pair floorplan-pair global-pair place-pair abstract-pair \
         synth-top floorplan-top global-top place-top ci-place check-floorplan \
-        check-floorplan-top check-floorplan-fails ci-place-top equiv-pair equiv-top
+        check-floorplan-top check-floorplan-fails ci-place-top equiv-pair equiv-top ci-place-fails
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -232,3 +232,14 @@ check-floorplan-fails: $(PAIR)/place/place.odb
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW)/checks/bad/check.txt 2>&1; \
 	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else grep -c "^FAIL" $(FLOW)/checks/bad/check.txt | sed 's/^/check_floorplan: failures on the spoiled floorplan: /'; fi
+
+# The CI check must fail on a spoiled copy of the pair's global placement.
+ci-place-fails: $(PAIR)/global/global.odb
+	@mkdir -p $(FLOW)/checks/bad
+	@FLOW_IN=$(PAIR)/global/global.odb FLOW_OUT=$(FLOW)/checks/bad \
+	    $(PNR_RUN) tests/cases/placed_bad.tcl > $(FLOW)/checks/bad/spoil_placed.txt 2>&1
+	@if FLOW_IN=$(FLOW)/checks/bad/placed_bad.odb FLOW_LEVEL=pair FLOW_DESIGN=blw_pair \
+	    FLOW_SDC=tests/cases/placed_bad_constraints.sdc \
+	    $(PNR_RUN) scripts/check_placed.tcl > $(FLOW)/checks/bad/check_placed.txt 2>&1; \
+	then echo "check_placed passed a spoiled placement"; exit 1; \
+	else grep -c "^FAIL" $(FLOW)/checks/bad/check_placed.txt | sed 's/^/check_placed: failures on the spoiled placement: /'; fi

@@ -70,8 +70,14 @@ Checks
 ``make ci-place`` passed in both modes: no unconstrained endpoint, no
 query that matched nothing, both SRAMs fixed inside the core on the grid
 with no rows under them, and every supply pin on its net.
-``make check-floorplan`` passed, and ``make check-floorplan-fails`` made it
-fail with 10 findings on the spoiled copy of ``tests/cases``. The early
+``make ci-place-fails`` made that check fail on a spoiled copy of the
+global placement (``tests/cases/placed_bad.tcl``): a query that matches
+nothing, outputs without a delay, copy C unfixed, off the grid, over rows
+and over copy U, and a VDD pin off its net. ``make check-floorplan``
+passed, and ``make check-floorplan-fails`` made it fail with 10 findings on
+the spoiled copy of ``tests/cases/floorplan_bad.tcl``. The netlist of
+global placement proved equal to the RTL with ``scan_en`` at 0
+(``make equiv-pair``). The early
 sign-off checks (lock, sdc, constrained, exceptions) passed on the placed
 DEF.
 
