@@ -17,3 +17,11 @@ SIGNOFF       ?= signoff
 
 # Equivalence of a layout netlist with the RTL
 EQUIV         ?= bash tools/equiv.sh
+
+# Tools that every flow step needs; a missing one stops the build
+FLOW_TOOLS    := gatesyn laypnr eqcheck poppy
+.PHONY: tool-check
+tool-check:
+	@for tool in $(FLOW_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "tool-check: $$tool not found"; exit 1; }; \
+	done
