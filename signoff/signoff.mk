@@ -1,0 +1,52 @@
+# ==========================================================================
+# signoff.mk : sign-off runs and the continuous-integration set
+# ==========================================================================
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff-function-pair signoff-function-top signoff-early-pair \
+        signoff-early-top signoff-pair signoff-top signoff ci
+
+# --------------------------------------------------------------------------
+# Function checks at each level
+# --------------------------------------------------------------------------
+# The pair is tested where it stands in the top's testbench, so both levels
+# run the same bench and mutants are drawn in each level's own modules.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+signoff-function-pair:
+	$(SIGNOFF) run signoff/blw_pair.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/pair_function
+
+signoff-function-top:
+	$(SIGNOFF) run signoff/blw_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
+
+# --------------------------------------------------------------------------
+# Early checks of constraints
+# --------------------------------------------------------------------------
+# The pair is judged on its global placement; the top, which CI does not
+# place, on its synthesized netlist.
+signoff-early-pair: $(PAIR)/global/global.odb
+	$(SIGNOFF) run signoff/blw_pair.toml --early $(PAIR)/global/global.def --out $(SIGNOFF_OUT)/pair_early
+
+signoff-early-top: $(TOP)/synth/blw_top.v
+	$(SIGNOFF) run signoff/blw_top.toml --early $(TOP)/synth/blw_top.v --out $(SIGNOFF_OUT)/top_early
+
+# --------------------------------------------------------------------------
+# Whole runs
+# --------------------------------------------------------------------------
+# One whole run at a time: the pair first, since the top's levels check
+# reads the pair's verdict.
+signoff-pair: pair
+	$(SIGNOFF) run signoff/blw_pair.toml --out $(SIGNOFF_OUT)/blw_pair
+
+signoff-top: top
+	$(SIGNOFF) run signoff/blw_top.toml --out $(SIGNOFF_OUT)/blw_top
+
+signoff: signoff-pair signoff-top
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+ci: signoff-function-pair signoff-function-top ci-place equiv-pair \
+    check-floorplan signoff-early-pair signoff-early-top
+	@echo "ci: every step passed"
