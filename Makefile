@@ -6,3 +6,4 @@
 
 include tools/flow.mk
 include flow/stages.mk
+include flow/pair_backend.mk

@@ -1,0 +1,35 @@
+# ==========================================================================
+# backend_settings.tcl : clock tree, repair and routing settings of the pair
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Ports
+# --------------------------------------------------------------------------
+set port_buffer           sg13g2_buf_2
+set port_cell_patterns    {sg13g2_buf_* sg13g2_dlygate* sg13g2_sdfrbp_*}
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The Liberty fanout limit of 8 holds on clock nets too. The partition's
+# share of the insertion budget is 2.3 ns and of the skew 0.35 ns, and the
+# tree is bounded well below the latter to leave room for routing.
+set cts_cluster_size      8
+set cts_cluster_diameter  60
+set cts_buffer_distance   150
+set cts_max_skew          0.20
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+set setup_margin          0.05
+set hold_margin           0.10
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+set port_diode            sg13g2_antennanp
+set route_adjustments     {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin        10
+set route_threads         8
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

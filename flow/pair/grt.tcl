@@ -1,0 +1,82 @@
+# ==========================================================================
+# grt.tcl : pair port diodes, global route and antenna repair
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/pair/settings.tcl
+source flow/pair/backend_settings.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Port diodes
+# --------------------------------------------------------------------------
+# The abstract that the top reads carries no antenna values, so the top's
+# wires into an input pin would go unchecked. Each input gets a diode
+# beside its pin, inside the partition.
+set diode_master [[ord::get_db] findMaster $port_diode]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[[$block getCoreArea] yMax] - [$diode_master getHeight]}]
+    set diode [odb::dbInst_create $block $diode_master port_diode_[$bterm getName]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+}
+puts "grt: $diodes port diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+# Capacity is cut most on Metal2, which the pins crowd, and on Metal3, the
+# lowest horizontal layer over the rows.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $::env(FLOW_OUT)/setup_paths_routed.rpt
+
+# --------------------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestion_repair.rpt
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+repair_antennas $port_diode -ratio_margin $antenna_margin
+check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $::env(FLOW_OUT)/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 3 > $::env(FLOW_OUT)/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(FLOW_OUT)/electrical.rpt
+source flow/pair/figures.tcl
+
+write_db  $::env(FLOW_OUT)/grt.odb
+write_def $::env(FLOW_OUT)/grt.def
+write_guides $::env(FLOW_OUT)/grt.guide
