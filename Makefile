@@ -7,3 +7,4 @@
 include tools/flow.mk
 include flow/stages.mk
 include flow/pair_backend.mk
+include tools/checks.mk
