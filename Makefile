@@ -8,3 +8,4 @@ include tools/flow.mk
 include flow/stages.mk
 include flow/pair_backend.mk
 include tools/checks.mk
+include flow/top_backend.mk

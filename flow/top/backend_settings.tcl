@@ -1,0 +1,32 @@
+# ==========================================================================
+# backend_settings.tcl : clock tree, repair and routing settings of the top
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The Liberty fanout limit of 8 holds on clock nets too. The top's share
+# of the skew is 0.35 ns, and the tree is bounded below it to leave room
+# for routing.
+set cts_cluster_size      8
+set cts_buffer_distance   150
+set cts_max_skew          0.30
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+# In shift the ports count from the mean arrival of every scan_clk
+# register, the partitions' too, which the top sees only through their
+# timing view. Flat timing put that mean up to 0.12 ns later at fast, so
+# the top's shift ports keep a wider hold margin.
+set setup_margin          0.05
+set hold_margin           0.05
+set shift_hold_margin     0.25
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+set pin_diode             sg13g2_antennanp
+set route_adjustments     {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+set antenna_margin        10
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,48 @@
+# ==========================================================================
+# cts_repair.tcl : top timing repair on the built trees
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+source flow/setup.tcl
+source flow/top/settings.tcl
+source flow/top/backend_settings.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------------
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints find once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Functional mode: setup at slow, hold at both corners. In a session of
+# two corners the generated pair clocks take the slow latency to their
+# gate at the fast corner too, so hold into the partitions is repaired
+# with up to 0.5 ns more than sign-off, one corner at a time, asks for.
+# Shift mode times the ports against the mean arrival of all three
+# domains under scan_clk, and only its hold is repaired.
+set mode [lindex [split [file tail $::env(FLOW_SDC)] .] 1]
+if {$mode eq "func"} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+} else {
+    repair_timing -hold -hold_margin $shift_hold_margin
+}
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "cts: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_db  $::env(FLOW_OUT)/cts.odb
+write_def $::env(FLOW_OUT)/cts.def

@@ -1,0 +1,98 @@
+# ==========================================================================
+# grt.tcl : top partition pin diodes, global route and repair
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/top/settings.tcl
+source flow/top/backend_settings.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Diodes at the partitions
+# --------------------------------------------------------------------------
+# The partition's abstract carries no antenna values, so the check sees
+# neither the gates behind its inputs nor that its outputs reach a
+# diffusion only through its own metal. A diode stands beside each
+# partition input pin, on the top's side, and beside each gate input that
+# a partition output drives.
+set diode_master [[ord::get_db] findMaster $pin_diode]
+set diode_count  0
+
+proc add_diode {net name x y} {
+    set diode [odb::dbInst_create $::block $::diode_master $name]
+    $diode setLocation [expr {max($x - [$::diode_master getWidth] / 2, 0)}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr ::diode_count
+}
+
+foreach pair $pair_names {
+    set inst [$block findInst $pair]
+    set pair_top [[$inst getBBox] yMax]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin  [[$iterm getMTerm] getName]
+        set name [string map {[ _ ] {}} ${pair}_$pin]
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net pin_diode_$name [expr {([$box xMin] + [$box xMax]) / 2}] $pair_top
+            continue
+        }
+        set load 0
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal]} continue
+            lassign [[$other getInst] getLocation] x y
+            add_diode $net load_diode_${name}_[incr load] $x $y
+        }
+    }
+}
+puts "grt: $diode_count diodes at the partitions"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+# Capacity is cut most on Metal2, which the pins crowd, and on Metal3, the
+# lowest horizontal layer over the rows.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts [format "grt: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# --------------------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------------------
+# Functional mode, setup at slow and hold at both corners, as after the
+# tree.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestion_repair.rpt
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+repair_antennas $pin_diode -ratio_margin $antenna_margin
+check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt
+
+estimate_parasitics -global_routing
+puts [format "grt: repaired setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_db     $::env(FLOW_OUT)/grt.odb
+write_def    $::env(FLOW_OUT)/grt.def
+write_guides $::env(FLOW_OUT)/grt.guide

@@ -1,0 +1,247 @@
+# ==========================================================================
+# top_backend.mk : top clock tree, routing, GDS and hand-off views
+# ==========================================================================
+
+TOP_THREADS    ?= 8
+
+# --------------------------------------------------------------------------
+# Pair views
+# --------------------------------------------------------------------------
+# The top is built on the pair's final views once its back end has written
+# them, and on the placed abstract before that. The top's stages from the
+# floorplan on then hash the views that they read, so that new views
+# rebuild the top.
+TOP_PAIR_FINAL := $(PAIR)/views
+TOP_PAIR_VIEWS := $(if $(wildcard $(TOP_PAIR_FINAL)/blw_pair.lef),$(TOP_PAIR_FINAL),$(PAIR)/abstract)
+TOP_PAIR_LEF   := $(TOP_PAIR_VIEWS)/blw_pair.lef
+TOP_PAIR_LIBS  := $(TOP_PAIR_VIEWS)/blw_pair_slow.lib $(TOP_PAIR_VIEWS)/blw_pair_fast.lib
+
+$(TOP)/%: export FLOW_BLOCK_LEF      = $(TOP_PAIR_LEF)
+$(TOP)/%: export FLOW_BLOCK_LIB_slow = $(TOP_PAIR_VIEWS)/blw_pair_slow.lib
+$(TOP)/%: export FLOW_BLOCK_LIB_fast = $(TOP_PAIR_VIEWS)/blw_pair_fast.lib
+$(TOP)/%: export FLOW_THREADS        = $(TOP_THREADS)
+
+ifeq ($(TOP_PAIR_VIEWS),$(TOP_PAIR_FINAL))
+$(TOP)/floorplan/inputs $(TOP)/scan/inputs $(TOP)/pdn/inputs $(TOP)/global/inputs \
+$(TOP)/stitch/inputs $(TOP)/place/inputs $(TOP)/report/inputs: $(TOP_PAIR_LEF) $(TOP_PAIR_LIBS)
+endif
+
+TOP_SHIFT_SDC  := constraints/blw_top.shift.sdc
+KLAYOUT        ?= klayout
+TOP_PLATFORM    = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_KIT_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOP_LEFS        = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(TOP_KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(TOP_PAIR_LEF)
+TOP_LAYOUTS     = $(TOP_KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(TOP_KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+TOP_BACKEND    := flow/setup.tcl flow/top/settings.tcl flow/top/backend_settings.tcl \
+                  $(TOP_PAIR_LEF) $(TOP_PAIR_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC)
+
+# A layout stage of the top in both corners: $(1) is its script, $(2) the
+# checkpoint that it reads, $(3) the constraints and $(4) the log's name.
+define top_stage
+@echo "stage $(@D) $(4)"
+@FLOW_IN=$(2) FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" FLOW_SDC=$(3) \
+    $(PNR_RUN) $(1) > $(@D)/$(4).log 2>&1 || { tail -40 $(@D)/$(4).log; exit 1; }
+endef
+
+.PHONY: cts-top grt-top route-top gds-top top
+
+top: route-top gds-top doc/images/blw_top_routed.png
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+cts-top: $(TOP)/cts/cts.odb $(TOP)/cts/timing.rpt
+
+# The trees are built under the shift constraints, in which scan_clk
+# reaches every domain, and timing is repaired under the functional ones.
+$(TOP)/cts/inputs: $(TOP)/place/place.odb flow/top/cts.tcl flow/top/cts_repair.tcl \
+                   $(TOP_BACKEND) FORCE
+	$(stamp)
+$(TOP)/cts/cts.odb: $(TOP)/cts/inputs
+	$(call top_stage,flow/top/cts.tcl,$(TOP)/place/place.odb,$(TOP_SHIFT_SDC),tree)
+	$(call top_stage,flow/top/cts_repair.tcl,$(@D)/tree.odb,$(TOP_SDC),func)
+	$(call top_stage,flow/top/cts_repair.tcl,$(@D)/cts.odb,$(TOP_SHIFT_SDC),shift)
+
+$(TOP)/cts/timing.rpt: $(TOP)/cts/cts.odb flow/top/timing.tcl
+	$(call top_report,$(TOP)/cts/cts.odb,placement)
+
+# --------------------------------------------------------------------------
+# Stage reports
+# --------------------------------------------------------------------------
+# Each mode and corner in a session of its own. $(1) is the checkpoint, $(2)
+# the parasitics (placement, global or a SPEF file of each corner, with
+# CORNER in its name).
+define top_report
+@for mode in func shift; do for corner in slow fast; do \
+    FLOW_IN=$(1) FLOW_OUT=$(@D) FLOW_CORNERS=$$corner FLOW_SDC=constraints/blw_top.$$mode.sdc \
+    FLOW_ROUTED=$(2) FLOW_SPEF=$(if $(filter %.spef,$(2)),$(subst CORNER,$$corner,$(2))) \
+    $(PNR_RUN) flow/top/timing.tcl > $(@D)/timing_$${mode}_$$corner.log 2>&1 \
+    || { tail -20 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; done; done
+@cat $(@D)/summary_func_*.txt $(@D)/summary_shift_*.txt > $@.tmp
+@mv $@.tmp $@
+@cat $@
+endef
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+# Global route stops on overflow, so a detailed route starts only from a
+# clean one, and the timing there is judged before it.
+grt-top: $(TOP)/grt/grt.odb $(TOP)/grt/timing.rpt
+
+$(TOP)/grt/inputs: $(TOP)/cts/cts.odb flow/top/grt.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+$(TOP)/grt/grt.odb: $(TOP)/grt/inputs
+	$(call top_stage,flow/top/grt.tcl,$(TOP)/cts/cts.odb,$(TOP_SDC),grt)
+	@grep -E "^grt:|GRT-0018|overflow" $(@D)/grt.log | tail -6
+
+$(TOP)/grt/timing.rpt: $(TOP)/grt/grt.odb flow/top/timing.tcl
+	$(call top_report,$(TOP)/grt/grt.odb,global)
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+route-top: $(TOP)/route/route.odb $(TOP)/views/blw_top.v $(TOP)/route/timing.rpt
+
+$(TOP)/route/inputs: $(TOP)/grt/grt.odb flow/top/route.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+$(TOP)/route/route.odb: $(TOP)/route/inputs
+	@mkdir -p $(@D)
+	$(call top_stage,flow/top/route.tcl,$(TOP)/grt/grt.odb,$(TOP_SDC),route)
+	@grep -E "DRT-0199|ANT-000" $(@D)/route.log | tail -3
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+# Netlist, parasitics, abstract and a timing view of each corner, each
+# corner in a session of its own, and the constraints of both modes.
+$(TOP)/views/inputs: $(TOP)/route/route.odb flow/top/views.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+$(TOP)/views/blw_top.spef $(TOP)/views/blw_top.lef: $(TOP)/views/blw_top.v ;
+$(TOP)/views/blw_top.v: $(TOP)/views/inputs
+	@echo "stage $(@D)"
+	@for corner in slow typ fast; do \
+	    FLOW_IN=$(TOP)/route/route.odb FLOW_OUT=$(@D) FLOW_CORNERS=$$corner FLOW_SDC=$(TOP_SDC) \
+	    $(PNR_RUN) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; done
+	@cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(@D)/
+
+$(TOP)/route/timing.rpt: $(TOP)/views/blw_top.spef flow/top/timing.tcl
+	$(call top_report,$(TOP)/route/route.odb,$(TOP)/views/blw_top.spef)
+
+# --------------------------------------------------------------------------
+# GDS and picture
+# --------------------------------------------------------------------------
+# The partitions' cells are the pair's own GDS, merged with the kit's cells.
+gds-top: $(TOP)/gds/blw_top.gds
+
+$(TOP)/gds/inputs: $(TOP)/route/route.odb flow/top/gds.py $(TOP_PAIR_LEF) $(TOP_PAIR_VIEWS)/blw_pair.gds FORCE
+	$(stamp)
+$(TOP)/gds/blw_top.gds: $(TOP)/gds/inputs
+	@echo "stage $(@D)"
+	@$(KLAYOUT) -zz -r flow/top/gds.py -rd routed=$(TOP)/route/route.def -rd gds=$@ \
+	    -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd map=$(TOP_PLATFORM)/sg13g2.map \
+	    -rd blocks=blw_pair -rd block_layouts=$(TOP_PAIR_VIEWS)/blw_pair.gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# The committed picture is made here from the GDS.
+doc/images/blw_top_routed.png: $(TOP)/gds/blw_top.gds flow/top/picture.py
+	@mkdir -p $(@D)
+	@$(KLAYOUT) -zz -r flow/top/picture.py -rd gds=$< -rd png=$@ -rd lyp=$(TOP_PLATFORM)/sg13g2.lyp
+
+# --------------------------------------------------------------------------
+# Flat checks
+# --------------------------------------------------------------------------
+# Timing across the hierarchy, dsp_clk insertion and skew across the top
+# and the partitions, and the partition's utilization. Each reads the
+# final netlist and parasitics of both levels.
+include tools/checks_timing.mk
+
+.PHONY: flat-timing clock-check utilization top-checks \
+        flat-timing-fails clock-check-fails utilization-fails
+
+CHECKS             := $(FLOW)/checks/top
+CHECK_TOP_NETLIST  ?= $(TOP)/views/blw_top.v
+CHECK_TOP_SPEF     ?= $(TOP)/views/blw_top.spef
+CHECK_PAIR_NETLIST ?= $(TOP_PAIR_FINAL)/blw_pair.v
+CHECK_PAIR_SPEF    ?= $(TOP_PAIR_FINAL)/blw_pair.spef
+CHECK_PAIR_ODB     ?= $(PAIR)/route/route.odb
+CHECK_INPUTS        = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PAIR_NETLIST) $(CHECK_PAIR_SPEF)
+
+# $(1) is the script, $(2) the corner, $(3) the mode, $(4) the partition's
+# parasitics and $(5) the log's name. A failing check leaves its log.
+define flat_check
+@mkdir -p $(CHECKS)
+@CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_PAIR_SPEF=$(4) CHECK_OUT=$(CHECKS) \
+    CHECK_THREADS=$(CHECK_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+    CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) \
+    $(CHECK_TIMER) $(1) > $(CHECKS)/$(5).log 2>&1; status=$$?; \
+    grep -E "^(PASS|FAIL)|^Error" $(CHECKS)/$(5).log || echo "FAIL $(5): no verdict"; \
+    test $$status -eq 0 && grep -q "^PASS" $(CHECKS)/$(5).log
+endef
+
+flat-timing: $(CHECK_INPUTS)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	    $(MAKE) -s flat-timing-one MODE=$$mode CORNER=$$corner || status=1; done; done; exit $$status
+
+.PHONY: flat-timing-one
+flat-timing-one:
+	$(call flat_check,scripts/flat_timing.tcl,$(CORNER),$(MODE),$(CHECK_PAIR_SPEF),flat_$(MODE)_$(CORNER))
+
+clock-check: $(CHECK_INPUTS)
+	@status=0; for corner in slow fast; do \
+	    $(MAKE) -s clock-check-one CORNER=$$corner || status=1; done; \
+	cat $(CHECKS)/clock_slow.rpt $(CHECKS)/clock_fast.rpt 2>/dev/null; exit $$status
+
+.PHONY: clock-check-one
+clock-check-one:
+	$(call flat_check,scripts/clock_check.tcl,$(CORNER),func,$(CHECK_PAIR_SPEF),clock_$(CORNER))
+
+utilization: $(CHECK_PAIR_ODB)
+	@mkdir -p $(CHECKS)
+	@CHECK_PAIR_ODB=$< $(CHECK_TIMER) scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|cells)|^Error" $(CHECKS)/utilization.log; exit $$status
+
+top-checks:
+	@status=0; for check in flat-timing clock-check utilization; do \
+	    $(MAKE) -s $$check || status=1; done; exit $$status
+
+# --------------------------------------------------------------------------
+# Each check on a spoiled input
+# --------------------------------------------------------------------------
+# The partition's parasitics eight times heavier must fail flat timing
+# and the clock check, and six points of cells added must fail the
+# utilization check. Each target fails if its check passes.
+$(CHECKS)/bad/blw_pair_heavier.spef: $(CHECK_PAIR_SPEF) tests/cases/spef_heavier.tcl
+	@mkdir -p $(@D)
+	@$(CHECK_TCLSH) tests/cases/spef_heavier.tcl $< $@ 8
+
+flat-timing-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef
+	@if $(MAKE) -s flat-timing-bad; then \
+	    echo "flat timing passed on a partition with heavier parasitics"; exit 1; \
+	else echo "flat timing failed on a partition with heavier parasitics, as it must"; fi
+
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	$(call flat_check,scripts/flat_timing.tcl,slow,func,$(CHECKS)/bad/blw_pair_heavier.spef,bad/flat_func_slow)
+
+clock-check-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef
+	@if $(MAKE) -s clock-check-bad; then \
+	    echo "clock check passed on a partition with heavier parasitics"; exit 1; \
+	else echo "clock check failed on a partition with heavier parasitics, as it must"; fi
+
+.PHONY: clock-check-bad
+clock-check-bad:
+	$(call flat_check,scripts/clock_check.tcl,slow,func,$(CHECKS)/bad/blw_pair_heavier.spef,bad/clock_slow)
+
+utilization-fails: $(CHECK_PAIR_ODB) tests/cases/utilization_spoil.tcl
+	@mkdir -p $(CHECKS)/bad
+	@FLOW_IN=$< FLOW_OUT=$(CHECKS)/bad $(CHECK_TIMER) tests/cases/utilization_spoil.tcl \
+	    > $(CHECKS)/bad/utilization_spoil.log 2>&1 || { tail -5 $(CHECKS)/bad/utilization_spoil.log; exit 1; }
+	@if CHECK_PAIR_ODB=$(CHECKS)/bad/utilization_spoil.odb $(CHECK_TIMER) scripts/utilization.tcl \
+	    > $(CHECKS)/bad/utilization.log 2>&1; then \
+	    echo "utilization check passed on a partition with cells added"; exit 1; \
+	else grep -E "^FAIL" $(CHECKS)/bad/utilization.log | head -1; \
+	    echo "utilization check failed on a partition with cells added, as it must"; fi
