@@ -2,7 +2,7 @@
 # checks.mk : four-state reset and scan shift checks
 # ==========================================================================
 
-CHECKS       := build/checks
+CHECK_BUILD  := build/checks
 LEVEL        ?= pair
 SCAN_STAGE   ?= stitch
 
@@ -22,8 +22,8 @@ CHECK_RTL    := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(
 # NETLIST, if given, lists the top's netlist and the pair's, which then
 # stand in for the RTL. A run passes only on its closing PASS line, so a
 # crash or an early end fails.
-XPROP_DIR    := $(CHECKS)/xprop/$(if $(NETLIST),netlist,rtl)
-XPROP_BAD    := $(CHECKS)/xprop/bad
+XPROP_DIR    := $(CHECK_BUILD)/xprop/$(if $(NETLIST),netlist,rtl)
+XPROP_BAD    := $(CHECK_BUILD)/xprop/bad
 
 # $(1) is the folder and $(2) the design files.
 xprop_check = mkdir -p $(1) \
@@ -59,8 +59,8 @@ xprop-fails:
 # the same stage for all four partitions. Each netlist is shifted twice:
 # in four states with the kit's cell models, and in two states from random
 # register values with cell models made from Liberty.
-SCAN_DIR     := $(CHECKS)/scan/$(SCAN_STAGE)
-SCAN_MODELS  := $(CHECKS)/scan/sg13g2_liberty.v
+SCAN_DIR     := $(CHECK_BUILD)/scan/$(SCAN_STAGE)
+SCAN_MODELS  := $(CHECK_BUILD)/scan/sg13g2_liberty.v
 SCAN_LIBRARY := $(SCAN_MODELS) tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS)
 SCAN_NETLIST_pair := $(SCAN_DIR)/blw_pair.v
 SCAN_NETLIST_top  := $(SCAN_DIR)/blw_top.v $(SCAN_DIR)/blw_pair.v
