@@ -2,7 +2,7 @@
 # checks.mk : simulator commands of the reset and scan checks
 # ==========================================================================
 
-CHECK_THREADS ?= 3
+SIM_THREADS   ?= 3
 SEED          ?= 1
 
 # --------------------------------------------------------------------------
@@ -16,7 +16,7 @@ SIM           ?= poppy
 SIM_VERSION    = $(shell $(SIM) --version 2>/dev/null | head -1)
 
 four_state_sim = $(SIM) sim -f $(1) -nospecify +define+FUNCTIONAL $(addprefix +define+,$(5)) \
-                     $(addprefix -I,$(4)) --top $(2) --seed $(SEED) --threads $(CHECK_THREADS) \
+                     $(addprefix -I,$(4)) --top $(2) --seed $(SEED) --threads $(SIM_THREADS) \
                      $(6) > $(3) 2>&1
 
 # --------------------------------------------------------------------------
@@ -29,7 +29,7 @@ four_state_sim = $(SIM) sim -f $(1) -nospecify +define+FUNCTIONAL $(addprefix +d
 VERILATOR     ?= verilator
 VERILATOR_VERSION = $(shell $(VERILATOR) --version 2>/dev/null | head -1)
 
-two_state_build = $(VERILATOR) --binary --timing --build-jobs $(CHECK_THREADS) \
+two_state_build = $(VERILATOR) --binary --timing --build-jobs $(SIM_THREADS) \
                       --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
                       -DFUNCTIONAL $(addprefix -D,$(5)) $(addprefix -I,$(4)) \
                       --top-module $(2) --Mdir $(3) -f $(1)
