@@ -5,7 +5,7 @@
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff-function-pair signoff-function-top signoff-early-pair \
-        signoff-early-top signoff-pair signoff-top signoff ci
+        signoff-early-top signoff-pair signoff-top own-checks signoff ci
 
 # --------------------------------------------------------------------------
 # Function checks at each level
@@ -42,7 +42,18 @@ signoff-pair: pair
 signoff-top: top
 	$(SIGNOFF) run signoff/blw_top.toml --out $(SIGNOFF_OUT)/blw_top
 
-signoff: signoff-pair signoff-top
+# The project's own checks of what the command leaves to it: flat timing
+# across the levels, insertion and skew, utilization, the four-state reset
+# simulation and the scan shift through every chain.
+own-checks: top
+	$(MAKE) xprop
+	$(MAKE) scan-sim LEVEL=pair
+	$(MAKE) scan-sim LEVEL=top
+	$(MAKE) flat-timing
+	$(MAKE) clock-check
+	$(MAKE) utilization
+
+signoff: signoff-pair signoff-top own-checks
 
 # --------------------------------------------------------------------------
 # Continuous integration
