@@ -13,13 +13,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Port buffers
 # --------------------------------------------------------------------------
 # A port whose net also reaches logic or several cells gets a buffer of
-# its own, so that the top sees one known load and drive. The port moves
-# to a new net between the buffer and the pin, and pclk is left to the
-# tree.
-set block        [ord::get_db_block]
-set buffer       [[ord::get_db] findMaster $port_buffer]
-set core_top     [[$block getCoreArea] yMax]
-set buffered     0
+# its own, so that the top sees one known load and drive. The cells move
+# to a new inner net behind the buffer, and the port keeps its net and
+# name. pclk is left to the tree.
+set block    [ord::get_db_block]
+set buffer   [[ord::get_db] findMaster $port_buffer]
+set core_top [[$block getCoreArea] yMax]
+set buffered 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "pclk"} continue
     set net [$bterm getNet]
@@ -34,17 +34,19 @@ foreach bterm [$block getBTerms] {
     }
     if {$plain} continue
 
-    set name     [$bterm getName]
-    set cell     [odb::dbInst_create $block $buffer port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
-    $bterm disconnect
-    $bterm connect $port_net
+    set label [string map {[ _ ] {}} [$bterm getName]]
+    set cell  [odb::dbInst_create $block $buffer port_buffer_$label]
+    set inner [odb::dbNet_create $block port_inner_$label]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$cell findITerm A] connect $port_net
-        [$cell findITerm X] connect $net
-    } else {
         [$cell findITerm A] connect $net
-        [$cell findITerm X] connect $port_net
+        [$cell findITerm X] connect $inner
+    } else {
+        [$cell findITerm A] connect $inner
+        [$cell findITerm X] connect $net
     }
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     $cell setLocation [$pin_box xMin] [expr {$core_top - [$buffer getHeight]}]
