@@ -103,7 +103,8 @@ $(TOP)/grt/timing.rpt: $(TOP)/grt/grt.odb flow/top/timing.tcl
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
-route-top: $(TOP)/route/route.odb $(TOP)/views/blw_top.v $(TOP)/route/timing.rpt
+route-top: $(TOP)/cts/timing.rpt $(TOP)/grt/timing.rpt $(TOP)/route/route.odb \
+           $(TOP)/views/blw_top.v $(TOP)/route/timing.rpt
 
 $(TOP)/route/inputs: $(TOP)/grt/grt.odb flow/top/route.tcl $(TOP_BACKEND) FORCE
 	$(stamp)

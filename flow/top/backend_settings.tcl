@@ -15,13 +15,14 @@ set cts_max_skew          0.30
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
-# In shift the ports count from the mean arrival of every scan_clk
+# In shift the outputs count from the mean arrival of every scan_clk
 # register, the partitions' too, which the top sees only through their
 # timing view. Flat timing put that mean up to 0.12 ns later at fast, so
-# the top's shift ports keep a wider hold margin.
+# the top's outputs keep a wider hold margin in shift.
 set setup_margin          0.05
 set hold_margin           0.05
-set shift_hold_margin     0.25
+set shift_output_margin   0.20
+set output_delay_cell     sg13g2_dlygate4sd3_1
 
 # --------------------------------------------------------------------------
 # Routing

@@ -34,9 +34,32 @@ set mode [lindex [split [file tail $::env(FLOW_SDC)] .] 1]
 if {$mode eq "func"} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-} else {
-    repair_timing -hold -hold_margin $shift_hold_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# --------------------------------------------------------------------------
+# Output hold in shift
+# --------------------------------------------------------------------------
+# An output short of its wider margin gets a delay cell ahead of its pin,
+# in up to three rounds.
+if {$mode eq "shift"} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        set short {}
+        foreach port [all_outputs] {
+            if {[get_property $port slack_min] < $shift_output_margin} {
+                lappend short [get_full_name $port]
+            }
+        }
+        puts "cts: round $round, [llength $short] outputs short of $shift_output_margin ns of hold in shift"
+        if {![llength $short]} break
+        foreach name $short {
+            set net [[$block findBTerm $name] getNet]
+            insert_buffer -net [$net getName] -buffer_cell $output_delay_cell \
+                -buffer_name shift_hold -net_name shift_hold
+        }
+        estimate_parasitics -placement
+    }
 }
 detailed_placement
 check_placement -verbose
