@@ -14,9 +14,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # --------------------------------------------------------------------------
 # Port diodes
 # --------------------------------------------------------------------------
-# The abstract that the top reads carries no antenna values, so the top's
-# wires into an input pin would go unchecked. Each input gets a diode
-# beside its pin, inside the partition.
+# The top's wires into an input pin are checked only against what the
+# abstract states, so each input gets a diode beside its pin, inside the
+# partition. Names take no brackets, which parasitics readers would take
+# for a bus index.
 set diode_master [[ord::get_db] findMaster $port_diode]
 set diodes 0
 foreach bterm [$block getBTerms] {
@@ -26,7 +27,8 @@ foreach bterm [$block getBTerms] {
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {[[$block getCoreArea] yMax] - [$diode_master getHeight]}]
-    set diode [odb::dbInst_create $block $diode_master port_diode_[$bterm getName]]
+    set label [string map {[ _ ] {}} [$bterm getName]]
+    set diode [odb::dbInst_create $block $diode_master port_diode_$label]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
