@@ -9,3 +9,4 @@ include flow/stages.mk
 include flow/pair_backend.mk
 include tools/checks.mk
 include flow/top_backend.mk
+include tb/bench.mk

@@ -1,0 +1,109 @@
+{
+  "top": "blw_top",
+  "files": [
+    "rtl/blw_pkg.sv",
+    "rtl/blw_cfg_pkg.sv",
+    "rtl/blw_aligner.sv",
+    "rtl/blw_canceller.sv",
+    "rtl/blw_cfg_decoder.sv",
+    "rtl/blw_clock_gate.sv",
+    "rtl/blw_clock_mux.sv",
+    "rtl/blw_cmd_exec.sv",
+    "rtl/blw_cmd_fifo.sv",
+    "rtl/blw_input.sv",
+    "rtl/blw_monitor.sv",
+    "rtl/blw_pair.sv",
+    "rtl/blw_pair_gate.sv",
+    "rtl/blw_pair_reset.sv",
+    "rtl/blw_power_ctrl.sv",
+    "rtl/blw_reg_bank.sv",
+    "rtl/blw_reset_mux.sv",
+    "rtl/blw_reset_sync.sv",
+    "rtl/blw_response_capture.sv",
+    "rtl/blw_restorer.sv",
+    "rtl/blw_sync.sv",
+    "rtl/blw_table_ram.sv",
+    "rtl/blw_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "dsp_clk",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "ref_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "blw_tb",
+    "files": [
+      "model/blw_model_pkg.sv",
+      "tb/blw_tb.sv"
+    ],
+    "inc": [
+      "model",
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=converge",
+      "+test=stopwake +ref_ns=40.3",
+      "+test=resets",
+      "+test=clockloss",
+      "+test=table",
+      "+test=collide",
+      "+test=regs",
+      "+test=decay"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/blw_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "blw_pair"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/stages.mk",
+    "sdc": [
+      "constraints/blw_top.func.sdc",
+      "constraints/blw_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
