@@ -3,3 +3,7 @@ pair_place_first,blw_pair,detailed placement,0.420,0.000,0.090,0.0999,not routed
 pair_place_depth28,blw_pair,detailed placement,0.482,0.000,0.011,0.0984,not routed,281961,49.8,e3d878d
 top_place_first,blw_top,detailed placement,2.709,0.000,0.212,0.0991,not routed,206911,21.5,e3d878d
 top_place_ports,blw_top,detailed placement,2.448,0.000,0.190,0.0980,not routed,208237,21.7,f8e73f3
+top_route_first,blw_top,clock tree,2.344,0.000,0.052,not routed,not routed,210048,21.9,1d22ed4
+top_route_first,blw_top,global route,1.436,0.000,0.069,0,not routed,219818,22.9,1d22ed4
+top_route_first,blw_top,detailed route,1.090,0.000,0.049,0,0,219818,22.9,1d22ed4
+top_signoff_first,blw_top,sign-off,0.621,0.000,0.022,0,0,220174,22.9,1d22ed4
