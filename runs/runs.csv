@@ -7,3 +7,7 @@ top_route_first,blw_top,clock tree,2.344,0.000,0.052,not routed,not routed,21004
 top_route_first,blw_top,global route,1.436,0.000,0.069,0,not routed,219818,22.9,1d22ed4
 top_route_first,blw_top,detailed route,1.090,0.000,0.049,0,0,219818,22.9,1d22ed4
 top_signoff_first,blw_top,sign-off,0.621,0.000,0.022,0,0,220174,22.9,1d22ed4
+pair_route_first,blw_pair,clock tree,0.289,0.000,0.100,not routed,not routed,296079,51.3,61488c8
+pair_route_first,blw_pair,global route,0.374,0.000,0.100,0,not routed,297460,51.4,61488c8
+pair_route_first,blw_pair,detailed route,0.376,0.000,0.076,0,0,297460,51.4,61488c8
+pair_signoff_first,blw_pair,sign-off,0.339,0.000,0.068,0,0,297460,51.4,61488c8
