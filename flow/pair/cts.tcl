@@ -93,6 +93,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# --------------------------------------------------------------------------
+# Reports and checkpoint
+# --------------------------------------------------------------------------
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $::env(FLOW_OUT)/setup_paths.rpt

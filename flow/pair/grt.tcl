@@ -48,6 +48,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Without -allow_congestion the route stops on overflow, so a detailed
+# route never starts from one.
 global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -70,6 +72,9 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestio
 repair_antennas $port_diode -ratio_margin $antenna_margin
 check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt
 
+# --------------------------------------------------------------------------
+# Reports and checkpoint
+# --------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $::env(FLOW_OUT)/setup_paths.rpt
