@@ -7,12 +7,13 @@ TOP_THREADS    ?= 8
 # --------------------------------------------------------------------------
 # Pair views
 # --------------------------------------------------------------------------
-# The top is built on the pair's final views once its back end has written
-# them, and on the placed abstract before that. The top's stages from the
-# floorplan on then hash the views that they read, so that new views
-# rebuild the top.
+# The top is built on the pair's final views, so that the layout and the
+# hand-off rest on the routed partition. Its stages from the floorplan on
+# hash the views that they read, and new views rebuild the top. The placed
+# abstract can stand in for a trial of the front end:
+#   make place-top TOP_PAIR_VIEWS=build/flow/pair/abstract
 TOP_PAIR_FINAL := $(PAIR)/views
-TOP_PAIR_VIEWS := $(if $(wildcard $(TOP_PAIR_FINAL)/blw_pair.lef),$(TOP_PAIR_FINAL),$(PAIR)/abstract)
+TOP_PAIR_VIEWS ?= $(TOP_PAIR_FINAL)
 TOP_PAIR_LEF   := $(TOP_PAIR_VIEWS)/blw_pair.lef
 TOP_PAIR_LIBS  := $(TOP_PAIR_VIEWS)/blw_pair_slow.lib $(TOP_PAIR_VIEWS)/blw_pair_fast.lib
 
@@ -21,10 +22,8 @@ $(TOP)/%: export FLOW_BLOCK_LIB_slow = $(TOP_PAIR_VIEWS)/blw_pair_slow.lib
 $(TOP)/%: export FLOW_BLOCK_LIB_fast = $(TOP_PAIR_VIEWS)/blw_pair_fast.lib
 $(TOP)/%: export FLOW_THREADS        = $(TOP_THREADS)
 
-ifeq ($(TOP_PAIR_VIEWS),$(TOP_PAIR_FINAL))
 $(TOP)/floorplan/inputs $(TOP)/scan/inputs $(TOP)/pdn/inputs $(TOP)/global/inputs \
 $(TOP)/stitch/inputs $(TOP)/place/inputs $(TOP)/report/inputs: $(TOP_PAIR_LEF) $(TOP_PAIR_LIBS)
-endif
 
 TOP_SHIFT_SDC  := constraints/blw_top.shift.sdc
 KLAYOUT        ?= klayout
@@ -138,13 +137,15 @@ $(TOP)/route/timing.rpt: $(TOP)/views/blw_top.spef flow/top/timing.tcl
 # The partitions' cells are the pair's own GDS, merged with the kit's cells.
 gds-top: $(TOP)/gds/blw_top.gds
 
-$(TOP)/gds/inputs: $(TOP)/route/route.odb flow/top/gds.py $(TOP_PAIR_LEF) $(TOP_PAIR_VIEWS)/blw_pair.gds FORCE
+$(TOP)/gds/inputs: $(TOP)/route/route.odb flow/top/gds.py $(TOP_PAIR_LEF) \
+                   $(TOP_PAIR_VIEWS)/blw_pair.gds FORCE
 	$(stamp)
 $(TOP)/gds/blw_top.gds: $(TOP)/gds/inputs
 	@echo "stage $(@D)"
 	@$(KLAYOUT) -zz -r flow/top/gds.py -rd routed=$(TOP)/route/route.def -rd gds=$@ \
 	    -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd map=$(TOP_PLATFORM)/sg13g2.map \
-	    -rd blocks=blw_pair -rd block_layouts=$(TOP_PAIR_VIEWS)/blw_pair.gds > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	    -rd blocks=blw_pair -rd block_layouts=$(TOP_PAIR_VIEWS)/blw_pair.gds \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
 # The committed picture is made here from the GDS.
@@ -169,7 +170,8 @@ CHECK_TOP_SPEF     ?= $(TOP)/views/blw_top.spef
 CHECK_PAIR_NETLIST ?= $(TOP_PAIR_FINAL)/blw_pair.v
 CHECK_PAIR_SPEF    ?= $(TOP_PAIR_FINAL)/blw_pair.spef
 CHECK_PAIR_ODB     ?= $(PAIR)/route/route.odb
-CHECK_INPUTS        = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PAIR_NETLIST) $(CHECK_PAIR_SPEF)
+CHECK_INPUTS        = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PAIR_NETLIST) \
+                      $(TOP_PAIR_FINAL)/blw_pair.lef
 
 # $(1) is the script, $(2) the corner, $(3) the mode, $(4) the partition's
 # parasitics and $(5) the log's name. A failing check leaves its log.
@@ -215,9 +217,9 @@ top-checks:
 # The partition's parasitics eight times heavier must fail flat timing
 # and the clock check, and six points of cells added must fail the
 # utilization check. Each target fails if its check passes.
-$(CHECKS)/bad/blw_pair_heavier.spef: $(CHECK_PAIR_SPEF) tests/cases/spef_heavier.tcl
+$(CHECKS)/bad/blw_pair_heavier.spef: $(TOP_PAIR_FINAL)/blw_pair.lef tests/cases/spef_heavier.tcl
 	@mkdir -p $(@D)
-	@$(CHECK_TCLSH) tests/cases/spef_heavier.tcl $< $@ 8
+	@$(CHECK_TCLSH) tests/cases/spef_heavier.tcl $(CHECK_PAIR_SPEF) $@ 8
 
 flat-timing-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef
 	@if $(MAKE) -s flat-timing-bad; then \
