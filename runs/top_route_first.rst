@@ -142,6 +142,6 @@ Not checked
 ===========
 
 The utilization of the routed partition misses the target, and its
-outline belongs to the partition's flow. The strict antenna deck on the
-top's GDS was not run here. The first whole sign-off of the top is
-recorded in run top_signoff_first.
+outline belongs to the partition's flow. The first whole sign-off of the
+top and the strict antenna deck on its GDS are recorded in run
+top_signoff_first.

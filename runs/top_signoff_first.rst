@@ -27,17 +27,21 @@ clock latency           2.68 ns         the top's own registers only
 clock skew              0.20 ns         the top's own registers only
 port skew               0.12 ns
 clock slew              76 ps
-static IR drop          0.24% (2.9 mV)  estimate, see below
-power                   16.4 mW         estimate, see below
+static IR drop          0.31% (3.7 mV)  limit 1.0%, see below
+power                   209.5 mW        four partitions of 48.26 mW each
 router violations       0
 DRC markers             0               main and extra rules
 LVS                     clean           the partition as a black box
 ======================  ==============  =================================
 
-The partition's timing view carries no power, and its own run reports
-none, so the drop and the power leave out the four partitions and are
-estimates. The slack figures time each partition by its view, so flat
-timing (run top_route_first) is the one across the hierarchy.
+The whole run found no power figure in the partition's own run, which
+had failed before its power step, and gave 0.24% of drop and 16.4 mW for
+the top alone. Once the partition's run reported its 48.26 mW, power and
+drop were run again (``--only power,ir``), each partition counting with
+that figure, and gave the values above. The worst drop lies at the spine's
+centre on VDD and over ``u_pair_b`` on VSS. The slack figures time each
+partition by its view, so flat timing (run top_route_first) is the one
+across the hierarchy.
 
 Failing items
 =============
@@ -67,8 +71,15 @@ equivalence and the register check against the RTL pass, its cause lies
 ahead of the layout. The record is to be written by a whole run that
 passes.
 
+Antennas
+========
+
+Sign-off checks antennas by the technology LEF, which sees nothing inside
+the partitions. The kit's antenna deck, changed so that a diode counts
+only where it joins the net's own metal, was run apart on the top's GDS
+with the partitions merged, and found no marker.
+
 Not checked
 ===========
 
-The strict antenna deck, which counts a diode only where it joins the
-net's own metal, is run apart from sign-off. Density was not checked.
+Density was not checked.
