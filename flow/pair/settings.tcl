@@ -12,8 +12,11 @@ set core_margin         1.92
 set target_utilization  0.53
 
 # Growth from the synthesized netlist to the routed one: scan flops are
-# counted exactly, clock tree, hold and timing repair as a share.
-set repair_growth       0.18
+# counted exactly, clock tree, hold and timing repair as a share. The share
+# is the one measured on the first routed pair (pair_route_first: 264,429
+# um2 with scan before placement, 297,460 um2 routed), so that the routed
+# partition lands on the 53% target.
+set repair_growth       0.125
 
 # --------------------------------------------------------------------------
 # Macros
