@@ -81,7 +81,8 @@
       "+test=table",
       "+test=collide",
       "+test=regs",
-      "+test=decay"
+      "+test=decay",
+      "+test=monitor"
     ]
   },
   "spec": "doc/interface.rst",
