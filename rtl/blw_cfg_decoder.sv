@@ -80,23 +80,17 @@ module blw_cfg_decoder
   logic [31:0] reply_data_next;
 
   // ===========================================================================
-  // Input registers and tag, reset by rst_n only
+  // Input registers and tag
   // ===========================================================================
 
-  // The input registers sample through cfg_rst_n, so a start byte taken on
-  // the edge that releases the decoder is still seen.
-  always_ff @(posedge clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
-      in_data  <= 8'd0;
-      in_valid <= 1'b0;
-      in_start <= 1'b0;
-      in_end   <= 1'b0;
-    end else begin
-      in_data  <= cfg_in_data;
-      in_valid <= cfg_in_valid;
-      in_start <= cfg_in_start;
-      in_end   <= cfg_in_end;
-    end
+  // The input registers have no reset and load while the decoder is held,
+  // so a start byte taken on the edge that releases the decoder is still
+  // seen after rst_n as after cfg_rst_n. Nothing reads them in reset.
+  always_ff @(posedge clk) begin
+    in_data  <= cfg_in_data;
+    in_valid <= cfg_in_valid;
+    in_start <= cfg_in_start;
+    in_end   <= cfg_in_end;
   end
 
   // The tag counter is reset by rst_n only, so the late response of a
