@@ -34,6 +34,13 @@ module blw_canceller (
   output logic        idle
 );
 
+  // Every clock gate here is also open while rst_n is low. In simulation a
+  // register behind a closed gate is reset only at a falling edge of rst_n,
+  // which a reset held low from power-up never has.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // ===========================================================================
   // Port B, shared by the clear, the updates and table writes
   // ===========================================================================
@@ -122,7 +129,7 @@ module blw_canceller (
   // Word written at the latch edge of a dropped read
   blw_clock_gate u_gate_cancel_forward_early (
     .clk         (clk),
-    .enable      (cancel_collision),
+    .enable      (cancel_collision | in_reset),
     .test_enable (scan_en),
     .gated_clk   (cancel_forward_early_clk)
   );
@@ -137,7 +144,7 @@ module blw_canceller (
 
   blw_clock_gate u_gate_cancel_forward_late (
     .clk         (clk),
-    .enable      (cancel_hit_early),
+    .enable      (cancel_hit_early | in_reset),
     .test_enable (scan_en),
     .gated_clk   (cancel_forward_late_clk)
   );
@@ -153,7 +160,7 @@ module blw_canceller (
   // Table word at the macro, no logic in front
   blw_clock_gate u_gate_cancel_word (
     .clk         (clk),
-    .enable      (cancel_read_made),
+    .enable      (cancel_read_made | in_reset),
     .test_enable (scan_en),
     .gated_clk   (cancel_word_clk)
   );
@@ -243,7 +250,7 @@ module blw_canceller (
 
   blw_clock_gate u_gate_stage_a_forward (
     .clk         (clk),
-    .enable      (issue_hit),
+    .enable      (issue_hit | in_reset),
     .test_enable (scan_en),
     .gated_clk   (stage_a_forward_clk)
   );
@@ -258,7 +265,7 @@ module blw_canceller (
 
   blw_clock_gate u_gate_stage_a_wdata (
     .clk         (clk),
-    .enable      (issue_write),
+    .enable      (issue_write | in_reset),
     .test_enable (scan_en),
     .gated_clk   (stage_a_wdata_clk)
   );
@@ -318,7 +325,7 @@ module blw_canceller (
 
   blw_clock_gate u_gate_stage_b_forward (
     .clk         (clk),
-    .enable      (stage_a_capture),
+    .enable      (stage_a_capture | in_reset),
     .test_enable (scan_en),
     .gated_clk   (stage_b_forward_clk)
   );
@@ -336,7 +343,7 @@ module blw_canceller (
   // Table word at the macro, no logic in front
   blw_clock_gate u_gate_stage_b_raw (
     .clk         (clk),
-    .enable      (stage_a_read_made),
+    .enable      (stage_a_read_made | in_reset),
     .test_enable (scan_en),
     .gated_clk   (stage_b_raw_clk)
   );
@@ -352,7 +359,7 @@ module blw_canceller (
   // Errors of an update, or the word of a table write
   blw_clock_gate u_gate_stage_b_operand (
     .clk         (clk),
-    .enable      (stage_a_operand),
+    .enable      (stage_a_operand | in_reset),
     .test_enable (scan_en),
     .gated_clk   (stage_b_operand_clk)
   );
@@ -445,7 +452,7 @@ module blw_canceller (
   // The clear writes the reset value of this register
   blw_clock_gate u_gate_port_b_word (
     .clk         (clk),
-    .enable      (stage_b_store),
+    .enable      (stage_b_store | in_reset),
     .test_enable (scan_en),
     .gated_clk   (port_b_word_clk)
   );

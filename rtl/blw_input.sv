@@ -58,6 +58,13 @@ module blw_input
   output logic [31:0]        request_data
 );
 
+  // Every clock gate here is also open while rst_n is low. In simulation a
+  // register behind a closed gate is reset only at a falling edge of rst_n,
+  // which a reset held low from power-up never has.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // ===========================================================================
   // Transmit history and table address
   // ===========================================================================
@@ -199,7 +206,7 @@ module blw_input
 
   blw_clock_gate u_gate_error_stage (
     .clk         (clk),
-    .enable      (error_valid),
+    .enable      (error_valid | in_reset),
     .test_enable (scan_en),
     .gated_clk   (error_stage_clk)
   );

@@ -12,6 +12,13 @@ module blw_monitor (
   output logic [25:0] err_power
 );
 
+  // Every clock gate here is also open while rst_n is low. In simulation a
+  // register behind a closed gate is reset only at a falling edge of rst_n,
+  // which a reset held low from power-up never has.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // ===========================================================================
   // Square of both phases
   // ===========================================================================
@@ -31,7 +38,7 @@ module blw_monitor (
 
   blw_clock_gate u_gate_square (
     .clk         (clk),
-    .enable      (error_valid),
+    .enable      (error_valid | in_reset),
     .test_enable (scan_en),
     .gated_clk   (square_clk)
   );
@@ -81,7 +88,7 @@ module blw_monitor (
 
   blw_clock_gate u_gate_total (
     .clk         (clk),
-    .enable      (square_valid),
+    .enable      (square_valid | in_reset),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
@@ -101,7 +108,7 @@ module blw_monitor (
 
   blw_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (result_load),
+    .enable      (result_load | in_reset),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

@@ -31,6 +31,13 @@ module blw_restorer (
   output logic [15:0]        baseline
 );
 
+  // Every clock gate here is also open while rst_n is low. In simulation a
+  // register behind a closed gate is reset only at a falling edge of rst_n,
+  // which a reset held low from power-up never has.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // ===========================================================================
   // Corrected samples
   // ===========================================================================
@@ -169,7 +176,7 @@ module blw_restorer (
   // Error sum and aligned ungained integrator
   blw_clock_gate u_gate_error_stage (
     .clk         (clk),
-    .enable      (gain_issue),
+    .enable      (gain_issue | in_reset),
     .test_enable (scan_en),
     .gated_clk   (error_stage_clk)
   );
@@ -189,7 +196,7 @@ module blw_restorer (
 
   blw_clock_gate u_gate_product_stage (
     .clk         (clk),
-    .enable      (gain_stage_a),
+    .enable      (gain_stage_a | in_reset),
     .test_enable (scan_en),
     .gated_clk   (product_stage_clk)
   );
@@ -226,7 +233,7 @@ module blw_restorer (
 
   blw_clock_gate u_gate_gain (
     .clk         (clk),
-    .enable      (gain_stage_b),
+    .enable      (gain_stage_b | in_reset),
     .test_enable (scan_en),
     .gated_clk   (gain_clk)
   );
