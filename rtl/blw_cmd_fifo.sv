@@ -27,6 +27,7 @@ module blw_cmd_fifo
 
   localparam int DEPTH = 8;
 
+  logic       decoder_held;
   logic       decoder_running;
   logic       loss_seen;
   logic [2:0] stage_valid;
@@ -47,13 +48,18 @@ module blw_cmd_fifo
   // Write side
   // ===========================================================================
 
-  // Crossing, synchroniser: the decoder reset asserts asynchronously
-  blw_sync u_decoder_running_sync (
+  // Crossing, synchroniser: the decoder reset asserts asynchronously. It is
+  // taken inverted so that this synchronizer leaves rst_n showing the
+  // decoder running. The decoder's own synchronizer of rst_n may release an
+  // edge before this one, and a packet it then takes must not be dropped.
+  blw_sync u_decoder_held_sync (
     .clk      (write_clk),
     .rst_n    (write_rst_n),
-    .data_in  (decoder_rst_n),
-    .data_out (decoder_running)
+    .data_in  (!decoder_rst_n),
+    .data_out (decoder_held)
   );
+
+  assign decoder_running = !decoder_held;
 
   // Crossing, synchroniser: clock-loss flag from ref_clk
   blw_sync u_clock_lost_sync (

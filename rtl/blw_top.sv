@@ -55,8 +55,8 @@ module blw_top
   logic              dsp_rst_n;
   logic              bridge_sync_rst_n;
   logic              bridge_rst_n;
+  logic              decoder_async_rst_n;
   logic              decoder_sync_rst_n;
-  logic              decoder_release_rst_n;
   /* verilator lint_off SYNCASYNCNET */
   logic              decoder_rst_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -178,7 +178,7 @@ module blw_top
     .rst_n            (dsp_rst_n)
   );
 
-  // Crossing, reset: rst_n into the FIFO write side, tag and decoder
+  // Crossing, reset: rst_n into the FIFO write side, tag and response capture
   blw_reset_sync u_bridge_reset_sync (
     .clk        (cfg_clk_root),
     .rst_n      (rst_n),
@@ -192,22 +192,18 @@ module blw_top
     .rst_n            (bridge_rst_n)
   );
 
-  // Crossing, reset: cfg_rst_n into the decoder
+  // Crossing, reset: rst_n and cfg_rst_n into the decoder
+  assign decoder_async_rst_n = rst_n && cfg_rst_n;
+
   blw_reset_sync u_decoder_reset_sync (
     .clk        (cfg_clk_root),
-    .rst_n      (cfg_rst_n),
+    .rst_n      (decoder_async_rst_n),
     .sync_rst_n (decoder_sync_rst_n)
   );
 
-  // The decoder takes rst_n from the bridge's synchronizer rather than a
-  // second one of its own. Two synchronizers of one pin can release a cycle
-  // apart, and a decoder released first would take a packet whose command
-  // the staging check, still held by the bridge reset, then drops.
-  assign decoder_release_rst_n = bridge_sync_rst_n && decoder_sync_rst_n;
-
   blw_reset_mux u_decoder_reset_mux (
     .scan_mode        (scan_mode),
-    .functional_rst_n (decoder_release_rst_n),
+    .functional_rst_n (decoder_sync_rst_n),
     .pin_rst_n        (rst_n),
     .rst_n            (decoder_rst_n)
   );
