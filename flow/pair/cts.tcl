@@ -54,6 +54,15 @@ foreach bterm [$block getBTerms] {
     incr buffered
 }
 puts "cts: $buffered port buffers"
+
+# Setup repair removes buffers that it finds on a critical path, the port
+# buffers included (in_tx[0] lost its own in the second routed pair), so
+# they are held.
+foreach cell [$block getInsts] {
+    if {[string match port_buffer_* [$cell getName]]} {
+        $cell setDoNotTouch 1
+    }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
