@@ -56,7 +56,7 @@ cts-top: $(TOP)/cts/cts.odb $(TOP)/cts/timing.rpt
 # The trees are built under the shift constraints, in which scan_clk
 # reaches every domain, and timing is repaired under the functional ones.
 $(TOP)/cts/inputs: $(TOP)/place/place.odb flow/top/cts.tcl flow/top/cts_repair.tcl \
-                   $(TOP_BACKEND) FORCE
+                   flow/top/reset_trees.tcl $(TOP_BACKEND) FORCE
 	$(stamp)
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs
 	$(call top_stage,flow/top/cts.tcl,$(TOP)/place/place.odb,$(TOP_SHIFT_SDC),tree)
@@ -90,7 +90,7 @@ endef
 # clean one, and the timing there is judged before it.
 grt-top: $(TOP)/grt/grt.odb $(TOP)/grt/timing.rpt
 
-$(TOP)/grt/inputs: $(TOP)/cts/cts.odb flow/top/grt.tcl $(TOP_BACKEND) FORCE
+$(TOP)/grt/inputs: $(TOP)/cts/cts.odb flow/top/grt.tcl flow/top/reset_trees.tcl $(TOP_BACKEND) FORCE
 	$(stamp)
 $(TOP)/grt/grt.odb: $(TOP)/grt/inputs
 	$(call top_stage,flow/top/grt.tcl,$(TOP)/cts/cts.odb,$(TOP_SDC),grt)

@@ -15,14 +15,20 @@ set cts_max_skew          0.30
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
-# In shift the outputs count from the mean arrival of every scan_clk
+# In shift the ports count from the mean arrival of every scan_clk
 # register, the partitions' too, which the top sees only through their
-# timing view. Flat timing put that mean up to 0.12 ns later at fast, so
-# the top's outputs keep a wider hold margin in shift.
+# timing view. Flat timing put that mean up to 0.2 ns later at fast, which
+# cuts into the outputs' hold, and routing moved single ports by 0.1 ns,
+# so the top's ports keep wider hold margins in shift.
 set setup_margin          0.05
 set hold_margin           0.05
-set shift_output_margin   0.20
-set output_delay_cell     sg13g2_dlygate4sd3_1
+set shift_output_margin   0.35
+set shift_input_margin    0.20
+set port_delay_cell       sg13g2_dlygate4sd3_1
+
+# Bound on each reset tree behind its scan mux, from 8 ns in shift less the
+# way from the rst_n pin to the muxes and a margin for routing.
+set reset_tree_delay      6.0
 
 # --------------------------------------------------------------------------
 # Routing

@@ -32,33 +32,45 @@ estimate_parasitics -placement
 # domains under scan_clk, and only its hold is repaired.
 set mode [lindex [split [file tail $::env(FLOW_SDC)] .] 1]
 if {$mode eq "func"} {
+    source flow/top/reset_trees.tcl
     repair_design
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 
 # --------------------------------------------------------------------------
-# Output hold in shift
+# Port hold in shift
 # --------------------------------------------------------------------------
-# An output short of its wider margin gets a delay cell ahead of its pin,
-# in up to three rounds.
+# A port short of its wider margin gets a delay cell on the net at its pin,
+# in up to three rounds, because the partitions' flops move the mean
+# arrival away from the top's own view of them and routing moves it more. The
+# cells are kept from later repair, which in functional mode would take
+# them out again.
 if {$mode eq "shift"} {
     set block [ord::get_db_block]
+    set ports [concat [all_outputs] [all_inputs -no_clocks]]
+    set delay_cells {}
     for {set round 1} {$round <= 3} {incr round} {
         set short {}
-        foreach port [all_outputs] {
-            if {[get_property $port slack_min] < $shift_output_margin} {
-                lappend short [get_full_name $port]
+        foreach port $ports {
+            set name   [get_full_name $port]
+            set margin [expr {[get_property $port direction] eq "output" ? $shift_output_margin : $shift_input_margin}]
+            set slack  [get_property $port slack_min]
+            if {$slack ne "" && $slack < $margin} {
+                lappend short $name
             }
         }
-        puts "cts: round $round, [llength $short] outputs short of $shift_output_margin ns of hold in shift"
+        puts "cts: round $round, [llength $short] ports short of their hold margin in shift"
         if {![llength $short]} break
         foreach name $short {
             set net [[$block findBTerm $name] getNet]
-            insert_buffer -net [$net getName] -buffer_cell $output_delay_cell \
-                -buffer_name shift_hold -net_name shift_hold
+            lappend delay_cells [insert_buffer -net [$net getName] -buffer_cell $port_delay_cell \
+                                     -buffer_name shift_hold -net_name shift_hold]
         }
         estimate_parasitics -placement
+    }
+    foreach cell $delay_cells {
+        set_dont_touch $cell
     }
 }
 detailed_placement

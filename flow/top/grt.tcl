@@ -77,6 +77,7 @@ puts [format "grt: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [
 # --------------------------------------------------------------------------
 # Functional mode, setup at slow and hold at both corners, as after the
 # tree.
+source flow/top/reset_trees.tcl
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
