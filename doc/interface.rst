@@ -82,9 +82,12 @@ chains are stitched after placement.
 3. Partition ports
 ==================
 
-Every port of ``blw_pair`` is registered inside the partition: each input
-goes straight to a register, and each output is driven straight by a
-register. The partition's ports are listed below.
+Every data port of ``blw_pair`` is registered inside the partition: each
+data input goes straight to a register, and each output is driven straight
+by a register. The transmit symbol also feeds the table address logic ahead
+of its register (section 4.2), and ``rst_n`` also opens the partition's
+internal clock gates while it is low, so that every register behind a gate
+takes its reset value at a clock edge as well. The partition's ports are listed below.
 
 ====================  =====  =========  ==========================================
 Port                  Width  Direction  Function
