@@ -1,5 +1,5 @@
 # ==========================================================================
-# flat_timing.tcl : setup and hold across the hierarchy, one mode and corner
+# flat_timing.tcl : flat setup and hold of one mode and corner
 # ==========================================================================
 
 source scripts/flat_design.tcl

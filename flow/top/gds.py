@@ -1,5 +1,5 @@
 # ==========================================================================
-# gds.py : top GDS from the routed DEF and every cell's layout
+# gds.py : top GDS from the routed DEF and cell layouts
 # ==========================================================================
 
 # Run as: klayout -zz -r flow/top/gds.py -rd routed=D -rd gds=G -rd lefs="..."
