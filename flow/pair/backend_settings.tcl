@@ -23,7 +23,11 @@ set cts_max_skew          0.20
 # Repair
 # --------------------------------------------------------------------------
 set setup_margin          0.05
-set hold_margin           0.10
+
+# Routing took up to 0.1 ns of hold from the SRAM data inputs at the fast
+# corner (port_b_word to copy U's B_DIN missed by 0.7 ps at sign-off with a
+# margin of 0.10), so repair aims 0.15 ns above.
+set hold_margin           0.15
 
 # --------------------------------------------------------------------------
 # Routing
