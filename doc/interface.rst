@@ -395,7 +395,7 @@ status OK.
 Address  Name         Type  Fields                                            Reset
 =======  ===========  ====  ================================================  ============
 0x00     CTRL         RW    0 TBL_ADAPT, 1 GAIN_ADAPT, 2 SOFT_RESET           0x00000003
-0x01     PARAM        RW    3:0 LEAK, 11:8 TBL_MU, 20:16 GAIN_MU,              0x06080408
+0x01     PARAM        RW    3:0 LEAK, 11:8 TBL_MU, 20:16 GAIN_MU,              0x060A0408
                             27:24 MON_WINDOW
 0x02     LEVEL0       RW    11:0 phase 0, 27:16 phase 1 (symbol -2)           0x0C000C00
 0x03     LEVEL1       RW    as LEVEL0 (symbol -1)                             0x0E000E00
@@ -424,7 +424,10 @@ of eight entries with Gray-coded pointers, and both sides are reset by
 is captured into a staging register that only ``rst_n`` resets, and is
 written into the FIFO three ``cfg_clk`` cycles later only if the decoder's
 reset, synchronized into ``cfg_clk``, has stayed inactive since the capture.
-A ``cfg_rst_n`` pulse therefore never stores a torn command.
+A ``cfg_rst_n`` pulse therefore never stores a torn command. Whether a
+command captured within three ``cfg_clk`` cycles before ``cfg_rst_n``
+falls is queued or dropped is free: it is either executed whole or not at
+all.
 
 The ``dsp_clk`` side executes one command per cycle in order. A register
 write or read takes one cycle. A table command for pair x is answered BUSY by
@@ -492,10 +495,13 @@ Reset of one domain alone has the following effect:
   response. Queued commands still execute, and their late response is
   dropped by its tag. Registers and pairs are not affected. The first start
   byte captured at the second ``cfg_clk`` edge after ``cfg_rst_n`` rises, or
-  later, begins a packet.
+  later, begins a packet. The same edge holds after ``rst_n``.
 - SOFT_RESET of pair x: pair x only. Its table, integrators, gain and
   monitor restart from zero and its table is cleared. Its settings and the
   other pairs are not affected, and its open table requests end as BUSY.
+  Because one packet is handled at a time and a packet holds one kind of
+  command, SOFT_RESET cannot meet a table request in flight from the ports,
+  so that case arises only through ``rst_n`` or a clock loss.
 - clock loss: all four pairs, as for SOFT_RESET.
 - ``rst_n``: everything, with registers back to their reset values.
 

@@ -62,7 +62,7 @@ module blw_reg_bank
     if (!rst_n) begin
       reg_leak       <= 4'd8;
       reg_tbl_mu     <= 4'd4;
-      reg_gain_mu    <= 5'd8;
+      reg_gain_mu    <= 5'd10;
       reg_mon_window <= 4'd6;
     end else if (write_enable && address == REG_PARAM) begin
       reg_leak       <= write_data[3:0];
