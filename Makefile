@@ -10,3 +10,4 @@ include flow/pair_backend.mk
 include tools/checks.mk
 include flow/top_backend.mk
 include tb/bench.mk
+include signoff/signoff.mk
