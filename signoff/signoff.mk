@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
 # --------------------------------------------------------------------------
 # The pair is tested where it stands in the top's testbench, so both levels
 # run the same bench and mutants are drawn in each level's own modules.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function-pair:
 	$(SIGNOFF) run signoff/blw_pair.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/pair_function
