@@ -17,15 +17,16 @@ one hardened partition, ``blw_pair``. The instances ``u_pair_a`` to
 ``u_pair_d`` stand from west to east. Behaviour at the ports and registers is
 specified in "Listowel-BLW interface and function" and is not repeated here.
 
-The two levels are listed below with their planned size.
+The two levels are listed below with their logic cells after synthesis,
+buffers and ties aside, as measured in the runs named in section 5.1.
 
 ==========  =========  ==================================================  ======  =====
 Level       Instances  Contents                                            Cells   SRAMs
 ==========  =========  ==================================================  ======  =====
-blw_pair    4          input and error formation, baseline restorer,       16,800  2
+blw_pair    4          input and error formation, baseline restorer,        9,058  2
                        lookup canceller, adaptation aligner, error-power
                        monitor
-blw_top     1          configuration decoder, command bridge, register      9,000  0
+blw_top     1          configuration decoder, command bridge, register      6,758  0
                        banks, clock-stop and reset controller, clock
                        gates, distribution pipelines
 ==========  =========  ==================================================  ======  =====
@@ -43,8 +44,10 @@ Module             Unit
 ``blw_table_ram``  wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 =================  ========================================================
 
-``ALIGN_DEPTH`` is the only sizing parameter. It is 24 by default and may lie
-between 16 and 28. Section 7.2 ties it to the decoder's latency.
+``ALIGN_DEPTH`` is the only sizing parameter. It is 28, and the accepted
+range is 16 to 28. The partition came out at about half of its planned
+size, so the end of the range nearest that size was taken. Section 7.2 ties
+the depth to the decoder's latency, which is 25 cycles at 28.
 
 2. Clocks and modes
 ===================
@@ -99,8 +102,9 @@ function", section 6.2.
 
 Each pair's reset is launched by one ``dsp_clk`` register in the spine, placed
 above the partition's centre. It enters the partition on its ``rst_n`` pin and
-reaches about 3,000 reset pins. Its release is timed as a synchronous path of
-one period, and recovery and removal are closed at both corners (section 6.5).
+reaches the reset pins of all 2,957 flops of the partition (run
+pair_signoff_pass). Its release is timed as a synchronous path of one
+period, and recovery and removal are closed at both corners (section 6.5).
 
 The clock-loss flag of the ``ref_clk`` controller asynchronously resets the
 two-stage ``dsp_clk`` synchronizer and the 4-bit ``dsp_clk`` counter that
@@ -117,29 +121,40 @@ register. Shift therefore never clears a flop.
 4.1 Outline
 -----------
 
-The die is a rectangle of about 3,360 x 1,640 um (5.51 mm2, aspect 2.05). The
-four partitions stand in a row along the south, and a spine 180 um tall runs
-along the north edge and holds all of the top's logic. The regions are listed
-below in um, with the origin at the south-west corner.
+The die is 3,375.84 x 1,409.94 um (4.76 mm2, aspect 2.39), as built in run
+top_route_shift. The four partitions stand in a row along the south, and a
+spine 182 um tall runs along the north edge and holds all of the top's
+logic. The regions are listed below in um, rounded to the micron, with the
+origin at the south-west corner.
 
 =========================  ==============  ==============  ===========
 Region                     x               y               Size
 =========================  ==============  ==============  ===========
-``u_pair_a``                  50 to   850     40 to 1,440    800 x 1,400
-``u_pair_b``                 870 to 1,670     40 to 1,440    800 x 1,400
-``u_pair_c``               1,690 to 2,490     40 to 1,440    800 x 1,400
-``u_pair_d``               2,510 to 3,310     40 to 1,440    800 x 1,400
-channel below the spine        0 to 3,360  1,440 to 1,460  3,360 x 20
-spine                          0 to 3,360  1,460 to 1,640  3,360 x 180
+``u_pair_a``                  50 to   854     40 to 1,208    804 x 1,168
+``u_pair_b``                 874 to 1,678     40 to 1,208    804 x 1,168
+``u_pair_c``               1,698 to 2,502     40 to 1,208    804 x 1,168
+``u_pair_d``               2,522 to 3,326     40 to 1,208    804 x 1,168
+channel below the spine        0 to 3,376  1,208 to 1,228  3,376 x 20
+spine                          0 to 3,376  1,228 to 1,410  3,376 x 182
 =========================  ==============  ==============  ===========
 
-The width is 4 x 800 + 3 x 20 + 2 x 50 = 3,360 um and the height is
-40 + 1,400 + 20 + 180 = 1,640 um. The partitions are separated by channels of
-20 um, within the specification's 30 um. The channel below the spine gives
-the top's wires room to reach the partition pins. The margins of 50 um at the
-west and east ends and 40 um along the south keep the partitions clear of the
-die edge. The partition outline follows from its core area (section 5.2) and
-is frozen with the RTL.
+The width is 4 x 804 + 3 x 20 + 2 x 50 = 3,376 um, which the site grid of
+0.48 um makes 3,375.84 um. The height is 40 + 1,168.02 + 20 + 180 =
+1,408.02 um, rounded up to whole rows of 3.78 um, which gives 1,409.94 um
+and leaves the spine 181.92 um tall. The partitions are separated by
+channels of 20 um, within the specification's 30 um. The channel below the
+spine gives the top's wires room to reach the partition pins. The margins of
+50 um at the west and east ends and 40 um along the south keep the
+partitions clear of the die edge.
+
+The partition's block is its core of 800.16 x 1,160.46 um (section 5.2)
+with 1.92 um at the west and east and one row at the south and north, so
+804.00 x 1,168.02 um. Its height is derived by the floorplan from the
+synthesized netlist, and the top's height follows from it. The plan sized
+the partition at 800 x 1,400 um and the die at 3,360 x 1,640 um from the
+cell estimates. The newest whole sign-off run of the top, top_signoff_first,
+was made on the first routed partition of 804 x 1,198.26 um, with a die of
+3,375.84 x 1,440.18 um.
 
 The top routes signals up to TopMetal1, which is vertical, and partitions use
 TopMetal1 for their own grid. No horizontal top signal can therefore cross a
@@ -151,18 +166,21 @@ partition, and every path between the west and east edges runs in the spine.
 The west end of the spine holds the input registers of ``rx_sample``,
 ``rx_valid`` and ``tx_symbol``. The east end holds the input registers of
 ``dec_symbol`` and ``dec_valid`` and the output registers of ``out_sample`` and
-``out_valid``. Above each partition's centre stand its clock gate, its reset
-register, its register bank and its distribution taps, so that ``reg_*``,
-``tbl_*`` and ``sts_*`` run straight down to the partition's north edge. The
-configuration decoder, both sides of the command bridge and the clock-stop
-and reset controller sit at the centre of the spine beside their pins.
+``out_valid``. Each group is kept to a region 240 um wide at its end of the
+spine (run top_place_ports). Above each partition's centre stand its clock
+gate, its reset register, its register bank and its distribution taps, so
+that ``reg_*``, ``tbl_*`` and ``sts_*`` run straight down to the partition's
+north edge. The configuration decoder, both sides of the command bridge and
+the clock-stop and reset controller sit at the centre of the spine beside
+their pins.
 
 The spine has about 430 horizontal tracks on each of Metal3 and Metal5
-(180 um at a pitch of 0.42 um). Its busiest cut, between two partitions,
+(181.92 um at a pitch of 0.42 um). Its busiest cut, between two partitions,
 carries about 210 signals: the samples of up to three pairs, decisions and
 restored samples of one or two pairs, and the command and response buses
 (an estimate from the port widths). That is about a quarter of the tracks,
-before the top's power straps are taken out.
+before the top's power straps are taken out. Global route of the top left no
+gcell edge over its real capacity (run top_route_shift).
 
 4.3 Pin edges
 -------------
@@ -178,10 +196,10 @@ north     ``cfg_in_*``, ``cfg_out_*``, ``pwr_*``, clocks, resets, scan     79
 south     none                                                             0
 ========  ===============================================================  ====
 
-The west and east pins are placed on the spine's 180 um of their edge, beside
+The west and east pins are placed on the spine's part of their edge, beside
 their registers, on Metal3 and Metal5. ``dsp_clk`` enters at the centre of the
-north edge (x = 1,680 um), so that the trunk to the farthest clock gate, above
-``u_pair_a`` or ``u_pair_d``, is about 1.23 mm long. The configuration and
+north edge (x = 1,688 um), so that the trunk to the farthest clock gate, above
+``u_pair_a`` or ``u_pair_d``, is about 1.24 mm long. The configuration and
 stop pins are placed beside the centre of the north edge, and the scan pins
 beside the partitions that their chains serve.
 
@@ -205,16 +223,18 @@ A signal cannot cross an SRAM vertically, because the macro blocks Metal1 and
 Metal3 entirely and most of Metal2 and Metal4, and Metal5 runs horizontally.
 The 160 or so signals between the main logic and the canceller therefore pass
 through the side channels beside copy C. Each side channel is
-(800 - 702.83) / 2 = 48.6 um wide and offers about 100 tracks on each of
+(800.16 - 702.83) / 2 = 48.7 um wide and offers about 100 tracks on each of
 Metal2 and Metal4, about 400 in both channels together. Placement density in
-the side channels is held low to keep those tracks free.
+the side channels is held to 30% to keep those tracks free.
 
 Every SRAM input needs about 0.85 to 1.07 ns of hold at slow (section 5.4),
 so the registers that drive a macro are placed in the band beside its pins,
 with a halo around each macro that leaves room for delay cells. Both corners
 bind, because the macro needs the most hold at slow while a delay cell gives
-the least delay at fast. The SRAM read word is registered at the macro with no
-logic after it in that cycle.
+the least delay at fast. Hold is repaired at both corners with a margin of
+0.15 ns, because routing took up to 0.1 ns of hold from the SRAM data inputs
+after repair (run pair_signoff_pass). The SRAM read word is registered at the
+macro with no logic after it in that cycle.
 
 4.5 Routing layers
 ------------------
@@ -247,47 +267,74 @@ level (section 6.6).
 5. Sizes
 ========
 
-5.1 Cell estimates
-------------------
+5.1 Cell counts
+---------------
 
-The estimates below take an average area of 24 um2 per cell, with scan
-flops and repair buffers included. A scan flop (``sg13g2_sdfrbp_1``) alone is
-68.9 um2, and each partition holds about 3,000 of them (estimate). The counts
-measured after the first synthesis replace these estimates.
+The plan estimated 16,800 cells for a partition and 9,000 for the top's own
+logic, at an average of 24 um2 per cell with scan flops and repair buffers
+included. Synthesis gave about half of each. The estimate was about twice
+the size of the function, and nothing was added to reach it. The counts
+below are logic cells without buffers and ties unless stated otherwise.
 
-============================  ===========  ==========  =====================
-Item                          Cells        Cell area   Note
-============================  ===========  ==========  =====================
-one partition                 16,800       0.403 mm2   estimate
-the top's own logic           9,000        0.216 mm2   estimate
-unique cells                  25,800                   16,800 + 9,000
-placed instances              76,200                   4 x 16,800 + 9,000, about 76,000
-SRAMs                         8                        two per partition
-============================  ===========  ==========  =====================
+=======================================  ======  ======================
+Item                                     Cells   Run
+=======================================  ======  ======================
+partition, first synthesis at 28         9,012   pair_place_depth28
+partition, synthesis at sign-off         9,058   pair_signoff_pass
+partition, flops                         2,957   pair_signoff_pass
+partition, routed, buffers included      13,851  pair_signoff_pass
+the top's own logic, synthesis           6,758   top_signoff_first
+the top, routed, buffers included        11,880  top_route_shift
+whole block, logic cells                 42,806  top_signoff_first
+SRAMs                                    8       two per partition
+=======================================  ======  ======================
+
+The whole-block count is 4 x 9,012 + 6,758. Trial syntheses of the
+partition at ``ALIGN_DEPTH`` 16 and 24, made to choose the depth and kept in
+no run record, gave 8,344 and 8,809 logic cells. The routed partition
+averages 305,420 / 13,851 = 22.1 um2 per cell, close to the 24 um2 that the
+estimate assumed. A scan flop (``sg13g2_sdfrbp_1``) alone is 68.9 um2.
 
 5.2 Partition core
 ------------------
 
 Utilization counts standard cells (without fill) and macros over the core, on
-the routed database, and its target is 53%. With the estimates above:
+the routed database, and its target is 53%. The floorplan derives the core
+from the synthesized netlist. The figures of run pair_signoff_pass are:
 
-- standard cells: 16,800 x 24 um2 = 0.403 mm2
-- SRAMs: 2 x 702.83 x 136.97 um2 = 0.193 mm2
-- core: (0.403 + 0.193) / 0.53 = 1.124 mm2, about 800 x 1,400 um
+- standard cells at synthesis: 205,918 um2
+- growth of the 2,957 flops to scan flops: 59,017 um2
+- clock tree, hold and timing repair: 12.5% of both, the growth measured
+  from placement to routing in run pair_route_first (264,429 um2 to
+  297,460 um2)
+- SRAMs: 2 x 702.83 x 136.97 um2 = 192,533 um2
+- core: ((205,918 + 59,017) x 1.125 + 192,533) / 0.53 = 925,632 um2
 
-The width of 800 um is set by the SRAM (702.83 um) and the two side channels,
-and the height follows from the area. One aligner stage holds 67 bits (two
-12-bit samples, an 8-bit address, the 34-bit U and valid), which is 67 x 68.9
-= 4,620 um2 of scan flops. At ``ALIGN_DEPTH`` 28 the four extra stages add
-0.018 mm2 of cells and the core grows to about 1.16 mm2 (about 1,450 um tall).
-At 16 it shrinks to about 1.05 mm2 (about 1,320 um tall).
+At the width of 800.16 um that is 1,156.8 um, rounded up to 307 rows of
+3.78 um, so the core is 800.16 x 1,160.46 um (0.929 mm2). The routed
+partition holds 305,420 um2 of cells, and its utilization is
+(305,420 + 192,533) / 928,554 = 53.6% (run pair_signoff_pass).
+
+The first routed partition (run pair_route_first) took an 18% share for
+repair and reached only 51.4% in a core 1,190.70 um tall. The outline was
+then sized again with the measured 12.5%.
+
+The width of 800.16 um is set by the SRAM (702.83 um) and the two side
+channels, and the height follows from the area. One aligner stage holds 67
+bits (two 12-bit samples, an 8-bit address, the 34-bit U and valid), which
+is 67 x 68.9 = 4,620 um2 of scan flops. The trial syntheses have 2,153 flops
+at ``ALIGN_DEPTH`` 16 against 2,957 at 28, which is 12 x 67. At 16 the core
+would be at least 12 x 4,620 x 1.125 / 0.53 / 800.16 = 147 um shorter
+(estimate, flops only).
 
 5.3 Spine
 ---------
 
-The spine is 3,360 x 180 um = 0.605 mm2. The top's 9,000 cells at 24 um2 take
-0.216 mm2 of it, about 36%, which leaves room for the repeaters of the long
-spine wires and the hold cells of the port registers.
+The spine is 3,375.84 x 181.92 um = 0.614 mm2. The routed top holds
+215,371 um2 of cells (run top_route_shift), about 32% of the spine and the
+channel below it together. That leaves room for the repeaters of the long
+spine wires and the hold cells of the port registers. The plan estimated
+0.216 mm2 and 36%.
 
 5.4 SRAM
 --------
@@ -320,54 +367,67 @@ view as it is.
 -----------
 
 The budgets below are for the slow corner (1.08 V, 125 C) with 5% OCV and
-0.24 ns of setup uncertainty, unless stated otherwise.
+0.24 ns of setup uncertainty, unless stated otherwise. Each is given with
+the figure measured and the run that measured it.
 
-===============================================  ===========================
-Budget                                           Value
-===============================================  ===========================
-partition, input pin to first register           2.5 ns at most
-partition, last register to output pin           2.0 ns at most
-top, spine register to a partition pin or back   about 3.9 ns, up to 3.3 mm
-``dsp_clk`` insertion, pin to every clock pin    4.6 ns limit
-skew across the top and all partitions           0.7 ns limit
-pair reset, spine register to every reset pin    one period
-static IR drop per rail                          1.5% partition, 1.0% top
-wake, request to first restored sample           40 cycles limit
-loop, decision to restored sample                7 cycles limit
-===============================================  ===========================
+===============================================  ======================  =====================  ===================
+Budget                                           Value                   Measured               Run
+===============================================  ======================  =====================  ===================
+partition, input pin to first register           2.5 ns at most          met                    pair_signoff_pass
+partition, last register to output pin           2.0 ns at most          met, 0.68 ns spare     pair_signoff_pass
+top, spine register to a partition pin or back   about 3.9 ns, 3.3 mm    met, 3.2 ns spare      top_place_first
+``dsp_clk`` insertion, pin to every clock pin    4.6 ns limit            2.48 ns                top_route_shift
+skew across the top and all partitions           0.7 ns limit            0.38 ns                top_route_shift
+pair reset, spine register to every reset pin    one period              met, 2.97 ns spare     top_route_first
+static IR drop per rail, partition               1.5%                    0.040%                 pair_signoff_pass
+static IR drop per rail, top                     1.0%                    0.31%                  top_signoff_first
+wake, request to first restored sample           40 cycles limit         12 cycles              pair_signoff_pass
+loop, decision to restored sample                7 cycles limit          5 cycles               pair_signoff_pass
+===============================================  ======================  =====================  ===================
+
+The wake and loop figures come from the ``stopwake`` and ``workload`` runs
+of the testbench within that sign-off. The flat figures of run
+top_route_shift were taken on an earlier layout of the resized partition,
+before its hold margin was raised to 0.15 ns, and are to be taken again on
+the top's next whole run.
 
 6.2 Clock insertion and skew
 ----------------------------
 
 The specification limits the ``dsp_clk`` insertion delay to 4.6 ns, from the
 block pin to every flop and SRAM clock pin, through the top's clock gates.
-It is split as listed below.
+It was split as listed below, with the measured figures beside each part.
 
-=================================================  =======
-Part                                               Delay
-=================================================  =======
-top trunk from the pin and the clock gate           1.6 ns
-partition, ``pclk`` pin to every flop and SRAM      2.3 ns
+=================================================  =======  ==========================  ===================
+Part                                               Budget   Measured at slow            Run
+=================================================  =======  ==========================  ===================
+top trunk from the pin and the clock gate           1.6 ns  about 1.2 ns                top_route_first
+partition, ``pclk`` pin to every flop and SRAM      2.3 ns  1.00 to 1.13 ns             pair_signoff_pass
 margin                                              0.7 ns
-total                                               4.6 ns
-=================================================  =======
+total                                               4.6 ns  2.48 ns                     top_route_shift
+=================================================  =======  ==========================  ===================
 
-The partition's share is the larger, because its tree reaches the SRAM clock
-pins in the band through the side channels, around macros that block Metal1
-to Metal4. The top's registers are balanced to the partitions' mean arrival,
-which is about 1.6 + 2.3 = 3.9 ns when the partition uses its whole share.
+The partition's share was made the larger, because its tree reaches the SRAM
+clock pins in the band through the side channels, around macros that block
+Metal1 to Metal4. The top's part is the flat arrival at the partitions'
+sinks (2.36 to 2.56 ns) less the partition's own tree (1.16 to 1.32 ns).
+The top's registers are balanced to the partitions' mean arrival. The tree's
+insertion moved between 2.48 and 3.54 ns at slow over trial rebuilds of the
+top, so the figure belongs to the layout of run top_route_shift alone.
 
 The 0.7 ns skew limit is split into 0.35 ns inside a partition and 0.35 ns for
 the spread of the four ``pclk`` arrivals and the top's registers about the
-partitions' mean. Insertion and skew are measured by the project's flat
-timing script on the routed top with each partition's parasitics, because the
-top's own sign-off counts only its own registers.
+partitions' mean. The partition's own skew is 0.146 ns (run
+pair_signoff_pass), and the skew across the whole block 0.376 ns at slow and
+0.177 ns at fast (run top_route_shift). Insertion and skew are measured by
+the project's flat timing script on the routed top with each partition's
+parasitics, because the top's own sign-off counts only its own registers.
 
 6.3 Spine paths
 ---------------
 
 A path from a spine register to a partition pin can run from the west end of
-the spine to the far edge of ``u_pair_d`` (3,310 - 50 = 3.26 mm), and the
+the spine to the far edge of ``u_pair_d`` (3,326 - 50 = 3.28 mm), and the
 decision path runs as far the other way. Every spine path closes in one
 cycle, with no repeater stage (section 7.1). The budget of the spine wire is
 derived below for a path into a partition.
@@ -386,8 +446,11 @@ left for the spine wire and its repeaters          3.91 ns
 
 In the other direction the partition keeps 2.0 ns with its clock to output,
 and the spine register needs about 0.35 ns of setup. With the same skew and
-OCV that leaves about 4.5 ns. The delay of a repeated 3.3 mm wire at slow is
-to be measured at the top's first placement.
+OCV that leaves about 4.5 ns. The delay of a repeated 3.3 mm wire was not
+extracted on its own, so the 3.91 ns stays an estimate. At placement the
+tightest path into a partition, to ``u_pair_d/in_tx``, had 3.2 ns of slack
+(run top_place_first), and in flat timing of the routed top the worst setup
+path lies inside a partition (run top_route_first).
 
 6.4 Port budgets
 ----------------
@@ -412,21 +475,30 @@ Ports                        Clock      Period  Delay        Uncertainty  Left i
 
 The time left holds the port buffer, the short wire to the register at the
 spine's end and its setup, or the clock to output and the wire out. The
-transmit symbols have the least, 3.36 ns.
+transmit symbols have the least, 3.36 ns. Every port budget is met in the
+top's sign-off. The outputs keep 3.22 ns at slow (run top_signoff_first)
+and 2.16 ns on the resized partition (run top_route_shift), and the
+``dsp_clk`` port registers lie within 0.12 ns of their mean arrival.
 
 6.5 Pair reset
 --------------
 
-Each pair reset runs from its register above the partition's centre to about
-3,000 reset pins, the farthest about 1.9 mm away (400 um across, 1,400 um
-down and about 100 um in the spine). It must recover within one period,
-which leaves about 8.00 - 0.24 - 0.70 - 0.45 - 0.50 = 6.1 ns for the wire and
-its buffer tree. The 0.5 ns of recovery time at the reset pins at slow is an
-estimate for a slow reset edge. Removal is checked at fast against the same
-tree. The tree's delay is to be measured.
+Each pair reset runs from its register above the partition's centre to the
+reset pins of all its flops, the farthest about 1.7 mm away (400 um across,
+1,168 um down and about 100 um in the spine). It must recover within one
+period, which leaves about 8.00 - 0.24 - 0.70 - 0.45 - 0.50 = 6.1 ns for
+the wire and its buffer tree. The 0.5 ns of recovery time at the reset pins
+at slow is an estimate for a slow reset edge. Removal is checked at fast
+against the same tree.
 
-6.6 IR drop
------------
+The pair resets meet recovery at slow with 2.97 to 4.67 ns to spare and
+removal at fast with 0.50 to 1.23 ns in flat timing of the routed top (run
+top_route_first). Inside the partition, recovery from the ``rst_n`` pin
+meets the partition's input budget with 0.30 ns to spare (run
+pair_signoff_pass).
+
+6.6 IR drop and power
+---------------------
 
 The specification allows a static drop of 2.5% per rail. The partition's
 grid hangs from its TopMetal1 pins, which the top feeds through TopMetal2, so
@@ -434,8 +506,25 @@ the drops of the two levels add. The 2.5% is split into 1.5% in a
 partition and 1.0% in the top, which is 18 mV and 12 mV of the typical
 1.20 V supply. The partition takes the larger share because it draws most of
 the current through its thinner Metal5 and TopMetal1 straps, while the top's
-TopMetal2 only carries the current across. Power and drop are
-to be measured on the workload run.
+TopMetal2 only carries the current across.
+
+The measured drop and power on the workload run are listed below.
+
+=====================  ==================  ====================
+Figure                 Value               Run
+=====================  ==================  ====================
+partition drop         0.040% (0.48 mV)    pair_signoff_pass
+top drop               0.31% (3.7 mV)      top_signoff_first
+partition power        48.4 mW             pair_signoff_pass
+block power            209.5 mW            top_signoff_first
+=====================  ==================  ====================
+
+The partition's power is taken at the typical corner, and 14.9 mW of it is
+in the two SRAMs. The partition's drop is fed over the whole length of each
+TopMetal1 supply pin, while the top feeds those straps through vias every
+60 um, so it is slightly optimistic. The top's figures count each partition
+at 48.26 mW, the power of the first routed partition, and are to be taken
+again on the top's next whole run.
 
 7. Latencies and depths
 =======================
@@ -447,9 +536,10 @@ The decision path has five register edges from ``dec_symbol`` to
 ``out_sample``: the top's east input register, the partition's input
 register, the integrators, the restored sample register and the top's east
 output register. A decision at the port in cycle 0 therefore first shows in
-``out_sample`` in cycle 5, against a limit of 7 cycles. Because every spine
-path closes in one cycle, no repeater stage is planned, and one would spend
-a cycle of the 2-cycle margin and move the relation of section 7.2.
+``out_sample`` in cycle 5, against a limit of 7 cycles, and the ``workload``
+run measures 5 (run pair_signoff_pass). Because every spine path closes in
+one cycle, no repeater stage is planned, and one would spend a cycle of the
+2-cycle margin and move the relation of section 7.2.
 
 7.2 Aligner depth
 -----------------
@@ -463,8 +553,8 @@ the sample from cycle 6 + ``ALIGN_DEPTH``. The two meet when
 
 ``ALIGN_DEPTH = D + 3``
 
-so the default of 24 matches the planned decoder latency of 21 cycles, and
-the accepted range of 16 to 28 covers D = 13 to 25. Every pair has the same
+so ``ALIGN_DEPTH`` 28 matches a decoder latency of 25 cycles, and the
+accepted range of 16 to 28 covers D = 13 to 25. Every pair has the same
 stage count, so the four outputs stay aligned.
 
 7.3 Wake
@@ -491,9 +581,14 @@ first restored sample at the port                      by cycle 16
 If the gate opens as late as its budget of cycle 30 allows, the first
 restored sample leaves in cycle 36, which keeps 4 cycles of the limit. The
 sample it carries was taken after the wake, because the partition's input
-register takes its first sample at the first ``pclk`` edge. The structural
-count of 16 cycles is an estimate, and the figure is to be measured by the
-stop and wake run for each pair and for low-power idle.
+register takes its first sample at the first ``pclk`` edge. The ``stopwake``
+run measures 12 cycles at worst over its 25 wakes of single pairs and of
+low-power idle (run pair_signoff_pass), so the structural count of 16 is an
+upper bound.
+
+After the wake the pair takes ``in_dec_valid`` as 0 for ``ALIGN_DEPTH`` + 4
+= 32 edges, so the decisions that answer samples from before the stop
+never reach the integrators or the updates.
 
 7.4 Command FIFO
 ----------------
@@ -535,29 +630,60 @@ REFUSED, so no word is lost without a report.
 
 Full scan uses ``sg13g2_sdfrbp`` flops in 20 chains. The top has four chains,
 two on ``dsp_clk`` and one each on ``cfg_clk`` and ``ref_clk``. Each partition
-has four chains of about 750 flops (estimate), so one load takes about 30 us
-at 25 MHz. No chain crosses a clock domain or ends on a synchronizer's first
-stage. Scan ports are declared in the RTL with outputs tied low, and chains
-are stitched by location after global placement. Chain lengths are to be
-measured after stitching.
+has four chains. No chain crosses a clock domain or ends on a synchronizer's
+first stage. Scan ports are declared in the RTL with outputs tied low, and
+chains are stitched by location after global placement.
 
-9. Figures to be measured
-=========================
+The chain lengths traced by the scan shift check (``make scan-sim``, seed
+1) at the stitch checkpoint are listed below.
 
-Every figure below is to be measured by the run named. Until it is, the
-estimates of this plan stand.
+==============  ==========================  =====================
+Chains          Flops each                  Domain
+==============  ==========================  =====================
+0, 1            541, 538                    ``dsp_clk`` of the top
+2               775                         ``cfg_clk`` of the top
+3               21                          ``ref_clk`` of the top
+4x+4 to 4x+7    740, 740, 740, 737          ``pclk`` of pair x
+==============  ==========================  =====================
 
-==================================  ===============  ===================================
-Figure                              Target           Run
-==================================  ===============  ===================================
-cells per partition and top         16,800, 9,000    first synthesis (estimates)
-partition utilization               53%              partition's placement and sign-off
-symbols per cycle                   at least 1.0     workload testbench run
-loop latency                        at most 7        workload testbench run
-wake latency                        at most 40       stop and wake testbench run
-``dsp_clk`` insertion delay         at most 4.6 ns   flat timing script, routed top
-skew                                at most 0.7 ns   flat timing script, routed top
-static IR drop                      1.5% and 1.0%    sign-off of each level
-power                                                sign-off, workload activity
-scan chain lengths                  about 750        stitching after global placement
-==================================  ===============  ===================================
+The 20 chains hold 13,703 flops. One load of the longest chain takes
+775 x 40 ns = 31 us at 25 MHz, and a partition chain 740 x 40 ns = 29.6 us.
+
+9. Measured figures
+===================
+
+The figures that the plan left to be measured are listed below with the run
+that measured each.
+
+==================================  ===============  =======================  =========================
+Figure                              Target           Measured                 Run
+==================================  ===============  =======================  =========================
+logic cells, partition and top      16,800, 9,000    9,058, 6,758             pair_signoff_pass,
+                                    (estimates)                               top_signoff_first
+partition utilization               53%              53.6%                    pair_signoff_pass
+symbols per cycle                   at least 1.0     1.0                      pair_signoff_pass
+loop latency                        at most 7        5                        pair_signoff_pass
+wake latency                        at most 40       12                       pair_signoff_pass
+``dsp_clk`` insertion delay         at most 4.6 ns   2.48 ns                  top_route_shift
+skew                                at most 0.7 ns   0.38 ns                  top_route_shift
+static IR drop                      1.5% and 1.0%    0.040% and 0.31%         pair_signoff_pass,
+                                                                              top_signoff_first
+power                                                48.4 mW, 209.5 mW        pair_signoff_pass,
+                                                                              top_signoff_first
+scan chain lengths                  about 750        737 to 740 (partition)   scan shift check, stitch
+==================================  ===============  =======================  =========================
+
+The figures below have no run of their own and remain estimates:
+
+- the 210 signals of the spine's busiest cut (section 4.2)
+- the delay of a repeated 3.3 mm spine wire, and so the 3.91 ns left for it
+  (section 6.3)
+- the 0.5 ns of recovery time at the reset pins (section 6.5)
+- the structural wake count of 16 cycles (section 7.3)
+- the 147 um by which the core would shrink at ``ALIGN_DEPTH`` 16
+  (section 5.2)
+
+The top's insertion, skew, drop and power were measured on earlier layouts
+of the partition, and its newest whole sign-off run, top_signoff_first,
+ended SIGNOFF FAIL. These figures stand until the top's whole run on the
+partition of run pair_signoff_pass is made.
