@@ -12,9 +12,10 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of about 3,360 x 1,640 um, which contains the four pair partitions and their
-eight SRAMs. Its ports and registers are specified in "Listowel-BLW interface
-and function", and its floorplan and budgets in "Listowel-BLW plan".
+of 3,375.84 x 1,409.94 um (run top_route_shift), which contains the four
+pair partitions of 804.00 x 1,168.02 um and their eight SRAMs. Its ports and
+registers are specified in "Listowel-BLW interface and function", and its
+floorplan and budgets in "Listowel-BLW plan".
 
 2. Instantiation
 ================
@@ -82,8 +83,11 @@ SPEF                parasitics of each level at each corner
 pin order           every pin with its edge, layer and position
 ==================  ===========================================================
 
-The views are final only once every level has passed its full sign-off run,
-and the README states the current status.
+The views are final only once every level has passed its whole sign-off
+run. The partition passed in run pair_signoff_pass. The newest whole run of
+the top, top_signoff_first, ended SIGNOFF FAIL and was made on the first
+routed partition, 1,198.26 um tall, so the top's views are not final until
+its whole run on the resized partition passes.
 
 4. Clocks and resets
 ====================
@@ -102,8 +106,11 @@ Clock         Frequency  Requirement
 The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
 SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
-decoder neighbours are balanced against that insertion. The block's mean
-insertion is to be measured on the routed top and will be given with the
+decoder neighbours are balanced against that insertion. On the routed top
+the insertion is 2.48 ns at slow and 1.06 ns at fast, with a skew of
+0.38 ns and 0.18 ns, and the ``dsp_clk`` port registers have a mean arrival
+of 2.42 ns at slow (run top_route_shift). These figures were taken on an
+earlier layout of the partition and will be given again with the final
 views. The port budgets count from the mean clock arrival at the port
 registers.
 
@@ -121,11 +128,11 @@ chip loaded must be loaded again.
 5. Decoder latency
 ==================
 
-``ALIGN_DEPTH`` is 24 in the delivered block. It assumes that the decision of
-a symbol reaches ``dec_symbol`` exactly 21 ``dsp_clk`` cycles after its
+``ALIGN_DEPTH`` is 28 in the delivered block. It assumes that the decision of
+a symbol reaches ``dec_symbol`` exactly 25 ``dsp_clk`` cycles after its
 restored sample leaves ``out_sample``, counted port to port. The block adds 5
 cycles from ``dec_symbol`` to ``out_sample``, so the loop through the decoder
-is 26 cycles. A decoder latency D between 13 and 25 cycles is served by a
+is 30 cycles. A decoder latency D between 13 and 25 cycles is served by a
 block rebuilt with ``ALIGN_DEPTH`` = D + 3. Any other latency misaligns every
 adaptation update.
 
@@ -149,6 +156,12 @@ A table load may use the full byte rate, one word every four ``cfg_clk``
 cycles. REFUSED means that ``dsp_clk`` was lost or the command FIFO was full,
 and the packet may be sent again.
 
+PARAM resets to 0x060A0408, which is LEAK 8, TBL_MU 4, GAIN_MU 10 and
+MON_WINDOW 6. GAIN_MU is a shift, so a smaller value takes a larger gain
+step. With GAIN_MU at 8 and ``ALIGN_DEPTH`` 28 the gain update diverged in
+the ``converge`` run of the testbench, so values below 10 are not
+recommended.
+
 7. Stop, wake and low-power idle
 ================================
 
@@ -161,8 +174,10 @@ stopped pair are kept and reach it when its clock restarts.
 
 When the request is released, ``out_valid[x]`` returns within 40 ``dsp_clk``
 cycles. ``pwr_awake[x]`` is 1 while the pair's clock runs and its reset is
-released. For ``ALIGN_DEPTH`` + 4 cycles after the wake the pair ignores
-decisions for adaptation, so the decoder needs no special handling.
+released. For ``ALIGN_DEPTH`` + 4 = 32 cycles after the wake the pair ignores
+decisions for adaptation, so the decoder needs no special handling. The
+testbench measured 12 cycles at worst from the release of the request to
+the first valid sample (run pair_signoff_pass).
 
 8. Scan
 =======
@@ -172,10 +187,11 @@ top and chains ``4x+4`` to ``4x+7`` for pair x. ``scan_mode`` is static. It
 is 1 for the whole of a test, during which every clock root takes
 ``scan_clk`` and every reset that a register drives is replaced by
 ``rst_n``, and 0 in functional use. ``rst_n`` must be held high while
-shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. The
-chain lengths are to be measured after stitching, at about 750 flops for a
-partition chain (estimate). Capture between the functional clock domains is
-not timed, so patterns must not rely on a capture across domains.
+shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. A
+partition chain holds 740 or 737 flops, and the top's chains 541, 538, 775
+and 21 (scan shift check at the stitch checkpoint). Capture between the
+functional clock domains is not timed, so patterns must not rely on a
+capture across domains.
 
 9. Power
 ========
@@ -183,4 +199,17 @@ not timed, so patterns must not rely on a capture across domains.
 The supply pins are the block's TopMetal2 straps, one net each for VDD and
 VSS. The block keeps its static drop within 2.5% per rail from those pins,
 1.5% in a partition and 1.0% in the top. The chip's own drop to the pins is
-outside that share. The block's power is to be measured on the workload run.
+outside that share. The measured figures on the workload run are listed
+below.
+
+=====================  ==================  ====================
+Figure                 Value               Run
+=====================  ==================  ====================
+partition drop         0.040% (0.48 mV)    pair_signoff_pass
+top drop               0.31% (3.7 mV)      top_signoff_first
+partition power        48.4 mW             pair_signoff_pass
+block power            209.5 mW            top_signoff_first
+=====================  ==================  ====================
+
+Power is taken at the typical corner (1.20 V, 25 C). The top's figures
+count each partition at 48.26 mW, the power of the first routed partition.
