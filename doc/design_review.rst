@@ -29,10 +29,10 @@ R1    Copy C port A reads the cancellation      high      On an address match th
       macro has no collision handling.
 
 R2    A readback of a stopped pair's table      high      The top answers BUSY without raising      test=table (during a stop and
-      raises ``tbl_req``, nothing clocked                 ``tbl_req`` while the pair's gate is      a soft reset) and
-      answers, and later packets for the other            closed or its reset is asserted. A stop   test=clockloss, each followed
-      pairs are lost. A soft reset or a clock             waits for an open transfer, and commands  by a register write to another
-      loss does the same.                                 are REFUSED while the clock is lost.      pair
+      raises ``tbl_req``, nothing clocked                 ``tbl_req`` while the pair's gate is      a soft reset), test=stopwake
+      answers, and later packets for the other            closed or its reset is asserted. A stop   and test=clockloss, each
+      pairs are lost. A soft reset or a clock             waits for an open transfer, and commands  followed by a register write
+      loss does the same.                                 are REFUSED while the clock is lost.      to another pair
 
 R3    A four-phase handshake takes 6 to 10      high      An asynchronous command FIFO of eight     test=table, a 225-word load at
       ``cfg_clk`` cycles per transfer while a             entries with Gray pointers, reset by      the full byte rate and
@@ -40,10 +40,10 @@ R3    A four-phase handshake takes 6 to 10      high      An asynchronous comman
       words are lost during a table load.                 REFUSED. The depth is derived in
                                                           Listowel-BLW plan, section 7.4.
 
-R4    The pair reset registers are scan flops,  high      In scan mode every reset that a register  scan shift simulation through
-      so shifting through them asserts a pair             drives is replaced by the ``rst_n`` pin   every chain, alternating and
-      reset and about 3,000 flops clear                   through a mux after its last register.    random patterns
-      mid-shift.
+R4    The pair reset registers are scan flops,  high      In scan mode every reset that a register  scan shift check
+      so shifting through them asserts a pair             drives is replaced by the ``rst_n`` pin   (``make scan-sim``) of both
+      reset and about 3,000 flops clear                   through a mux after its last register.    levels, alternating and random
+      mid-shift.                                                                                    bits through every chain
 
 R5    The clock-loss toggle stops at any        high      The clock-loss flag resets a two-stage    test=clockloss, stopping
       count, so its first change after the                ``dsp_clk`` synchronizer and a 4-bit      ``dsp_clk`` at each phase of
@@ -60,29 +60,29 @@ R6    ``cfg_rst_n`` clears the request and      high      The bridge is reset by
 R7    During a stop the top's output register   high      ``out_valid[x]`` stays low while the      test=stopwake, checking the
       keeps the last sample with ``out_valid``            gate is closed and until the pipeline     baseline across the stop and
       high, and after wake about 24 decisions             holds new samples, and for ALIGN_DEPTH +  the outputs against the model
-      that answer samples from before the stop            4 edges after wake the integrators take   after wake
-      drive the integrator.                               d = 0 and the updates are held off.
+      that answer samples from before the stop            4 = 32 edges after wake the integrators   after wake
+      drive the integrator.                               take d = 0 and the updates are held off.
 
-R8    The SRAM starts unknown, so the first     high      After every pair reset both copies are    four-state reset simulation,
-      cancellation read, the update, the gain             cleared through port B in 256 cycles,     and test=resets with traffic
-      and the integrator become unknown and               with corrections at 0 and adaptation      from the first cycle after
-      stay so.                                            held off.                                 reset
+R8    The SRAM starts unknown, so the first     high      After every pair reset both copies are    four-state reset check
+      cancellation read, the update, the gain             cleared through port B in 256 cycles,     (``make xprop``), and
+      and the integrator become unknown and               with corrections at 0 and adaptation      test=resets with traffic from
+      stay so.                                            held off.                                 the first cycle after reset
 
 R9    With optional repeater stages in the      high      ALIGN_DEPTH = D + 3 for a decoder         test=converge, with the
       spine the decisions arrive two cycles               latency D, with no repeater stage in the  decoder model at D =
-      later than the aligner expects, so every            spine (Listowel-BLW plan, section 7.2).   ALIGN_DEPTH - 3
+      later than the aligner expects, so every            spine (Listowel-BLW plan, section 7.2).   ALIGN_DEPTH - 3 = 25
       update pairs the wrong sample and
       decision.
 
-R10   The sample pipeline left out the SRAM's   medium    The sample path has seven register        bit-exact comparison at a
-      own address latch, so the partition                 edges, and the loop stays at five         fixed latency in test=workload
-      input register and the registered table             cycles.
+R10   The sample pipeline left out the SRAM's   medium    The sample path has seven register        test=workload, bit-exact
+      own address latch, so the partition                 edges, and the loop stays at five         against the model at a fixed
+      input register and the registered table             cycles.                                   latency, loop of 5 cycles
       word could not both hold.
 
-R11   The clock gate could open as late as      medium    The gate opens by cycle 30, and the       test=stopwake, printing the
-      cycle 40, which left no cycles for the              latency counts to the first restored      wake latency of each pair and
-      pipeline before the restored sample                 sample of a symbol taken after wake       of low-power idle
-      reaches the port.                                   (Listowel-BLW plan, section 7.3).
+R11   The clock gate could open as late as      medium    The gate opens by cycle 30, and the       test=stopwake, measuring all
+      cycle 40, which left no cycles for the              latency counts to the first restored      25 wakes of single pairs and
+      pipeline before the restored sample                 sample of a symbol taken after wake       of low-power idle, 12 cycles
+      reaches the port.                                   (Listowel-BLW plan, section 7.3).         at worst
 
 R12   The ``reg_*`` inputs were called static,  medium    ``reg_*`` and ``sts_*`` are timed         test=regs, writing step size
       so a field could be taken a cycle late              single-cycle paths, every field of a      and leak in mid-traffic
@@ -98,13 +98,14 @@ R14   ``B_BM`` tied low like the other unused   medium    ``B_BM`` is tied to al
 R15   With about 20 bits, truncation of S >>>   medium    The integrators carry at least as many    test=decay, after a long
       L leaves a dead zone of up to 32 LSB.               fraction bits as the largest leak shift.  DC-heavy pattern
 
-R16   Every SRAM input needs 0.85 to 1.0 ns of  medium    The registers that drive a macro sit      hold at slow and fast in the
-      hold at slow, which the plan did not                beside it with room for delay cells, and  partition's sign-off
-      provide for.                                        hold is repaired at both corners.
+R16   Every SRAM input needs 0.85 to 1.0 ns of  medium    The registers that drive a macro sit      run pair_signoff_pass, hold
+      hold at slow, which the plan did not                beside it with room for delay cells, and  slack 0.324 ns at slow and
+      provide for.                                        hold is repaired at both corners with a   0.088 ns at fast
+                                                          margin of 0.15 ns.
 
-R17   With the output registers balanced to     none      No change. The port budgets count from    port budgets in the top's
-      3.9 ns of insertion delay, the 2.8 ns               the mean clock arrival at the port        sign-off
-      output budget seemed to leave about 0.26            registers, so insertion delay is not
+R17   With the output registers balanced to     none      No change. The port budgets count from    run top_signoff_first, every
+      3.9 ns of insertion delay, the 2.8 ns               the mean clock arrival at the port        port budget met, outputs with
+      output budget seemed to leave about 0.26            registers, so insertion delay is not      3.22 ns of slack at slow
       ns.                                                 part of them (Listowel-BLW plan, section
                                                           6.4).
 ====  ========================================  ========  ========================================  ==============================
@@ -113,9 +114,10 @@ R17   With the output registers balanced to     none      No change. The port bu
 ================
 
 The plan with the fixes above was reviewed again for resets, clears and
-transfers that meet in mid-traffic. The findings are listed below. Their
-fixes are specified in "Listowel-BLW interface and function", sections 4.7,
-4.9 and 5.4.
+transfers that meet in mid-traffic. Row S4 was found later, by the
+``converge`` run of the testbench. The findings are listed below. The fixes
+of S1 to S3 are specified in "Listowel-BLW interface and function", sections
+4.7, 4.9 and 5.4, and that of S4 in section 5.3.
 
 ====  ========================================  ========  ========================================  ==============================
 Row   Failing case                              Severity  Fix or reason for none                    Covered by
@@ -138,13 +140,29 @@ S3    A pair reset during an open table         high      Assertion of a pair's 
       and blocked later stops.                            releases the stop interlock, and the      a readback followed by a stop
                                                           pair's acknowledges are ignored until     of that pair
                                                           its reset has ended.
+
+S4    With the reset GAIN_MU of 8 and           high      PARAM resets with GAIN_MU 10              test=converge and test=decay
+      ALIGN_DEPTH 28 the gain update diverged             (0x060A0408), a gain step at which the
+      in the converge run. The gain reached               loop converges.
+      4.6 times the droop and the error power
+      100065, and DC-heavy symbols made the
+      loop unstable.
 ====  ========================================  ========  ========================================  ==============================
 
 3. Coverage
 ===========
 
 The runs named ``test=`` are runs of the top-level testbench. The scan shift
-simulation and the four-state reset simulation are the project's own scripts,
-and the hold and port budget checks are part of the sign-off of the level
-named. None of the covering runs has been made yet, and each result is to be
-recorded with its run. A row stays open until its covering run passes.
+check and the four-state reset check are the project's own checks, and the
+hold and port budget checks are part of the whole sign-off run named.
+
+All ten testbench runs passed on the RTL and on the synthesized and routed
+netlists of the partition within run pair_signoff_pass, which also met its
+line, branch and mutant coverage. The four-state reset check passed on the
+RTL and on the netlists of both levels up to placement. The scan shift check
+passed on both levels up to placement and on the partition up to routing.
+The port budgets of R17 were met in run top_signoff_first, although that
+run ended SIGNOFF FAIL on items outside timing, which are listed with the
+run. The top's whole run on the current RTL and the resized partition has
+not been made yet, and the reset and scan checks have not run on the routed
+top.
