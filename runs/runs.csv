@@ -14,3 +14,4 @@ pair_signoff_first,blw_pair,sign-off,0.339,0.000,0.068,0,0,297460,51.4,61488c8
 top_route_shift,blw_top,clock tree,1.398,0.000,0.056,not routed,not routed,206078,21.5,caa0c53
 top_route_shift,blw_top,global route,1.415,0.000,0.055,0,not routed,215371,22.5,caa0c53
 top_route_shift,blw_top,detailed route,1.103,0.000,0.049,0,0,215371,22.5,caa0c53
+pair_signoff_pass,blw_pair,sign-off,0.279,0.000,0.088,0,0,305420,53.6,afce827
