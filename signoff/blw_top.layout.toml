@@ -84,7 +84,8 @@ from   = ["u_cmd_exec.response_tag", "u_cmd_exec.response_busy", "u_cmd_exec.res
 reason = "response words held on dsp_clk from the toggle until it is acknowledged, and taken on cfg_clk once the toggle has passed its synchronizer"
 
 # Supply: the chip's grid meets the top's TopMetal2 straps at the west and
-# east edges, where they end
+# east edges, where they end. The points follow the straps of the grid,
+# 23 of VDD and 24 of VSS on the 1,410 um die.
 [power]
 sources.VDD = [
     ["TopMetal2", 1.0, 40.0], ["TopMetal2", 3374.8, 40.0], ["TopMetal2", 1.0, 100.0],
@@ -102,7 +103,7 @@ sources.VDD = [
     ["TopMetal2", 1.0, 1120.0], ["TopMetal2", 3374.8, 1120.0], ["TopMetal2", 1.0, 1180.0],
     ["TopMetal2", 3374.8, 1180.0], ["TopMetal2", 1.0, 1240.0], ["TopMetal2", 3374.8, 1240.0],
     ["TopMetal2", 1.0, 1300.0], ["TopMetal2", 3374.8, 1300.0], ["TopMetal2", 1.0, 1360.0],
-    ["TopMetal2", 3374.8, 1360.0], ["TopMetal2", 1.0, 1420.0], ["TopMetal2", 3374.8, 1420.0],
+    ["TopMetal2", 3374.8, 1360.0],
 ]
 sources.VSS = [
     ["TopMetal2", 1.0, 10.0], ["TopMetal2", 3374.8, 10.0], ["TopMetal2", 1.0, 70.0],
