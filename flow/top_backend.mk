@@ -170,16 +170,28 @@ CHECK_TOP_SPEF     ?= $(TOP)/views/blw_top.spef
 CHECK_PAIR_NETLIST ?= $(TOP_PAIR_FINAL)/blw_pair.v
 CHECK_PAIR_SPEF    ?= $(TOP_PAIR_FINAL)/blw_pair.spef
 CHECK_PAIR_ODB     ?= $(PAIR)/route/route.odb
-CHECK_INPUTS        = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PAIR_NETLIST) \
+CHECK_INPUTS        = $(CHECK_TOP_NETLIST) $(CHECK_PAIR_NETLIST) $(TOP)/views/blw_top.spef \
                       $(TOP_PAIR_FINAL)/blw_pair.lef
+
+# The flow extracts one set of parasitics for both corners. A SPEF path
+# may hold the word CORNER, which the kit's corner name replaces, to read
+# sign-off's parasitics of each corner, for example
+#   make flat-timing clock-check \
+#     CHECK_TOP_NETLIST=build/signoff/blw_top/layout/final.v \
+#     CHECK_TOP_SPEF=build/signoff/blw_top/parasitics/CORNER.spef \
+#     CHECK_PAIR_NETLIST=build/signoff/blw_pair/layout/final.v \
+#     CHECK_PAIR_SPEF=build/signoff/blw_pair/parasitics/CORNER.spef
+CHECK_CORNER_slow  := slow_1p08V_125C
+CHECK_CORNER_fast  := fast_1p32V_m40C
 
 # $(1) is the script, $(2) the corner, $(3) the mode, $(4) the partition's
 # parasitics and $(5) the log's name. A failing check leaves its log.
 define flat_check
 @mkdir -p $(CHECKS)
-@CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_PAIR_SPEF=$(4) CHECK_OUT=$(CHECKS) \
-    CHECK_THREADS=$(CHECK_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-    CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) \
+@CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_PAIR_SPEF=$(subst CORNER,$(CHECK_CORNER_$(2)),$(4)) \
+    CHECK_OUT=$(CHECKS) CHECK_THREADS=$(CHECK_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+    CHECK_TOP_SPEF=$(subst CORNER,$(CHECK_CORNER_$(2)),$(CHECK_TOP_SPEF)) \
+    CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) \
     $(CHECK_TIMER) $(1) > $(CHECKS)/$(5).log 2>&1; status=$$?; \
     grep -E "^(PASS|FAIL)|^Error" $(CHECKS)/$(5).log || echo "FAIL $(5): no verdict"; \
     test $$status -eq 0 && grep -q "^PASS" $(CHECKS)/$(5).log
