@@ -658,18 +658,18 @@ that measured each.
 ==================================  ===============  =======================  =========================
 Figure                              Target           Measured                 Run
 ==================================  ===============  =======================  =========================
-logic cells, partition and top      16,800, 9,000    9,058, 6,758             pair_signoff_pass,
-                                    (estimates)                               top_signoff_first
+logic cells, partition and top      16,800, 9,000    9,058, 6,762             pair_signoff_pass,
+                                    (estimates)                               top_signoff_pass
 partition utilization               53%              53.6%                    pair_signoff_pass
 symbols per cycle                   at least 1.0     1.0                      pair_signoff_pass
 loop latency                        at most 7        5                        pair_signoff_pass
 wake latency                        at most 40       12                       pair_signoff_pass
-``dsp_clk`` insertion delay         at most 4.6 ns   2.48 ns                  top_route_shift
-skew                                at most 0.7 ns   0.38 ns                  top_route_shift
-static IR drop                      1.5% and 1.0%    0.040% and 0.31%         pair_signoff_pass,
-                                                                              top_signoff_first
-power                                                48.4 mW, 209.5 mW        pair_signoff_pass,
-                                                                              top_signoff_first
+``dsp_clk`` insertion delay         at most 4.6 ns   3.43 ns (slow)           top_signoff_pass
+skew                                at most 0.7 ns   0.48 ns (slow)           top_signoff_pass
+static IR drop                      1.5% and 1.0%    0.040% and 0.32%         pair_signoff_pass,
+                                                                              top_signoff_pass
+power                                                48.4 mW, 210.4 mW        pair_signoff_pass,
+                                                                              top_signoff_pass
 scan chain lengths                  about 750        737 to 740 (partition)   scan shift check, stitch
 ==================================  ===============  =======================  =========================
 
@@ -683,7 +683,27 @@ The figures below have no run of their own and remain estimates:
 - the 147 um by which the core would shrink at ``ALIGN_DEPTH`` 16
   (section 5.2)
 
-The top's insertion, skew, drop and power were measured on earlier layouts
-of the partition, and its newest whole sign-off run, top_signoff_first,
-ended SIGNOFF FAIL. These figures stand until the top's whole run on the
-partition of run pair_signoff_pass is made.
+Insertion and skew are the flat figures of the top and all four
+partitions, on the final netlists with the parasitics of each corner that
+the sign-off runs wrote. Both levels passed their whole sign-off runs,
+pair_signoff_pass and top_signoff_pass.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit e826476. The frozen design and its outlines are
+listed below.
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+``ALIGN_DEPTH``            28 (decoder latency 25 cycles)
+partition logic cells      9,012 at first synthesis (run pair_place_depth28)
+top logic cells            6,762 (run top_signoff_pass)
+partition outline          804.00 x 1,168.02 um, core 800.16 x 1,160.46 um
+die outline                3,375.84 x 1,409.94 um
+partition utilization      53.6% routed (run pair_signoff_pass)
+=========================  ==================================================
+
+A later change to the RTL needs a reason from a report, a review finding or
+a failing test, given in its commit.
