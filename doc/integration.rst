@@ -12,7 +12,7 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of 3,375.84 x 1,409.94 um (run top_route_shift), which contains the four
+of 3,375.84 x 1,409.94 um (run top_signoff_pass), which contains the four
 pair partitions of 804.00 x 1,168.02 um and their eight SRAMs. Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
@@ -84,10 +84,9 @@ pin order           every pin with its edge, layer and position
 ==================  ===========================================================
 
 The views are final only once every level has passed its whole sign-off
-run. The partition passed in run pair_signoff_pass. The newest whole run of
-the top, top_signoff_first, ended SIGNOFF FAIL and was made on the first
-routed partition, 1,198.26 um tall, so the top's views are not final until
-its whole run on the resized partition passes.
+run. The partition passed in run pair_signoff_pass, and the top passed on
+that partition's views in run top_signoff_pass, so the views built from
+the layouts of those two runs are final.
 
 4. Clocks and resets
 ====================
@@ -107,12 +106,12 @@ The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
 SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
-the insertion is 2.48 ns at slow and 1.06 ns at fast, with a skew of
-0.38 ns and 0.18 ns, and the ``dsp_clk`` port registers have a mean arrival
-of 2.42 ns at slow (run top_route_shift). These figures were taken on an
-earlier layout of the partition and will be given again with the final
-views. The port budgets count from the mean clock arrival at the port
-registers.
+the insertion is 3.43 ns at slow and 1.42 ns at fast, with a skew of
+0.48 ns and 0.21 ns, and the ``dsp_clk`` port registers have a mean arrival
+of 3.22 ns at slow (run top_signoff_pass). These figures were taken on the
+layout of the final views, with the parasitics of each corner that the
+sign-off runs of both levels wrote. The port budgets count from the mean
+clock arrival at the port registers.
 
 ``rst_n`` and ``cfg_rst_n`` may assert at any time. Both are synchronized
 inside, so their release needs no timing at the pin. After ``rst_n`` is
@@ -206,10 +205,10 @@ below.
 Figure                 Value               Run
 =====================  ==================  ====================
 partition drop         0.040% (0.48 mV)    pair_signoff_pass
-top drop               0.31% (3.7 mV)      top_signoff_first
+top drop               0.32% (3.9 mV)      top_signoff_pass
 partition power        48.4 mW             pair_signoff_pass
-block power            209.5 mW            top_signoff_first
+block power            210.4 mW            top_signoff_pass
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
-count each partition at 48.26 mW, the power of the first routed partition.
+count each partition at 48.44 mW, the power of run pair_signoff_pass.

@@ -122,7 +122,7 @@ register. Shift therefore never clears a flop.
 -----------
 
 The die is 3,375.84 x 1,409.94 um (4.76 mm2, aspect 2.39), as built in run
-top_route_shift. The four partitions stand in a row along the south, and a
+top_signoff_pass. The four partitions stand in a row along the south, and a
 spine 182 um tall runs along the north edge and holds all of the top's
 logic. The regions are listed below in um, rounded to the micron, with the
 origin at the south-west corner.
@@ -152,9 +152,10 @@ with 1.92 um at the west and east and one row at the south and north, so
 804.00 x 1,168.02 um. Its height is derived by the floorplan from the
 synthesized netlist, and the top's height follows from it. The plan sized
 the partition at 800 x 1,400 um and the die at 3,360 x 1,640 um from the
-cell estimates. The newest whole sign-off run of the top, top_signoff_first,
+cell estimates. The first whole sign-off run of the top, top_signoff_first,
 was made on the first routed partition of 804 x 1,198.26 um, with a die of
-3,375.84 x 1,440.18 um.
+3,375.84 x 1,440.18 um. That die is kept here as history, from before the
+partition was resized. The passing run top_signoff_pass has the die above.
 
 The top routes signals up to TopMetal1, which is vertical, and partitions use
 TopMetal1 for their own grid. No horizontal top signal can therefore cross a
@@ -180,7 +181,8 @@ carries about 210 signals: the samples of up to three pairs, decisions and
 restored samples of one or two pairs, and the command and response buses
 (an estimate from the port widths). That is about a quarter of the tracks,
 before the top's power straps are taken out. Global route of the top left no
-gcell edge over its real capacity (run top_route_shift).
+gcell edge over its real capacity (run top_route_shift), and the detailed
+route of the top has no violation (run top_signoff_pass).
 
 4.3 Pin edges
 -------------
@@ -283,13 +285,13 @@ partition, first synthesis at 28         9,012   pair_place_depth28
 partition, synthesis at sign-off         9,058   pair_signoff_pass
 partition, flops                         2,957   pair_signoff_pass
 partition, routed, buffers included      13,851  pair_signoff_pass
-the top's own logic, synthesis           6,758   top_signoff_first
-the top, routed, buffers included        11,880  top_route_shift
-whole block, logic cells                 42,806  top_signoff_first
+the top's own logic, synthesis           6,762   top_signoff_pass
+the top, routed, buffers included        12,149  top_signoff_pass
+whole block, logic cells                 42,994  top_signoff_pass
 SRAMs                                    8       two per partition
 =======================================  ======  ======================
 
-The whole-block count is 4 x 9,012 + 6,758. Trial syntheses of the
+The whole-block count is 4 x 9,058 + 6,762. Trial syntheses of the
 partition at ``ALIGN_DEPTH`` 16 and 24, made to choose the depth and kept in
 no run record, gave 8,344 and 8,809 logic cells. The routed partition
 averages 305,420 / 13,851 = 22.1 um2 per cell, close to the 24 um2 that the
@@ -331,7 +333,7 @@ would be at least 12 x 4,620 x 1.125 / 0.53 / 800.16 = 147 um shorter
 ---------
 
 The spine is 3,375.84 x 181.92 um = 0.614 mm2. The routed top holds
-215,371 um2 of cells (run top_route_shift), about 32% of the spine and the
+219,766 um2 of cells (run top_signoff_pass), about 32% of the spine and the
 channel below it together. That leaves room for the repeaters of the long
 spine wires and the hold cells of the port registers. The plan estimated
 0.216 mm2 and 36%.
@@ -376,20 +378,21 @@ Budget                                           Value                   Measure
 partition, input pin to first register           2.5 ns at most          met                    pair_signoff_pass
 partition, last register to output pin           2.0 ns at most          met, 0.68 ns spare     pair_signoff_pass
 top, spine register to a partition pin or back   about 3.9 ns, 3.3 mm    met, 3.2 ns spare      top_place_first
-``dsp_clk`` insertion, pin to every clock pin    4.6 ns limit            2.48 ns                top_route_shift
-skew across the top and all partitions           0.7 ns limit            0.38 ns                top_route_shift
+``dsp_clk`` insertion, pin to every clock pin    4.6 ns limit            3.43 ns                top_signoff_pass
+skew across the top and all partitions           0.7 ns limit            0.48 ns                top_signoff_pass
 pair reset, spine register to every reset pin    one period              met, 2.97 ns spare     top_route_first
 static IR drop per rail, partition               1.5%                    0.040%                 pair_signoff_pass
-static IR drop per rail, top                     1.0%                    0.31%                  top_signoff_first
+static IR drop per rail, top                     1.0%                    0.32%                  top_signoff_pass
 wake, request to first restored sample           40 cycles limit         12 cycles              pair_signoff_pass
 loop, decision to restored sample                7 cycles limit          5 cycles               pair_signoff_pass
 ===============================================  ======================  =====================  ===================
 
 The wake and loop figures come from the ``stopwake`` and ``workload`` runs
-of the testbench within that sign-off. The flat figures of run
-top_route_shift were taken on an earlier layout of the resized partition,
-before its hold margin was raised to 0.15 ns, and are to be taken again on
-the top's next whole run.
+of the testbench within that sign-off. The insertion and skew were taken
+by the project's flat timing on the layout of run top_signoff_pass, with the
+parasitics of each corner that the sign-off runs of both levels wrote. On
+the same parasitics the flat setup slack is 0.278 ns and the flat hold slack
+0.057 ns at worst.
 
 6.2 Clock insertion and skew
 ----------------------------
@@ -404,24 +407,27 @@ Part                                               Budget   Measured at slow    
 top trunk from the pin and the clock gate           1.6 ns  about 1.2 ns                top_route_first
 partition, ``pclk`` pin to every flop and SRAM      2.3 ns  1.00 to 1.13 ns             pair_signoff_pass
 margin                                              0.7 ns
-total                                               4.6 ns  2.48 ns                     top_route_shift
+total                                               4.6 ns  3.43 ns                     top_signoff_pass
 =================================================  =======  ==========================  ===================
 
 The partition's share was made the larger, because its tree reaches the SRAM
 clock pins in the band through the side channels, around macros that block
 Metal1 to Metal4. The top's part is the flat arrival at the partitions'
-sinks (2.36 to 2.56 ns) less the partition's own tree (1.16 to 1.32 ns).
-The top's registers are balanced to the partitions' mean arrival. The tree's
-insertion moved between 2.48 and 3.54 ns at slow over trial rebuilds of the
-top, so the figure belongs to the layout of run top_route_shift alone.
+sinks (2.36 to 2.56 ns) less the partition's own tree (1.16 to 1.32 ns),
+both of run top_route_shift. The top's registers are balanced to the
+partitions' mean arrival. Over the trial rebuilds of run top_route_shift the
+tree's insertion moved between 2.48 and 3.54 ns at slow, so the total of
+3.43 ns belongs to the layout of run top_signoff_pass alone.
 
 The 0.7 ns skew limit is split into 0.35 ns inside a partition and 0.35 ns for
 the spread of the four ``pclk`` arrivals and the top's registers about the
 partitions' mean. The partition's own skew is 0.146 ns (run
-pair_signoff_pass), and the skew across the whole block 0.376 ns at slow and
-0.177 ns at fast (run top_route_shift). Insertion and skew are measured by
-the project's flat timing script on the routed top with each partition's
-parasitics, because the top's own sign-off counts only its own registers.
+pair_signoff_pass), and the skew across the whole block 0.482 ns at slow and
+0.210 ns at fast (run top_signoff_pass). The insertion is 3.431 ns at slow
+and 1.423 ns at fast. Insertion and skew are measured by the project's flat
+timing script on the routed top with the parasitics of each corner that the
+sign-off runs of both levels wrote, because the top's own sign-off counts
+only its own registers.
 
 6.3 Spine paths
 ---------------
@@ -476,9 +482,8 @@ Ports                        Clock      Period  Delay        Uncertainty  Left i
 The time left holds the port buffer, the short wire to the register at the
 spine's end and its setup, or the clock to output and the wire out. The
 transmit symbols have the least, 3.36 ns. Every port budget is met in the
-top's sign-off. The outputs keep 3.22 ns at slow (run top_signoff_first)
-and 2.16 ns on the resized partition (run top_route_shift), and the
-``dsp_clk`` port registers lie within 0.12 ns of their mean arrival.
+top's sign-off. The outputs keep 2.37 ns at slow, and the ``dsp_clk`` port
+registers lie within 0.12 ns of their mean arrival (run top_signoff_pass).
 
 6.5 Pair reset
 --------------
@@ -514,17 +519,16 @@ The measured drop and power on the workload run are listed below.
 Figure                 Value               Run
 =====================  ==================  ====================
 partition drop         0.040% (0.48 mV)    pair_signoff_pass
-top drop               0.31% (3.7 mV)      top_signoff_first
+top drop               0.32% (3.9 mV)      top_signoff_pass
 partition power        48.4 mW             pair_signoff_pass
-block power            209.5 mW            top_signoff_first
+block power            210.4 mW            top_signoff_pass
 =====================  ==================  ====================
 
 The partition's power is taken at the typical corner, and 14.9 mW of it is
 in the two SRAMs. The partition's drop is fed over the whole length of each
 TopMetal1 supply pin, while the top feeds those straps through vias every
 60 um, so it is slightly optimistic. The top's figures count each partition
-at 48.26 mW, the power of the first routed partition, and are to be taken
-again on the top's next whole run.
+at 48.44 mW, the power of run pair_signoff_pass.
 
 7. Latencies and depths
 =======================
