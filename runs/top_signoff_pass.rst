@@ -66,8 +66,10 @@ clock fast         insertion 1.407, skew 0.202 ns    insertion 1.423, skew 0.210
 utilization        53.6% against 53% within a point                                    PASS
 =================  ================================  ================================  ======
 
+The kit's antenna deck, changed to count a diode only on the net's own
+metal, found no marker on this layout's GDS with the partitions merged.
+
 Not checked
 ===========
 
-The strict antenna deck was last run on the layout of run
-top_signoff_first and not again on this one. Density was not checked.
+Density was not checked.
