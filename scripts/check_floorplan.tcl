@@ -35,26 +35,27 @@ proc overlaps {a b} {
 # --------------------------------------------------------------------------
 # Targets of the plan
 # --------------------------------------------------------------------------
-# Pair: 800 um wide, SRAMs at the south facing each other across a 90 um
-# band, every pin north, signals to Metal5, grid on Metal5 and TopMetal1,
-# four chains on pclk. The plan's 1400 um height rested on 16,800 cells;
-# the first synthesis (9,072 cells, 2,688 flops) gives 1150 um at 53%.
-# Top: 3360 um wide and 40 + 1150 + 20 + 180 = 1390 um tall, partitions in
-# a row along the south with channels of 30 um at most, samples and
-# transmit symbols west, restored samples and decisions east, the rest
-# north, signals to TopMetal1, grid on TopMetal2, four chains (two
-# dsp_clk, one cfg_clk, one ref_clk).
+# Pair: 726 x 1289 um at 53%, SRAMs upright in the south-west and
+# south-east corners with their pins facing the logic, every pin north,
+# signals to Metal5, grid on Metal1 and TopMetal1, four chains on pclk.
+# Top: 4 x 726 + 3 x 20 + 2 x 50 = 3065 um wide and 40 + 1289 + 20 + 180
+# = 1529 um, rounded up to rows, tall, partitions in a row along the south
+# with channels of 30 um at most, samples and transmit symbols west,
+# restored samples and decisions east, the rest north, signals to
+# TopMetal1, grid on TopMetal2, four chains (two dsp_clk, one cfg_clk, one
+# ref_clk). The die stands at about 2:1.
 set level $::env(FLOW_LEVEL)
+set aspect_range {1.9 2.1}
 if {$level eq "pair"} {
-    set outline      {800 1150}
-    set outline_tol  {0.03 0.10}
+    set outline      {726 1289}
+    set outline_tol  {0.03 0.03}
     set utilization  {0.53 0.40 0.545}
     set top_signal   Metal5
-    set supply_set   {Metal1 Metal5 TopMetal1}
+    set supply_set   {Metal1 TopMetal1}
     set chain_clocks {pclk pclk pclk pclk}
 } else {
-    set outline      {3360 1390}
-    set outline_tol  {0.03 0.10}
+    set outline      {3065 1531}
+    set outline_tol  {0.03 0.03}
     set utilization  {0.0 0.0 1.0}
     set top_signal   TopMetal1
     set supply_set   {Metal1 TopMetal1 TopMetal2}
@@ -70,6 +71,27 @@ check [expr {abs($width / [lindex $outline 0] - 1) <= [lindex $outline_tol 0]}] 
     [format "outline width %.1f um, planned %d" $width [lindex $outline 0]]
 check [expr {abs($height / [lindex $outline 1] - 1) <= [lindex $outline_tol 1]}] \
     [format "outline height %.1f um, planned %d" $height [lindex $outline 1]]
+
+# The top's die, as its floorplan derives it from the partition's outline
+# and the top's settings, which a separate interpreter reads.
+if {$level eq "pair"} {
+    set top [interp create]
+    $top eval [list source flow/top/settings.tcl]
+    set die_width  [expr {round((4 * $width + 3 * [$top eval set pair_channel]
+                                + 2 * [$top eval set end_margin]) / 0.48) * 0.48}]
+    set die_height [expr {[$top eval set south_margin] + $height + [$top eval set spine_channel]
+                          + [$top eval set spine_height]}]
+    set die_height [expr {ceil($die_height / 3.78) * 3.78}]
+    interp delete $top
+} else {
+    set die_width  $width
+    set die_height $height
+}
+set aspect [expr {$die_width / $die_height}]
+lassign $aspect_range aspect_low aspect_high
+check [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+    [format "die %.2f x %.2f um, aspect %.3f, within %.1f to %.1f" \
+         $die_width $die_height $aspect $aspect_low $aspect_high]
 
 if {$level eq "pair"} {
     set area 0.0
@@ -96,18 +118,16 @@ if {$level eq "pair"} {
     set copy_u [$block findInst [get_full_name $copy_u]]
     set box_c  [$copy_c getBBox]
     set box_u  [$copy_u getBBox]
-    check [expr {[$copy_c getOrient] eq "R0"}] "copy C is R0 with its pins on its lower edge ([$copy_c getOrient])"
-    check [expr {[$copy_u getOrient] eq "MX"}] "copy U is MX with its pins on its upper edge ([$copy_u getOrient])"
-    check [expr {[$box_u yMin] == [$core yMin]}] "copy U stands on the south edge of the core"
-    set band [um [expr {[$box_c yMin] - [$box_u yMax]}]]
-    check [expr {abs($band - 90.0) <= 4.0}] [format "canceller band %.1f um, planned 90" $band]
+    check [expr {[$copy_c getOrient] eq "R90"}] "copy C is R90 with its pins on its east edge ([$copy_c getOrient])"
+    check [expr {[$copy_u getOrient] eq "MXR90"}] "copy U is MXR90 with its pins on its west edge ([$copy_u getOrient])"
+    check [expr {[$box_c yMin] == [$core yMin] && [$box_u yMin] == [$core yMin]}] \
+        "both copies stand on the south edge of the core"
     set west [um [expr {[$box_c xMin] - [$core xMin]}]]
-    set east [um [expr {[$core xMax] - [$box_c xMax]}]]
-    check [expr {$west >= 40.0 && $east >= 40.0}] \
-        [format "side channels beside copy C %.1f and %.1f um, planned 48" $west $east]
+    set east [um [expr {[$core xMax] - [$box_u xMax]}]]
+    check [expr {$west < 0.48 && $east < 0.48}] \
+        [format "copy C flush west and copy U flush east (gaps %.2f and %.2f um)" $west $east]
 
-    # Keep-outs: a halo free of cells round each SRAM, and low-density
-    # blockages in both side channels.
+    # A halo free of cells round each SRAM
     lassign $macro_halo halo_x halo_y
     foreach macro [list $copy_c $copy_u] {
         set box [$macro getBBox]
@@ -121,14 +141,6 @@ if {$level eq "pair"} {
         }
         check [expr {$inside == 0}] "no cell within the halo of [$macro getName] ($inside found)"
     }
-    set channels 0
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        if {[$blockage getMaxDensity] > 0 && [$box yMin] >= [$box_c yMin] && [$box yMax] <= [$box_c yMax]} {
-            incr channels
-        }
-    }
-    check [expr {$channels == 2}] "density keep-outs in both side channels of copy C ($channels found)"
 } else {
     set pairs {}
     foreach inst [$block getInsts] {

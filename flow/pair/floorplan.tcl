@@ -33,12 +33,12 @@ foreach inst [$block getInsts] {
 set routed_area [expr {($cell_area + $scan_extra) * (1.0 + $repair_growth) + $macro_area}]
 set core_area   [expr {$routed_area / $target_utilization}]
 
-# The SRAM stack and its band set a floor on the height.
+# The upright SRAMs set a floor on the height, with room above them.
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_width  [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set row_height  3.78
-set least_height [expr {2 * $sram_height + $canceller_band + 40 * $row_height}]
+set least_height [expr {$sram_width + 40 * $row_height}]
 set core_height [expr {max($core_area / $core_width, $least_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
@@ -71,27 +71,21 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # --------------------------------------------------------------------------
 # SRAMs
 # --------------------------------------------------------------------------
-# Both copies stand at the south, centred, pins facing each other across
-# the canceller band: copy U on the south edge mirrored so that its pins
-# face up, copy C above the band with its pins on its lower edge.
-proc snap {value step} {
-    expr {round($value / $step) * $step}
-}
-
+# Turned upright, each copy is 136.97 um wide and 702.83 um tall, with its
+# pins on the edge that faces the centre of the partition. Both stand on
+# the south edge, flush with the west and east edges of the core.
 set copy_c [lindex [get_cells -hierarchical $copy_c_pattern -filter "ref_name == $sram"] 0]
 set copy_u [lindex [get_cells -hierarchical $copy_u_pattern -filter "ref_name == $sram"] 0]
 if {$copy_c eq "" || $copy_u eq ""} {
     error "floorplan: table copies $copy_c_pattern and $copy_u_pattern not found"
 }
 
-set sram_x   [expr {$core_lx + [snap [expr {($core_width - $sram_width) / 2}] 0.48]}]
-set copy_u_y $core_ly
-set copy_c_y [expr {$core_ly + [snap [expr {$sram_height + $canceller_band}] $row_height]}]
-
-place_macro -macro_name [get_full_name $copy_u] -location [list $sram_x $copy_u_y] \
-    -orientation $copy_u_orient -exact
-place_macro -macro_name [get_full_name $copy_c] -location [list $sram_x $copy_c_y] \
+set copy_c_x $core_lx
+set copy_u_x [expr {$core_lx + floor(($core_ux - $core_lx - $sram_height) / 0.48) * 0.48}]
+place_macro -macro_name [get_full_name $copy_c] -location [list $copy_c_x $core_ly] \
     -orientation $copy_c_orient -exact
+place_macro -macro_name [get_full_name $copy_u] -location [list $copy_u_x $core_ly] \
+    -orientation $copy_u_orient -exact
 foreach inst [list [get_full_name $copy_c] [get_full_name $copy_u]] {
     [$block findInst $inst] setPlacementStatus FIRM
 }
@@ -99,18 +93,6 @@ foreach inst [list [get_full_name $copy_c] [get_full_name $copy_u]] {
 # Rows are cut around each SRAM with a halo, which also leaves room at
 # the pins for the hold delay cells of the macro inputs.
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-
-# --------------------------------------------------------------------------
-# Keep-outs
-# --------------------------------------------------------------------------
-# Side channels beside copy C carry about 160 signals between the main
-# logic and the canceller, so placement there is held to a low density.
-set channel_low  $copy_c_y
-set channel_high [expr {$copy_c_y + $sram_height}]
-create_blockage -region [list $core_lx $channel_low $sram_x $channel_high] \
-    -max_density $channel_density
-create_blockage -region [list [expr {$sram_x + $sram_width}] $channel_low $core_ux $channel_high] \
-    -max_density $channel_density
 
 # --------------------------------------------------------------------------
 # Pins

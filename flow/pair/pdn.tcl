@@ -33,13 +33,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # --------------------------------------------------------------------------
 # SRAM grid
 # --------------------------------------------------------------------------
-# The SRAM's supply pins run upright on Metal4 and the grid does not reach
-# them from above, so flat Metal5 straps cross them over each macro and
-# join the TopMetal1 straps.
+# The upright SRAMs' supply pins run across them on Metal4, under the
+# TopMetal1 straps, and are joined to them by via stacks where they cross.
 define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.6 -pitch 20.16 -offset 5.0 -spacing 7.48
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
 

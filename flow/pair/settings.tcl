@@ -5,9 +5,9 @@
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
-# The width is set by the SRAMs (702.83 um) and a side channel beside each
-# edge of copy C. The height follows from the utilization target.
-set core_width          800.16
+# The width gives the top a die of 2:1 with four partitions in a row. The
+# height follows from the utilization target.
+set core_width          722.40
 set core_margin         1.92
 set target_utilization  0.53
 
@@ -21,16 +21,13 @@ set repair_growth       0.125
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
+# Copy C stands along the west edge and copy U along the east, both from
+# the south edge up, turned so that their pins face the logic between them.
 set copy_c_pattern      {*u_table_c*}
 set copy_u_pattern      {*u_table_u*}
-set copy_c_orient       R0
-set copy_u_orient       MX
-set canceller_band      90.0
+set copy_c_orient       R90
+set copy_u_orient       MXR90
 set macro_halo          {3.84 3.78}
-
-# Soft keep-out in the side channels beside copy C, which carry the
-# signals between the main logic and the canceller.
-set channel_density     30
 
 # --------------------------------------------------------------------------
 # Pins and layers
@@ -40,7 +37,7 @@ set pin_layers_h        Metal3
 set pin_layers_v        {Metal2 Metal4}
 set signal_layers       Metal2-Metal5
 set clock_layers        Metal3-Metal5
-set grid_layers         {Metal5 TopMetal1}
+set grid_layers         {Metal1 TopMetal1}
 
 # --------------------------------------------------------------------------
 # Placement and scan

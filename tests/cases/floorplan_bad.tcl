@@ -2,13 +2,18 @@
 # floorplan_bad.tcl : placed pair spoiled for the floorplan check
 # ==========================================================================
 # Run on a placed pair, then the floorplan check on its output, which must
-# fail on: copy U in R0, a pin on the west edge, a cell in an SRAM halo
-# and a chain cut in two. With floorplan_bad_settings.tcl the settings
+# fail on: an outline 30% wider, which also puts the top's die off 2:1,
+# copy U in R0, a pin on the west edge, a cell in an SRAM halo and a chain
+# cut in two. With floorplan_bad_settings.tcl the settings
 # also fail (signals up to TopMetal1, utilization target 0.60).
 
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] \
+    [expr {[$die xMin] + round(1.3 * [$die dx])}] [$die yMax]]
 
 set copy_u [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] *u_table_u*] 0]
 set copy_u [$block findInst $copy_u]
