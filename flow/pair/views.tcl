@@ -14,7 +14,16 @@ source flow/setup.tcl
 
 set corner [lindex $corners 0]
 set out    $::env(FLOW_OUT)
+
+# The extraction rules hold one nominal model, so each corner's parasitics
+# are the nominal ones scaled by that corner's factors. The timer reads
+# them only from a SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/blw_pair_nominal_$corner.spef
+lassign $rc_factors($corner) res_factor cap_factor
+exec python3 flow/scale_spef.py $out/blw_pair_nominal_$corner.spef $out/blw_pair_$corner.spef \
+    $res_factor $cap_factor
+read_spef $out/blw_pair_$corner.spef
 
 write_timing_model -library_name blw_pair_$corner -cell_name blw_pair $out/blw_pair_$corner.lib
 
@@ -24,5 +33,6 @@ write_timing_model -library_name blw_pair_$corner -cell_name blw_pair $out/blw_p
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/blw_pair.lef
     write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $out/blw_pair.v
-    write_spef $out/blw_pair.spef
+    file copy -force $out/blw_pair_nominal_$corner.spef $out/blw_pair.spef
 }
+file delete $out/blw_pair_nominal_$corner.spef
