@@ -21,7 +21,11 @@ set cts_max_skew          0.30
 # cuts into the outputs' hold, and routing moved single ports by 0.1 ns,
 # so the top's ports keep wider hold margins in shift.
 set setup_margin          0.05
-set hold_margin           0.05
+
+# Sign-off's parasitics took 0.03 ns of the top's hold after a repair to
+# 0.05 ns (0.021 ns at fast in run top_signoff_pass), so repair aims 0.10
+# ns above.
+set hold_margin           0.10
 set shift_output_margin   0.35
 set shift_input_margin    0.20
 set port_delay_cell       sg13g2_dlygate4sd3_1
