@@ -90,3 +90,43 @@ $(PAIR_VIEWS)/blw_pair.lef: $(PAIR_VIEWS)/inputs
 $(PAIR_VIEWS)/blw_pair.gds: $(PAIR)/gds/blw_pair.gds
 	@mkdir -p $(@D)
 	@cp $< $@
+
+# --------------------------------------------------------------------------
+# Views against the partition
+# --------------------------------------------------------------------------
+# Port setup, hold and clock to output of each corner's view beside the
+# routed partition's own, within 20 ps. The check must fail on the fast
+# view set beside the slow partition.
+VIEW_CHECKS   := $(PAIR_VIEWS)/check
+VIEW_CORNERS  := slow typ fast
+
+.PHONY: view-check view-check-fails
+
+define view_side
+@mkdir -p $(VIEW_CHECKS)
+@VIEW_SIDE=$(1) VIEW_DIR=$(PAIR_VIEWS) VIEW_OUT=$(VIEW_CHECKS) FLOW_CORNERS=$(2) \
+    FLOW_IN=$(PAIR)/route/route.odb FLOW_LEVEL=pair FLOW_DESIGN=blw_pair FLOW_SDC=$(PAIR_SDC) \
+    FLOW_NETLIST=$(PAIR_VIEWS)/blw_pair.v FLOW_BLOCK_LEF= \
+    $(PNR_RUN) scripts/view_check.tcl > $(VIEW_CHECKS)/$(1).$(2).log 2>&1 \
+    || { tail -5 $(VIEW_CHECKS)/$(1).$(2).log; exit 1; }
+endef
+
+view-check: $(PAIR_VIEWS)/blw_pair.lef
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    $(MAKE) -s view-check-one CORNER=$$corner || status=1; done; exit $$status
+
+.PHONY: view-check-one
+view-check-one:
+	$(call view_side,flat,$(CORNER))
+	$(call view_side,view,$(CORNER))
+	@echo "corner $(CORNER)"
+	@python3 scripts/view_compare.py $(VIEW_CHECKS)/flat.$(CORNER).txt $(VIEW_CHECKS)/view.$(CORNER).txt 0.020 \
+	    > $(VIEW_CHECKS)/compare.$(CORNER).txt; status=$$?; cat $(VIEW_CHECKS)/compare.$(CORNER).txt; exit $$status
+
+view-check-fails: $(PAIR_VIEWS)/blw_pair.lef
+	$(call view_side,flat,slow)
+	$(call view_side,view,fast)
+	@if python3 scripts/view_compare.py $(VIEW_CHECKS)/flat.slow.txt $(VIEW_CHECKS)/view.fast.txt 0.020 \
+	    > $(VIEW_CHECKS)/fails.txt; then \
+	    echo "view check passed the fast view against the slow partition"; exit 1; \
+	else tail -1 $(VIEW_CHECKS)/fails.txt; echo "view check failed on the wrong corner's view, as it must"; fi
