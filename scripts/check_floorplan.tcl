@@ -37,7 +37,7 @@ proc overlaps {a b} {
 # --------------------------------------------------------------------------
 # Pair: 726 x 1289 um at 53%, SRAMs upright in the south-west and
 # south-east corners with their pins facing the logic, every pin north,
-# signals to Metal5, grid on Metal1 and TopMetal1, four chains on pclk.
+# signals to Metal5, grid on Metal5 and TopMetal1, four chains on pclk.
 # Top: 4 x 726 + 3 x 20 + 2 x 50 = 3065 um wide and 40 + 1289 + 20 + 180
 # = 1529 um, rounded up to rows, tall, partitions in a row along the south
 # with channels of 30 um at most, samples and transmit symbols west,
@@ -51,7 +51,7 @@ if {$level eq "pair"} {
     set outline_tol  {0.03 0.03}
     set utilization  {0.53 0.40 0.545}
     set top_signal   Metal5
-    set supply_set   {Metal1 TopMetal1}
+    set supply_set   {Metal1 Metal5 TopMetal1}
     set chain_clocks {pclk pclk pclk pclk}
 } else {
     set outline      {3065 1531}

@@ -19,6 +19,13 @@ set cts_cluster_diameter  60
 set cts_buffer_distance   150
 set cts_max_skew          0.20
 
+# Left to choose, the builder kept to buffers once the SRAMs' Metal5 straps
+# were in (CTS-0934), and each trunk level took 0.11 ns against 0.06 ns for
+# an inverter: 1.83 ns of insertion against 1.13 ns. Inverters and buffers
+# are named, as in the tree that passed sign-off's clock checks.
+set cts_buffers           {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+                           sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------

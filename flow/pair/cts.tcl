@@ -73,6 +73,7 @@ estimate_parasitics -placement
 # Without a skew bound the builder spends skew on data paths, which the
 # partition's share of the skew budget cannot take.
 clock_tree_synthesis \
+    -buf_list                     $cts_buffers \
     -sink_clustering_size         $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers     $cts_buffer_distance \

@@ -33,10 +33,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # --------------------------------------------------------------------------
 # SRAM grid
 # --------------------------------------------------------------------------
-# The upright SRAMs' supply pins run across them on Metal4, under the
-# TopMetal1 straps, and are joined to them by via stacks where they cross.
-define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+# The upright SRAMs' supply pins run across them on Metal4, 4.42 um wide
+# at a pitch of 17.68 um, VDD from 2.745 um and VSS 8.84 um above it.
+# Metal5 straps lie along each pin, join its VDD! and VDDARRAY! parts,
+# and meet the TopMetal1 straps where these cross.
+define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 4.42 -pitch 17.68 -offset 17.195 -spacing 4.42
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 

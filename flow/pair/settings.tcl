@@ -37,7 +37,7 @@ set pin_layers_h        Metal3
 set pin_layers_v        {Metal2 Metal4}
 set signal_layers       Metal2-Metal5
 set clock_layers        Metal3-Metal5
-set grid_layers         {Metal1 TopMetal1}
+set grid_layers         {Metal5 TopMetal1}
 
 # --------------------------------------------------------------------------
 # Placement and scan
