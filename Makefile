@@ -11,3 +11,4 @@ include tools/checks.mk
 include flow/top_backend.mk
 include tb/bench.mk
 include signoff/signoff.mk
+include flow/handoff.mk

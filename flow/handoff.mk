@@ -1,0 +1,59 @@
+# ==========================================================================
+# handoff.mk : hand-off views of the routed top and their check
+# ==========================================================================
+
+HANDOFF         := build/handoff
+HANDOFF_WORK    := $(FLOW)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_TCLSH   ?= tclsh
+
+.PHONY: handoff
+
+HANDOFF_TOP_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).spef)
+HANDOFF_PAIR_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_pair_$(corner).spef)
+HANDOFF_VIEWS     := $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF_TOP_SPEF) \
+                     $(HANDOFF_PAIR_SPEF)
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) files in $(HANDOFF)"
+
+# A step in the router's timer: $(1) is the script, $(2) the log's name
+# and $(3) the script's inputs.
+define handoff_step
+@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+@echo "handoff $(2)"
+@$(3) FLOW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+endef
+
+# --------------------------------------------------------------------------
+# Extraction rules of each corner
+# --------------------------------------------------------------------------
+# The platform's rules are nominal. Slow and fast take its capacitance
+# times 1.12 and 0.88, the maximum and minimum RC at which sign-off times
+# those corners, and typical takes the rules as they are.
+HANDOFF_NOMINAL      = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_FACTOR_slow := 1.12
+HANDOFF_FACTOR_fast := 0.88
+HANDOFF_RULES        = slow $(HANDOFF_WORK)/rules/slow.rules typ $(HANDOFF_NOMINAL) \
+                       fast $(HANDOFF_WORK)/rules/fast.rules
+HANDOFF_RULE_FILES  := $(HANDOFF_WORK)/rules/slow.rules $(HANDOFF_WORK)/rules/fast.rules
+
+$(HANDOFF_RULE_FILES): $(HANDOFF_WORK)/rules/%.rules: flow/handoff/corner_rules.tcl
+	@mkdir -p $(@D)
+	@$(HANDOFF_TCLSH) $< $(HANDOFF_NOMINAL) $@ $(HANDOFF_FACTOR_$*)
+
+# --------------------------------------------------------------------------
+# Netlist and parasitics of each level
+# --------------------------------------------------------------------------
+# Each level is read from the routed database that its sign-off reads.
+$(HANDOFF)/blw_top.v $(HANDOFF_TOP_SPEF) &: $(TOP)/route/route.odb flow/handoff/level.tcl \
+        $(HANDOFF_RULE_FILES)
+	$(call handoff_step,flow/handoff/level.tcl,level_top,FLOW_IN=$< HANDOFF_DESIGN=blw_top \
+	    HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES="$(HANDOFF_RULES)")
+
+$(HANDOFF)/blw_pair.v $(HANDOFF_PAIR_SPEF) &: $(PAIR)/route/route.odb flow/handoff/level.tcl \
+        $(HANDOFF_RULE_FILES)
+	$(call handoff_step,flow/handoff/level.tcl,level_pair,FLOW_IN=$< HANDOFF_DESIGN=blw_pair \
+	    HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES="$(HANDOFF_RULES)")
