@@ -12,7 +12,8 @@ HANDOFF_TCLSH   ?= tclsh
 
 HANDOFF_TOP_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).spef)
 HANDOFF_PAIR_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_pair_$(corner).spef)
-HANDOFF_VIEWS     := $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF_TOP_SPEF) \
+HANDOFF_VIEWS     := $(HANDOFF)/blw_top.gds $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv \
+                     $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF_TOP_SPEF) \
                      $(HANDOFF_PAIR_SPEF)
 
 handoff: $(HANDOFF_VIEWS)
@@ -57,3 +58,15 @@ $(HANDOFF)/blw_pair.v $(HANDOFF_PAIR_SPEF) &: $(PAIR)/route/route.odb flow/hando
         $(HANDOFF_RULE_FILES)
 	$(call handoff_step,flow/handoff/level.tcl,level_pair,FLOW_IN=$< HANDOFF_DESIGN=blw_pair \
 	    HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES="$(HANDOFF_RULES)")
+
+# --------------------------------------------------------------------------
+# Abstract, pin order and GDS of the top
+# --------------------------------------------------------------------------
+$(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv &: $(TOP)/route/route.odb flow/handoff/top.tcl
+	$(call handoff_step,flow/handoff/top.tcl,top,FLOW_IN=$< HANDOFF_OUT=$(HANDOFF))
+	@tail -1 $(HANDOFF_WORK)/top.log
+
+# The GDS that the top's sign-off checks, with the partitions merged.
+$(HANDOFF)/blw_top.gds: $(TOP)/gds/blw_top.gds
+	@mkdir -p $(@D)
+	@cp $< $@
