@@ -12,9 +12,10 @@ HANDOFF_TCLSH   ?= tclsh
 
 HANDOFF_TOP_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).spef)
 HANDOFF_PAIR_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_pair_$(corner).spef)
+HANDOFF_SDC       := $(HANDOFF)/blw_top.func.sdc $(HANDOFF)/blw_top.shift.sdc
 HANDOFF_VIEWS     := $(HANDOFF)/blw_top.gds $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv \
                      $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF_TOP_SPEF) \
-                     $(HANDOFF_PAIR_SPEF)
+                     $(HANDOFF_PAIR_SPEF) $(HANDOFF_SDC)
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) files in $(HANDOFF)"
@@ -70,3 +71,16 @@ $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv &: $(TOP)/route/route.odb flo
 $(HANDOFF)/blw_top.gds: $(TOP)/gds/blw_top.gds
 	@mkdir -p $(@D)
 	@cp $< $@
+
+# --------------------------------------------------------------------------
+# Constraints of each mode
+# --------------------------------------------------------------------------
+# The reference registers are chosen as sign-off chooses them, on the top
+# with the partitions timed by the views that its sign-off reads.
+$(HANDOFF)/blw_top.%.sdc: constraints/blw_top.%.sdc flow/handoff/constraints.tcl \
+        $(TOP)/route/route.odb $(HANDOFF)/blw_top_slow.spef $(HANDOFF)/blw_top_fast.spef \
+        $(TOP_PAIR_LIBS)
+	$(call handoff_step,flow/handoff/constraints.tcl,constraints_$*,FLOW_IN=$(TOP)/route/route.odb \
+	    HANDOFF_SDC=$< HANDOFF_OUT=$(HANDOFF) \
+	    HANDOFF_PAIR_LIB_slow=$(TOP_PAIR_VIEWS)/blw_pair_slow.lib \
+	    HANDOFF_PAIR_LIB_fast=$(TOP_PAIR_VIEWS)/blw_pair_fast.lib)
