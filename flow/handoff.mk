@@ -12,10 +12,11 @@ HANDOFF_TCLSH   ?= tclsh
 
 HANDOFF_TOP_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).spef)
 HANDOFF_PAIR_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_pair_$(corner).spef)
+HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).lib)
 HANDOFF_SDC       := $(HANDOFF)/blw_top.func.sdc $(HANDOFF)/blw_top.shift.sdc
 HANDOFF_VIEWS     := $(HANDOFF)/blw_top.gds $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv \
                      $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF_TOP_SPEF) \
-                     $(HANDOFF_PAIR_SPEF) $(HANDOFF_SDC)
+                     $(HANDOFF_PAIR_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS)
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) files in $(HANDOFF)"
@@ -84,3 +85,14 @@ $(HANDOFF)/blw_top.%.sdc: constraints/blw_top.%.sdc flow/handoff/constraints.tcl
 	    HANDOFF_SDC=$< HANDOFF_OUT=$(HANDOFF) \
 	    HANDOFF_PAIR_LIB_slow=$(TOP_PAIR_VIEWS)/blw_pair_slow.lib \
 	    HANDOFF_PAIR_LIB_fast=$(TOP_PAIR_VIEWS)/blw_pair_fast.lib)
+
+# --------------------------------------------------------------------------
+# Timing model of each corner
+# --------------------------------------------------------------------------
+# One session a corner, on both levels' netlists and that corner's
+# parasitics.
+$(HANDOFF)/blw_top_%.lib: $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF)/blw_top_%.spef \
+        $(HANDOFF)/blw_pair_%.spef $(HANDOFF)/blw_top.func.sdc flow/handoff/timing_model.tcl \
+        flow/handoff/design.tcl
+	$(call handoff_step,flow/handoff/timing_model.tcl,model_$*,HANDOFF_CORNER=$* \
+	    HANDOFF_VIEWS=$(HANDOFF))
