@@ -8,7 +8,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TCLSH   ?= tclsh
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-fails
 
 HANDOFF_TOP_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).spef)
 HANDOFF_PAIR_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_pair_$(corner).spef)
@@ -96,3 +96,45 @@ $(HANDOFF)/blw_top_%.lib: $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF)/
         flow/handoff/design.tcl
 	$(call handoff_step,flow/handoff/timing_model.tcl,model_$*,HANDOFF_CORNER=$* \
 	    HANDOFF_VIEWS=$(HANDOFF))
+
+# --------------------------------------------------------------------------
+# Check of the views
+# --------------------------------------------------------------------------
+# The views are timed once in every mode and corner beside the sign-off
+# runs named here, and the model of each corner is set against flat
+# timing of the same ports.
+HANDOFF_CHECK   := $(HANDOFF_WORK)/check
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top/report.json $(SIGNOFF_OUT)/blw_pair/report.json
+
+# $(1) is the script, $(2) the log's name and $(3) the script's inputs.
+define handoff_check_step
+@mkdir -p $(HANDOFF_CHECK)
+@$(3) HANDOFF_VIEWS=$(HANDOFF) CHECK_OUT=$(HANDOFF_CHECK) CHECK_THREADS=$(HANDOFF_THREADS) \
+    FLOW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) $(1) > $(HANDOFF_CHECK)/$(2).log 2>&1 \
+    || { tail -20 $(HANDOFF_CHECK)/$(2).log; exit 1; }
+endef
+
+handoff-check: $(HANDOFF_VIEWS)
+	$(call handoff_check_step,scripts/handoff_timing.tcl,timing,)
+	@for corner in $(HANDOFF_CORNERS); do for step in flat model; do \
+	    $(MAKE) -s handoff-model-step CORNER=$$corner STEP=$$step || exit 1; done; done
+	@CHECK_OUT=$(HANDOFF_CHECK) CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_SIGNOFF="$(HANDOFF_SIGNOFF)" \
+	    CHECK_PARTS="views model" $(HANDOFF_TCLSH) scripts/handoff_compare.tcl
+
+.PHONY: handoff-model-step
+handoff-model-step:
+	$(call handoff_check_step,scripts/handoff_model.tcl,model_$(STEP)_$(CORNER),CHECK_STEP=$(STEP) \
+	    CHECK_CORNER=$(CORNER) CHECK_MODEL_LIB=$(or $(MODEL_LIB),$(HANDOFF)/blw_top_$(CORNER).lib))
+
+# A model of the fast corner, given as the slow one, must fail the check.
+handoff-check-fails: $(HANDOFF_VIEWS)
+	@$(MAKE) -s handoff-model-step CORNER=slow STEP=flat HANDOFF_CHECK=$(HANDOFF_CHECK)/bad
+	@$(MAKE) -s handoff-model-step CORNER=slow STEP=model HANDOFF_CHECK=$(HANDOFF_CHECK)/bad \
+	    MODEL_LIB=$(HANDOFF)/blw_top_fast.lib
+	@if CHECK_OUT=$(HANDOFF_CHECK)/bad CHECK_CORNERS=slow CHECK_SIGNOFF= CHECK_PARTS=model \
+	    $(HANDOFF_TCLSH) scripts/handoff_compare.tcl > $(HANDOFF_CHECK)/bad/compare.log 2>&1; \
+	then echo "handoff check passed a fast model given as the slow one"; exit 1; fi
+	@grep -q "^FAIL slow: " $(HANDOFF_CHECK)/bad/compare.log \
+	    || { echo "handoff check failed on the fast model, but not on its arcs"; exit 1; }
+	@grep -c "^FAIL slow: " $(HANDOFF_CHECK)/bad/compare.log \
+	    | sed 's/^/handoff check failed, as it must, on a fast model given as the slow one: arcs over 20 ps: /'
