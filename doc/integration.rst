@@ -62,31 +62,150 @@ chip's side are examples.
 
 The samples and transmit symbols enter on the west edge, the decisions enter
 and the restored samples leave on the east edge, and every other pin is on
-the north edge. The pin order of each edge is delivered with the views.
+the north edge. The pin order of each edge is delivered with the views
+(section 3.4).
 
 3. Hand-off views
 =================
 
-The views are built by the Makefile from the routed databases. They are listed
-below.
+``make handoff`` builds the views into ``build/handoff/``, each from the
+routed database of its level that the sign-off runs read (the top's and the
+partition's ``route.odb``) or from the GDS of the top's sign-off. None of
+them is committed. The files are listed below.
 
-==================  ===========================================================
-View                Contents
-==================  ===========================================================
-GDS                 ``blw_top`` merged with the partitions and SRAMs
-LEF                 abstract of ``blw_top``, with size, pins and obstructions
-Liberty             timing models at slow (1.08 V, 125 C), typical (1.20 V,
-                    25 C) and fast (1.32 V, -40 C), one corner per model
-netlist             Verilog of ``blw_top`` with its partitions
-SDC                 one file per mode, ``func`` and ``shift``
-SPEF                parasitics of each level at each corner
-pin order           every pin with its edge, layer and position
-==================  ===========================================================
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+``blw_top.gds``            ``blw_top`` merged with the partitions' GDS and
+                           their SRAMs, the GDS that the top's sign-off checks
+``blw_top.lef``            abstract of ``blw_top``: size, pins with their
+                           layers, and obstructions on Metal1 to TopMetal2
+``blw_top_slow.lib``       timing model at slow (1.08 V, 125 C)
+``blw_top_typ.lib``        timing model at typical (1.20 V, 25 C)
+``blw_top_fast.lib``       timing model at fast (1.32 V, -40 C)
+``blw_top.v``              Verilog of ``blw_top``, with the four partitions as
+                           ``blw_pair`` instances, without fill cells
+``blw_pair.v``             Verilog of ``blw_pair``, without fill cells
+``blw_top_slow.spef``      parasitics of the top at slow
+``blw_top_typ.spef``       parasitics of the top at typical
+``blw_top_fast.spef``      parasitics of the top at fast
+``blw_pair_slow.spef``     parasitics of one partition at slow
+``blw_pair_typ.spef``      parasitics of one partition at typical
+``blw_pair_fast.spef``     parasitics of one partition at fast
+``blw_top.func.sdc``       constraints of functional mode
+``blw_top.shift.sdc``      constraints of scan shift mode
+``blw_top_pins.csv``       pin order, every pin with its direction, edge,
+                           layer and position
+=========================  ===================================================
 
-The views are final only once every level has passed its whole sign-off
-run. The partition passed in run pair_signoff_pass, and the top passed on
-that partition's views in run top_signoff_pass, so the views built from
-the layouts of those two runs are final.
+3.1 Parasitics
+--------------
+
+Each level is extracted three times from its routed database by the
+router's own extraction. Typical takes the platform's rules, which are
+nominal. Slow and fast take the same rules with every capacitance times
+1.12 and 0.88, the maximum and minimum RC at which sign-off times those
+corners, and with the resistance unchanged. A partition's file is read
+once for each instance (``read_spef -path u_pair_a`` and so on). The
+sign-off command extracts afresh with another extractor, so the delays of
+long nets differ between the two (section 3.6).
+
+3.2 Timing model
+----------------
+
+Each corner's model is written in a session of its own, from both netlists
+linked flat with that corner's parasitics of both levels, so that no
+partition view stands between the levels. The functional constraints are
+read without the port drivers, since the chip's cells drive the pins, and
+with ``scan_en`` free, so that the model also holds the scan chain ends on
+the functional clocks. The model covers functional mode only. Scan shift is
+timed from the netlists, parasitics and shift constraints.
+
+The model's setup and hold values contain the block's own 5% derates. Its
+clock-to-output arcs do not, and take the chip's cell derate like any cell.
+Its arcs count from the clock pins with the clock tree inside, so the model
+must be timed with propagated clocks, because the timer takes the tree's
+insertion off the arcs of an ideal clock. ``rst_n`` and ``cfg_rst_n`` have
+setup arcs in the model, where flat timing has recovery checks and a
+maximum delay from the pin.
+
+3.3 Constraints
+---------------
+
+Each file is the committed constraint file of its mode, made to read on its
+own. The port budgets count from the mean clock arrival at the registers.
+The committed files find that register through a script of the sign-off
+command, and the hand-off files name it instead, as chosen on the routed
+top at slow and fast with the partitions timed by their views, as sign-off
+chooses it. The partitions' clocks reach no register of the top, so the
+ports on ``pclk_a`` to ``pclk_d`` have no reference register. Each file ends
+by propagating every clock.
+
+Two switches of the flow stay in the files. Without ``::blw_block_view``
+every input is driven by ``sg13g2_buf_4``, and without
+``::blw_scan_en_free`` functional mode holds ``scan_en`` low. Both are unset
+for timing the block as it was signed off, and the models were written with
+both set.
+
+3.4 Pin order
+-------------
+
+``blw_top_pins.csv`` holds one row per pin shape with the columns ``edge``,
+``order``, ``pin``, ``direction``, ``layer``, ``x_um`` and ``y_um``. The
+position is the centre of the shape, from the south-west corner of the die.
+West and east are ordered from south to north, and north from west to
+east. ``VDD`` and ``VSS`` are listed where their TopMetal2 straps reach the
+west and east edges.
+
+3.5 Check of the views
+----------------------
+
+``make handoff-check`` loads the views once in one timer session: both
+netlists, the parasitics of every corner and the constraints of both modes,
+as six scenes. It reports the worst setup and hold of each mode and corner
+beside the figures of the top's and the partition's sign-off runs, which it
+reads from ``build/signoff/blw_top/report.json`` and
+``build/signoff/blw_pair/report.json`` (``HANDOFF_SIGNOFF`` names others).
+It then sets each corner's model against flat timing of the same ports,
+with the same clocks, loads and derates and every port delay at zero, and
+compares every input's setup and hold and every output's latest and
+earliest clock-to-output. It fails on a missing file or report, a driver
+with loads but no parasitics, a negative slack, or a model arc more than
+20 ps from flat timing. It writes
+``build/flow/handoff/check/handoff_check.rpt``. ``make handoff-check-fails``
+gives it the fast model as the slow one, and passes only if the check fails
+on its arcs.
+
+3.6 Differences from sign-off
+-----------------------------
+
+A figure of the check that differs from the top's sign-off by more than
+20 ps is marked, but not failed, because the two time different things.
+The known causes are listed below.
+
+=================================  ==========================================
+Cause                              Effect
+=================================  ==========================================
+extraction                         the router's extraction and sign-off's
+                                   give long nets different delays at the
+                                   same capacitance factor, in either
+                                   direction
+partition views                    the top's sign-off times the partitions
+                                   by their views, which leave out the
+                                   partition's wire delays and so give the
+                                   ``pclk`` trees a shorter insertion, while
+                                   the check times both levels flat. Hold
+                                   into the partitions' scan inputs in
+                                   functional mode reads worse flat
+partition's own run                shown beside for reference only, since
+                                   its worst paths are often its port
+                                   budgets, which flat timing does not have
+=================================  ==========================================
+
+The views are final only once every level has passed its whole sign-off run
+on the layouts that they are built from and the hand-off check passes on
+them. The check does not pass yet, for the flat hold listed in
+``signoff/pending`` (``handoff_flat_hold``).
 
 4. Clocks and resets
 ====================
