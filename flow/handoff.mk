@@ -1,0 +1,140 @@
+# ==========================================================================
+# handoff.mk : hand-off views of the routed top and their check
+# ==========================================================================
+
+HANDOFF         := build/handoff
+HANDOFF_WORK    := $(FLOW)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_TCLSH   ?= tclsh
+
+.PHONY: handoff handoff-check handoff-check-fails
+
+HANDOFF_TOP_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).spef)
+HANDOFF_PAIR_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_pair_$(corner).spef)
+HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).lib)
+HANDOFF_SDC       := $(HANDOFF)/blw_top.func.sdc $(HANDOFF)/blw_top.shift.sdc
+HANDOFF_VIEWS     := $(HANDOFF)/blw_top.gds $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv \
+                     $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF_TOP_SPEF) \
+                     $(HANDOFF_PAIR_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS)
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) files in $(HANDOFF)"
+
+# A step in the router's timer: $(1) is the script, $(2) the log's name
+# and $(3) the script's inputs.
+define handoff_step
+@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+@echo "handoff $(2)"
+@$(3) FLOW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+endef
+
+# --------------------------------------------------------------------------
+# Extraction rules of each corner
+# --------------------------------------------------------------------------
+# The platform's rules are nominal. Slow and fast take its capacitance
+# times 1.12 and 0.88, the maximum and minimum RC at which sign-off times
+# those corners, and typical takes the rules as they are.
+HANDOFF_NOMINAL      = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_FACTOR_slow := 1.12
+HANDOFF_FACTOR_fast := 0.88
+HANDOFF_RULES        = slow $(HANDOFF_WORK)/rules/slow.rules typ $(HANDOFF_NOMINAL) \
+                       fast $(HANDOFF_WORK)/rules/fast.rules
+HANDOFF_RULE_FILES  := $(HANDOFF_WORK)/rules/slow.rules $(HANDOFF_WORK)/rules/fast.rules
+
+$(HANDOFF_RULE_FILES): $(HANDOFF_WORK)/rules/%.rules: flow/handoff/corner_rules.tcl
+	@mkdir -p $(@D)
+	@$(HANDOFF_TCLSH) $< $(HANDOFF_NOMINAL) $@ $(HANDOFF_FACTOR_$*)
+
+# --------------------------------------------------------------------------
+# Netlist and parasitics of each level
+# --------------------------------------------------------------------------
+# Each level is read from the routed database that its sign-off reads.
+$(HANDOFF)/blw_top.v $(HANDOFF_TOP_SPEF) &: $(TOP)/route/route.odb flow/handoff/level.tcl \
+        $(HANDOFF_RULE_FILES)
+	$(call handoff_step,flow/handoff/level.tcl,level_top,FLOW_IN=$< HANDOFF_DESIGN=blw_top \
+	    HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES="$(HANDOFF_RULES)")
+
+$(HANDOFF)/blw_pair.v $(HANDOFF_PAIR_SPEF) &: $(PAIR)/route/route.odb flow/handoff/level.tcl \
+        $(HANDOFF_RULE_FILES)
+	$(call handoff_step,flow/handoff/level.tcl,level_pair,FLOW_IN=$< HANDOFF_DESIGN=blw_pair \
+	    HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES="$(HANDOFF_RULES)")
+
+# --------------------------------------------------------------------------
+# Abstract, pin order and GDS of the top
+# --------------------------------------------------------------------------
+$(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv &: $(TOP)/route/route.odb flow/handoff/top.tcl
+	$(call handoff_step,flow/handoff/top.tcl,top,FLOW_IN=$< HANDOFF_OUT=$(HANDOFF))
+	@tail -1 $(HANDOFF_WORK)/top.log
+
+# The GDS that the top's sign-off checks, with the partitions merged.
+$(HANDOFF)/blw_top.gds: $(TOP)/gds/blw_top.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# --------------------------------------------------------------------------
+# Constraints of each mode
+# --------------------------------------------------------------------------
+# The reference registers are chosen as sign-off chooses them, on the top
+# with the partitions timed by the views that its sign-off reads.
+$(HANDOFF)/blw_top.%.sdc: constraints/blw_top.%.sdc flow/handoff/constraints.tcl \
+        $(TOP)/route/route.odb $(HANDOFF)/blw_top_slow.spef $(HANDOFF)/blw_top_fast.spef \
+        $(TOP_PAIR_LIBS)
+	$(call handoff_step,flow/handoff/constraints.tcl,constraints_$*,FLOW_IN=$(TOP)/route/route.odb \
+	    HANDOFF_SDC=$< HANDOFF_OUT=$(HANDOFF) \
+	    HANDOFF_PAIR_LIB_slow=$(TOP_PAIR_VIEWS)/blw_pair_slow.lib \
+	    HANDOFF_PAIR_LIB_fast=$(TOP_PAIR_VIEWS)/blw_pair_fast.lib)
+
+# --------------------------------------------------------------------------
+# Timing model of each corner
+# --------------------------------------------------------------------------
+# One session a corner, on both levels' netlists and that corner's
+# parasitics.
+$(HANDOFF)/blw_top_%.lib: $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF)/blw_top_%.spef \
+        $(HANDOFF)/blw_pair_%.spef $(HANDOFF)/blw_top.func.sdc flow/handoff/timing_model.tcl \
+        flow/handoff/design.tcl
+	$(call handoff_step,flow/handoff/timing_model.tcl,model_$*,HANDOFF_CORNER=$* \
+	    HANDOFF_VIEWS=$(HANDOFF))
+
+# --------------------------------------------------------------------------
+# Check of the views
+# --------------------------------------------------------------------------
+# The views are timed once in every mode and corner beside the sign-off
+# runs named here, and the model of each corner is set against flat
+# timing of the same ports.
+HANDOFF_CHECK   := $(HANDOFF_WORK)/check
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top/report.json $(SIGNOFF_OUT)/blw_pair/report.json
+
+# $(1) is the script, $(2) the log's name and $(3) the script's inputs.
+define handoff_check_step
+@mkdir -p $(HANDOFF_CHECK)
+@$(3) HANDOFF_VIEWS=$(HANDOFF) CHECK_OUT=$(HANDOFF_CHECK) CHECK_THREADS=$(HANDOFF_THREADS) \
+    FLOW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) $(1) > $(HANDOFF_CHECK)/$(2).log 2>&1 \
+    || { tail -20 $(HANDOFF_CHECK)/$(2).log; exit 1; }
+endef
+
+handoff-check: $(HANDOFF_VIEWS)
+	$(call handoff_check_step,scripts/handoff_timing.tcl,timing,)
+	@for corner in $(HANDOFF_CORNERS); do for step in flat model; do \
+	    $(MAKE) -s handoff-model-step CORNER=$$corner STEP=$$step || exit 1; done; done
+	@CHECK_OUT=$(HANDOFF_CHECK) CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_SIGNOFF="$(HANDOFF_SIGNOFF)" \
+	    CHECK_PARTS="views model" $(HANDOFF_TCLSH) scripts/handoff_compare.tcl
+
+.PHONY: handoff-model-step
+handoff-model-step:
+	$(call handoff_check_step,scripts/handoff_model.tcl,model_$(STEP)_$(CORNER),CHECK_STEP=$(STEP) \
+	    CHECK_CORNER=$(CORNER) CHECK_MODEL_LIB=$(or $(MODEL_LIB),$(HANDOFF)/blw_top_$(CORNER).lib))
+
+# A model of the fast corner, given as the slow one, must fail the check.
+handoff-check-fails: $(HANDOFF_VIEWS)
+	@$(MAKE) -s handoff-model-step CORNER=slow STEP=flat HANDOFF_CHECK=$(HANDOFF_CHECK)/bad
+	@$(MAKE) -s handoff-model-step CORNER=slow STEP=model HANDOFF_CHECK=$(HANDOFF_CHECK)/bad \
+	    MODEL_LIB=$(HANDOFF)/blw_top_fast.lib
+	@if CHECK_OUT=$(HANDOFF_CHECK)/bad CHECK_CORNERS=slow CHECK_SIGNOFF= CHECK_PARTS=model \
+	    $(HANDOFF_TCLSH) scripts/handoff_compare.tcl > $(HANDOFF_CHECK)/bad/compare.log 2>&1; \
+	then echo "handoff check passed a fast model given as the slow one"; exit 1; fi
+	@grep -q "^FAIL slow: " $(HANDOFF_CHECK)/bad/compare.log \
+	    || { echo "handoff check failed on the fast model, but not on its arcs"; exit 1; }
+	@grep -c "^FAIL slow: " $(HANDOFF_CHECK)/bad/compare.log \
+	    | sed 's/^/handoff check failed, as it must, on a fast model given as the slow one: arcs over 20 ps: /'
