@@ -30,22 +30,8 @@ define handoff_step
     || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 endef
 
-# --------------------------------------------------------------------------
-# Extraction rules of each corner
-# --------------------------------------------------------------------------
-# The platform's rules are nominal. Slow and fast take its capacitance
-# times 1.12 and 0.88, the maximum and minimum RC at which sign-off times
-# those corners, and typical takes the rules as they are.
-HANDOFF_NOMINAL      = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-HANDOFF_FACTOR_slow := 1.12
-HANDOFF_FACTOR_fast := 0.88
-HANDOFF_RULES        = slow $(HANDOFF_WORK)/rules/slow.rules typ $(HANDOFF_NOMINAL) \
-                       fast $(HANDOFF_WORK)/rules/fast.rules
-HANDOFF_RULE_FILES  := $(HANDOFF_WORK)/rules/slow.rules $(HANDOFF_WORK)/rules/fast.rules
-
-$(HANDOFF_RULE_FILES): $(HANDOFF_WORK)/rules/%.rules: flow/handoff/corner_rules.tcl
-	@mkdir -p $(@D)
-	@$(HANDOFF_TCLSH) $< $(HANDOFF_NOMINAL) $@ $(HANDOFF_FACTOR_$*)
+HANDOFF_RULES       = slow $(RULES)/slow.rules typ $(RULES)/typ.rules fast $(RULES)/fast.rules
+HANDOFF_RULE_FILES := $(RULE_FILES)
 
 # --------------------------------------------------------------------------
 # Netlist and parasitics of each level

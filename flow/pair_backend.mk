@@ -76,7 +76,7 @@ doc/images/blw_pair_routed.png: $(PAIR)/gds/blw_pair.gds flow/pair/picture.py
 # Views for the top
 # --------------------------------------------------------------------------
 # One session a corner, so that each view keeps its own clock-to-output.
-$(PAIR_VIEWS)/inputs: $(PAIR)/route/route.odb flow/pair/views.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
+$(PAIR_VIEWS)/inputs: $(PAIR)/route/route.odb flow/pair/views.tcl $(PAIR_TCL) $(PAIR_SDC) $(RULE_FILES) FORCE
 	$(stamp)
 $(PAIR_VIEWS)/blw_pair_slow.lib $(PAIR_VIEWS)/blw_pair_typ.lib $(PAIR_VIEWS)/blw_pair_fast.lib \
 $(PAIR_VIEWS)/blw_pair.v: $(PAIR_VIEWS)/blw_pair.lef ;

@@ -21,12 +21,6 @@ set sram_lib(slow)   slow_1p08V_125C
 set sram_lib(typ)    typ_1p20V_25C
 set sram_lib(fast)   fast_1p32V_m55C
 
-# Wire resistance and capacitance factors of each corner against the
-# nominal extraction rules, as sign-off's extraction takes them: 12% more
-# capacitance at slow and 12% less at fast.
-set rc_factors(slow) {1.0 1.12}
-set rc_factors(typ)  {1.0 1.0}
-set rc_factors(fast) {1.0 0.88}
 
 if {[llength $corners] > 1} {
     define_corners {*}$corners

@@ -41,6 +41,24 @@ $(TOP)/%:  export FLOW_BLOCK_LIB_slow = $(PAIR)/abstract/blw_pair_slow.lib
         check-floorplan-top check-floorplan-fails ci-place-top equiv-pair equiv-top ci-place-fails
 
 # --------------------------------------------------------------------------
+# Extraction rules of each corner
+# --------------------------------------------------------------------------
+# The platform's rules are nominal. Slow and fast take its capacitance
+# times 1.12 and 0.88, the maximum and minimum RC at which sign-off times
+# those corners, and typical takes it as it is.
+RULES            := $(FLOW)/rules
+NOMINAL_RULES     = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RULES_FACTOR_slow := 1.12
+RULES_FACTOR_typ  := 1.0
+RULES_FACTOR_fast := 0.88
+RULE_FILES        := $(RULES)/slow.rules $(RULES)/typ.rules $(RULES)/fast.rules
+export FLOW_RULES := $(RULES)
+
+$(RULE_FILES): $(RULES)/%.rules: flow/corner_rules.tcl
+	@mkdir -p $(@D)
+	@tclsh $< $(NOMINAL_RULES) $@ $(RULES_FACTOR_$*)
+
+# --------------------------------------------------------------------------
 # Content stamps
 # --------------------------------------------------------------------------
 # A stage depends on a list of the hashes of all it reads. The list is

@@ -15,14 +15,10 @@ source flow/setup.tcl
 set corner [lindex $corners 0]
 set out    $::env(FLOW_OUT)
 
-# The extraction rules hold one nominal model, so each corner's parasitics
-# are the nominal ones scaled by that corner's factors. The timer reads
-# them only from a SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/blw_pair_nominal_$corner.spef
-lassign $rc_factors($corner) res_factor cap_factor
-exec python3 flow/scale_spef.py $out/blw_pair_nominal_$corner.spef $out/blw_pair_$corner.spef \
-    $res_factor $cap_factor
+# Each corner is extracted with its own rules, and the timer reads the
+# parasitics only from a SPEF.
+extract_parasitics -ext_model_file $::env(FLOW_RULES)/$corner.rules
+write_spef $out/blw_pair_$corner.spef
 read_spef $out/blw_pair_$corner.spef
 
 write_timing_model -library_name blw_pair_$corner -cell_name blw_pair $out/blw_pair_$corner.lib
@@ -33,6 +29,7 @@ write_timing_model -library_name blw_pair_$corner -cell_name blw_pair $out/blw_p
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/blw_pair.lef
     write_verilog -remove_cells [get_lib_cells {sg13g2_fill_*}] $out/blw_pair.v
-    file copy -force $out/blw_pair_nominal_$corner.spef $out/blw_pair.spef
 }
-file delete $out/blw_pair_nominal_$corner.spef
+if {$corner eq "typ"} {
+    file copy -force $out/blw_pair_typ.spef $out/blw_pair.spef
+}
