@@ -162,6 +162,9 @@ if {$level eq "pair"} {
     foreach inst $pairs {
         check [expr {[$inst getOrient] eq "R0" && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
             "[$inst getName] fixed in R0 ([$inst getOrient])"
+        set origin [[$inst getBBox] xMin]
+        check [expr {$origin % round(0.48 * $dbu) == 0}] \
+            [format "%s at x = %.2f um, on the 0.48 um site grid" [$inst getName] [um $origin]]
     }
 }
 

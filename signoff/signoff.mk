@@ -36,15 +36,20 @@ signoff-early-top: $(TOP)/synth/blw_top.v
 # --------------------------------------------------------------------------
 # One whole run at a time: the pair first, since the top's levels check
 # reads the pair's verdict.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
+
 signoff-pair: pair
-	$(SIGNOFF) run signoff/blw_pair.toml --out $(SIGNOFF_OUT)/blw_pair
+	$(SIGNOFF) run signoff/blw_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_pair
 
 signoff-top: top
-	$(SIGNOFF) run signoff/blw_top.toml --out $(SIGNOFF_OUT)/blw_top
+	$(SIGNOFF) run signoff/blw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top
 
 # The project's own checks of what the command leaves to it: flat timing
-# across the levels, insertion and skew, utilization, the four-state reset
-# simulation and the scan shift through every chain.
+# across the levels, insertion and skew, utilization, the floorplan and
+# the die's aspect, the four-state reset simulation, the scan shift through
+# every chain, the partition's views against the partition, and the
+# hand-off views, which they build, against sign-off's figures.
 own-checks: top
 	$(MAKE) xprop
 	$(MAKE) scan-sim LEVEL=pair
@@ -52,6 +57,10 @@ own-checks: top
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 	$(MAKE) utilization
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-top
+	$(MAKE) view-check
+	$(MAKE) handoff-check
 
 signoff: signoff-pair signoff-top own-checks
 
