@@ -149,7 +149,59 @@ S4    With the reset GAIN_MU of 8 and           high      PARAM resets with GAIN
       loop unstable.
 ====  ========================================  ========  ========================================  ==============================
 
-3. Coverage
+3. Review of the changed floorplan
+==================================
+
+The floorplan was changed after the RTL freeze to bring the die to 2:1,
+with the SRAMs of each partition standing upright along its west and east
+edges ("Listowel-BLW plan", sections 4 and 5). The changed plan was reviewed
+again against the requirements alone, and each fault was shown with a
+failing case. The findings are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+F1    The grid of a partition must be on        high      A Metal5 strap lies along each Metal4     run pair_signoff_upright,
+      Metal5 and TopMetal1, and the plan had              supply bar of the upright SRAMs and       checks grid, ir and lvs; the
+      dropped Metal5. The reviewer also                   meets the TopMetal1 straps. The bars      floorplan check holds the grid
+      expected the SRAMs' supply bars to run              run east to west in R90, so TopMetal1     to Metal5 and TopMetal1
+      parallel to TopMetal1 and stay open.                crosses them, and no bar is left open.
+
+F2    Pins of a rotated SRAM lie along a        high      No change. The router reached every       run pair_signoff_upright,
+      vertical edge, which Metal2 runs                    SRAM pin with no violation.               checks routing, drc and lvs;
+      parallel to, so each needs a wrong-way                                                        run pair_route_upright, no
+      stub or a Metal3 escape on tracks of                                                          routing violation
+      another pitch.
+
+F3    Budgets, flat timing, the pair reset,     high      Both levels are signed off again on the   runs pair_signoff_upright and
+      IR drop and the scan chains were                    upright layouts, and the project's own    top_signoff_upright, with the
+      measured on the old layouts.                        checks run on them.                       project's own checks
+
+F4    The frozen outlines of the plan           high      The plan lists the new outlines and the   make check-floorplan, which
+      (section 10) and the floorplan check              first ones as history. The floorplan       holds the new outline and fails
+      still held the old partition and die.               check holds the new outline, the          on one 30% wider
+                                                          orientations and the die's aspect.
+
+F5    The hold paragraph still placed the       low       The text now places them in the column    run pair_signoff_upright, hold
+      SRAM drivers in the old canceller band,             beside the pins and gives the halo        at the SRAM inputs at both
+      and the halo was not given.                         (3.84 by 3.78 um).                        corners
+
+F6    The clock budget was argued from the      low       Argued from the new reach: north edge to  make clock-check on the
+      side channels, which are gone.                      the SRAM clock pins about 340 um above    upright layouts
+                                                          the south edge.
+
+F7    The spine area, the longest spine path    low       Recomputed: 0.558 mm2, 2.97 mm and        the plan's sections 5.3, 6.3
+      and the pair reset's reach were those               1.75 mm.                                  and 6.5
+      of the old die.
+
+F8    3,064.96 um rounded down to 3,064.80 um   low       The partitions' origins are snapped to    make check-floorplan-top,
+      cannot keep every 20 um channel and 50              the 0.48 um grid by the floorplan, which  every partition on the 0.48
+      um margin exact, and an origin off the              leaves channels of 19.68 to 20.16 um and  um grid; run top_route_upright,
+      0.48 um grid puts partition pins off                margins of 49.92 um.                      no routing violation
+      the top's tracks.
+====  ========================================  ========  ========================================  ==============================
+
+4. Coverage
 ===========
 
 The runs named ``test=`` are runs of the top-level testbench. The scan shift

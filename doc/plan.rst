@@ -121,41 +121,48 @@ register. Shift therefore never clears a flop.
 4.1 Outline
 -----------
 
-The die is 3,375.84 x 1,409.94 um (4.76 mm2, aspect 2.39), as built in run
-top_signoff_pass. The four partitions stand in a row along the south, and a
-spine 182 um tall runs along the north edge and holds all of the top's
-logic. The regions are listed below in um, rounded to the micron, with the
-origin at the south-west corner.
+The die is 3,064.80 x 1,530.90 um (4.69 mm2, aspect 2.00). The four
+partitions stand in a row along the south, and a spine 182 um tall runs
+along the north edge and holds all of the top's logic. The regions are
+listed below in um, rounded to the micron, with the origin at the
+south-west corner.
 
 =========================  ==============  ==============  ===========
 Region                     x               y               Size
 =========================  ==============  ==============  ===========
-``u_pair_a``                  50 to   854     40 to 1,208    804 x 1,168
-``u_pair_b``                 874 to 1,678     40 to 1,208    804 x 1,168
-``u_pair_c``               1,698 to 2,502     40 to 1,208    804 x 1,168
-``u_pair_d``               2,522 to 3,326     40 to 1,208    804 x 1,168
-channel below the spine        0 to 3,376  1,208 to 1,228  3,376 x 20
-spine                          0 to 3,376  1,228 to 1,410  3,376 x 182
+``u_pair_a``                  50 to   776     40 to 1,329    726 x 1,289
+``u_pair_b``                 796 to 1,523     40 to 1,329    726 x 1,289
+``u_pair_c``               1,543 to 2,269     40 to 1,329    726 x 1,289
+``u_pair_d``               2,289 to 3,015     40 to 1,329    726 x 1,289
+channel below the spine        0 to 3,065  1,329 to 1,349  3,065 x 20
+spine                          0 to 3,065  1,349 to 1,531  3,065 x 182
 =========================  ==============  ==============  ===========
 
-The width is 4 x 804 + 3 x 20 + 2 x 50 = 3,376 um, which the site grid of
-0.48 um makes 3,375.84 um. The height is 40 + 1,168.02 + 20 + 180 =
-1,408.02 um, rounded up to whole rows of 3.78 um, which gives 1,409.94 um
-and leaves the spine 181.92 um tall. The partitions are separated by
-channels of 20 um, within the specification's 30 um. The channel below the
-spine gives the top's wires room to reach the partition pins. The margins of
-50 um at the west and east ends and 40 um along the south keep the
-partitions clear of the die edge.
+The outline follows from two conditions. The die must be about twice as
+wide as it is tall, and the partition must hold its cells at 53%
+utilization (section 5.2). With a partition outline of W x H, the die is
+4W + 3 x 20 + 2 x 50 = 4W + 160 um wide and 40 + H + 20 + 180 = H + 240 um
+tall, so a 2:1 die needs H = 2W - 160. The partition's area at 53% is
+about 936,000 um2, and W x (2W - 160) = 936,000 gives W = 726 um and
+H = 1,292 um.
 
-The partition's block is its core of 800.16 x 1,160.46 um (section 5.2)
-with 1.92 um at the west and east and one row at the south and north, so
-804.00 x 1,168.02 um. Its height is derived by the floorplan from the
-synthesized netlist, and the top's height follows from it. The plan sized
-the partition at 800 x 1,400 um and the die at 3,360 x 1,640 um from the
-cell estimates. The first whole sign-off run of the top, top_signoff_first,
-was made on the first routed partition of 804 x 1,198.26 um, with a die of
-3,375.84 x 1,440.18 um. That die is kept here as history, from before the
-partition was resized. The passing run top_signoff_pass has the die above.
+The partition's core is therefore set 722.40 um wide, the nearest width on
+the 0.48 um site grid, and its height is derived by the floorplan from the
+synthesized netlist (section 5.2). That gives a partition of 726.24 x
+1,288.98 um (936,110 um2, within the sign-off goal of 965,000 um2). The die
+is 4 x 726.24 + 160 = 3,064.96 um wide, which the site grid makes 3,064.80
+um, and 40 + 1,288.98 + 20 + 180 = 1,528.98 um tall, rounded up to whole
+rows of 3.78 um, which gives 1,530.90 um (4,691,895 um2, within the goal of
+4,850,000 um2). The spine is then 181.92 um tall.
+
+The partitions are separated by channels of 20 um, within the
+specification's 30 um. The channel below the spine gives the top's wires
+room to reach the partition pins. The margins of 50 um at the west and east
+ends and 40 um along the south keep the partitions clear of the die edge.
+
+Earlier layouts used a partition of 804.00 x 1,168.02 um, whose width was
+set by the SRAMs lying flat across it, and a die of 3,375.84 x 1,409.94 um
+(aspect 2.39, run top_signoff_pass). Section 4.4 describes the change.
 
 The top routes signals up to TopMetal1, which is vertical, and partitions use
 TopMetal1 for their own grid. No horizontal top signal can therefore cross a
@@ -176,13 +183,13 @@ the clock-stop and reset controller sit at the centre of the spine beside
 their pins.
 
 The spine has about 430 horizontal tracks on each of Metal3 and Metal5
-(181.92 um at a pitch of 0.42 um). Its busiest cut, between two partitions,
+(181.92 um at a pitch of 0.42 um), over its whole length of 3,064.80 um. Its busiest cut, between two partitions,
 carries about 210 signals: the samples of up to three pairs, decisions and
 restored samples of one or two pairs, and the command and response buses
 (an estimate from the port widths). That is about a quarter of the tracks,
 before the top's power straps are taken out. Global route of the top left no
-gcell edge over its real capacity (run top_route_shift), and the detailed
-route of the top has no violation (run top_signoff_pass).
+gcell edge over its real capacity, and the detailed route of the top has
+no violation (run top_route_upright).
 
 4.3 Pin edges
 -------------
@@ -200,38 +207,56 @@ south     none                                                             0
 
 The west and east pins are placed on the spine's part of their edge, beside
 their registers, on Metal3 and Metal5. ``dsp_clk`` enters at the centre of the
-north edge (x = 1,688 um), so that the trunk to the farthest clock gate, above
-``u_pair_a`` or ``u_pair_d``, is about 1.24 mm long. The configuration and
+north edge, so that the trunk to the farthest clock gate, above
+``u_pair_a`` or ``u_pair_d``, is about 1.15 mm long. The configuration and
 stop pins are placed beside the centre of the north edge, and the scan pins
 beside the partitions that their chains serve.
 
 Each partition has 344 pins, every one on its north edge facing the spine, on
-the vertical layers Metal2 and Metal4. The edge offers about 3,300 vertical
-tracks on those two layers (2 x 800 um / 0.48 um), so the pins take about 10%
+the vertical layers Metal2 and Metal4. The edge offers about 3,000 vertical
+tracks on those two layers (2 x 722 um / 0.48 um), so the pins take about 11%
 of them.
 
 4.4 Inside a partition
 ----------------------
 
-The two SRAMs stand at the south of the partition, centred and unrotated,
-with their pins facing each other. Copy U is placed at the south edge in MX
-with its pins on its upper edge, and copy C is placed above it in R0 with its
-pins on its lower edge. The canceller fills the 90 um band between them. The
-stack is 2 x 136.97 + 90 = 364 um tall, and the ports and the main logic
-(input, restorer, aligner, monitor and error formation) fill the rows above
-it.
+The two SRAMs stand upright in the south-west and south-east corners of the
+partition, flush with the core's edges, with their pins facing the logic
+between them. Copy C is placed in R90 on the west edge, and copy U in MXR90
+on the east edge. Each is 136.97 um wide and 702.83 um tall, which leaves a
+column of 448.46 um between them and 578.59 um of full-width rows above
+them. The ports, the input stage, the restorer, the aligner and the monitor
+fill the rows above, and the canceller and the table logic fill the column
+between the copies.
 
-A signal cannot cross an SRAM vertically, because the macro blocks Metal1 and
-Metal3 entirely and most of Metal2 and Metal4, and Metal5 runs horizontally.
-The 160 or so signals between the main logic and the canceller therefore pass
-through the side channels beside copy C. Each side channel is
-(800.16 - 702.83) / 2 = 48.7 um wide and offers about 100 tracks on each of
-Metal2 and Metal4, about 400 in both channels together. Placement density in
-the side channels is held to 30% to keep those tracks free.
+The arrangement was chosen from the data flow of the tables:
+
+- Both read words are registered beside the macro with no logic after them
+  in that cycle (about 5.5 ns from clock to ``DOUT`` at slow). With the pins
+  along the column, each bit's register stands beside its pin, and the
+  correction subtract and the update logic take the words in the next
+  cycle from the middle of the column.
+- The one write goes to both copies. Its data and mask registers stand in
+  the column, about 224 um from each copy's pins.
+- The address, enable and clock pins are in the middle of each copy's
+  edge, about 315 to 387 um above the south edge, so the clear counter and
+  the table access path from the north pins reach both copies in the same
+  place.
+- Each SRAM blocks Metal1 to Metal4 over its own column only. The clock
+  tree, which runs on Metal3 to Metal5, and the signal wires between the
+  ports and the canceller keep the whole width above the SRAMs and the
+  whole column between them. The side channels of the earlier
+  arrangement, which carried about 160 signals past copy C, are gone, so
+  every plain channel in the partition is gone with them.
+
+The bit order is the same on both copies (bit 0 at the north end of the
+macro, 11.9 um below its top edge for ``A_DIN[0]``), so each bit of the
+write word drives the same height on both edges.
 
 Every SRAM input needs about 0.85 to 1.07 ns of hold at slow (section 5.4),
-so the registers that drive a macro are placed in the band beside its pins,
-with a halo around each macro that leaves room for delay cells. Both corners
+so the registers that drive a macro are placed in the column beside its
+pins, with a halo of 3.84 um beside and 3.78 um above each macro that keeps
+cells off its edge and leaves the rows beside the pins for delay cells. Both corners
 bind, because the macro needs the most hold at slow while a delay cell gives
 the least delay at fast. Hold is repaired at both corners with a margin of
 0.15 ns, because routing took up to 0.1 ns of hold from the SRAM data inputs
@@ -246,7 +271,8 @@ The layers of each level are listed below.
 ==========  ==========================  ===================================
 Level       Signals                     Power
 ==========  ==========================  ===================================
-blw_pair    Metal1 to Metal5            Metal1 rails, Metal5 and TopMetal1
+blw_pair    Metal1 to Metal5            Metal1 rails, Metal5 over the
+                                        SRAMs, and TopMetal1
 blw_top     Metal1 to TopMetal1         TopMetal2 over the die, and in the
                                         spine as in a partition
 ==========  ==========================  ===================================
@@ -257,10 +283,14 @@ vertical.
 4.6 Power grid
 --------------
 
-In a partition the cell rails on Metal1 are strapped by horizontal Metal5 and
-vertical TopMetal1, and the partition's supply pins are its TopMetal1 straps.
-Metal5 straps also cross each SRAM and reach its supply pins on Metal4
-through via stacks, with both ``VDD!`` and ``VDDARRAY!`` on VDD. At the top,
+In a partition the cell rails on Metal1 are strapped by vertical TopMetal1,
+and the partition's supply pins are its TopMetal1 straps. The SRAMs'
+supply pins are Metal4 bars 4.42 um wide at a pitch of 17.68 um, which
+run across the upright macros from east to west. A Metal5 strap of the
+same width lies along each bar and is joined to it by vias over its whole
+length, which also joins the ``VDD!`` and ``VDDARRAY!`` parts of a bar (both
+on VDD). The TopMetal1 straps cross the Metal5 straps and join them by
+vias. At the top,
 TopMetal2 straps run east to west over the whole die and drop onto the
 partitions' TopMetal1 pins and onto the spine's own grid. Strap widths and
 pitches are set in the grid script and judged by the IR-drop check of each
@@ -312,29 +342,31 @@ from the synthesized netlist. The figures of run pair_signoff_pass are:
 - SRAMs: 2 x 702.83 x 136.97 um2 = 192,533 um2
 - core: ((205,918 + 59,017) x 1.125 + 192,533) / 0.53 = 925,632 um2
 
-At the width of 800.16 um that is 1,156.8 um, rounded up to 307 rows of
-3.78 um, so the core is 800.16 x 1,160.46 um (0.929 mm2). The routed
-partition holds 305,420 um2 of cells, and its utilization is
-(305,420 + 192,533) / 928,554 = 53.6% (run pair_signoff_pass).
+At the width of 722.40 um (section 4.1) that is 1,281.3 um, rounded up to
+339 rows of 3.78 um, so the core is 722.40 x 1,281.42 um (0.926 mm2). The
+routed partition holds 305,414 um2 of cells, and its utilization is
+(305,414 + 192,533) / 925,699 = 53.8% (run pair_route_upright). With the
+SRAMs flat across the partition (run pair_signoff_pass), the core was
+800.16 x 1,160.46 um and the utilization 53.6%.
 
 The first routed partition (run pair_route_first) took an 18% share for
 repair and reached only 51.4% in a core 1,190.70 um tall. The outline was
 then sized again with the measured 12.5%.
 
-The width of 800.16 um is set by the SRAM (702.83 um) and the two side
-channels, and the height follows from the area. One aligner stage holds 67
+The width is set by the die's aspect (section 4.1), and the height follows
+from the area. One aligner stage holds 67
 bits (two 12-bit samples, an 8-bit address, the 34-bit U and valid), which
 is 67 x 68.9 = 4,620 um2 of scan flops. The trial syntheses have 2,153 flops
 at ``ALIGN_DEPTH`` 16 against 2,957 at 28, which is 12 x 67. At 16 the core
-would be at least 12 x 4,620 x 1.125 / 0.53 / 800.16 = 147 um shorter
+would be at least 12 x 4,620 x 1.125 / 0.53 / 722.40 = 163 um shorter
 (estimate, flops only).
 
 5.3 Spine
 ---------
 
-The spine is 3,375.84 x 181.92 um = 0.614 mm2. The routed top holds
-219,766 um2 of cells (run top_signoff_pass), about 32% of the spine and the
-channel below it together. That leaves room for the repeaters of the long
+The spine is 3,064.80 x 181.92 um = 0.558 mm2. The routed top holds
+about 206,000 um2 of cells at placement (run top_route_upright), about 33%
+of the spine and the channel below it together (3,064.80 x 201.92 um). That leaves room for the repeaters of the long
 spine wires and the hold cells of the port registers. The plan estimated
 0.216 mm2 and 36%.
 
@@ -410,9 +442,9 @@ margin                                              0.7 ns
 total                                               4.6 ns  3.43 ns                     top_signoff_pass
 =================================================  =======  ==========================  ===================
 
-The partition's share was made the larger, because its tree reaches the SRAM
-clock pins in the band through the side channels, around macros that block
-Metal1 to Metal4. The top's part is the flat arrival at the partitions'
+The partition's share was made the larger, because its tree runs from the
+north edge down to the SRAM clock pins, about 340 um above the south edge
+and 950 um from the pin, beside macros that block Metal1 to Metal4. The top's part is the flat arrival at the partitions'
 sinks (2.36 to 2.56 ns) less the partition's own tree (1.16 to 1.32 ns),
 both of run top_route_shift. The top's registers are balanced to the
 partitions' mean arrival. Over the trial rebuilds of run top_route_shift the
@@ -433,7 +465,7 @@ only its own registers.
 ---------------
 
 A path from a spine register to a partition pin can run from the west end of
-the spine to the far edge of ``u_pair_d`` (3,326 - 50 = 3.28 mm), and the
+the spine to the far edge of ``u_pair_d`` (3,015 - 50 = 2.97 mm), and the
 decision path runs as far the other way. Every spine path closes in one
 cycle, with no repeater stage (section 7.1). The budget of the spine wire is
 derived below for a path into a partition.
@@ -489,8 +521,8 @@ registers lie within 0.12 ns of their mean arrival (run top_signoff_pass).
 --------------
 
 Each pair reset runs from its register above the partition's centre to the
-reset pins of all its flops, the farthest about 1.7 mm away (400 um across,
-1,168 um down and about 100 um in the spine). It must recover within one
+reset pins of all its flops, the farthest about 1.75 mm away (363 um across,
+1,289 um down and about 100 um in the spine). It must recover within one
 period, which leaves about 8.00 - 0.24 - 0.70 - 0.45 - 0.50 = 6.1 ns for
 the wire and its buffer tree. The 0.5 ns of recovery time at the reset pins
 at slow is an estimate for a slow reset edge. Removal is checked at fast
@@ -684,7 +716,7 @@ The figures below have no run of their own and remain estimates:
   (section 6.3)
 - the 0.5 ns of recovery time at the reset pins (section 6.5)
 - the structural wake count of 16 cycles (section 7.3)
-- the 147 um by which the core would shrink at ``ALIGN_DEPTH`` 16
+- the 163 um by which the core would shrink at ``ALIGN_DEPTH`` 16
   (section 5.2)
 
 Insertion and skew are the flat figures of the top and all four
@@ -704,10 +736,14 @@ Item                       Value
 ``ALIGN_DEPTH``            28 (decoder latency 25 cycles)
 partition logic cells      9,012 at first synthesis (run pair_place_depth28)
 top logic cells            6,762 (run top_signoff_pass)
-partition outline          804.00 x 1,168.02 um, core 800.16 x 1,160.46 um
-die outline                3,375.84 x 1,409.94 um
-partition utilization      53.6% routed (run pair_signoff_pass)
+partition outline          726.24 x 1,288.98 um, core 722.40 x 1,281.42 um
+die outline                3,064.80 x 1,530.90 um
+partition utilization      53.8% routed (run pair_route_upright)
 =========================  ==================================================
+
+The outlines were changed after the freeze, with the RTL unchanged, to
+bring the die to 2:1 (section 4.4). The first frozen outlines were a
+partition of 804.00 x 1,168.02 um and a die of 3,375.84 x 1,409.94 um.
 
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, given in its commit.

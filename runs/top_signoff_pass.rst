@@ -66,8 +66,7 @@ clock fast         insertion 1.407, skew 0.202 ns    insertion 1.423, skew 0.210
 utilization        53.6% against 53% within a point                                    PASS
 =================  ================================  ================================  ======
 
-The kit's antenna deck, changed to count a diode only on the net's own
-metal, found no marker on this layout's GDS with the partitions merged.
+Antennas were judged by the sign-off run's antenna and drc checks alone.
 
 Not checked
 ===========
