@@ -166,3 +166,41 @@ run ended SIGNOFF FAIL on items outside timing, which are listed with the
 run. The top's whole run on the current RTL and the resized partition has
 not been made yet, and the reset and scan checks have not run on the routed
 top.
+
+The function checks of run function_mutants caught 28 of 30 mutants and
+16 of 20 control mutants of the partition, and 29 of 30 and all 20 control
+mutants of the top. The survivors are listed below. Each was traced through
+the RTL by hand, and none can show at the ports. Five are registers without
+their reset, which differ only after a reset with no edge in it, and such a
+reset happens only in a stop. The other two add work that nothing uses. The
+sign-off command neither proved nor set aside any of them.
+
+=====  ======  ============================================  ==================================================
+Level  Mutant  Change                                        Why no port shows it
+=====  ======  ============================================  ==================================================
+pair   6       aligner stage 21 never reset                  The first edge in reset loads it from the stage
+                                                             before, which is reset. After a reset in a stop,
+                                                             the wake hold keeps ``in_dec_valid`` at 0 until
+                                                             the stage has left the aligner.
+top    14      aligner stage 23 of pair c never reset        As for mutant 6 of the pair.
+pair   91      ``corrected_valid`` never reset               The second edge in reset clears it. After a reset
+                                                             in a stop, the top's output mask hides
+                                                             ``out_valid`` for the first four edges and the
+                                                             wake hold covers the aligned valid bit.
+pair   101     ``sample_valid`` never reset                  As for mutant 91, from the first edge in reset.
+pair   103     ``stage_a_request`` never reset               The first edge in reset clears it. A gate closes
+                                                             only after the last acknowledge, so the request
+                                                             pipeline is empty in every stop.
+pair   21      a served table write also reads copy U        The read lands in the raw word and forward
+                                                             registers, which every later update or read loads
+                                                             for itself before it uses them.
+pair   109     the port B word register loads every cycle    The word is used only while port B writes, and it
+                                                             is loaded for every such cycle as before (0 during
+                                                             the clear), so only the macros' idle data pins
+                                                             change.
+=====  ======  ============================================  ==================================================
+
+A lost reset of the last valid register of the update pipeline (mutant 110
+of the top) showed only in STATUS, in the cycle after a pair's first edge out
+of a reset taken in a stop. ``test=stopwake`` now reads STATUS in that cycle
+on every pair, and catches it.
