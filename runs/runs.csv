@@ -16,3 +16,5 @@ top_route_shift,blw_top,global route,1.415,0.000,0.055,0,not routed,215371,22.5,
 top_route_shift,blw_top,detailed route,1.103,0.000,0.049,0,0,215371,22.5,caa0c53
 pair_signoff_pass,blw_pair,sign-off,0.279,0.000,0.088,0,0,305420,53.6,afce827
 top_signoff_pass,blw_top,sign-off,0.290,0.000,0.021,0,0,219766,22.9,fe7609c
+function_mutants,blw_pair,function checks,not run,not run,not run,not run,not run,not run,not run,f388866
+function_mutants,blw_top,function checks,not run,not run,not run,not run,not run,not run,not run,f388866
