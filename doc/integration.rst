@@ -331,3 +331,19 @@ block power            210.4 mW            top_signoff_pass
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
 count each partition at 48.44 mW, the power of run pair_signoff_pass.
+
+10. Fill and density
+====================
+
+The block is delivered without metal or active fill, and the PDK's density
+rules were not run on it. Fill and the density check belong to the chip,
+for three reasons. The density rules are judged over windows that cross
+the block's edge and the chip's own wiring around it, so a block filled on
+its own can still fail them on the chip. Fill in the block would have to be
+taken out and drawn again wherever the chip's top-level wires and straps
+cross it. The chip's fill is drawn on the whole die in one pass after
+assembly, which the block's GDS leaves room for, since every cell row is
+filled with filler cells but no metal fill is drawn.
+
+The chip team must therefore fill the block's area with the rest of the
+die and run the PDK's density rules on the assembled chip.
