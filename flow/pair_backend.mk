@@ -68,9 +68,15 @@ $(PAIR)/gds/blw_pair.gds: $(PAIR)/gds/inputs
 	    > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 	@tail -1 $(@D)/log.txt
 
-# The committed picture is made here from the GDS.
-doc/images/blw_pair_routed.png: $(PAIR)/gds/blw_pair.gds flow/pair/picture.py
-	@$(KLAYOUT) -zz -r flow/pair/picture.py -rd gds=$< -rd png=$@ -rd lyp=$(KIT_PLATFORM)/sg13g2.lyp
+# The committed picture is generated here from the routed DEF. Its labels
+# are drawn by Qt, which needs the application that -z starts, so the
+# offscreen platform stands in for a display.
+PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -rx -r
+
+doc/images/blw_pair_routed.png: $(PAIR)/route/route.odb flow/pair/picture.py
+	@mkdir -p $(@D)
+	@$(PICTURE_RUN) flow/pair/picture.py -rd routed=$(PAIR)/route/route.def \
+	    -rd lefs="$(PAIR_LEFS)" -rd png=$@
 
 # --------------------------------------------------------------------------
 # Views for the top
