@@ -44,7 +44,7 @@ define top_stage
     $(PNR_RUN) $(1) > $(@D)/$(4).log 2>&1 || { tail -40 $(@D)/$(4).log; exit 1; }
 endef
 
-.PHONY: cts-top grt-top route-top gds-top top
+.PHONY: cts-top grt-top route-top gds-top picture-top top
 
 top: route-top gds-top doc/images/blw_top_routed.png
 
@@ -148,10 +148,14 @@ $(TOP)/gds/blw_top.gds: $(TOP)/gds/inputs
 	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
-# The committed picture is made here from the GDS.
-doc/images/blw_top_routed.png: $(TOP)/gds/blw_top.gds flow/top/picture.py
+# The committed picture is generated here from the routed DEF, with the
+# partitions drawn as their abstracts.
+picture-top: doc/images/blw_top_routed.png
+
+doc/images/blw_top_routed.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/picture.py
 	@mkdir -p $(@D)
-	@$(KLAYOUT) -zz -r flow/top/picture.py -rd gds=$< -rd png=$@ -rd lyp=$(TOP_PLATFORM)/sg13g2.lyp
+	@$(PICTURE_RUN) flow/top/picture.py -rd routed=$(TOP)/route/route.def \
+	    -rd lefs="$(TOP_LEFS)" -rd png=$@
 
 # --------------------------------------------------------------------------
 # Flat checks
