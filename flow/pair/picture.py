@@ -4,6 +4,7 @@
 
 # QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/pair/picture.py \
 #     -rd routed=DEF -rd lefs="LEF ..." -rd png=PNG
+import os
 import re
 
 import pya
@@ -11,9 +12,12 @@ import pya
 # --------------------------------------------------------------------------
 # Routed partition
 # --------------------------------------------------------------------------
-# Macros are drawn from their LEF, so that every cell has an outline.
+# Macros are drawn from their LEF, so that every cell has an outline. The
+# reader takes a relative LEF path from the DEF's folder and leaves a cell
+# it cannot find empty, so the paths are made whole and every cell is
+# checked.
 config = pya.LEFDEFReaderConfiguration()
-config.lef_files = lefs.split()
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
@@ -32,6 +36,9 @@ layout = pya.Layout()
 layout.read(routed, options)
 design = layout.top_cell()
 cell_outline = layout.find_layer("OUTLINE")
+missing = {instance.cell.name for instance in design.each_inst() if instance.cell.bbox().empty()}
+if missing:
+    raise RuntimeError("no LEF view of " + " ".join(sorted(missing)))
 
 # The reader drops the nets' USE, so the clock nets are found in the DEF.
 with open(routed) as text:
