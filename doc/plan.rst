@@ -168,6 +168,16 @@ The top routes signals up to TopMetal1, which is vertical, and partitions use
 TopMetal1 for their own grid. No horizontal top signal can therefore cross a
 partition, and every path between the west and east edges runs in the spine.
 
+The routed top at commit 6e3cd8d is shown below, drawn by ``make
+picture-top``. The partitions are drawn as their abstracts, and the top's
+signal wires are drawn faintly.
+
+.. figure:: images/blw_top_routed.png
+   :width: 640
+   :alt: floorplan of the routed top, four partitions in a row under the spine
+
+   Routed top, commit 6e3cd8d
+
 4.2 Spine
 ---------
 
@@ -262,6 +272,17 @@ the least delay at fast. Hold is repaired at both corners with a margin of
 0.15 ns, because routing took up to 0.1 ns of hold from the SRAM data inputs
 after repair (run pair_signoff_pass). The SRAM read word is registered at the
 macro with no logic after it in that cycle.
+
+The routed partition at commit 6e3cd8d is shown below, drawn by ``make
+picture-pair``. The clock tree is drawn in red, with the leaf nets to the
+registers lighter than the trunk.
+
+.. figure:: images/blw_pair_routed.png
+   :width: 400
+   :alt: routed partition with copy C on the west edge, copy U on the east
+         edge and the clock tree over the cells
+
+   Routed partition, commit 6e3cd8d
 
 4.5 Routing layers
 ------------------
