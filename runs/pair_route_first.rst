@@ -49,9 +49,9 @@ the cut capacity and none over the real one. After repair on the global
 routes and antenna repair, detailed routing on 8 threads reached zero
 violations in its third iteration, with no wire on TopMetal1, and the
 rows were filled with plain fill cells. Every stage from the clock tree
-to the GDS took under a minute. The picture of the routed pair in
-``doc/images/blw_pair_routed.png`` is drawn from this GDS by
-``make picture-pair``.
+to the GDS took under a minute. At this run ``make picture-pair`` drew
+the picture of the routed pair from this GDS. It is now drawn from the
+routed DEF.
 
 The flow's figures at each stage are listed below. The clock tree and
 global route stages time with the flow's constraints, in which
