@@ -168,7 +168,7 @@ The top routes signals up to TopMetal1, which is vertical, and partitions use
 TopMetal1 for their own grid. No horizontal top signal can therefore cross a
 partition, and every path between the west and east edges runs in the spine.
 
-The routed top at commit 6e3cd8d is shown below, drawn by ``make
+The routed top of run top_signoff_upright is shown below, drawn by ``make
 picture-top``. The partitions are drawn as their abstracts, and the top's
 signal wires are drawn faintly.
 
@@ -176,7 +176,7 @@ signal wires are drawn faintly.
    :width: 640
    :alt: floorplan of the routed top, four partitions in a row under the spine
 
-   Routed top, commit 6e3cd8d
+   Routed top, run top_signoff_upright
 
 4.2 Spine
 ---------
@@ -237,7 +237,10 @@ on the east edge. Each is 136.97 um wide and 702.83 um tall, which leaves a
 column of 448.46 um between them and 578.59 um of full-width rows above
 them. The ports, the input stage, the restorer, the aligner and the monitor
 fill the rows above, and the canceller and the table logic fill the column
-between the copies.
+between the copies. Placement draws the logic toward the ports, so the
+lowest 250 um or so of the column holds few cells (run
+pair_signoff_upright), and the wires from the lower SRAM pins run up into
+the column.
 
 The arrangement was chosen from the data flow of the tables:
 
@@ -273,7 +276,7 @@ the least delay at fast. Hold is repaired at both corners with a margin of
 after repair (run pair_signoff_pass). The SRAM read word is registered at the
 macro with no logic after it in that cycle.
 
-The routed partition at commit 6e3cd8d is shown below, drawn by ``make
+The routed partition of run pair_signoff_upright is shown below, drawn by ``make
 picture-pair``. The clock tree is drawn in red, with the leaf nets to the
 registers lighter than the trunk.
 
@@ -282,7 +285,7 @@ registers lighter than the trunk.
    :alt: routed partition with copy C on the west edge, copy U on the east
          edge and the clock tree over the cells
 
-   Routed partition, commit 6e3cd8d
+   Routed partition, run pair_signoff_upright
 
 4.5 Routing layers
 ------------------
