@@ -11,3 +11,49 @@ design  = "designs/blw_top.json"
 # Table copies C and U inside each pair
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+# Each patch takes out the fix of one row of the design review, and the
+# run named is the one that the row gives as its cover.
+
+[[fault]]
+name  = "r1_collision_read"
+patch = "tests/faults/r1_collision_read.patch"
+fails = "bench:test=collide"
+
+[[fault]]
+name  = "r2_stopped_request"
+patch = "tests/faults/r2_stopped_request.patch"
+fails = "bench:test=table"
+
+[[fault]]
+name  = "r2_stop_wait"
+patch = "tests/faults/r2_stop_wait.patch"
+fails = "bench:test=stopwake,ref_ns=40.3"
+
+[[fault]]
+name  = "r5_relock_count"
+patch = "tests/faults/r5_relock_count.patch"
+fails = "bench:test=clockloss"
+
+[[fault]]
+name  = "r7_valid_mask"
+patch = "tests/faults/r7_valid_mask.patch"
+fails = "bench:test=stopwake,ref_ns=40.3"
+
+[[fault]]
+name  = "r7_decision_hold"
+patch = "tests/faults/r7_decision_hold.patch"
+fails = "bench:test=stopwake,ref_ns=40.3"
+
+[[fault]]
+name  = "s2_clear_service"
+patch = "tests/faults/s2_clear_service.patch"
+fails = "bench:test=table"
+
+[[fault]]
+name  = "s3_reset_abort"
+patch = "tests/faults/s3_reset_abort.patch"
+fails = "bench:test=clockloss"
