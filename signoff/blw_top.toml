@@ -21,39 +21,69 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[fault]]
 name  = "r1_collision_read"
 patch = "tests/faults/r1_collision_read.patch"
-fails = "bench:test=collide"
+fails = "bench:run/test=collide"
+
+[[fault]]
+name  = "r1_collision_forward"
+patch = "tests/faults/r1_collision_forward.patch"
+fails = "bench:run/test=collide"
 
 [[fault]]
 name  = "r2_stopped_request"
 patch = "tests/faults/r2_stopped_request.patch"
-fails = "bench:test=table"
+fails = "bench:run/test=table"
 
 [[fault]]
 name  = "r2_stop_wait"
 patch = "tests/faults/r2_stop_wait.patch"
-fails = "bench:test=stopwake,ref_ns=40.3"
+fails = "bench:run/test=stopwake,ref_ns=40.3"
 
 [[fault]]
 name  = "r5_relock_count"
 patch = "tests/faults/r5_relock_count.patch"
-fails = "bench:test=clockloss"
+fails = "bench:run/test=clockloss"
+
+[[fault]]
+name  = "r6_bridge_reset"
+patch = "tests/faults/r6_bridge_reset.patch"
+fails = "bench:run/test=resets"
 
 [[fault]]
 name  = "r7_valid_mask"
 patch = "tests/faults/r7_valid_mask.patch"
-fails = "bench:test=stopwake,ref_ns=40.3"
+fails = "bench:run/test=stopwake,ref_ns=40.3"
 
 [[fault]]
 name  = "r7_decision_hold"
 patch = "tests/faults/r7_decision_hold.patch"
-fails = "bench:test=stopwake,ref_ns=40.3"
+fails = "bench:run/test=stopwake,ref_ns=40.3"
+
+[[fault]]
+name  = "r8_table_clear"
+patch = "tests/faults/r8_table_clear.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name  = "r9_align_depth"
+patch = "tests/faults/r9_align_depth.patch"
+fails = "bench:run/test=converge"
+
+[[fault]]
+name  = "s1_staged_push"
+patch = "tests/faults/s1_staged_push.patch"
+fails = "bench:run/test=resets"
 
 [[fault]]
 name  = "s2_clear_service"
 patch = "tests/faults/s2_clear_service.patch"
-fails = "bench:test=table"
+fails = "bench:run/test=table"
 
 [[fault]]
 name  = "s3_reset_abort"
 patch = "tests/faults/s3_reset_abort.patch"
-fails = "bench:test=clockloss"
+fails = "bench:run/test=clockloss"
+
+[[fault]]
+name  = "s4_gain_step"
+patch = "tests/faults/s4_gain_step.patch"
+fails = "bench:run/test=converge"
