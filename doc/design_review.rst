@@ -24,15 +24,22 @@ Row   Failing case                              Severity  Fix or reason for none
 R1    Copy C port A reads the cancellation      high      On an address match the port A read is    test=collide, with constant,
       address in the cycle in which port B                dropped and the written or forwarded      alternating and random
       writes it, about once in 190 cycles with            word is used. The SRAM wrapper asserts    transmit patterns and the
-      random symbols and every cycle with a               that port A never reads an address that   wrapper assertion live
-      constant or alternating pattern. The                port B writes.
-      macro has no collision handling.
+      random symbols and every cycle with a               that port A never reads an address that   wrapper assertion live.
+      constant or alternating pattern. The                port B writes.                            Fault r1_collision_read fails
+      macro has no collision handling.                                                              every run at the wrapper
+                                                                                                    assertion, and
+                                                                                                    r1_collision_forward fails
+                                                                                                    test=collide
 
 R2    A readback of a stopped pair's table      high      The top answers BUSY without raising      test=table (during a stop and
       raises ``tbl_req``, nothing clocked                 ``tbl_req`` while the pair's gate is      a soft reset), test=stopwake
       answers, and later packets for the other            closed or its reset is asserted. A stop   and test=clockloss, each
       pairs are lost. A soft reset or a clock             waits for an open transfer, and commands  followed by a register write
-      loss does the same.                                 are REFUSED while the clock is lost.      to another pair
+      loss does the same.                                 are REFUSED while the clock is lost.      to another pair. Faults
+                                                                                                    r2_stopped_request (fails
+                                                                                                    test=table and test=stopwake)
+                                                                                                    and r2_stop_wait (fails
+                                                                                                    test=stopwake)
 
 R3    A four-phase handshake takes 6 to 10      high      An asynchronous command FIFO of eight     test=table, a 225-word load at
       ``cfg_clk`` cycles per transfer while a             entries with Gray pointers, reset by      the full byte rate and
@@ -47,32 +54,38 @@ R4    The pair reset registers are scan flops,  high      In scan mode every res
 
 R5    The clock-loss toggle stops at any        high      The clock-loss flag resets a two-stage    test=clockloss, stopping
       count, so its first change after the                ``dsp_clk`` synchronizer and a 4-bit      ``dsp_clk`` at each phase of
-      clock returns can end the loss within               counter, and the pairs leave reset after  the divider
-      about 6 cycles, and the release reaches             16 counted edges of the returning clock.
-      the pairs through a single ``dsp_clk``
+      clock returns can end the loss within               counter, and the pairs leave reset after  the divider. Fault
+      about 6 cycles, and the release reaches             16 counted edges of the returning clock.  r5_relock_count fails every
+      the pairs through a single ``dsp_clk``                                                        run at the first release
       register.
 
 R6    ``cfg_rst_n`` clears the request and      high      The bridge is reset by ``rst_n`` only,    test=resets, ``cfg_rst_n``
       data of a transfer between synchronizer             and ``cfg_rst_n`` resets only the         pulsed at every cycle offset
-      stages, and the ``dsp_clk`` side writes             decoder, which pushes whole commands      of a register write
-      the cleared data to register 0.                     (see S1).
+      stages, and the ``dsp_clk`` side writes             decoder, which pushes whole commands      of a register write. Fault
+      the cleared data to register 0.                     (see S1).                                 r6_bridge_reset fails
+                                                                                                    test=resets
 
 R7    During a stop the top's output register   high      ``out_valid[x]`` stays low while the      test=stopwake, checking the
       keeps the last sample with ``out_valid``            gate is closed and until the pipeline     baseline across the stop and
       high, and after wake about 24 decisions             holds new samples, and for ALIGN_DEPTH +  the outputs against the model
-      that answer samples from before the stop            4 = 32 edges after wake the integrators   after wake
-      drive the integrator.                               take d = 0 and the updates are held off.
+      that answer samples from before the stop            4 = 32 edges after wake the integrators   after wake. Faults
+      drive the integrator.                               take d = 0 and the updates are held off.  r7_valid_mask and
+                                                                                                    r7_decision_hold fail
+                                                                                                    test=stopwake, test=resets,
+                                                                                                    test=clockloss and test=table
 
 R8    The SRAM starts unknown, so the first     high      After every pair reset both copies are    four-state reset check
       cancellation read, the update, the gain             cleared through port B in 256 cycles,     (``make xprop``), and
       and the integrator become unknown and               with corrections at 0 and adaptation      test=resets with traffic from
-      stay so.                                            held off.                                 the first cycle after reset
+      stay so.                                            held off.                                 the first cycle after reset.
+                                                                                                    Fault r8_table_clear fails
+                                                                                                    every run
 
 R9    With optional repeater stages in the      high      ALIGN_DEPTH = D + 3 for a decoder         test=converge, with the
       spine the decisions arrive two cycles               latency D, with no repeater stage in the  decoder model at D =
-      later than the aligner expects, so every            spine (Listowel-BLW plan, section 7.2).   ALIGN_DEPTH - 3 = 25
-      update pairs the wrong sample and
-      decision.
+      later than the aligner expects, so every            spine (Listowel-BLW plan, section 7.2).   ALIGN_DEPTH - 3 = 25. Fault
+      update pairs the wrong sample and                                                             r9_align_depth fails every
+      decision.                                                                                     run
 
 R10   The sample pipeline left out the SRAM's   medium    The sample path has seven register        test=workload, bit-exact
       own address latch, so the partition                 edges, and the loop stays at five         against the model at a fixed
@@ -125,25 +138,28 @@ Row   Failing case                              Severity  Fix or reason for none
 S1    ``cfg_rst_n`` in mid-traffic could tear   high      Each command is staged in registers       test=resets, ``cfg_rst_n``
       a command or corrupt the FIFO write                 reset only by ``rst_n`` and pushed three  pulsed at every ``cfg_clk``
       pointer, because the decoder's push and             ``cfg_clk`` cycles later, only if a       offset of a register write and
-      command registers clear asynchronously              synchronized copy of the decoder's reset  of a table load
-      while the FIFO keeps running on                     stayed inactive since the capture.
-      ``cfg_clk``.
+      command registers clear asynchronously              synchronized copy of the decoder's reset  of a table load. Fault
+      while the FIFO keeps running on                     stayed inactive since the capture.        s1_staged_push is not caught
+      ``cfg_clk``.                                                                                  (section 4)
 
 S2    A table load during the 256-cycle clear   high      The end of the clear is a condition for   test=table, a load from the
       after a pair reset was accepted and then            service, requests during the clear are    first cycle after a soft reset
-      lost, because every stated condition for            answered BUSY, and ``sts_clearing``       ends and through the clear
-      service held while port B was busy with             shows the clear.
-      the clear.
+      lost, because every stated condition for            answered BUSY, and ``sts_clearing``       ends and through the clear.
+      service held while port B was busy with             shows the clear.                          Fault s2_clear_service fails
+      the clear.                                                                                    test=table
 
-S3    A pair reset during an open table         high      Assertion of a pair's reset ends its      test=resets and
-      transfer left the transfer open for ever            open transfers in the top with BUSY and   test=clockloss, a reset during
-      and blocked later stops.                            releases the stop interlock, and the      a readback followed by a stop
-                                                          pair's acknowledges are ignored until     of that pair
-                                                          its reset has ended.
+S3    A pair reset during an open table         high      Assertion of a pair's reset ends its      test=clockloss, a loss during
+      transfer left the transfer open for ever            open transfers in the top with BUSY and   a readback followed by a stop
+      and blocked later stops.                            releases the stop interlock, and the      of that pair. Fault
+                                                          pair's acknowledges are ignored until     s3_reset_abort fails
+                                                          its reset has ended.                      test=clockloss. In
+                                                                                                    test=resets ``rst_n`` also
+                                                                                                    resets the executor, so that
+                                                                                                    run does not reach this fix
 
-S4    With the reset GAIN_MU of 8 and           high      PARAM resets with GAIN_MU 10              test=converge and test=decay
-      ALIGN_DEPTH 28 the gain update diverged             (0x060A0408), a gain step at which the
-      in the converge run. The gain reached               loop converges.
+S4    With the reset GAIN_MU of 8 and           high      PARAM resets with GAIN_MU 10              test=converge and test=decay.
+      ALIGN_DEPTH 28 the gain update diverged             (0x060A0408), a gain step at which the    Fault s4_gain_step fails
+      in the converge run. The gain reached               loop converges.                           every run
       4.6 times the droop and the error power
       100065, and DC-heavy symbols made the
       loop unstable.
@@ -166,3 +182,68 @@ run ended SIGNOFF FAIL on items outside timing, which are listed with the
 run. The top's whole run on the current RTL and the resized partition has
 not been made yet, and the reset and scan checks have not run on the routed
 top.
+
+4. Planted faults
+=================
+
+The fix of every high-severity row that lies in the RTL is taken out by a
+patch under ``tests/faults/``, marked in its first lines as a deliberate
+test bug. The top's sign-off configuration lists each patch as a fault,
+with the run that must fail on it, and the faults check plants each one in
+a copy of the project. Every patch was also applied by hand to a clean copy
+of the RTL, where all ten runs were made (``make bench``). The faults and
+the runs that failed by hand are listed below. In run faults_top, the
+faults check of the top, 13 of the 14 faults failed their named run and
+s1_staged_push did not.
+
+====================  ===  ============================================  ==================================
+Fault                 Row  Change                                        Runs that fail
+====================  ===  ============================================  ==================================
+r1_collision_read     R1   port A read kept and the written word not     all ten, at the SRAM wrapper's
+                           forwarded                                     assertion in the first cycle of
+                                                                         the clear
+r1_collision_forward  R1   read dropped, but the written word not used   all ten
+r2_stopped_request    R2   request raised to a stopped or stopping pair  stopwake and table
+r2_stop_wait          R2   gate closes with requests in flight           stopwake
+r5_relock_count       R5   release without the 16 counted edges          all ten
+r6_bridge_reset       R6   bridge write side reset by ``cfg_rst_n``      resets
+r7_valid_mask         R7   ``out_valid`` not masked after a stop         stopwake, resets, clockloss and
+                                                                         table
+r7_decision_hold      R7   decisions not held off after a wake           stopwake, resets, clockloss and
+                                                                         table
+r8_table_clear        R8   no table clear after a pair reset             all ten
+r9_align_depth        R9   aligner two stages short                      all ten
+s1_staged_push        S1   staged command pushed after the decoder's     none
+                           reset was seen
+s2_clear_service      S2   table requests served during the clear        table
+s3_reset_abort        S3   pair reset leaves its requests in flight      clockloss
+s4_gain_step          S4   GAIN_MU resets to 8                           all ten
+====================  ===  ============================================  ==================================
+
+Fault s1_staged_push is not caught, and no run of the testbench can catch
+it. The guard of S1 drops a staged command only when the decoder's reset
+falls in the cycle after the capture. The specification leaves a command
+captured within three ``cfg_clk`` cycles before ``cfg_rst_n`` falls free to
+run or not, so the testbench accepts both outcomes. The torn command that
+the guard prevents needs ``cfg_rst_n`` to fall inside the setup and hold
+window of the capture edge. A simulation without delays clears every
+register of the decoder at once, so the staging registers always take a
+whole command. The fault stays in the configuration as an open item of the
+faults check, and the guard is checked by no test.
+
+The reset term of the top's BUSY answer (``pair_running`` in
+``table_allowed`` of ``blw_cmd_exec``) is not planted. With that term
+removed by hand all ten runs passed, because the ports show the same answer
+without it. The request then reaches a pair in reset, and the executor ends
+it as BUSY one cycle later through the fix of S3, or the pair leaves reset
+in that cycle and answers BUSY because its clear has begun.
+
+The fix of S3 is reached only by test=clockloss. In test=resets the pair
+reset comes from ``rst_n``, which also resets the command executor.
+
+R3 and R4 have no planted fault. The fix of R3 is the command FIFO itself,
+which no small change takes out, and whether any run fills the FIFO, and so
+exercises its REFUSED answer, was not checked. The fix of R4 is checked by
+the scan shift check on stitched netlists, whose own faults include pair
+reset muxes that select their registers in scan mode (Listowel-BLW reset
+and scan checks, section 3.3).
