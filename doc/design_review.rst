@@ -140,8 +140,8 @@ S1    ``cfg_rst_n`` in mid-traffic could tear   high      Each command is staged
       pointer, because the decoder's push and             ``cfg_clk`` cycles later, only if a       offset of a register write and
       command registers clear asynchronously              synchronized copy of the decoder's reset  of a table load. Fault
       while the FIFO keeps running on                     stayed inactive since the capture.        s1_staged_push, caught by the
-      ``cfg_clk``.                                                                                  bridge check of test=resets
-                                                                                                    (section 5)
+      ``cfg_clk``.                                                                                  bridge's assertion in
+                                                                                                    test=resets (section 5)
 
 S2    A table load during the 256-cycle clear   high      The end of the clear is a condition for   test=table, a load from the
       after a pair reset was accepted and then            service, requests during the clear are    first cycle after a soft reset
@@ -285,7 +285,7 @@ a copy of the project. Every patch was also applied by hand to a clean copy
 of the RTL, where all ten runs were made (``make bench``). The faults and
 the runs that failed by hand are listed below. In run faults_top, the
 faults check of the top, 13 of the 14 faults failed their named run and
-s1_staged_push did not, which led to the bridge check below.
+s1_staged_push did not, which led to the bridge's assertion below.
 
 ====================  ===  ============================================  ==================================
 Fault                 Row  Change                                        Runs that fail
@@ -304,8 +304,8 @@ r7_decision_hold      R7   decisions not held off after a wake           stopwak
                                                                          table
 r8_table_clear        R8   no table clear after a pair reset             all ten
 r9_align_depth        R9   aligner two stages short                      all ten
-s1_staged_push        S1   staged command pushed after the decoder's     resets, at the bridge check of the
-                           reset was seen                                testbench
+s1_staged_push        S1   staged command pushed after the decoder's     resets, at the bridge's assertion
+                           reset was seen
 s2_clear_service      S2   table requests served during the clear        table
 s3_reset_abort        S3   pair reset leaves its requests in flight      clockloss
 s4_gain_step          S4   GAIN_MU resets to 8                           all ten
@@ -318,10 +318,11 @@ three ``cfg_clk`` cycles before ``cfg_rst_n`` falls free to run or not, so
 the ports accept both outcomes, and the torn command that the guard
 prevents needs ``cfg_rst_n`` to fall inside the setup and hold window of
 the capture edge, which a simulation without delays cannot produce. The
-testbench therefore checks the guard inside the bridge: every push must
-follow three ``cfg_clk`` cycles in which the decoder was running. With the
-patch applied, test=resets fails on that check (the first time at 13,281
-ns).
+bridge therefore asserts its guard (``no_push_after_decoder_reset`` in
+``blw_cmd_fifo``): every push must follow three ``cfg_clk`` cycles in which
+the decoder was running. The assertion has no effect on the synthesized
+netlist. With the patch applied, test=resets fails on it (the first time at
+13,281 ns).
 
 The reset term of the top's BUSY answer (``pair_running`` in
 ``table_allowed`` of ``blw_cmd_exec``) is not planted. With that term

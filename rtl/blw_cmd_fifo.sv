@@ -110,6 +110,16 @@ module blw_cmd_fifo
     end
   end
 
+  // A command staged while the decoder's reset was seen may be half
+  // cleared, and must never be pushed. The ports accept such a command run
+  // or dropped, so the guard is checked here.
+  /* verilator lint_off SYNCASYNCNET */
+  no_push_after_decoder_reset: assert property (
+    @(posedge write_clk) disable iff (!write_rst_n)
+    push_done |-> decoder_running && $past(decoder_running) && $past(decoder_running, 2)
+  );
+  /* verilator lint_on SYNCASYNCNET */
+
   // Push
   assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
   assign push_done = stage_valid[2] && decoder_running;

@@ -57,10 +57,11 @@ failed in this check. The guard drops a staged command only when the
 decoder's reset falls in the cycle after the capture, which is inside the
 window in which the specification leaves the command free to run or not,
 and the tear that the guard prevents cannot occur in a simulation without
-delays. The testbench was then given a check inside the bridge: a push
-must follow three cycles in which the decoder was running. With the patch
-applied by hand to a copy, test=resets fails on it three times in its
-first 11,000 cycles (the first at 13,281 ns), and it passes on the RTL.
+delays. The bridge was then given an assertion of its guard: a push must
+follow three cycles in which the decoder was running. With the patch
+applied by hand to a copy, test=resets stops on it at 13,281 ns, and it
+passes on the RTL. The synthesized netlist of the top is the same with and
+without the assertion.
 The faults check of the release run covers the fault again.
 
 Dropping only the reset term of the top's BUSY answer for row R2 passed
