@@ -766,7 +766,10 @@ partition utilization      53.8% routed (run pair_route_upright)
 =========================  ==================================================
 
 The outlines were changed after the freeze, with the RTL unchanged, to
-bring the die to 2:1 (section 4.4). The first frozen outlines were a
+bring the die to 2:1 (section 4.4). One assertion was added to the RTL
+after the freeze, at commit ec4bfa6, to check the staging guard of the
+command bridge, which no port shows ("Listowel-BLW design review", section
+5). It leaves the synthesized netlists as they were. The first frozen outlines were a
 partition of 804.00 x 1,168.02 um and a die of 3,375.84 x 1,409.94 um.
 
 A later change to the RTL needs a reason from a report, a review finding or

@@ -2,7 +2,6 @@
 # handoff.mk : hand-off views of the routed top and their check
 # ==========================================================================
 
-HANDOFF         := build/handoff
 HANDOFF_WORK    := $(FLOW)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 FLOW        := build/flow
+HANDOFF     := build/handoff
 PAIR        := $(FLOW)/pair
 TOP         := $(FLOW)/top
 THREADS     ?= 8

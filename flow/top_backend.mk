@@ -169,24 +169,26 @@ include tools/checks_timing.mk
         flat-timing-fails clock-check-fails utilization-fails
 
 CHECKS             := $(FLOW)/checks/top
-CHECK_TOP_NETLIST  ?= $(TOP)/views/blw_top.v
-CHECK_TOP_SPEF     ?= $(TOP)/views/blw_top.spef
-CHECK_PAIR_NETLIST ?= $(TOP_PAIR_FINAL)/blw_pair.v
-CHECK_PAIR_SPEF    ?= $(TOP_PAIR_FINAL)/blw_pair.spef
+CHECK_TOP_NETLIST  ?= $(HANDOFF)/blw_top.v
+CHECK_TOP_SPEF     ?= $(HANDOFF)/blw_top_CORNER.spef
+CHECK_PAIR_NETLIST ?= $(HANDOFF)/blw_pair.v
+CHECK_PAIR_SPEF    ?= $(HANDOFF)/blw_pair_CORNER.spef
 CHECK_PAIR_ODB     ?= $(PAIR)/route/route.odb
-CHECK_INPUTS        = $(CHECK_TOP_NETLIST) $(CHECK_PAIR_NETLIST) $(TOP)/views/blw_top.spef \
-                      $(TOP_PAIR_FINAL)/blw_pair.lef
+CHECK_INPUTS        = $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(TOP_PAIR_FINAL)/blw_pair.lef \
+                      $(foreach corner,slow fast,$(HANDOFF)/blw_top_$(corner).spef $(HANDOFF)/blw_pair_$(corner).spef)
 
-# The flow extracts one set of parasitics for both corners. A SPEF path
-# may hold the word CORNER, which the kit's corner name replaces, to read
-# sign-off's parasitics of each corner, for example
+# The checks read the hand-off netlists and each corner's parasitics of
+# both levels. In a SPEF path the word CORNER stands for the corner's name
+# as CHECK_CORNER_slow and CHECK_CORNER_fast give it. Sign-off's netlists
+# and parasitics are read with, for example,
 #   make flat-timing clock-check \
+#     CHECK_CORNER_slow=slow_1p08V_125C CHECK_CORNER_fast=fast_1p32V_m40C \
 #     CHECK_TOP_NETLIST=build/signoff/blw_top/layout/final.v \
 #     CHECK_TOP_SPEF=build/signoff/blw_top/parasitics/CORNER.spef \
 #     CHECK_PAIR_NETLIST=build/signoff/blw_pair/layout/final.v \
 #     CHECK_PAIR_SPEF=build/signoff/blw_pair/parasitics/CORNER.spef
-CHECK_CORNER_slow  := slow_1p08V_125C
-CHECK_CORNER_fast  := fast_1p32V_m40C
+CHECK_CORNER_slow  := slow
+CHECK_CORNER_fast  := fast
 
 # $(1) is the script, $(2) the corner, $(3) the mode, $(4) the partition's
 # parasitics and $(5) the log's name. A failing check leaves its log.
@@ -235,7 +237,7 @@ top-checks:
 # utilization check. Each target fails if its check passes.
 $(CHECKS)/bad/blw_pair_heavier.spef: $(TOP_PAIR_FINAL)/blw_pair.lef tests/cases/spef_heavier.tcl
 	@mkdir -p $(@D)
-	@$(CHECK_TCLSH) tests/cases/spef_heavier.tcl $(CHECK_PAIR_SPEF) $@ 8
+	@$(CHECK_TCLSH) tests/cases/spef_heavier.tcl $(subst CORNER,$(CHECK_CORNER_slow),$(CHECK_PAIR_SPEF)) $@ 8
 
 flat-timing-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef
 	@if $(MAKE) -s flat-timing-bad; then \
