@@ -29,6 +29,13 @@ $(PAIR)/%: export FLOW_LEVEL   = pair
 $(PAIR)/%: export FLOW_DESIGN  = blw_pair
 $(PAIR)/%: export FLOW_SDC     = $(PAIR_SDC)
 $(PAIR)/%: export FLOW_NETLIST = $(PAIR)/synth/blw_pair.v
+
+# A stage of the top passes its own values to the pair stages that it
+# needs, so the pair's are set here.
+$(PAIR)/%: export FLOW_THREADS        = $(THREADS)
+$(PAIR)/%: export FLOW_BLOCK_LEF      =
+$(PAIR)/%: export FLOW_BLOCK_LIB_slow =
+$(PAIR)/%: export FLOW_BLOCK_LIB_fast =
 $(TOP)/%:  export FLOW_LEVEL   = top
 $(TOP)/%:  export FLOW_DESIGN  = blw_top
 $(TOP)/%:  export FLOW_SDC     = $(TOP_SDC)
