@@ -58,6 +58,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(gds)
+# No timestamps, so that the same layout always gives the same file, which
+# the sign-off of the level above recognizes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("gds: %s, top cell %s, %d cells placed, %d kinds" %
       (gds, top.name, sum(1 for _ in top.each_inst()), len(used)))

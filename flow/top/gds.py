@@ -83,6 +83,10 @@ if empty:
     print(f"gds: cells without layout: {' '.join(empty[:10])}")
     sys.exit(1)
 
-layout.write(gds)
+# No timestamps, so that the same layout always gives the same file, which
+# the sign-off of the level above recognizes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print(f"gds: {top.name} with {len(used)} kinds of cell, {top.bbox().width() * layout.dbu:.2f} "
       f"x {top.bbox().height() * layout.dbu:.2f} um, written to {gds}")
