@@ -18,3 +18,9 @@ pair_signoff_pass,blw_pair,sign-off,0.279,0.000,0.088,0,0,305420,53.6,afce827
 top_signoff_pass,blw_top,sign-off,0.290,0.000,0.021,0,0,219766,22.9,fe7609c
 function_mutants,blw_pair,function checks,not run,not run,not run,not run,not run,not run,not run,f388866
 function_mutants,blw_top,function checks,not run,not run,not run,not run,not run,not run,not run,f388866
+pair_route_upright,blw_pair,detailed route,0.345,0.000,0.121,0,0,305414,53.8,41db49c
+pair_signoff_upright,blw_pair,sign-off,0.316,0.000,0.088,0,0,305414,53.8,41db49c
+pair_views_parasitics,blw_pair,views,not run,not run,not run,not run,not run,not run,not run,0f6176d
+top_route_upright,blw_top,detailed route,0.636,0.000,0.068,0,0,not recorded,not recorded,0f6176d
+top_signoff_upright,blw_top,sign-off,0.107,0.000,0.059,0,0,225733,not recorded,0f6176d
+faults_top,blw_top,faults check,not run,not run,not run,not run,not run,not run,not run,fa900a0
