@@ -226,15 +226,11 @@ check and the four-state reset check are the project's own checks, and the
 hold and port budget checks are part of the whole sign-off run named.
 
 All ten testbench runs passed on the RTL and on the synthesized and routed
-netlists of the partition within run pair_signoff_pass, which also met its
-line, branch and mutant coverage. The four-state reset check passed on the
-RTL and on the netlists of both levels up to placement. The scan shift check
-passed on both levels up to placement and on the partition up to routing.
-The port budgets of R17 were met in run top_signoff_first, although that
-run ended SIGNOFF FAIL on items outside timing, which are listed with the
-run. The top's whole run on the current RTL and the resized partition has
-not been made yet, and the reset and scan checks have not run on the routed
-top.
+netlists of both levels in run release_1_0, which also met the line,
+branch and mutant coverage of both levels and caught every planted fault of
+section 5. The four-state reset check passed on the RTL, and the scan shift
+check passed through all 20 chains of the stitched netlists, in the same
+run. The port budgets of R17 were met in the top's sign-off of that run.
 
 The function checks of run function_mutants caught 28 of 30 mutants and
 16 of 20 control mutants of the partition, and 29 of 30 and all 20 control

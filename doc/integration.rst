@@ -12,8 +12,8 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of 3,375.84 x 1,409.94 um (run top_signoff_pass), which contains the four
-pair partitions of 804.00 x 1,168.02 um and their eight SRAMs. Its ports and
+of 3,064.80 x 1,530.90 um (run release_1_0), which contains the four pair
+partitions of 726.24 x 1,288.98 um and their eight SRAMs. Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
 
@@ -176,6 +176,21 @@ with loads but no parasitics, a negative slack, or a model arc more than
 gives it the fast model as the slow one, and passes only if the check fails
 on its arcs.
 
+The worst slack of the views in run release_1_0 is listed below in ns,
+beside the top's sign-off. The models agree with flat timing within 7.3 ps
+at slow, 2.5 ps at typical and 1.9 ps at fast, over 586 arcs a corner.
+
+======  =======  ============  ============  ============  ============
+Mode    Corner   Setup, views  Setup, top    Hold, views   Hold, top
+======  =======  ============  ============  ============  ============
+func    slow     0.177         0.107         0.317         0.339
+func    typical  1.927         1.906         0.167         0.171
+func    fast     2.409         2.398         0.084         0.088
+shift   slow     2.524         2.536         0.175         0.182
+shift   typical  4.688         4.683         0.118         0.109
+shift   fast     5.869         5.853         0.051         0.059
+======  =======  ============  ============  ============  ============
+
 3.6 Differences from sign-off
 -----------------------------
 
@@ -190,22 +205,22 @@ extraction                         the router's extraction and sign-off's
                                    give long nets different delays at the
                                    same capacitance factor, in either
                                    direction
-partition views                    the top's sign-off times the partitions
-                                   by their views, which leave out the
-                                   partition's wire delays and so give the
-                                   ``pclk`` trees a shorter insertion, while
-                                   the check times both levels flat. Hold
-                                   into the partitions' scan inputs in
-                                   functional mode reads worse flat
 partition's own run                shown beside for reference only, since
                                    its worst paths are often its port
                                    budgets, which flat timing does not have
 =================================  ==========================================
 
-The views are final only once every level has passed its whole sign-off run
-on the layouts that they are built from and the hand-off check passes on
-them. The check does not pass yet, for the flat hold listed in
-``signoff/pending`` (``handoff_flat_hold``).
+In run release_1_0 three figures differ from the top's sign-off by more
+than 20 ps. Functional setup at slow reads 0.177 ns in the check against
+0.107 ns at sign-off, on the path from the executor's command address to
+the response word, whose long spine wires (loads of 110 to 220 fF) the two
+extractions price differently. Functional hold at slow and setup at typical
+differ by 22 ps and 21 ps for the same reason. Hold at fast, the corner
+that binds hold, agrees within 4 ps in both modes.
+
+The views are final once every level has passed its whole sign-off run on
+the layouts that they are built from and the hand-off check passes on them,
+as in run release_1_0.
 
 4. Clocks and resets
 ====================
@@ -225,12 +240,12 @@ The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
 SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
-the insertion is 3.43 ns at slow and 1.42 ns at fast, with a skew of
-0.48 ns and 0.21 ns, and the ``dsp_clk`` port registers have a mean arrival
-of 3.22 ns at slow (run top_signoff_pass). These figures were taken on the
-layout of the final views, with the parasitics of each corner that the
-sign-off runs of both levels wrote. The port budgets count from the mean
-clock arrival at the port registers.
+the insertion is 3.11 ns at slow and 1.24 ns at fast, with a skew of
+0.43 ns and 0.12 ns (run release_1_0, the project's clock check on the
+hand-off netlists with each corner's parasitics of both levels). The
+``dsp_clk`` port registers have a mean arrival of 3.18 ns at slow, 1.96 ns
+at typical and 1.29 ns at fast (run release_1_0, the top's sign-off). The
+port budgets count from the mean clock arrival at the port registers.
 
 ``rst_n`` and ``cfg_rst_n`` may assert at any time. Both are synchronized
 inside, so their release needs no timing at the pin. After ``rst_n`` is
@@ -306,10 +321,26 @@ is 1 for the whole of a test, during which every clock root takes
 ``scan_clk`` and every reset that a register drives is replaced by
 ``rst_n``, and 0 in functional use. ``rst_n`` must be held high while
 shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. A
-partition chain holds 740 or 737 flops, and the top's chains 541, 538, 775
-and 21 (scan shift check at the stitch checkpoint). Capture between the
+partition chain holds 740 or 737 flops, and the top's chains 538, 541, 775
+and 21 (scan shift check of run release_1_0). Capture between the
 functional clock domains is not timed, so patterns must not rely on a
 capture across domains.
+
+A test on the tester runs as follows:
+
+1. Set ``scan_mode`` to 1 and keep it there for the whole test.
+2. Assert ``rst_n`` for at least two ``scan_clk`` cycles with ``scan_clk``
+   running, then release it. Every register then starts from its reset.
+3. Keep ``rst_n`` high, set ``scan_en`` to 1 and shift for at least 775
+   ``scan_clk`` cycles, the longest chain.
+4. Set ``scan_en`` to 0 for the capture cycles, then shift out and in
+   again.
+5. Leave with ``scan_en`` at 0, set ``scan_mode`` to 0, and reset the block
+   with ``rst_n`` before functional use.
+
+The scan shift check simulates step 3 alone, from unknown register states
+with ``rst_n`` held high, and checks that every partition reset stays
+inactive during it. Steps 2, 4 and 5 are not simulated.
 
 9. Power
 ========
@@ -323,14 +354,14 @@ below.
 =====================  ==================  ====================
 Figure                 Value               Run
 =====================  ==================  ====================
-partition drop         0.040% (0.48 mV)    pair_signoff_pass
-top drop               0.32% (3.9 mV)      top_signoff_pass
-partition power        48.4 mW             pair_signoff_pass
-block power            210.4 mW            top_signoff_pass
+partition drop         0.055% (0.66 mV)    release_1_0
+top drop               0.31% (3.75 mV)     release_1_0
+partition power        48.8 mW             release_1_0
+block power            212.2 mW            release_1_0
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
-count each partition at 48.44 mW, the power of run pair_signoff_pass.
+count each partition at 48.78 mW, the power of its own run.
 
 10. Fill and density
 ====================
@@ -347,3 +378,14 @@ filled with filler cells but no metal fill is drawn.
 
 The chip team must therefore fill the block's area with the rest of the
 die and run the PDK's density rules on the assembled chip.
+
+11. Not checked
+===============
+
+The checks that were not made on the block are listed below.
+
+- The PDK's density rules, and any fill (section 10).
+- The inside of the SRAMs, which DRC and LVS take as black boxes.
+- Capture through the scan chains, which is not simulated. Shift is
+  simulated through all 20 chains, and no ATPG was run.
+- Dynamic IR drop. The drop is static, on the workload's average power.

@@ -460,30 +460,31 @@ It was split as listed below, with the measured figures beside each part.
 =================================================  =======  ==========================  ===================
 Part                                               Budget   Measured at slow            Run
 =================================================  =======  ==========================  ===================
-top trunk from the pin and the clock gate           1.6 ns  about 1.2 ns                top_route_first
-partition, ``pclk`` pin to every flop and SRAM      2.3 ns  1.00 to 1.13 ns             pair_signoff_pass
+top trunk from the pin and the clock gate           1.6 ns  1.64 to 1.67 ns             top_route_upright
+partition, ``pclk`` pin to every flop and SRAM      2.3 ns  1.05 to 1.31 ns             pair_views_parasitics
 margin                                              0.7 ns
-total                                               4.6 ns  3.43 ns                     top_signoff_pass
+total                                               4.6 ns  3.11 ns                     top_route_upright
 =================================================  =======  ==========================  ===================
 
 The partition's share was made the larger, because its tree runs from the
 north edge down to the SRAM clock pins, about 340 um above the south edge
-and 950 um from the pin, beside macros that block Metal1 to Metal4. The top's part is the flat arrival at the partitions'
-sinks (2.36 to 2.56 ns) less the partition's own tree (1.16 to 1.32 ns),
-both of run top_route_shift. The top's registers are balanced to the
-partitions' mean arrival. Over the trial rebuilds of run top_route_shift the
-tree's insertion moved between 2.48 and 3.54 ns at slow, so the total of
-3.43 ns belongs to the layout of run top_signoff_pass alone.
+and 950 um from the pin, beside macros that block Metal1 to Metal4. The
+top's part is the flat arrival at the partitions' sinks (2.68 to 2.97 ns)
+less the partition's own tree (1.05 to 1.31 ns, with the 5% late derate),
+so the top's trunk takes about 0.05 ns more than its share, which the
+margin covers. The top's registers are balanced to the partitions' mean
+arrival.
 
 The 0.7 ns skew limit is split into 0.35 ns inside a partition and 0.35 ns for
 the spread of the four ``pclk`` arrivals and the top's registers about the
-partitions' mean. The partition's own skew is 0.146 ns (run
-pair_signoff_pass), and the skew across the whole block 0.482 ns at slow and
-0.210 ns at fast (run top_signoff_pass). The insertion is 3.431 ns at slow
-and 1.423 ns at fast. Insertion and skew are measured by the project's flat
-timing script on the routed top with the parasitics of each corner that the
-sign-off runs of both levels wrote, because the top's own sign-off counts
-only its own registers.
+partitions' mean. The partition's own skew is 0.25 ns (run
+pair_route_upright), and the skew across the whole block 0.429 ns at slow
+and 0.117 ns at fast (run top_route_upright). The insertion is 3.114 ns at
+slow and 1.240 ns at fast. Insertion and skew are measured by the project's
+flat clock check on the hand-off netlists of both levels, with each
+corner's parasitics extracted by the flow's corner rules, because the top's
+own sign-off counts only its own registers. On the earlier floorplan they
+were 3.431 ns and 0.482 ns at slow (run top_signoff_pass).
 
 6.3 Spine paths
 ---------------
@@ -718,19 +719,17 @@ that measured each.
 ==================================  ===============  =======================  =========================
 Figure                              Target           Measured                 Run
 ==================================  ===============  =======================  =========================
-logic cells, partition and top      16,800, 9,000    9,058, 6,762             pair_signoff_pass,
-                                    (estimates)                               top_signoff_pass
-partition utilization               53%              53.6%                    pair_signoff_pass
-symbols per cycle                   at least 1.0     1.0                      pair_signoff_pass
-loop latency                        at most 7        5                        pair_signoff_pass
-wake latency                        at most 40       12                       pair_signoff_pass
-``dsp_clk`` insertion delay         at most 4.6 ns   3.43 ns (slow)           top_signoff_pass
-skew                                at most 0.7 ns   0.48 ns (slow)           top_signoff_pass
-static IR drop                      1.5% and 1.0%    0.040% and 0.32%         pair_signoff_pass,
-                                                                              top_signoff_pass
-power                                                48.4 mW, 210.4 mW        pair_signoff_pass,
-                                                                              top_signoff_pass
-scan chain lengths                  about 750        737 to 740 (partition)   scan shift check, stitch
+logic cells, partition and top      16,800, 9,000    9,058, 6,762             release_1_0
+                                    (estimates)
+partition utilization               53%              53.8%                    release_1_0
+symbols per cycle                   at least 1.0     1.0                      release_1_0
+loop latency                        at most 7        5                        release_1_0
+wake latency                        at most 40       12                       release_1_0
+``dsp_clk`` insertion delay         at most 4.6 ns   3.11 ns (slow)           release_1_0
+skew                                at most 0.7 ns   0.43 ns (slow)           release_1_0
+static IR drop                      1.5% and 1.0%    0.055% and 0.31%         release_1_0
+power                                                48.8 mW, 212.2 mW        release_1_0
+scan chain lengths                  about 750        737 to 740 (partition)   release_1_0
 ==================================  ===============  =======================  =========================
 
 The figures below have no run of their own and remain estimates:
@@ -744,9 +743,9 @@ The figures below have no run of their own and remain estimates:
   (section 5.2)
 
 Insertion and skew are the flat figures of the top and all four
-partitions, on the final netlists with the parasitics of each corner that
-the sign-off runs wrote. Both levels passed their whole sign-off runs,
-pair_signoff_pass and top_signoff_pass.
+partitions, on the hand-off netlists with each corner's parasitics of both
+levels. Both levels passed their whole sign-off runs in run release_1_0,
+one ``make signoff`` from a clean checkout.
 
 10. RTL freeze
 ==============

@@ -67,3 +67,15 @@ The faults check of the release run covers the fault again.
 Dropping only the reset term of the top's BUSY answer for row R2 passed
 all ten runs by hand, because the fix of S3 and the clear give the same
 answer at the ports. It is not planted.
+
+Later runs
+==========
+
+The readback checks for surviving mutants (run function_mutants) added a
+probe of the gate's opening cycle to test=stopwake, which moved the later
+stop of pair d to a phase at which no table word was in flight. In the
+first release attempt (run release_1_0) r2_stop_wait then passed every
+run. The stop that meets the table load is now raised at eight offsets
+three cycles apart (commit 2148f92), and test=stopwake fails on the fault
+again, at a table read answered with a word that the load never wrote.
+

@@ -24,3 +24,5 @@ pair_views_parasitics,blw_pair,views,not run,not run,not run,not run,not run,not
 top_route_upright,blw_top,detailed route,0.636,0.000,0.068,0,0,not recorded,not recorded,0f6176d
 top_signoff_upright,blw_top,sign-off,0.107,0.000,0.059,0,0,225733,not recorded,0f6176d
 faults_top,blw_top,faults check,not run,not run,not run,not run,not run,not run,not run,fa900a0
+release_1_0,blw_pair,sign-off,0.316,0.000,0.088,0,0,305414,53.8,2148f92
+release_1_0,blw_top,sign-off,0.107,0.000,0.059,0,0,225733,not recorded,2148f92

@@ -25,7 +25,7 @@ blw_top,exceptions,20
 blw_top,hold_slack_ns,0.059151
 blw_top,max_delays_ns,8
 blw_top,period_ns,8
-blw_top,power_mw,17.0742
+blw_top,power_mw,212.194
 blw_top,setup_slack_ns,0.107196
 blw_top,synth_cells,7481
 blw_top,timed_endpoints,13255
