@@ -195,7 +195,7 @@ F3    Budgets, flat timing, the pair reset,     high      Both levels are signed
       measured on the old layouts.                        checks run on them.                       project's own checks
 
 F4    The frozen outlines of the plan           high      The plan lists the new outlines and the   make check-floorplan, which
-      (section 10) and the floorplan check              first ones as history. The floorplan       holds the new outline and fails
+      (section 10) and the floorplan check                first ones as history. The floorplan      holds the new outline and fails
       still held the old partition and die.               check holds the new outline, the          on one 30% wider
                                                           orientations and the die's aspect.
 
@@ -240,7 +240,7 @@ their reset, which differ only after a reset with no edge in it, and such a
 reset happens only in a stop. The other two add work that nothing uses. The
 sign-off command neither proved nor set aside any of them.
 
-=====  ======  ============================================  ===========================================
+=====  ======  ============================================  ==================================================
 Level  Mutant  Change                                        Why no port shows it
 =====  ======  ============================================  ==================================================
 pair   6       aligner stage 21 never reset                  The first edge in reset loads it from the stage

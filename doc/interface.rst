@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers, packets and cycle behaviour
 .. ===========================================================================
 
-==================================
+===================================
 Listowel-BLW interface and function
-==================================
+===================================
 
 1. Overview
 ===========
@@ -37,38 +37,38 @@ The top ports are listed below. Pair x (a = 0 to d = 3) uses bits
 Within a pair's 24 bits, sample phase 0 is in bits ``[11:0]`` and phase 1 in
 bits ``[23:12]``.
 
-=================  =====  =========  ======  =============================================
-Port               Width  Direction  Clock   Function
-=================  =====  =========  ======  =============================================
-``dsp_clk``        1      in                 symbol clock, 125 MHz
-``cfg_clk``        1      in                 configuration clock, 50 MHz, asynchronous
-``ref_clk``        1      in                 reference clock, 25 MHz, asynchronous
-``scan_clk``       1      in                 scan shift clock, 25 MHz
-``rst_n``          1      in                 block reset, active low, asynchronous assert
-``cfg_rst_n``      1      in                 configuration decoder reset, active low
-``rx_sample``      96     in     dsp_clk     equalized samples, two per pair
-``rx_valid``       1      in     dsp_clk     samples valid (all pairs)
-``tx_symbol``      12     in     dsp_clk     transmitted PAM-5 symbol of each pair
-``dec_symbol``     12     in     dsp_clk     decoder's PAM-5 decision of each pair
-``dec_valid``      1      in     dsp_clk     decisions valid (all pairs)
-``out_sample``     96     out    dsp_clk     restored samples
-``out_valid``      4      out    dsp_clk     restored samples valid, one bit per pair
-``cfg_in_data``    8      in     cfg_clk     configuration byte
-``cfg_in_valid``   1      in     cfg_clk     byte valid
-``cfg_in_start``   1      in     cfg_clk     first byte of a packet
-``cfg_in_end``     1      in     cfg_clk     last byte of a packet
-``cfg_out_data``   8      out    cfg_clk     response byte
-``cfg_out_valid``  1      out    cfg_clk     response byte valid
-``cfg_out_start``  1      out    cfg_clk     first byte of a response
-``cfg_out_end``    1      out    cfg_clk     last byte of a response
-``pwr_stop``       4      in     ref_clk     stop request of each pair
-``pwr_lpi``        1      in     ref_clk     low-power idle, stops all pairs
-``pwr_awake``      4      out    ref_clk     pair running and out of reset
-``scan_en``        1      in     scan_clk    scan shift enable
-``scan_mode``      1      in                 scan mode, static
-``scan_in``        20     in     scan_clk    chain inputs
-``scan_out``       20     out    scan_clk    chain outputs
-=================  =====  =========  ======  =============================================
+=================  =====  =========  ========  =============================================
+Port               Width  Direction  Clock     Function
+=================  =====  =========  ========  =============================================
+``dsp_clk``        1      in                   symbol clock, 125 MHz
+``cfg_clk``        1      in                   configuration clock, 50 MHz, asynchronous
+``ref_clk``        1      in                   reference clock, 25 MHz, asynchronous
+``scan_clk``       1      in                   scan shift clock, 25 MHz
+``rst_n``          1      in                   block reset, active low, asynchronous assert
+``cfg_rst_n``      1      in                   configuration decoder reset, active low
+``rx_sample``      96     in         dsp_clk   equalized samples, two per pair
+``rx_valid``       1      in         dsp_clk   samples valid (all pairs)
+``tx_symbol``      12     in         dsp_clk   transmitted PAM-5 symbol of each pair
+``dec_symbol``     12     in         dsp_clk   decoder's PAM-5 decision of each pair
+``dec_valid``      1      in         dsp_clk   decisions valid (all pairs)
+``out_sample``     96     out        dsp_clk   restored samples
+``out_valid``      4      out        dsp_clk   restored samples valid, one bit per pair
+``cfg_in_data``    8      in         cfg_clk   configuration byte
+``cfg_in_valid``   1      in         cfg_clk   byte valid
+``cfg_in_start``   1      in         cfg_clk   first byte of a packet
+``cfg_in_end``     1      in         cfg_clk   last byte of a packet
+``cfg_out_data``   8      out        cfg_clk   response byte
+``cfg_out_valid``  1      out        cfg_clk   response byte valid
+``cfg_out_start``  1      out        cfg_clk   first byte of a response
+``cfg_out_end``    1      out        cfg_clk   last byte of a response
+``pwr_stop``       4      in         ref_clk   stop request of each pair
+``pwr_lpi``        1      in         ref_clk   low-power idle, stops all pairs
+``pwr_awake``      4      out        ref_clk   pair running and out of reset
+``scan_en``        1      in         scan_clk  scan shift enable
+``scan_mode``      1      in                   scan mode, static
+``scan_in``        20     in         scan_clk  chain inputs
+``scan_out``       20     out        scan_clk  chain outputs
+=================  =====  =========  ========  =============================================
 
 Symbols are 3-bit two's complement numbers. The valid codes are
 ``3'b110`` (-2), ``3'b111`` (-1), ``3'b000`` (0), ``3'b001`` (+1) and
@@ -467,15 +467,15 @@ scan mode every clock root takes ``scan_clk`` and every gate is enabled by
 The resets are listed below. Each asserts asynchronously and releases through
 a two-stage synchronizer of its own clock.
 
-====================  ========  =================================  ==============================
-Domain                Clock     Asserted by                        Released
-====================  ========  =================================  ==============================
-configuration decoder cfg_clk   ``rst_n``, ``cfg_rst_n``           2-stage synchronizer
-command bridge        both      ``rst_n``                          2-stage synchronizer in each
-register bank         dsp_clk   ``rst_n``                          2-stage synchronizer
-reference             ref_clk   ``rst_n``                          2-stage synchronizer
-pair x                pclk_x    ``rst_n``, clock loss, SOFT_RESET  16 counted ``dsp_clk`` edges
-====================  ========  =================================  ==============================
+=====================  ========  =================================  ==============================
+Domain                 Clock     Asserted by                        Released
+=====================  ========  =================================  ==============================
+configuration decoder  cfg_clk   ``rst_n``, ``cfg_rst_n``           2-stage synchronizer
+command bridge         both      ``rst_n``                          2-stage synchronizer in each
+register bank          dsp_clk   ``rst_n``                          2-stage synchronizer
+reference              ref_clk   ``rst_n``                          2-stage synchronizer
+pair x                 pclk_x    ``rst_n``, clock loss, SOFT_RESET  16 counted ``dsp_clk`` edges
+=====================  ========  =================================  ==============================
 
 A pair's reset is driven by a ``dsp_clk`` register in the spine. It asserts
 asynchronously with ``rst_n`` or the clock-loss flag, and synchronously one

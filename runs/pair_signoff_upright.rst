@@ -2,9 +2,9 @@
 .. pair_signoff_upright.rst : whole sign-off of the upright partition
 .. ===========================================================================
 
-==================================
+===================================
 Run pair_signoff_upright (blw_pair)
-==================================
+===================================
 
 The whole sign-off of the partition with upright SRAMs (run
 pair_route_upright, commit 41db49c) gave SIGNOFF PASS. It ran with eight

@@ -24,20 +24,18 @@ partition with its parasitics and on a wrapper around the view alone. The
 figures of six ports at each corner are listed below in ns, the partition's
 own first and the view's second.
 
-===============  ==========  ===============  ===============  ===============
-Port             Figure      slow             typical          fast
-===============  ==========  ===============  ===============  ===============
-``in_sample[0]`` setup       0.046 / 0.046    0.126 / 0.126    0.164 / 0.164
-``in_sample[0]`` hold        0.567 / 0.567    0.364 / 0.364    0.246 / 0.246
-``tbl_addr[0]``  setup       -0.245 / -0.245  -0.050 / -0.050  0.048 / 0.048
-``tbl_addr[0]``  hold        0.836 / 0.836    0.534 / 0.534    0.359 / 0.359
-``rst_n``        setup       0.883 / 0.883    0.625 / 0.625    0.493 / 0.493
-``out_sample[0]`` clock to   2.270 / 2.270    1.492 / 1.493    1.055 / 1.055
-                 output
-``out_sample[0]`` minimum    1.739 / 1.739    1.049 / 1.049    0.670 / 0.670
-``tbl_rdata[0]`` clock to    2.368 / 2.368    1.546 / 1.547    1.085 / 1.085
-                 output
-===============  ==========  ===============  ===============  ===============
+==================  ===============  ================  ================  ================
+Port                Figure           slow              typical           fast
+==================  ===============  ================  ================  ================
+``in_sample[0]``    setup            0.046 / 0.046     0.126 / 0.126     0.164 / 0.164
+``in_sample[0]``    hold             0.567 / 0.567     0.364 / 0.364     0.246 / 0.246
+``tbl_addr[0]``     setup            -0.245 / -0.245   -0.050 / -0.050   0.048 / 0.048
+``tbl_addr[0]``     hold             0.836 / 0.836     0.534 / 0.534     0.359 / 0.359
+``rst_n``           setup            0.883 / 0.883     0.625 / 0.625     0.493 / 0.493
+``out_sample[0]``   clock to output  2.270 / 2.270     1.492 / 1.493     1.055 / 1.055
+``out_sample[0]``   minimum          1.739 / 1.739     1.049 / 1.049     0.670 / 0.670
+``tbl_rdata[0]``    clock to output  2.368 / 2.368     1.546 / 1.547     1.085 / 1.085
+==================  ===============  ================  ================  ================
 
 All 36 figures of the check agree within 1 ps at every corner. The check
 holds them to 20 ps, and it fails on the fast view set beside the slow

@@ -2,9 +2,9 @@
 .. top_signoff_upright.rst : whole sign-off of the top, upright partitions
 .. ===========================================================================
 
-================================
+=================================
 Run top_signoff_upright (blw_top)
-================================
+=================================
 
 The whole sign-off of the top of run top_route_upright ran with eight jobs
 and ``--record`` in about 80 minutes, most of it in the extra DRC rules. It
