@@ -1,9 +1,4 @@
-# Top: layout, modes, macros, scan, crossings and supply
-
-[files]
-synth = "build/flow/top/synth/blw_top.v"
-def   = "build/flow/top/route/route.def"
-gds   = "build/flow/top/gds/blw_top.gds"
+# Top: modes, macros, scan, crossings and supply of every top layout
 
 # Modes
 [[mode]]

@@ -5,6 +5,11 @@
 include = ["signoff/blw_top.limits.toml", "signoff/blw_top.layout.toml"]
 design  = "designs/blw_top.json"
 
+[files]
+synth = "build/flow/top/synth/blw_top.v"
+def   = "build/flow/top/route/route.def"
+gds   = "build/flow/top/gds/blw_top.gds"
+
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
