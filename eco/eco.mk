@@ -172,3 +172,39 @@ $(ECO)/gds/blw_top.gds: $(ECO)/gds/inputs
 	    -rd blocks=blw_pair -rd block_layouts=$(TOP_PAIR_VIEWS)/blw_pair.gds \
 	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
+
+# --------------------------------------------------------------------------
+# Own checks of the ECO'd top
+# --------------------------------------------------------------------------
+# The four-state reset check on the patched RTL and on the ECO'd netlists,
+# and the scan shift through every chain of the routed ECO'd top with the
+# routed partition. Flat timing, insertion and skew read the hand-off
+# netlists and parasitics, which come from the ECO'd top.
+ECO_CHECKS := $(ECO)/checks
+ECO_SCAN   := $(ECO_CHECKS)/scan
+
+.PHONY: eco-xprop eco-scan-sim
+
+eco-xprop: $(ECO_SRC)/applied $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v
+	@$(MAKE) -s xprop CHECK_RTL="$(ECO_RTL)" XPROP_DIR=$(ECO_CHECKS)/xprop/rtl
+	@$(MAKE) -s xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v" XPROP_DIR=$(ECO_CHECKS)/xprop/netlist
+
+$(ECO_SCAN)/blw_top.v: $(ECO)/route/route.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_top.log 2>&1 \
+	    || { tail -20 $(@D)/blw_top.log; exit 1; }
+
+$(ECO_SCAN)/blw_pair.v: $(PAIR)/route/route.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_pair.log 2>&1 \
+	    || { tail -20 $(@D)/blw_pair.log; exit 1; }
+
+eco-scan-sim: $(ECO_SCAN)/blw_top.v $(ECO_SCAN)/blw_pair.v $(SCAN_MODELS)
+	@rm -f $(ECO_SCAN)/top/*.log
+	@if $(call scan_check,top,$(ECO_SCAN)/blw_top.v $(ECO_SCAN)/blw_pair.v,$(ECO_SCAN)/top); then \
+	    cat $(ECO_SCAN)/top/chains.log; \
+	    grep "^scan: PASS" $(ECO_SCAN)/top/four_state.log | sed 's/^scan:/scan: four states,/'; \
+	    grep "^scan: PASS" $(ECO_SCAN)/top/two_state.log | sed 's/^scan:/scan: two states,/'; \
+	else \
+	    $(call scan_failure,$(ECO_SCAN)/top); echo "scan: FAIL on the ECO'd top"; exit 1; \
+	fi

@@ -168,13 +168,11 @@ dict for {group names} $groups {
 close $windows
 
 # --------------------------------------------------------------------------
-# Legalize and fill again
+# Legalize
 # --------------------------------------------------------------------------
+# The windows are filled again by the route stage, after any hold repair.
 detailed_placement
 check_placement -verbose
-
-filler_placement $fill_cells
-global_connect
 
 # --------------------------------------------------------------------------
 # Source taps

@@ -3,6 +3,12 @@
 # ==========================================================================
 
 HANDOFF_WORK    := $(FLOW)/handoff
+
+# Release 1.1 hands off the ECO'd top. The release 1.0 top can be handed
+# off with HANDOFF_TOP_ODB=build/flow/top/route/route.odb and the matching
+# GDS and sign-off report.
+HANDOFF_TOP_ODB ?= $(ECO)/route/route.odb
+HANDOFF_TOP_GDS ?= $(ECO)/gds/blw_top.gds
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TCLSH   ?= tclsh
@@ -36,7 +42,7 @@ HANDOFF_RULE_FILES := $(RULE_FILES)
 # Netlist and parasitics of each level
 # --------------------------------------------------------------------------
 # Each level is read from the routed database that its sign-off reads.
-$(HANDOFF)/blw_top.v $(HANDOFF_TOP_SPEF) &: $(TOP)/route/route.odb flow/handoff/level.tcl \
+$(HANDOFF)/blw_top.v $(HANDOFF_TOP_SPEF) &: $(HANDOFF_TOP_ODB) flow/handoff/level.tcl \
         $(HANDOFF_RULE_FILES)
 	$(call handoff_step,flow/handoff/level.tcl,level_top,FLOW_IN=$< HANDOFF_DESIGN=blw_top \
 	    HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES="$(HANDOFF_RULES)")
@@ -49,12 +55,12 @@ $(HANDOFF)/blw_pair.v $(HANDOFF_PAIR_SPEF) &: $(PAIR)/route/route.odb flow/hando
 # --------------------------------------------------------------------------
 # Abstract, pin order and GDS of the top
 # --------------------------------------------------------------------------
-$(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv &: $(TOP)/route/route.odb flow/handoff/top.tcl
+$(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv &: $(HANDOFF_TOP_ODB) flow/handoff/top.tcl
 	$(call handoff_step,flow/handoff/top.tcl,top,FLOW_IN=$< HANDOFF_OUT=$(HANDOFF))
 	@tail -1 $(HANDOFF_WORK)/top.log
 
 # The GDS that the top's sign-off checks, with the partitions merged.
-$(HANDOFF)/blw_top.gds: $(TOP)/gds/blw_top.gds
+$(HANDOFF)/blw_top.gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -64,9 +70,9 @@ $(HANDOFF)/blw_top.gds: $(TOP)/gds/blw_top.gds
 # The reference registers are chosen as sign-off chooses them, on the top
 # with the partitions timed by the views that its sign-off reads.
 $(HANDOFF)/blw_top.%.sdc: constraints/blw_top.%.sdc flow/handoff/constraints.tcl \
-        $(TOP)/route/route.odb $(HANDOFF)/blw_top_slow.spef $(HANDOFF)/blw_top_fast.spef \
+        $(HANDOFF_TOP_ODB) $(HANDOFF)/blw_top_slow.spef $(HANDOFF)/blw_top_fast.spef \
         $(TOP_PAIR_LIBS)
-	$(call handoff_step,flow/handoff/constraints.tcl,constraints_$*,FLOW_IN=$(TOP)/route/route.odb \
+	$(call handoff_step,flow/handoff/constraints.tcl,constraints_$*,FLOW_IN=$(HANDOFF_TOP_ODB) \
 	    HANDOFF_SDC=$< HANDOFF_OUT=$(HANDOFF) \
 	    HANDOFF_PAIR_LIB_slow=$(TOP_PAIR_VIEWS)/blw_pair_slow.lib \
 	    HANDOFF_PAIR_LIB_fast=$(TOP_PAIR_VIEWS)/blw_pair_fast.lib)
@@ -89,7 +95,7 @@ $(HANDOFF)/blw_top_%.lib: $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF)/
 # runs named here, and the model of each corner is set against flat
 # timing of the same ports.
 HANDOFF_CHECK   := $(HANDOFF_WORK)/check
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top/report.json $(SIGNOFF_OUT)/blw_pair/report.json
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top_eco/report.json $(SIGNOFF_OUT)/blw_pair/report.json
 
 # $(1) is the script, $(2) the log's name and $(3) the script's inputs.
 define handoff_check_step
@@ -123,3 +129,21 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 	    || { echo "handoff check failed on the fast model, but not on its arcs"; exit 1; }
 	@grep -c "^FAIL slow: " $(HANDOFF_CHECK)/bad/compare.log \
 	    | sed 's/^/handoff check failed, as it must, on a fast model given as the slow one: arcs over 20 ps: /'
+
+# --------------------------------------------------------------------------
+# Abstract and pin order against the release
+# --------------------------------------------------------------------------
+# The ECO must leave the top's LEF and pin order as release 1.0 had them.
+# Both are written from the released routed top and compared byte for byte.
+HANDOFF_RELEASE := $(HANDOFF_WORK)/release
+
+.PHONY: handoff-unchanged
+handoff-unchanged: $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv $(TOP)/route/route.odb flow/handoff/top.tcl
+	@mkdir -p $(HANDOFF_RELEASE)
+	@FLOW_IN=$(TOP)/route/route.odb HANDOFF_OUT=$(HANDOFF_RELEASE) FLOW_THREADS=$(HANDOFF_THREADS) \
+	    $(PNR_RUN) flow/handoff/top.tcl > $(HANDOFF_RELEASE)/top.log 2>&1 \
+	    || { tail -20 $(HANDOFF_RELEASE)/top.log; exit 1; }
+	@status=0; for file in blw_top.lef blw_top_pins.csv; do \
+	    if cmp -s $(HANDOFF_RELEASE)/$$file $(HANDOFF)/$$file; then \
+	        echo "PASS handoff: $$file equals release 1.0's"; \
+	    else echo "FAIL handoff: $$file differs from release 1.0's"; status=1; fi; done; exit $$status

@@ -5,7 +5,7 @@
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff-function-pair signoff-function-top signoff-early-pair \
-        signoff-early-top signoff-pair signoff-top own-checks signoff ci
+        signoff-early-top signoff-pair signoff-top signoff-eco own-checks signoff ci
 
 # --------------------------------------------------------------------------
 # Function checks at each level
@@ -35,8 +35,9 @@ signoff-early-top: $(TOP)/synth/blw_top.v
 # Whole runs
 # --------------------------------------------------------------------------
 # One whole run at a time: the pair first, since the top's levels check
-# reads the pair's verdict.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
+# reads the pair's verdict, then the released top, and the ECO'd top once
+# the rebuilt release has been checked against the release's checksums.
+# SIGNOFF_FLAGS passes --record or --release to the three runs.
 SIGNOFF_FLAGS ?=
 
 signoff-pair: pair
@@ -45,15 +46,19 @@ signoff-pair: pair
 signoff-top: top
 	$(SIGNOFF) run signoff/blw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top
 
-# The project's own checks of what the command leaves to it: flat timing
-# across the levels, insertion and skew, utilization, the floorplan and
-# the die's aspect, the four-state reset simulation, the scan shift through
-# every chain, the partition's views against the partition, and the
-# hand-off views, which they build, against sign-off's figures.
-own-checks: top
-	$(MAKE) xprop
+signoff-eco: release-check eco
+	$(SIGNOFF) run signoff/blw_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top_eco
+
+# The project's own checks of what the command leaves to it, on the ECO'd
+# top of release 1.1: the four-state reset simulation, the scan shift
+# through every chain, flat timing across the levels, insertion and skew,
+# utilization, the floorplan and the die's aspect, the partition's views
+# against the partition, and the hand-off views, which they build, against
+# sign-off's figures and against release 1.0's abstract and pin order.
+own-checks: eco
+	$(MAKE) eco-xprop
 	$(MAKE) scan-sim LEVEL=pair
-	$(MAKE) scan-sim LEVEL=top
+	$(MAKE) eco-scan-sim
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 	$(MAKE) utilization
@@ -61,8 +66,9 @@ own-checks: top
 	$(MAKE) check-floorplan-top
 	$(MAKE) view-check
 	$(MAKE) handoff-check
+	$(MAKE) handoff-unchanged
 
-signoff: signoff-pair signoff-top own-checks
+signoff: signoff-pair signoff-top signoff-eco own-checks
 
 # --------------------------------------------------------------------------
 # Continuous integration
