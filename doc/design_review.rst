@@ -269,7 +269,7 @@ A lost reset of the last valid register of the update pipeline (mutant 110
 of the top) showed only in STATUS, in the cycle after a pair's first edge out
 of a reset taken in a stop. ``test=stopwake`` now reads STATUS in that cycle
 on every pair, and catches it.
-=======
+
 5. Planted faults
 =================
 
@@ -336,3 +336,56 @@ exercises its REFUSED answer, was not checked. The fix of R4 is checked by
 the scan shift check on stitched netlists, whose own faults include pair
 reset muxes that select their registers in scan mode (Listowel-BLW reset
 and scan checks, section 3.3).
+
+6. Review of the release 1.1 ECO
+================================
+
+The ECO of release 1.1 adds RESET_SEEN (STATUS bit 4) to the top's register
+banks on the routed top of release 1.0 ("Listowel-BLW plan", section 10).
+Its plan was reviewed against the requirements in the same way as the
+first plan. The findings are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+E1    The routed top is filled, so a new cell   medium    Every released cell is locked. Fill is    frozen check of blw_top_eco
+      overlaps fill. Removing fill or                     removed only in six windows, one beside   (placement, with figures
+      legalizing around the new cells                     each bank, one beside the command         cells_moved 0 and
+      removes or moves released cells, and                registers and one beside the result       cells_removed 0 held as
+      the frozen placement check fails.                   register. Each window grows until its     goals), run release_1_1;
+                                                          fill is twice the width of its cells.     windows in run eco_route
+                                                          The new cells are legalized there and
+                                                          the windows are filled again after the
+                                                          hold check. The frozen table states
+                                                          that fill is not compared.
+
+E2    The released netlist has tree, repair     medium    The edit is written directly from the     equiv and rtl of
+      and hold buffers, stitched scan and                 change to ``blw_reg_bank``, in            blw_top_eco against the
+      generated names that a fresh synthesis              ``eco/edit.tcl``, and finds each          resynthesized patched RTL,
+      of the patched RTL lacks, so a                      register by the net that it drives. The   and the goal cells_added of
+      difference of whole netlists reports                ECO'd top is proved equal to the          at most 34, run release_1_1
+      hundreds of cells outside the bank.                 patched RTL, resynthesized by the
+                                                          release's script.
+
+E3    The host clears RESET_SEEN and reloads    none      No change. A table load or readback is    test=status: a load during the
+      while the 256-cycle clear still runs,               answered BUSY until the clear ends (row   clear after a clock loss
+      so words at addresses not yet cleared               S2). The host sequence (clear the bit,    answered BUSY, and a load in
+      seem lost.                                          wait for the clear to end, reload) is     the first cycle after the
+                                                          given in "Listowel-BLW interface and      clear answered OK
+                                                          function" and the integration notes.
+
+E4    make rebuilds release 1.0 before the      low       ``eco/release_1_0.sha256`` holds the      the release check of make
+      ECO. Another tool version or thread                 SHA-256 of both levels' synthesized and   signoff, run release_1_1;
+      count gives another routed top, and the             final netlists, routed DEFs and GDS,      make release-check-fails,
+      ECO's frozen and equivalence checks                 and of the tool versions, written by      which fails on a DEF with one
+      compare only with that rebuild.                     ``scripts/release_checksums.sh`` from     line added
+                                                          the build of run release_1_0. The
+                                                          ECO starts only once the rebuild
+                                                          matches.
+====  ========================================  ========  ========================================  ==============================
+
+Two of the six windows do not lie beside a bank. The shared STATUS decode
+and the read select stand beside the command registers, and the last gate
+of the read path beside the result register, because the banks' address,
+write data and read value pass through the executor's registers in the
+flat netlist.
