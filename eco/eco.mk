@@ -24,3 +24,6 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs
 	@for patch in $(ECO_PATCHES); do \
 	    patch -s -p1 -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; done
 	@touch $@
+
+# Files of the copy, so that a bench or synthesis of the ECO renews it
+$(addprefix $(ECO_SRC)/,$(RTL) $(wildcard model/* tb/*)): $(ECO_SRC)/applied ;
