@@ -391,22 +391,23 @@ survive a pair reset and a loss of ``dsp_clk``. The registers are listed
 below. Unlisted addresses read 0, and writes to them are ignored with
 status OK.
 
-=======  ===========  ====  ================================================  ============
-Address  Name         Type  Fields                                            Reset
-=======  ===========  ====  ================================================  ============
-0x00     CTRL         RW    0 TBL_ADAPT, 1 GAIN_ADAPT, 2 SOFT_RESET           0x00000003
-0x01     PARAM        RW    3:0 LEAK, 11:8 TBL_MU, 20:16 GAIN_MU,              0x060A0408
-                            27:24 MON_WINDOW
-0x02     LEVEL0       RW    11:0 phase 0, 27:16 phase 1 (symbol -2)           0x0C000C00
-0x03     LEVEL1       RW    as LEVEL0 (symbol -1)                             0x0E000E00
-0x04     LEVEL2       RW    as LEVEL0 (symbol 0)                              0x00000000
-0x05     LEVEL3       RW    as LEVEL0 (symbol +1)                             0x02000200
-0x06     LEVEL4       RW    as LEVEL0 (symbol +2)                             0x04000400
-0x10     STATUS       RO    0 clearing, 1 in reset, 2 gate open, 3 idle       
-0x11     ERR_POWER    RO    25:0 ``sts_err_power``                            
-0x12     GAIN         RO    ``sts_gain``, sign-extended                       
-0x13     BASELINE     RO    ``sts_baseline``, sign-extended                   
-=======  ===========  ====  ================================================  ============
+=======  ===========  =======  ================================================  ============
+Address  Name         Type     Fields                                            Reset
+=======  ===========  =======  ================================================  ============
+0x00     CTRL         RW       0 TBL_ADAPT, 1 GAIN_ADAPT, 2 SOFT_RESET           0x00000003
+0x01     PARAM        RW       3:0 LEAK, 11:8 TBL_MU, 20:16 GAIN_MU,              0x060A0408
+                               27:24 MON_WINDOW
+0x02     LEVEL0       RW       11:0 phase 0, 27:16 phase 1 (symbol -2)           0x0C000C00
+0x03     LEVEL1       RW       as LEVEL0 (symbol -1)                             0x0E000E00
+0x04     LEVEL2       RW       as LEVEL0 (symbol 0)                              0x00000000
+0x05     LEVEL3       RW       as LEVEL0 (symbol +1)                             0x02000200
+0x06     LEVEL4       RW       as LEVEL0 (symbol +2)                             0x04000400
+0x10     STATUS       RO, W1C  0 clearing, 1 in reset, 2 gate open, 3 idle,
+                               4 RESET_SEEN (from release 1.1)
+0x11     ERR_POWER    RO       25:0 ``sts_err_power``                            
+0x12     GAIN         RO       ``sts_gain``, sign-extended                       
+0x13     BASELINE     RO       ``sts_baseline``, sign-extended                   
+=======  ===========  =======  ================================================  ============
 
 Bits of a RW register that no field uses read 0. Every field of a register
 changes at the same edge, and the bank drives the partition's ``reg_*``
@@ -414,6 +415,39 @@ pins straight from its registers, so the partition's input register takes
 the new value at the first edge after the bank register loads. A
 pair that is stopped sees it at its first edge after the gate opens.
 SOFT_RESET holds the pair in reset while it is 1 (section 6.2).
+
+STATUS bit 4, RESET_SEEN, exists from release 1.1. Every pair reset clears
+the table and restarts the integrators, the gain and the monitor, and once
+the pair runs again nothing else shows that it happened. RESET_SEEN is
+loaded with 1 at edge k+1 whenever STATUS bit 1 (in reset) is 1 in cycle k.
+This covers a clock loss with its relock, SOFT_RESET and the release after
+``rst_n``, so the bit reads 1 after ``rst_n``. ``cfg_rst_n`` does not reset
+the pair and does not set the bit.
+
+A write to STATUS with bit 4 set clears RESET_SEEN at the edge after the
+write. If bit 1 is 1 in the cycle in which that write is executed, the reset
+wins and the bit stays 1. The other bits of STATUS are read-only, a write
+with bit 4 at 0 changes nothing, and every write to STATUS is answered OK.
+
+Bit 4 follows bit 1 by one edge. In the first cycle after a pair reset is
+released (cycle 0 in section 4.7), STATUS reads 0x14 if the pair's gate is
+open and 0x10 if it is closed. RESET_SEEN is 1 there, and clearing, in
+reset and idle are 0, because the partition's registers still hold their
+reset values. A clear executed in that cycle wins. A read executed in the
+first cycle of a reset shows bit 1 at 1 and bit 4 still at its old value.
+
+After a pair reset the host reloads the table in three steps:
+
+1. Write STATUS with bit 4 set.
+2. Read STATUS until bits 0, 1 and 4 all read 0. Bits 0 and 1 alone are
+   not enough, because both read 0 in the first cycle after the release. A
+   read with bit 4 at 1 shows that the pair was in reset at or after step 1,
+   and the host starts again at step 1.
+3. Load the table, then read STATUS. If bit 4 reads 1, a reset came during
+   the load, and the host starts again at step 1.
+
+A table load during the clear is answered BUSY and writes nothing (section
+4.9).
 
 5.4 Command bridge
 ------------------
@@ -430,7 +464,10 @@ falls is queued or dropped is free: it is either executed whole or not at
 all.
 
 The ``dsp_clk`` side executes one command per cycle in order. A register
-write or read takes one cycle. A table command for pair x is answered BUSY by
+write or read takes one cycle. A read executed in cycle k returns the
+register values of cycle k, and a write executed in cycle k loads at edge
+k+1. A table command executed in cycle k puts its request on the pins in
+cycle k+1. A table command for pair x is answered BUSY by
 the top without a request on ``tbl_*`` while the pair's gate is closed, its
 stop request (as synchronized into ``dsp_clk``) is asserted or its reset is
 asserted. Otherwise it raises
@@ -562,6 +599,7 @@ table request during the clear                   BUSY
 table request to a stopped or reset pair         BUSY from the top, no ``tbl_req``
 stop request with a table request in flight      gate closes after the acknowledge
 pair reset with a table request in flight        request ends BUSY, late acknowledge ignored
+STATUS clear in a cycle with the pair in reset   RESET_SEEN stays 1 (section 5.3)
 register write and table request, same packet    cannot occur (one command kind per packet)
 two register writes in one cycle                 cannot occur (one command per cycle)
 ``cfg_rst_n`` during a command push              command stored whole or not at all
