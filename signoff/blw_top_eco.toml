@@ -27,3 +27,13 @@ max    = 60
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+# The fault damages the patched copy of the sources, which the design file
+# of the ECO names.
+[[fault]]
+name  = "eco_clear_wins"
+build = "patch -p1 -d build/eco/src < tests/faults/eco_clear_wins.patch"
+fails = "bench:run/test=status"
