@@ -52,7 +52,25 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
    end
  
    // High bits of every step and level field of every pair
-@@ -959,6 +960,357 @@
+@@ -849,6 +850,17 @@
+     write_register(x, REG_PARAM, RESET_PARAM);
+   end
+ 
++  // Every level bit of every pair at the value opposite to its reset value
++  for (int x = 0; x < 4; x++) begin
++    for (int k = 0; k < 5; k++) begin
++      write_register(x, REG_LEVEL0 + k, RESET_LEVEL[k] ^ 32'h0FFF_0FFF);
++      read_register(x, REG_LEVEL0 + k, value);
++      check(value == (RESET_LEVEL[k] ^ 32'h0FFF_0FFF), $sformatf("LEVEL%0d of pair %s reads %08h", k,
++                                                                pair_name(x), value));
++      write_register(x, REG_LEVEL0 + k, RESET_LEVEL[k]);
++    end
++  end
++
+   // The shortest monitor window, set while the monitor restarts
+   write_register(1, REG_CTRL, 32'h7);
+   write_register(1, REG_PARAM, param_word(8, 4, 8, 0));
+@@ -959,6 +971,368 @@
  endtask
  
  // =========================================================================
@@ -69,6 +87,9 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +localparam int CLEAR_TRIALS = 10;
 +localparam int RESET_PHASES = 5;
 +localparam int NO_PLACE     = 1 << 20;
++
++// Addresses one bit away from STATUS, other than CTRL
++localparam int NEAR_STATUS [5] = '{'h11, 'h12, 'h14, 'h18, 'h30};
 +
 +longint     capture_edge = -1;
 +int         capture_phase = 0;
@@ -283,6 +304,14 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +  // Writes with bit 4 low, then the clear of one pair at a time
 +  for (int x = 0; x < 4; x++) write_register(x, REG_STATUS, 32'hFFFF_FFEF);
 +  expect_seen(4'b1111, "after writes with bit 4 low");
++
++  // Writes with bit 4 set to the addresses one bit away from STATUS. CTRL
++  // takes its own value with bit 4 added, so that no soft reset starts.
++  for (int x = 0; x < 4; x++) begin
++    write_register(x, REG_CTRL, 32'h13);
++    foreach (NEAR_STATUS[i]) write_register(x, NEAR_STATUS[i], 32'hFFFF_FFFF);
++  end
++  expect_seen(4'b1111, "after writes to the addresses next to STATUS");
 +  for (int x = 0; x < 4; x++) begin
 +    write_register(x, REG_STATUS, 32'h10);
 +    expect_seen(4'b1110 << x, $sformatf("after the clear of pairs a to %s", pair_name(x)));
@@ -410,7 +439,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
  // Run selection
  // =========================================================================
  initial begin
-@@ -977,6 +1329,7 @@
+@@ -977,6 +1351,7 @@
      "regs":      run_regs();
      "decay":     run_decay();
      "monitor":   run_monitor();
