@@ -4,8 +4,9 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff-function-pair signoff-function-top signoff-early-pair \
-        signoff-early-top signoff-pair signoff-top own-checks signoff ci
+.PHONY: signoff-function-pair signoff-function-top signoff-function-eco \
+        signoff-early-pair signoff-early-top signoff-pair signoff-top own-checks \
+        signoff ci
 
 # --------------------------------------------------------------------------
 # Function checks at each level
@@ -19,6 +20,14 @@ signoff-function-pair:
 
 signoff-function-top:
 	$(SIGNOFF) run signoff/blw_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
+
+# The ECO's patched copy of the sources. The second run draws its mutants
+# over the changed register bank and the top's own logic alone.
+ECO_CHECKS ?= lock,design,bench,mutants
+
+signoff-function-eco: eco-sources
+	$(SIGNOFF) run signoff/blw_top_eco.toml --only $(ECO_CHECKS) --out $(SIGNOFF_OUT)/eco_function
+	$(SIGNOFF) run signoff/blw_top_eco_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/eco_bank
 
 # --------------------------------------------------------------------------
 # Early checks of constraints
@@ -67,6 +76,6 @@ signoff: signoff-pair signoff-top own-checks
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-ci: signoff-function-pair signoff-function-top ci-place equiv-pair \
-    check-floorplan signoff-early-pair signoff-early-top
+ci: signoff-function-pair signoff-function-top signoff-function-eco ci-place \
+    equiv-pair check-floorplan signoff-early-pair signoff-early-top
 	@echo "ci: every step passed"
