@@ -70,7 +70,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
    // The shortest monitor window, set while the monitor restarts
    write_register(1, REG_CTRL, 32'h7);
    write_register(1, REG_PARAM, param_word(8, 4, 8, 0));
-@@ -959,6 +971,368 @@
+@@ -959,6 +971,394 @@
  endtask
  
  // =========================================================================
@@ -396,6 +396,19 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +  check(load_last > 0, "no table load met the last cycle of the clear");
 +  check(load_first > 0, "no table load met the first cycle after the clear");
 +
++  // Every bank away from its reset values, so that the first rst_n below
++  // must bring each register back. The pairs are held in soft reset,
++  // because a level that changes at an unknown edge would split the
++  // monitor's sum in the model.
++  for (int x = 0; x < 4; x++) begin
++    write_register(x, REG_CTRL, 32'h4);
++    write_register(x, REG_PARAM, RESET_PARAM ^ 32'h0F1F_0F0F);
++    read_register(x, REG_PARAM, value);
++    check(value == (RESET_PARAM ^ 32'h0F1F_0F0F), $sformatf("PARAM of pair %s reads %08h", pair_name(x),
++                                                            value));
++    foreach (RESET_LEVEL[k]) write_register(x, REG_LEVEL0 + k, RESET_LEVEL[k] ^ 32'h0FFF_0FFF);
++  end
++
 +  // rst_n in mid-traffic at each phase of dsp_clk against cfg_clk, each with
 +  // a STATUS read as early as the decoder takes one, and once more with the
 +  // earliest clear
@@ -430,6 +443,19 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +                                       pair_name(pair), value));
 +    end
 +    expect_seen(4'b1111, "after rst_n");
++    if (trial == 0) begin
++      for (int x = 0; x < 4; x++) begin
++        read_register(x, REG_CTRL, value);
++        check(value == RESET_CTRL, $sformatf("CTRL of pair %s reads %08h after rst_n", pair_name(x), value));
++        read_register(x, REG_PARAM, value);
++        check(value == RESET_PARAM, $sformatf("PARAM of pair %s reads %08h after rst_n", pair_name(x), value));
++        foreach (RESET_LEVEL[k]) begin
++          read_register(x, REG_LEVEL0 + k, value);
++          check(value == RESET_LEVEL[k], $sformatf("LEVEL%0d of pair %s reads %08h after rst_n", k,
++                                                   pair_name(x), value));
++        end
++      end
++    end
 +  end
 +  check(reset_first > 0, "no STATUS read met the first cycle after rst_n");
 +  wait_cycles(100);
@@ -439,7 +465,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
  // Run selection
  // =========================================================================
  initial begin
-@@ -977,6 +1351,7 @@
+@@ -977,6 +1377,7 @@
      "regs":      run_regs();
      "decay":     run_decay();
      "monitor":   run_monitor();
