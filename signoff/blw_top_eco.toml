@@ -54,3 +54,13 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 140
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+# The fault damages the patched copy of the sources, which the design file
+# of the ECO names.
+[[fault]]
+name  = "eco_clear_wins"
+build = "patch -p1 -d build/eco/src < tests/faults/eco_clear_wins.patch"
+fails = "bench:run/test=status"
