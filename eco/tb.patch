@@ -70,7 +70,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
    // The shortest monitor window, set while the monitor restarts
    write_register(1, REG_CTRL, 32'h7);
    write_register(1, REG_PARAM, param_word(8, 4, 8, 0));
-@@ -959,6 +971,394 @@
+@@ -959,6 +971,409 @@
  endtask
  
  // =========================================================================
@@ -83,7 +83,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +// against dsp_clk. A pair's release is six edges before out_valid rises.
 +// Commands near a release or the end of the clear are judged by their place
 +// from it, besides being checked by the model.
-+localparam int LOSS_TRIALS  = 40;
++localparam int LOSS_TRIALS  = 64;
 +localparam int CLEAR_TRIALS = 10;
 +localparam int RESET_PHASES = 5;
 +localparam int NO_PLACE     = 1 << 20;
@@ -227,7 +227,10 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +  longint      released;
 +  string       what = $sformatf("STATUS %s of pair %s after a clock loss", clear ? "clear" : "read", pair_name(pair));
 +
++  // The clock stops at one phase of the clock-loss toggle, so that only
++  // ref_clk moves the release
 +  valid_rise[pair] = -1;
++  while (edge_no % 8 != 3) @(negedge dsp_clk);
 +  stop_clock();
 +  #1200;
 +  restart_clock();
@@ -293,6 +296,8 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +  int          load_last = 0;
 +  int          load_first = 0;
 +  int          reset_first = 0;
++  int          read_wait = 6;
++  int          clear_wait = 2;
 +  string       places = "";
 +
 +  // ref_clk drifts against dsp_clk, so that clock losses end at every
@@ -345,16 +350,26 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +
 +  // Clock losses, each with a read or a clear of one pair near the release,
 +  // until a read has met the first cycle after it and clears have met the
-+  // last cycle in reset and the first after it. A read has four bytes fewer
-+  // than a write, so it is sent four cycles later.
++  // last cycle in reset and the first after it. The phase of ref_clk moves
++  // the release by several cycles, so each kind of packet is sent one
++  // cfg_clk cycle earlier or later after it lands behind or ahead of its
++  // place.
 +  for (int trial = 0; trial < LOSS_TRIALS; trial++) begin
-+    bit clear = trial % 2 == 1;
++    bit clear;
++    int aim;
 +    if (read_first > 0 && clear_last > 0 && clear_first > 0) break;
-+    loss_trial(trial % 4, clear, 1 + (trial / 2) % 4 + (clear ? 0 : 4), place);
++    clear = read_first > 0 || (trial % 2 == 1 && (clear_last == 0 || clear_first == 0));
++    aim   = clear ? (clear_last == 0 ? -1 : 0) : 0;
++    loss_trial(trial % 4, clear, clear ? clear_wait : read_wait, place);
 +    places = {places, $sformatf(" %s%0d", clear ? "c" : "r", place)};
 +    if (!clear && place == 0) read_first++;
 +    if (clear && place == -1) clear_last++;
 +    if (clear && place == 0) clear_first++;
++    if (place != NO_PLACE && place != aim) begin
++      if (clear) clear_wait = place > aim ? clear_wait - 1 : clear_wait + 1;
++      else read_wait = place > aim ? read_wait - 1 : read_wait + 1;
++    end
++    if (place == NO_PLACE && !clear) read_wait++;
 +  end
 +  $display("STATUS reads (r) and clears (c) after clock losses, by place from the release:%s", places);
 +  check(read_first > 0, "no STATUS read met the first cycle after a clock loss");
@@ -465,7 +480,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
  // Run selection
  // =========================================================================
  initial begin
-@@ -977,6 +1377,7 @@
+@@ -977,6 +1392,7 @@
      "regs":      run_regs();
      "decay":     run_decay();
      "monitor":   run_monitor();
