@@ -26,3 +26,4 @@ top_signoff_upright,blw_top,sign-off,0.107,0.000,0.059,0,0,225733,not recorded,0
 faults_top,blw_top,faults check,not run,not run,not run,not run,not run,not run,not run,fa900a0
 release_1_0,blw_pair,sign-off,0.316,0.000,0.088,0,0,305414,53.8,2148f92
 release_1_0,blw_top,sign-off,0.107,0.000,0.059,0,0,225733,not recorded,2148f92
+eco_function,blw_top_eco,function checks,not run,not run,not run,not run,not run,not run,not run,59fcf03
