@@ -31,10 +31,13 @@ blw_top_eco, whole run                 SIGNOFF PARTIAL, five checks passed      
 blw_top_eco, faults                    PASS, 1 of 1 (eco_clear_wins)                4 min 44 s
 blw_top_eco_bank, whole run            PASS, see section 2                          5 min 5 s
 blw_top, lock, design and bench        PASS, PASS, PASS (10 runs)                   1 min 35 s
+both ECO runs of ``ci``, no coverage   PASS (lock, design, bench, mutants), twice   14 min 50 s
 =====================================  ===========================================  =========
 
 The eleven runs of the patched bench took 11.3 s of simulation together,
-against the limit of 40 s. The survivor of the draw over all modules is the
+against the limit of 40 s. The two runs that ``make signoff-function-eco``
+adds to ``ci`` took 14 min 50 s at four cores, on top of the 6.5 min that
+``ci`` took before, so ``ci`` comes to about 21 min at four cores. The survivor of the draw over all modules is the
 one of release 1.0 (``u_pair_c.u_aligner.stage is never reset``, run
 function_mutants), and none of its mutants fell in the new logic. The
 planted fault was caught as follows:
