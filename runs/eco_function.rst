@@ -36,8 +36,10 @@ both ECO runs of ``ci``, no coverage   PASS (lock, design, bench, mutants), twic
 
 The eleven runs of the patched bench took 11.3 s of simulation together,
 against the limit of 40 s. The two runs that ``make signoff-function-eco``
-adds to ``ci`` took 14 min 50 s at four cores, on top of the 6.5 min that
-``ci`` took before, so ``ci`` comes to about 21 min at four cores. The survivor of the draw over all modules is the
+added to ``ci`` at first took 14 min 50 s at four cores, on top of the
+6.5 min that ``ci`` took before, about 21 min in all. ``ci`` now runs only
+the draw aimed at the bank (5 min 5 s), whose bench is the whole patched
+bench, and leaves the draw over all modules to the ECO's whole sign-off. The survivor of the draw over all modules is the
 one of release 1.0 (``u_pair_c.u_aligner.stage is never reset``, run
 function_mutants), and none of its mutants fell in the new logic. The
 planted fault was caught as follows:

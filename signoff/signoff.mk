@@ -21,12 +21,10 @@ signoff-function-pair:
 signoff-function-top:
 	$(SIGNOFF) run signoff/blw_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
 
-# The ECO's patched copy of the sources. The second run draws its mutants
-# over the changed register bank and the top's own logic alone.
-ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants
-
+# The ECO's patched copy of the sources: its bench, and mutants drawn over
+# the changed register bank and the top's own logic alone. The draw over
+# every module runs in the ECO's whole sign-off.
 signoff-function-eco: eco-sources
-	$(SIGNOFF) run signoff/blw_top_eco.toml --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_function
 	$(SIGNOFF) run signoff/blw_top_eco_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/eco_bank
 
 # --------------------------------------------------------------------------
