@@ -46,7 +46,12 @@ foreach path $reports {
     set file [open $path]
     set data [json::json2dict [read $file]]
     close $file
-    dict set signoff [dict get $data name] [dict get $data figures]
+    # The ECO'd top's run (blw_top_eco) stands for the top.
+    set level [dict get $data name]
+    if {[string match blw_top* $level]} {
+        set level blw_top
+    }
+    dict set signoff $level [dict get $data figures]
 }
 set kit_corner(slow) slow_1p08V_125C
 set kit_corner(typ)  typ_1p20V_25C
@@ -84,7 +89,9 @@ foreach row [lrange $timing 1 end] {
         }
         set note ""
         set diff -
-        if {[lindex $beside 0] ne "-"} {
+        if {[lindex $beside 0] eq "-"} {
+            fail "no $check figure of the top's sign-off for $mode $corner"
+        } else {
             set diff [format %+.3f [expr {$value - [lindex $beside 0]}]]
             if {abs($diff) > $tolerance} {
                 set note "over 20 ps"
