@@ -30,3 +30,19 @@ blw_top,setup_slack_ns,0.107196
 blw_top,synth_cells,7481
 blw_top,timed_endpoints,13255
 blw_top,wire_length_um,1.72991e+06
+blw_top_eco,bench_loop_latency_cycles,5
+blw_top_eco,bench_symbols_per_cycle,1
+blw_top_eco,bench_wake_latency_cycles,12
+blw_top_eco,cell_area_um2,226336
+blw_top_eco,core_area_um2,4.6919e+06
+blw_top_eco,die_area_um2,4.6919e+06
+blw_top_eco,excepted_endpoints,4048
+blw_top_eco,exceptions,20
+blw_top_eco,hold_slack_ns,0.059182
+blw_top_eco,max_delays_ns,8
+blw_top_eco,period_ns,8
+blw_top_eco,power_mw,212.229
+blw_top_eco,setup_slack_ns,0.094975
+blw_top_eco,synth_cells,7496
+blw_top_eco,timed_endpoints,13279
+blw_top_eco,wire_length_um,1.73964e+06
