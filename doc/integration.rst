@@ -13,7 +13,9 @@ Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
 of 3,064.80 x 1,530.90 um (run release_1_0), which contains the four pair
-partitions of 726.24 x 1,288.98 um and their eight SRAMs. Its ports and
+partitions of 726.24 x 1,288.98 um and their eight SRAMs. Release 1.1 adds
+STATUS bit 4 (RESET_SEEN) by an ECO on the routed top of release 1.0, and
+its pins, pin order, outline and partitions are those of release 1.0. Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
 
@@ -69,8 +71,9 @@ the north edge. The pin order of each edge is delivered with the views
 =================
 
 ``make handoff`` builds the views into ``build/handoff/``, each from the
-routed database of its level that the sign-off runs read (the top's and the
-partition's ``route.odb``) or from the GDS of the top's sign-off. None of
+routed database of its level that the sign-off runs read (the ECO'd top's
+and the partition's ``route.odb``) or from the GDS of the ECO'd top's
+sign-off. None of
 them is committed. The files are listed below.
 
 =========================  ===================================================
@@ -155,7 +158,10 @@ both set.
 position is the centre of the shape, from the south-west corner of the die.
 West and east are ordered from south to north, and north from west to
 east. ``VDD`` and ``VSS`` are listed where their TopMetal2 straps reach the
-west and east edges.
+west and east edges. The ECO of release 1.1 left the abstract and the pin
+order as they were: ``make handoff-unchanged`` writes both from the
+released top and finds them equal, byte for byte, to the ECO'd top's (run
+release_1_1).
 
 3.5 Check of the views
 ----------------------
@@ -164,8 +170,9 @@ west and east edges.
 netlists, the parasitics of every corner and the constraints of both modes,
 as six scenes. It reports the worst setup and hold of each mode and corner
 beside the figures of the top's and the partition's sign-off runs, which it
-reads from ``build/signoff/blw_top/report.json`` and
-``build/signoff/blw_pair/report.json`` (``HANDOFF_SIGNOFF`` names others).
+reads from ``build/signoff/blw_top_eco/report.json`` and
+``build/signoff/blw_pair/report.json`` (``HANDOFF_SIGNOFF`` names others),
+and it fails where a top figure is missing.
 It then sets each corner's model against flat timing of the same ports,
 with the same clocks, loads and derates and every port delay at zero, and
 compares every input's setup and hold and every output's latest and
@@ -176,18 +183,19 @@ with loads but no parasitics, a negative slack, or a model arc more than
 gives it the fast model as the slow one, and passes only if the check fails
 on its arcs.
 
-The worst slack of the views in run release_1_0 is listed below in ns,
-beside the top's sign-off. The models agree with flat timing within 7.3 ps
-at slow, 2.5 ps at typical and 1.9 ps at fast, over 586 arcs a corner.
+The worst slack of the views of release 1.1 is listed below in ns, beside
+the ECO'd top's sign-off (run release_1_1, section 3). The models agree
+with flat timing within 7.3 ps at slow, 2.5 ps at typical and 2.0 ps at
+fast, over 586 arcs a corner.
 
 ======  =======  ============  ============  ============  ============
 Mode    Corner   Setup, views  Setup, top    Hold, views   Hold, top
 ======  =======  ============  ============  ============  ============
-func    slow     0.177         0.107         0.317         0.339
-func    typical  1.927         1.906         0.167         0.171
-func    fast     2.409         2.398         0.084         0.088
+func    slow     0.164         0.095         0.317         0.338
+func    typical  1.926         1.906         0.167         0.171
+func    fast     2.409         2.399         0.084         0.088
 shift   slow     2.524         2.536         0.175         0.182
-shift   typical  4.688         4.683         0.118         0.109
+shift   typical  4.688         4.683         0.117         0.109
 shift   fast     5.869         5.853         0.051         0.059
 ======  =======  ============  ============  ============  ============
 
@@ -210,17 +218,18 @@ partition's own run                shown beside for reference only, since
                                    budgets, which flat timing does not have
 =================================  ==========================================
 
-In run release_1_0 three figures differ from the top's sign-off by more
-than 20 ps. Functional setup at slow reads 0.177 ns in the check against
-0.107 ns at sign-off, on the path from the executor's command address to
+In run release_1_1 two figures differ from the top's sign-off by more
+than 20 ps. Functional setup at slow reads 0.164 ns in the check against
+0.095 ns at sign-off, on the path from the executor's command address to
 the response word, whose long spine wires (loads of 110 to 220 fF) the two
-extractions price differently. Functional hold at slow and setup at typical
-differ by 22 ps and 21 ps for the same reason. Hold at fast, the corner
-that binds hold, agrees within 4 ps in both modes.
+extractions price differently. Functional hold at slow differs by 21 ps
+for the same reason. Hold at fast, the corner that binds hold, agrees
+within 8 ps in both modes. Release 1.0 (run release_1_0) showed the same
+causes, with 0.177 ns against 0.107 ns.
 
 The views are final once every level has passed its whole sign-off run on
 the layouts that they are built from and the hand-off check passes on them,
-as in run release_1_0.
+as in run release_1_1.
 
 4. Clocks and resets
 ====================
@@ -241,8 +250,9 @@ SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
 the insertion is 3.11 ns at slow and 1.24 ns at fast, with a skew of
-0.43 ns and 0.12 ns (run release_1_0, the project's clock check on the
-hand-off netlists with each corner's parasitics of both levels). The
+0.43 ns and 0.12 ns (run release_1_1, the project's clock check on the
+hand-off netlists of the ECO'd top with each corner's parasitics of both
+levels, as in release 1.0). The
 ``dsp_clk`` port registers have a mean arrival of 3.18 ns at slow, 1.96 ns
 at typical and 1.29 ns at fast (run release_1_0, the top's sign-off). The
 port budgets count from the mean clock arrival at the port registers.
@@ -276,6 +286,25 @@ The management controller sends one packet at a time and waits for its
 seven-byte response, or for TIMEOUT, before it sends the start byte of the
 next. A packet that starts during another packet's answer is ignored and
 gets no response.
+
+From release 1.1, STATUS bit 4 (RESET_SEEN) shows that the pair has been
+reset since the host last cleared it. Every pair reset (a loss of
+``dsp_clk``, SOFT_RESET or ``rst_n``) clears the table and restarts the
+adaptation, and the bit is the only trace of it once the pair runs again.
+The host clears the bit by writing STATUS with bit 4 set, and a reset in
+the cycle of that write wins. After a reset the table is reloaded as
+follows:
+
+1. Write STATUS with bit 4 set.
+2. Read STATUS until bits 0, 1 and 4 all read 0, which shows that the
+   table clear has ended. Bits 0 and 1 alone are not enough, because both
+   read 0 in the first cycle after the pair's release, before the clear
+   starts. If bit 4 reads 1, start again at step 1.
+3. Load the table as below, then read STATUS. If bit 4 reads 1, a reset
+   came during the load, and the host starts again at step 1.
+
+A load during the clear is answered BUSY and writes nothing ("Listowel-BLW
+interface and function", section 5.3).
 
 Table adaptation must be frozen before a table load or readback. The
 sequence is listed below.
@@ -321,8 +350,10 @@ is 1 for the whole of a test, during which every clock root takes
 ``scan_clk`` and every reset that a register drives is replaced by
 ``rst_n``, and 0 in functional use. ``rst_n`` must be held high while
 shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. A
-partition chain holds 740 or 737 flops, and the top's chains 538, 541, 775
-and 21 (scan shift check of run release_1_0). Capture between the
+partition chain holds 740 or 737 flops, and the top's chains 540, 543, 775
+and 21 in release 1.1 (scan shift check of run release_1_1). The ECO of
+release 1.1 added two RESET_SEEN flops to each of chains 0 and 1, which
+held 538 and 541 flops in release 1.0. Capture between the
 functional clock domains is not timed, so patterns must not rely on a
 capture across domains.
 
@@ -354,10 +385,10 @@ below.
 =====================  ==================  ====================
 Figure                 Value               Run
 =====================  ==================  ====================
-partition drop         0.055% (0.66 mV)    release_1_0
-top drop               0.31% (3.75 mV)     release_1_0
-partition power        48.8 mW             release_1_0
-block power            212.2 mW            release_1_0
+partition drop         0.055% (0.66 mV)    release_1_1
+top drop               0.31% (3.76 mV)     release_1_1
+partition power        48.8 mW             release_1_1
+block power            212.2 mW            release_1_1
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures

@@ -146,7 +146,7 @@ $(ECO)/synth/blw_top.v: $(ECO)/synth/inputs
 # --------------------------------------------------------------------------
 # Views, timing, GDS and picture of the ECO'd top
 # --------------------------------------------------------------------------
-.PHONY: eco eco-gds
+.PHONY: eco eco-gds picture-eco
 
 eco: $(ECO)/synth/blw_top.v $(ECO)/route/route.odb $(ECO)/views/blw_top.v $(ECO)/route/timing.rpt \
      $(ECO)/gds/blw_top.gds
@@ -211,3 +211,11 @@ eco-scan-sim: $(ECO_SCAN)/blw_top.v $(ECO_SCAN)/blw_pair.v $(SCAN_MODELS)
 	else \
 	    $(call scan_failure,$(ECO_SCAN)/top); echo "scan: FAIL on the ECO'd top"; exit 1; \
 	fi
+
+# The committed picture of the ECO'd top, drawn like the released top's
+picture-eco: doc/images/blw_top_eco_routed.png
+
+doc/images/blw_top_eco_routed.png: $(ECO)/route/route.odb $(TOP_PAIR_LEF) flow/top/picture.py
+	@mkdir -p $(@D)
+	@$(PICTURE_RUN) flow/top/picture.py -rd routed=$(ECO)/route/route.def \
+	    -rd lefs="$(TOP_LEFS)" -rd png=$@

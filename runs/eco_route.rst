@@ -82,16 +82,16 @@ to clear its own spacing faults.
 The fill removed in each window is listed below, from the place stage's
 ``windows.txt``.
 
-=========  ===================================  ===========
-Window     Box (um)                             Fill cells
-=========  ===================================  ===========
-command    1600.69, 1380.75 to 1648.69, 1426.11  84
-bank a     1396.80, 1385.37 to 1425.60, 1415.61  42
-bank b     1358.40, 1381.59 to 1387.20, 1411.83  37
-bank c     1897.44, 1408.05 to 1926.24, 1438.29  33
-bank d     2322.24, 1381.59 to 2351.04, 1411.83  43
-read       1842.24, 1392.93 to 1851.84, 1408.05  3
-=========  ===================================  ===========
+=========  ======================================  ==========
+Window     Box (um)                                Fill cells
+=========  ======================================  ==========
+command    1600.69, 1380.75 to 1648.69, 1426.11    84
+bank a     1396.80, 1385.37 to 1425.60, 1415.61    42
+bank b     1358.40, 1381.59 to 1387.20, 1411.83    37
+bank c     1897.44, 1408.05 to 1926.24, 1438.29    33
+bank d     2322.24, 1381.59 to 2351.04, 1411.83    43
+read       1842.24, 1392.93 to 1851.84, 1408.05    3
+=========  ======================================  ==========
 
 Not run in these tries: the bench, coverage, mutants and gate simulation
 of the patched sources, and the layout decks. Those are in run
