@@ -93,6 +93,30 @@ bank d     2322.24, 1381.59 to 2351.04, 1411.83    43
 read       1842.24, 1392.93 to 1851.84, 1408.05    3
 =========  ======================================  ==========
 
+5. Release check
+================
+
+Before the tries, ``make release-check`` compared the working tree's build
+with ``eco/release_1_0.sha256``, which was written from the build of run
+release_1_0. That build's two GDS files were older than the release run's,
+and the check failed on them (their cause was not looked into, because
+they were then rebuilt):
+
+::
+
+    FAIL release check: pair/views/blw_pair.gds differs from the release
+    FAIL release check: top/gds/blw_top.gds differs from the release
+
+A rebuild from a clean clone of commit 0141bcf then passed (9 checksums
+equal), and so did the working tree after ``make top``. ``make
+release-check-fails`` gives the check the rebuilt files with one line
+added to the routed top's DEF:
+
+::
+
+    FAIL release check: top/route/route.def differs from the release
+    release-check-fails: the check failed on a changed DEF, as it must
+
 Not run in these tries: the bench, coverage, mutants and gate simulation
 of the patched sources, and the layout decks. Those are in run
 release_1_1.
