@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # --------------------------------------------------------------------------
-# Helpers
+# Register and cell procedures
 # --------------------------------------------------------------------------
 # Registers are found by the nets that they drive, which keep the RTL's
 # names through synthesis and layout. The new logic reads each register's
