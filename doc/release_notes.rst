@@ -1,12 +1,59 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of the block
+.. release_notes.rst : releases of the block
 .. ===========================================================================
 
 ============================
 Listowel-BLW release notes
 ============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
+(register 0x10 of each pair's bank) gains bit 4, RESET_SEEN, which is set
+in every ``dsp_clk`` cycle in which the pair is in reset and cleared by a
+write to STATUS with bit 4 set, a reset in the cycle of that write winning
+("Listowel-BLW interface and function", section 5.3). Every pair reset
+clears the table and restarts the adaptation, and the bit lets the host
+see that it happened and reload the table ("Listowel-BLW integration
+notes", section 6). The partitions, their GDS, LEF and views, the ports and
+the pin order are those of release 1.0.
+
+The ECO was made on the routed top of release 1.0, which make rebuilds
+exactly, by the scripts in ``eco/``. The RTL, model and testbench changes
+are patches applied to a copy, and the new logic (34 cells) was written
+directly from the change to ``blw_reg_bank`` and proved equal to the
+patched RTL. No released cell moved. Fill was removed only in six windows
+and placed again, and 116 nets were routed again. The top's scan chains 0
+and 1 grew to 540 and 543 flops.
+
+The release figures come from run release_1_1: one ``make signoff`` from
+a clean checkout of commit 927899e, which rebuilt both levels of release
+1.0, checked them against its checksums, applied the ECO, ran the sign-off
+command on the partition, the released top and the ECO'd top, and ran the
+project's own checks on the ECO'd top.
+
+The results that differ from release 1.0 are listed below. Every other
+figure of section 4 is the same in run release_1_1.
+
+=================================  ===============  ==========================================
+Requirement                        Limit            Result of release 1.1
+=================================  ===============  ==========================================
+setup slack, top                   0 ns or more     0.095 ns (slow), 0.107 ns in release 1.0
+hold slack, top                    0 ns or more     0.059 ns (fast), as in release 1.0
+flat setup and hold                0 ns or more     0.163 ns and 0.045 ns
+cells added by the ECO (goal)      at most 34       34, none moved, removed or resized
+nets routed again (goal)           at most 140      116
+top's scan chains 0 to 3           (none)           540, 543, 775 and 21 flops
+top's logic cells (estimate)       about 9,000      6,798
+placed instances (estimate)        about 76,000     68,480
+=================================  ===============  ==========================================
+
+Nothing is pending at release 1.1. ``blw_pair``, ``blw_top`` and
+``blw_top_eco`` passed the sign-off command's release bars (``signoff run
+--release``) on the build of run release_1_1 (section 5 of its record).
+
+2. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -22,11 +69,13 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-2. Delivered
+3. Delivered
 ============
 
 The block is delivered as the repository at the release commit and the
-views that ``make handoff`` builds from its routed databases. The files are
+views that ``make handoff`` builds from its routed databases, the top's
+being the ECO'd top from release 1.1 on. The top's LEF and pin order are
+the same as in release 1.0, byte for byte (``make handoff-unchanged``). The files are
 listed below. "Listowel-BLW integration notes", section 3, describes each.
 
 ======================================  ==================================================
@@ -37,6 +86,8 @@ testbench and reference model           ``tb/`` and ``model/``
 constraints                             functional and scan shift mode of each level
 flow                                    synthesis, floorplan, power grid, scan, placement,
                                         clock tree, routing, GDS and views of each level
+ECO of release 1.1                      ``eco/``: patches of the RTL, model and testbench,
+                                        the checksums of release 1.0 and the stage scripts
 sign-off configuration                  ``signoff/`` with the locked limits of each level
 GDS                                     ``blw_top.gds``, the partitions merged
 LEF                                     ``blw_top.lef``
@@ -48,8 +99,8 @@ constraints for the chip                ``blw_top.func.sdc`` and ``blw_top.shift
 pin order                               ``blw_top_pins.csv``
 ======================================  ==================================================
 
-3. Results
-==========
+4. Results of release 1.0
+=========================
 
 The results of run release_1_0 are listed below against the
 specification. Flat timing, insertion and skew are the project's own
@@ -83,7 +134,7 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-4. Known limitations
+5. Known limitations
 ====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
@@ -97,8 +148,13 @@ estimates.
   show at the ports ("Listowel-BLW design review", section 4).
 - The top's ``dsp_clk`` trunk takes about 0.05 ns more than its share of
   the insertion budget, within the budget's margin (plan, section 6.2).
+- Release 1.1: two cases of RESET_SEEN cannot be sent at the ports and are
+  not tested (a clear in the first cycle after ``rst_n``, and a read or
+  clear in the first cycle after a soft reset), and the lost reset of the
+  new register survives as a mutant, because no port shows it (run
+  eco_function).
 
-5. Open items
+6. Open items
 =============
 
 Nothing is pending at release 1.0: ``signoff/pending`` is empty.
