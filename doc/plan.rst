@@ -773,3 +773,47 @@ partition of 804.00 x 1,168.02 um and a die of 3,375.84 x 1,409.94 um.
 
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, given in its commit.
+
+11. Release 1.1 ECO
+===================
+
+Release 1.1 adds RESET_SEEN (STATUS bit 4) to each pair's register bank by
+a functional ECO on the routed top of release 1.0. The released RTL,
+model, testbench and flow are not changed. The changes to them are patches
+in ``eco/``, applied to a copy, and the layout is changed by five scripts
+on the routed top, each with its own checkpoint. The ECO starts only once
+the rebuilt release equals the checksums of release 1.0.
+
+The logic is written from the change to ``blw_reg_bank``. In the flat
+netlist a bank's address, write data and write strobes are the executor's
+command registers, and a bank's read value reaches the result register
+through the executor's select, so the shared decode stands beside the
+command registers and the new term of the read value is ORed into bit 4 of
+the result register's input. The paths from the command address to the
+result register are the top's most critical (0.107 ns in release 1.0), so
+the new logic reads every register through its complement output Q_N,
+whose load does not slow Q.
+
+The placement of the ECO is listed below.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+new cells              34: 18 shared, and 3 gates and a scan flop per bank
+new flops              ``sg13g2_sdfrbp_1``, on the nearest clock leaf and
+                       reset net of their bank with room under the fanout
+                       limit of 8
+scan                   after the nearest register of the bank on chain 0 or
+                       1, whose lengths become 540 and 543
+windows                one beside each bank, one beside the command
+                       registers and one beside the result register, each
+                       grown until its fill is twice its cells' width
+released cells         locked while the new cells are legalized
+hold                   checked on the new paths at both corners before the
+                       route, and repaired only below the 0.10 ns margin
+route                  wires removed from the nets on the new cells' pins
+                       only, the other wires kept
+=====================  ======================================================
+
+The ECO was signed off as ``blw_top_eco`` in run release_1_1, with 34
+cells added, none moved, removed or resized, and 116 nets routed again.
