@@ -49,7 +49,10 @@ top's logic cells (estimate)       about 9,000      6,798
 placed instances (estimate)        about 76,000     68,480
 =================================  ===============  ==========================================
 
-Nothing is pending at release 1.1. ``blw_pair``, ``blw_top`` and
+At release 1.1 ``signoff/pending`` holds one row, the gain case of the
+released model check, which fails because it assumes a GAIN_MU reset
+value of 8 (the block resets it to 10). The ECO's model patch corrects the
+case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
