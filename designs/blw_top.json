@@ -82,7 +82,8 @@
       "+test=collide",
       "+test=regs",
       "+test=decay",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=status"
     ]
   },
   "spec": "doc/interface.rst",

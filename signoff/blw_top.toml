@@ -92,3 +92,8 @@ fails = "bench:run/test=clockloss"
 name  = "s4_gain_step"
 patch = "tests/faults/s4_gain_step.patch"
 fails = "bench:run/test=converge"
+
+[[fault]]
+name  = "eco_clear_wins"
+patch = "tests/faults/eco_clear_wins.patch"
+fails = "bench:run/test=status"

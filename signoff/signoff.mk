@@ -4,8 +4,8 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff-function-pair signoff-function-top signoff-function-eco \
-        signoff-early-pair signoff-early-top signoff-pair signoff-top signoff-eco \
+.PHONY: signoff-function-pair signoff-function-top \
+        signoff-early-pair signoff-early-top signoff-pair signoff-top \
         own-checks signoff ci
 
 # --------------------------------------------------------------------------
@@ -20,12 +20,6 @@ signoff-function-pair:
 
 signoff-function-top:
 	$(SIGNOFF) run signoff/blw_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
-
-# The ECO's patched copy of the sources: its bench, and mutants drawn over
-# the changed register bank and the top's own logic alone. The draw over
-# every module runs in the ECO's whole sign-off.
-signoff-function-eco: eco-sources
-	$(SIGNOFF) run signoff/blw_top_eco_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/eco_bank
 
 # --------------------------------------------------------------------------
 # Early checks of constraints
@@ -42,9 +36,8 @@ signoff-early-top: $(TOP)/synth/blw_top.v
 # Whole runs
 # --------------------------------------------------------------------------
 # One whole run at a time: the pair first, since the top's levels check
-# reads the pair's verdict, then the released top, and the ECO'd top once
-# the rebuilt release has been checked against the release's checksums.
-# SIGNOFF_FLAGS passes --record or --release to the three runs.
+# reads the pair's verdict. SIGNOFF_FLAGS passes --record or --release to
+# both runs.
 SIGNOFF_FLAGS ?=
 
 signoff-pair: pair
@@ -53,33 +46,33 @@ signoff-pair: pair
 signoff-top: top
 	$(SIGNOFF) run signoff/blw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top
 
-signoff-eco: release-check eco
-	$(SIGNOFF) run signoff/blw_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top_eco
-
-# The project's own checks of what the command leaves to it, on the ECO'd
-# top of release 1.1: the four-state reset simulation, the scan shift
-# through every chain, flat timing across the levels, insertion and skew,
-# utilization, the floorplan and the die's aspect, the partition's views
-# against the partition, and the hand-off views, which they build, against
-# sign-off's figures and against release 1.0's abstract and pin order.
-own-checks: eco
-	$(MAKE) eco-xprop
-	$(MAKE) scan-sim LEVEL=pair
-	$(MAKE) eco-scan-sim
+# The project's own checks of what the command leaves to it: the
+# four-state reset simulation on the RTL and the hand-off netlists, the
+# scan shift through every chain, flat timing across the levels, insertion
+# and skew, utilization, the floorplans and the die's aspect, the spare
+# islands of both levels, the partition's views against the partition, the
+# hand-off views against sign-off's figures, and the pin order against
+# release 1.1's.
+own-checks: top
+	$(MAKE) xprop
+	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
+	$(MAKE) scan-sim LEVEL=pair SCAN_STAGE=route
+	$(MAKE) scan-sim LEVEL=top SCAN_STAGE=route
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 	$(MAKE) utilization
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-top
+	$(MAKE) spare-check
 	$(MAKE) view-check
 	$(MAKE) handoff-check
-	$(MAKE) handoff-unchanged
+	$(MAKE) pin-order-check
 
-signoff: signoff-pair signoff-top signoff-eco own-checks
+signoff: signoff-pair signoff-top own-checks
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-ci: signoff-function-pair signoff-function-top signoff-function-eco ci-place \
-    equiv-pair check-floorplan signoff-early-pair signoff-early-top
+ci: signoff-function-pair signoff-function-top model-check ci-place \
+    spare-check-pair equiv-pair check-floorplan signoff-early-pair signoff-early-top
 	@echo "ci: every step passed"
