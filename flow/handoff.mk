@@ -127,3 +127,35 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 	@grep -c "^FAIL slow: " $(HANDOFF_CHECK)/bad/compare.log \
 	    | sed 's/^/handoff check failed, as it must, on a fast model given as the slow one: arcs over 20 ps: /'
 
+
+# --------------------------------------------------------------------------
+# Pin order against release 1.1
+# --------------------------------------------------------------------------
+# The outlines and LEFs changed in release 1.2, but every signal pin keeps
+# its edge and its place along it. The files of release 1.1 were written
+# by top.tcl from that release's routed levels.
+PIN_RELEASE := flow/handoff/release_1_1
+PIN_WORK    := $(HANDOFF_WORK)/pins
+
+.PHONY: pin-order-check pin-order-check-fails
+
+$(PIN_WORK)/blw_pair_pins.csv: $(PAIR)/route/route.odb flow/handoff/top.tcl
+	@mkdir -p $(@D)
+	@FLOW_IN=$< HANDOFF_OUT=$(@D) FLOW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) flow/handoff/top.tcl \
+	    > $(@D)/pair.log 2>&1 || { tail -20 $(@D)/pair.log; exit 1; }
+
+pin-order-check: $(HANDOFF)/blw_top_pins.csv $(PIN_WORK)/blw_pair_pins.csv
+	@status=0; \
+	python3 scripts/pin_order_compare.py $(PIN_RELEASE)/blw_top_pins.csv $(HANDOFF)/blw_top_pins.csv blw_top || status=1; \
+	python3 scripts/pin_order_compare.py $(PIN_RELEASE)/blw_pair_pins.csv $(PIN_WORK)/blw_pair_pins.csv blw_pair || status=1; \
+	exit $$status
+
+# Two pins of the partition swapped must fail the check.
+pin-order-check-fails: $(PIN_WORK)/blw_pair_pins.csv
+	@awk -F, 'BEGIN{OFS=","} /^north,1,/{first=$$0; next} /^north,2,/{split(first,a,","); \
+	    $$2=1; print; a[2]=2; print a[1],a[2],a[3],a[4],a[5],a[6],a[7]; next} {print}' \
+	    $(PIN_WORK)/blw_pair_pins.csv > $(PIN_WORK)/blw_pair_swapped.csv
+	@if python3 scripts/pin_order_compare.py $(PIN_RELEASE)/blw_pair_pins.csv $(PIN_WORK)/blw_pair_swapped.csv \
+	    blw_pair > $(PIN_WORK)/swapped.log; then echo "pin order check passed two swapped pins"; exit 1; fi
+	@grep "^FAIL" $(PIN_WORK)/swapped.log
+	@echo "pin order check failed on two swapped pins, as it must"

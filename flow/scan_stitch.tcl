@@ -160,8 +160,9 @@ dict for {index order} $chains {
               [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
-# Tie cells and buffers left without a load go.
+# Tie cells and buffers left without a load go, spares aside.
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
     set used 0

@@ -17,6 +17,7 @@ TOP_TCL     := flow/setup.tcl flow/top/settings.tcl $(FLOW)/pair/abstract/blw_pa
                $(FLOW)/pair/abstract/blw_pair_slow.lib
 SCAN_TCL    := flow/scan_swap.tcl
 STITCH_TCL  := flow/scan_stitch.tcl
+SPARES_TCL  := flow/spares.tcl flow/spare_island.tcl
 REPORT_TCL  := flow/report.tcl
 
 export FLOW_THREADS        := $(THREADS)
@@ -130,10 +131,16 @@ $(PAIR)/global/inputs: $(PAIR)/pdn/pdn.odb flow/pair/global.tcl $(PAIR_TCL) $(PA
 $(PAIR)/global/global.odb: $(PAIR)/global/inputs
 	$(call run_stage,flow/pair/global.tcl,$(PAIR)/pdn/pdn.odb)
 
-$(PAIR)/stitch/inputs: $(PAIR)/global/global.odb $(STITCH_TCL) $(PAIR_TCL) $(PAIR_SDC) FORCE
+$(PAIR)/spares/inputs: $(PAIR)/global/global.odb $(SPARES_TCL) $(PAIR_TCL) $(PAIR_SDC) FORCE
+	$(stamp)
+$(PAIR)/spares/spares.odb: $(PAIR)/spares/inputs
+	$(call run_stage,flow/spares.tcl,$(PAIR)/global/global.odb)
+	@grep -E "^spares: [0-9]+ islands" $(@D)/log.txt
+
+$(PAIR)/stitch/inputs: $(PAIR)/spares/spares.odb $(STITCH_TCL) $(PAIR_TCL) $(PAIR_SDC) FORCE
 	$(stamp)
 $(PAIR)/stitch/stitch.odb: $(PAIR)/stitch/inputs
-	$(call run_stage,$(STITCH_TCL),$(PAIR)/global/global.odb)
+	$(call run_stage,$(STITCH_TCL),$(PAIR)/spares/spares.odb)
 
 $(PAIR)/place/inputs: $(PAIR)/stitch/stitch.odb flow/pair/place.tcl $(PAIR_TCL) $(PAIR_SDC) FORCE
 	$(stamp)
@@ -189,10 +196,16 @@ $(TOP)/global/inputs: $(TOP)/pdn/pdn.odb flow/top/global.tcl $(TOP_TCL) $(TOP_SD
 $(TOP)/global/global.odb: $(TOP)/global/inputs
 	$(call run_stage,flow/top/global.tcl,$(TOP)/pdn/pdn.odb)
 
-$(TOP)/stitch/inputs: $(TOP)/global/global.odb $(STITCH_TCL) $(TOP_TCL) $(TOP_SDC) FORCE
+$(TOP)/spares/inputs: $(TOP)/global/global.odb $(SPARES_TCL) $(TOP_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/spares/spares.odb: $(TOP)/spares/inputs
+	$(call run_stage,flow/spares.tcl,$(TOP)/global/global.odb)
+	@grep -E "^spares: [0-9]+ islands" $(@D)/log.txt
+
+$(TOP)/stitch/inputs: $(TOP)/spares/spares.odb $(STITCH_TCL) $(TOP_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/stitch/stitch.odb: $(TOP)/stitch/inputs
-	$(call run_stage,$(STITCH_TCL),$(TOP)/global/global.odb)
+	$(call run_stage,$(STITCH_TCL),$(TOP)/spares/spares.odb)
 
 $(TOP)/place/inputs: $(TOP)/stitch/stitch.odb flow/top/place.tcl $(TOP_TCL) $(TOP_SDC) FORCE
 	$(stamp)

@@ -1,5 +1,5 @@
 # ==========================================================================
-# top.tcl : abstract and pin order of the routed top
+# top.tcl : abstract and pin order of a routed level
 # ==========================================================================
 
 set out $::env(HANDOFF_OUT)
@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # --------------------------------------------------------------------------
 # Abstract
 # --------------------------------------------------------------------------
-write_abstract_lef -bloat_occupied_layers $out/blw_top.lef
+set level [$block getName]
+write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
 # --------------------------------------------------------------------------
 # Pin order
@@ -60,10 +61,10 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {[llength [lsearch -all -exact -index 3 $rows input]] == 0} {
-    error "pin order: the routed top has no input pin"
+    error "pin order: $level has no input pin"
 }
 
-set file [open $out/blw_top_pins.csv w]
+set file [open $out/${level}_pins.csv w]
 puts $file "edge,order,pin,direction,layer,x_um,y_um"
 set count 0
 foreach edge {west north east south} {
@@ -81,4 +82,4 @@ foreach edge {west north east south} {
     incr count $order
 }
 close $file
-puts "pin order: $count pins and strap ends in blw_top_pins.csv"
+puts "pin order: $count pins and strap ends in ${level}_pins.csv"

@@ -12,7 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline from the cell area
 # --------------------------------------------------------------------------
 # Standard-cell area of the netlist, the growth of each flop when it
-# becomes a scan flop, and the SRAMs.
+# becomes a scan flop, the spare islands and the SRAMs.
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
 set scan_area   [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area  0.0
@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
         set scan_extra [expr {$scan_extra + $scan_area - $area}]
     }
 }
-set routed_area [expr {($cell_area + $scan_extra) * (1.0 + $repair_growth) + $macro_area}]
+source flow/spare_island.tcl
+set spare_area  [expr {$spare_islands_planned * [island_area [ord::get_db]]}]
+set routed_area [expr {($cell_area + $scan_extra) * (1.0 + $repair_growth) + $spare_area + $macro_area}]
 set core_area   [expr {$routed_area / $target_utilization}]
 
 # The upright SRAMs set a floor on the height, with room above them.
@@ -42,9 +44,9 @@ set least_height [expr {$sram_width + 40 * $row_height}]
 set core_height [expr {max($core_area / $core_width, $least_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
-puts [format "floorplan: cells %.0f um2, scan %.0f um2, growth %.0f%%, macros %.0f um2" \
-          $cell_area $scan_extra [expr {100 * $repair_growth}] $macro_area]
-puts [format "floorplan: core %.2f x %.2f um for %.0f%% at routing" \
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, growth %.0f%%, spares %.0f um2, macros %.0f um2" \
+          $cell_area $scan_extra [expr {100 * $repair_growth}] $spare_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um for %.1f%% at routing" \
           $core_width $core_height [expr {100 * $target_utilization}]]
 
 set rows  [expr {round($core_height / $row_height)}]

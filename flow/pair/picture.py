@@ -58,7 +58,8 @@ styles = {"outline":      ("#404040", None,      1),
           "memories":     ("#2f5f98", "#bcd3ea", 1),
           "clock leaves": ("#f09090", None,      1),
           "clock trunk":  ("#d01010", None,      1),
-          "clock cells":  ("#b00010", "#b00010", 0)}
+          "clock cells":  ("#b00010", "#b00010", 0),
+          "spares":       ("#0a7a2a", "#1fb04a", 0)}
 layers = {}
 for number, name in enumerate(styles, 1):
     layers[name] = picture.layer(number, 0, name)
@@ -69,7 +70,8 @@ top.shapes(layers["outline"]).insert(die)
 # --------------------------------------------------------------------------
 # Cells by kind
 # --------------------------------------------------------------------------
-# Fillers, decaps, antenna diodes and ties are left out.
+# Fillers, decaps, antenna diodes and ties are left out. Spare cells are
+# drawn enlarged, so that each island shows at the picture's scale.
 skipped = re.compile(r"sg13g2_(fill|decap|antenna|tie)")
 copies = {"u_canceller.u_table_c.u_macro": "copy C",
           "u_canceller.u_table_u.u_macro": "copy U"}
@@ -77,6 +79,10 @@ labels = []
 for instance in design.each_inst():
     name = instance.property(1)
     cell = instance.cell.name
+    if name is not None and name.startswith("spare_"):
+        box = instance.bbox(cell_outline).enlarged(4 / layout.dbu, 4 / layout.dbu)
+        top.shapes(layers["spares"]).insert(box)
+        continue
     if name is None or skipped.match(cell):
         continue
     box = instance.bbox(cell_outline)
@@ -149,7 +155,8 @@ for string, center in labels:
     painter.restore()
 
 legend = [("registers", "registers"), ("logic", "other logic"),
-          ("clock cells", "clock tree"), ("memories", "SRAM")]
+          ("clock cells", "clock tree"), ("spares", "spare islands"),
+          ("memories", "SRAM")]
 painter.setFont(pya.QFont("DejaVu Sans", 14))
 left = pixel(pya.Point(die.right, die.top)).x + 30
 top_edge = pixel(pya.Point(die.right, die.top)).y

@@ -9,14 +9,16 @@
 # height follows from the utilization target.
 set core_width          722.40
 set core_margin         1.92
-set target_utilization  0.53
+set target_utilization  0.535
 
 # Growth from the synthesized netlist to the routed one: scan flops are
-# counted exactly, clock tree, hold and timing repair as a share. The share
-# is the one measured on the first routed pair (pair_route_first: 264,429
-# um2 with scan before placement, 297,460 um2 routed), so that the routed
-# partition lands on the 53% target.
-set repair_growth       0.125
+# counted exactly, clock tree, hold and timing repair as a share, and the
+# spare islands by their cells. The share is the one measured on the first
+# routed pair with islands (pair_spares: 264,935 um2 with scan before
+# placement, 309,658 um2 routed without the islands). At 53% the partition
+# would be 969,000 um2 against its goal of 965,000, so it is sized for
+# 53.5%, within the tolerance of one point.
+set repair_growth       0.165
 
 # --------------------------------------------------------------------------
 # Macros
@@ -50,3 +52,21 @@ set scan_chain_clocks   {pclk pclk pclk pclk}
 set scan_first_chain    0
 set scan_band           20.0
 set sync_first_pattern  {}
+
+# --------------------------------------------------------------------------
+# Spare islands
+# --------------------------------------------------------------------------
+# A grid over the placed logic and one island beside each SRAM's pins.
+# The grid leaves out the southern 3% of the cells, which stand at the
+# SRAM pins between the two copies.
+# Islands are added where a cell is farther than the reach less the margin
+# from every island, and named x00 onwards. The outline allows for the
+# islands planned.
+set spare_grid            {4 5}
+set spare_extent_trim     {0.0 0.0 0.03 0.0}
+set spare_reach           200.0
+set spare_margin          14.0
+set spare_sram_gap        4.0
+set spare_default_domain  pclk
+set spare_prefix          {pclk x}
+set spare_islands_planned 28

@@ -58,7 +58,8 @@ styles = {"outline":     ("#404040", None,      1),
           "logic":       ("#c8c8c8", "#c8c8c8", 0),
           "registers":   ("#909090", "#909090", 0),
           "clock trunk": ("#d01010", None,      1),
-          "clock cells": ("#b00010", "#b00010", 0)}
+          "clock cells": ("#b00010", "#b00010", 0),
+          "spares":      ("#0a7a2a", "#1fb04a", 0)}
 layers = {}
 for number, name in enumerate(styles, 1):
     layers[name] = picture.layer(number, 0, name)
@@ -69,12 +70,17 @@ top.shapes(layers["outline"]).insert(die)
 # --------------------------------------------------------------------------
 # Partitions and spine cells
 # --------------------------------------------------------------------------
-# Fillers, decaps, antenna diodes and ties are left out.
+# Fillers, decaps, antenna diodes and ties are left out. Spare cells are
+# drawn enlarged, so that each island shows at the picture's scale.
 skipped = re.compile(r"sg13g2_(fill|decap|antenna|tie)")
 labels = []
 for instance in design.each_inst():
     name = instance.property(1)
     cell = instance.cell.name
+    if name is not None and name.startswith("spare_"):
+        box = instance.bbox(cell_outline).enlarged(10 / layout.dbu, 10 / layout.dbu)
+        top.shapes(layers["spares"]).insert(box)
+        continue
     if name is None or skipped.match(cell):
         continue
     box = instance.bbox(cell_outline)
@@ -150,7 +156,8 @@ for name, size, center in labels:
     painter.drawText(pya.QRectF(position.x - 150, position.y + 20, 300, 30), centered, size)
 
 legend = [("registers", "registers"), ("logic", "other logic"),
-          ("clock cells", "clock tree"), ("partitions", "blw_pair partition")]
+          ("clock cells", "clock tree"), ("spares", "spare islands"),
+          ("partitions", "blw_pair partition")]
 painter.setFont(pya.QFont("DejaVu Sans", 13))
 corner = pixel(pya.Point(die.left, die.bottom))
 left = corner.x

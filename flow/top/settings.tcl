@@ -41,3 +41,17 @@ set scan_chain_clocks   {dsp_clk dsp_clk cfg_clk ref_clk}
 set scan_first_chain    0
 set scan_band           20.0
 set sync_first_pattern  {*first_stage*}
+
+# --------------------------------------------------------------------------
+# Spare islands
+# --------------------------------------------------------------------------
+# A row of dsp_clk islands along the spine, placed so that one stands at the
+# register banks and the executor, and one island at the logic of each
+# other clock. Islands are added where the reach needs them.
+set spare_extent_trim     {0.0 0.0 0.0 0.0}
+set spare_reach           200.0
+set spare_margin          14.0
+set spare_anchor_dsp      {u_reg_bank_* u_cmd_exec.*}
+set spare_anchor_other    {cfg_clk cfg {u_cfg_decoder.*} ref_clk ref {u_power_ctrl.*}}
+set spare_default_domain  dsp_clk
+set spare_prefix          {dsp_clk dsp cfg_clk cfg ref_clk ref}

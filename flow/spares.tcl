@@ -1,0 +1,306 @@
+# ==========================================================================
+# spares.tcl : spare-cell islands after global placement
+# ==========================================================================
+
+set checkpoint $::env(FLOW_IN)
+source flow/setup.tcl
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+source flow/spare_island.tcl
+
+proc um {value} { expr {round($value * $::dbu)} }
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# --------------------------------------------------------------------------
+# Placed logic by clock
+# --------------------------------------------------------------------------
+# Standard cells placed by the global placer, and the flops of each clock
+# with the clock net that most of them share, which is the root below any
+# clock mux and above the gates.
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+    lappend logic [centre $inst]
+}
+
+set domains [lsort -unique $scan_chain_clocks]
+foreach domain $domains {
+    set flops($domain) {}
+    set clock_count [dict create]
+    set resets($domain) [dict create]
+    foreach cell [all_registers -clock $domain -edge_triggered] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
+        lappend flops($domain) [centre $inst]
+        dict incr clock_count [[$inst findITerm CLK] getNet]
+        set reset [[$inst findITerm RESET_B] getNet]
+        if {$reset ne "NULL"} { dict incr resets($domain) $reset }
+    }
+    set root($domain) [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_count] 0]
+    puts [format "spares: %s, %d flops, clock net %s" $domain [llength $flops($domain)] [$root($domain) getName]]
+}
+
+# --------------------------------------------------------------------------
+# Island sites
+# --------------------------------------------------------------------------
+# An island stands on the placed cell nearest its aim, so that it lands on
+# rows among the logic and never on an SRAM or in a channel.
+proc nearest_logic {x y} {
+    set best {}
+    set best_distance 1e12
+    foreach point $::logic {
+        lassign $point px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $point
+        }
+    }
+    return $best
+}
+
+set islands {}
+set island_count [dict create $spare_default_domain -1]
+proc add_island {name domain x y} {
+    lappend ::islands [list $name $domain {*}[nearest_logic $x $y]]
+}
+
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]
+}
+
+set logic_x [lmap point $logic {lindex $point 0}]
+set logic_y [lmap point $logic {lindex $point 1}]
+lassign $spare_extent_trim trim_west trim_east trim_south trim_north
+set x_low  [percentile $logic_x $trim_west]
+set x_high [percentile $logic_x [expr {1.0 - $trim_east}]]
+set y_low  [percentile $logic_y $trim_south]
+set y_high [percentile $logic_y [expr {1.0 - $trim_north}]]
+puts [format "spares: placed logic %.0f to %.0f um across, %.0f to %.0f um up" $x_low $x_high $y_low $y_high]
+
+if {$::env(FLOW_LEVEL) eq "pair"} {
+    # Grid over the logic
+    lassign $spare_grid columns rows
+    set step_x [expr {($x_high - $x_low) / $columns}]
+    set step_y [expr {($y_high - $y_low) / $rows}]
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            add_island g$row$column pclk [expr {$x_low + ($column + 0.5) * $step_x}] \
+                [expr {$y_low + ($row + 0.5) * $step_y}]
+        }
+    }
+
+    # Beside each SRAM's pin edge, outside its halo
+    foreach name {c u} pattern [list $copy_c_pattern $copy_u_pattern] {
+        set sram_inst [$block findInst [get_full_name [lindex [get_cells -hierarchical $pattern -filter "ref_name == $sram"] 0]]]
+        set box [$sram_inst getBBox]
+        set pins_x {}
+        set pins_y {}
+        foreach mterm [[$sram_inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            set iterm [$sram_inst findITerm [$mterm getName]]
+            if {[$iterm getNet] eq "NULL"} continue
+            lassign [$iterm getAvgXY] found px py
+            if {!$found} continue
+            lappend pins_x [expr {$px / double($dbu)}]
+            lappend pins_y [expr {$py / double($dbu)}]
+        }
+        set pin_x [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
+        set pin_y [expr {[tcl::mathop::+ {*}$pins_y] / [llength $pins_y]}]
+        set side  [expr {abs($pin_x - [$box xMin] / double($dbu)) < abs($pin_x - [$box xMax] / double($dbu)) ? -1 : 1}]
+        set x     [expr {$pin_x + $side * ([lindex $macro_halo 0] + $spare_sram_gap)}]
+        add_island sram_$name pclk $x $pin_y
+    }
+} else {
+    # Row along the spine, one island at the banks and the executor
+    set half_height [expr {($y_high - $y_low) / 2.0}]
+    set pitch  [expr {2.0 * ($spare_reach - $spare_margin - $half_height)}]
+    set y_mid  [expr {($y_low + $y_high) / 2.0}]
+    set anchor_x {}
+    foreach inst [$block getInsts] {
+        foreach pattern $spare_anchor_dsp {
+            if {[string match $pattern [$inst getName]]} { lappend anchor_x [lindex [centre $inst] 0] }
+        }
+    }
+    set anchor [expr {[tcl::mathop::+ {*}$anchor_x] / [llength $anchor_x]}]
+    set first  [expr {int(ceil(($x_low - $anchor) / $pitch))}]
+    set last   [expr {int(floor(($x_high - $anchor) / $pitch))}]
+    if {$anchor + $first * $pitch - $x_low > $pitch / 2.0} { incr first -1 }
+    if {$x_high - ($anchor + $last * $pitch) > $pitch / 2.0} { incr last }
+    set index 0
+    for {set step $first} {$step <= $last} {incr step} {
+        set x [expr {min(max($anchor + $step * $pitch, $x_low), $x_high)}]
+        add_island [format dsp%02d $index] dsp_clk $x $y_mid
+        incr index
+    }
+    dict set island_count dsp_clk [expr {$index - 1}]
+    puts [format "spares: dsp_clk islands %.0f um apart, banks and executor at %.0f um" $pitch $anchor]
+
+    # One island at each other clock's own logic
+    foreach {domain name patterns} $spare_anchor_other {
+        set points {}
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} { lappend points [centre $inst] }
+            }
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        add_island $name $domain $x $y
+        dict set island_count $domain 0
+    }
+}
+
+# --------------------------------------------------------------------------
+# Reach
+# --------------------------------------------------------------------------
+# Islands are added where a cell is farther from every island than the
+# reach less a margin for legalization, or a flop farther from every island
+# of its own clock. Each lands on the middle of the cells that it takes in.
+proc uncovered {points domain} {
+    set reach [expr {$::spare_reach - $::spare_margin}]
+    set left {}
+    foreach point $points {
+        lassign $point x y
+        set covered 0
+        foreach island $::islands {
+            lassign $island name island_domain ix iy
+            if {$domain ne "" && $island_domain ne $domain} continue
+            if {abs($ix - $x) + abs($iy - $y) <= $reach} { set covered 1; break }
+        }
+        if {!$covered} { lappend left $point }
+    }
+    return $left
+}
+
+proc cover {points domain} {
+    set reach [expr {$::spare_reach - $::spare_margin}]
+    set added 0
+    while {[llength [set left [uncovered $points $domain]]]} {
+        lassign [lindex [lsort -real -index 0 $left] 0] seed_x seed_y
+        set near {}
+        foreach point $left {
+            lassign $point x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} { lappend near $point }
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $near {lindex $point 0}]] / [llength $near]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $near {lindex $point 1}]] / [llength $near]}]
+        if {abs($x - $seed_x) + abs($y - $seed_y) > $reach} {
+            set x $seed_x
+            set y $seed_y
+        }
+        set owner [expr {$domain eq "" ? $::spare_default_domain : $domain}]
+        dict incr ::island_count $owner
+        add_island [format %s%02d [dict get $::spare_prefix $owner] [dict get $::island_count $owner]] $owner $x $y
+        incr added
+        if {$added > 40} { error "spares: reach not met after 40 added islands" }
+    }
+    return $added
+}
+
+foreach domain $domains {
+    set added [cover $flops($domain) $domain]
+    puts "spares: $added islands added for the reach of $domain flops"
+}
+set added [cover $logic ""]
+puts "spares: $added islands added for the reach of the logic"
+
+# --------------------------------------------------------------------------
+# Cells
+# --------------------------------------------------------------------------
+# Each island is a block of cells around its site that the legalizer
+# spreads into the rows. Combinational spares and the ties are kept from
+# repair; the flops stay free so that the tree builder can clock them.
+set scan_en [[$block findBTerm scan_en] getNet]
+set spare_area 0.0
+set width  [expr {8 * 0.48}]
+set height 3.78
+
+proc reset_net {domain x y} {
+    set best {}
+    set best_distance 1e12
+    dict for {net count} $::resets($domain) {
+        set loads [llength [$net getITerms]]
+        if {$loads > 8} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [centre [$driver getInst]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq ""} { error "spares: no $domain reset net with room near $x $y" }
+    return $best
+}
+
+set total 0
+foreach island $islands {
+    lassign $island name domain x y
+    set slot 0
+    set ties {}
+    for {set index 0} {$index < $tie_cells} {incr index} {
+        set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${name}_tie$index]
+        set net [odb::dbNet_create $block spare_${name}_tie$index]
+        [$tie findITerm L_LO] connect $net
+        lappend ties [list $tie $net]
+    }
+    set tied 0
+    set cells [lmap tie $ties {lindex $tie 0}]
+    foreach {kind master_name count pins} $island_cells {
+        set master [$db findMaster $master_name]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block $master spare_${name}_$kind$index]
+            lappend cells $inst
+            foreach pin $pins {
+                lassign [lindex $ties [expr {$tied / $tie_load_limit}]] tie net
+                [$inst findITerm $pin] connect $net
+                incr tied
+            }
+            if {$kind eq "dff"} {
+                set q [odb::dbNet_create $block spare_${name}_$kind${index}_q]
+                [$inst findITerm Q] connect $q
+                [$inst findITerm SCD] connect $q
+                [$inst findITerm SCE] connect $scan_en
+                [$inst findITerm CLK] connect $root($domain)
+                [$inst findITerm RESET_B] connect [reset_net $domain $x $y]
+            } else {
+                $inst setDoNotTouch 1
+            }
+        }
+    }
+    foreach tie $ties {
+        [lindex $tie 0] setDoNotTouch 1
+        [lindex $tie 1] setDoNotTouch 1
+    }
+
+    # Block of cells, four to a row, centred on the site
+    foreach inst $cells {
+        set column [expr {$slot % 4}]
+        set row    [expr {$slot / 4}]
+        $inst setLocation [um [expr {$x + ($column - 2) * $width}]] [um [expr {$y + ($row - 2) * $height}]]
+        $inst setPlacementStatus PLACED
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        incr slot
+        incr total
+    }
+    puts [format "spares: island %-8s %-8s at %7.1f %7.1f" $name $domain $x $y]
+}
+puts [format "spares: %d islands, %d cells, %.0f um2" [llength $islands] $total $spare_area]
+if {[info exists spare_islands_planned] && [llength $islands] > $spare_islands_planned} {
+    error "spares: [llength $islands] islands, and the outline allows for $spare_islands_planned"
+}
+
+write_db  $::env(FLOW_OUT)/spares.odb
+write_def $::env(FLOW_OUT)/spares.def
