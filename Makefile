@@ -12,3 +12,4 @@ include flow/top_backend.mk
 include tb/bench.mk
 include signoff/signoff.mk
 include flow/handoff.mk
+include tests/spares.mk

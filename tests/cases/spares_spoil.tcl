@@ -1,0 +1,46 @@
+# ==========================================================================
+# spares_spoil.tcl : placed partition with a spare island spoiled
+# ==========================================================================
+# Run on the partition's placed database with SPARE_FAULT set. The fault
+# "island" removes island g21 and closes the scan chains round its flops,
+# so that only the island is missing. The fault "open" takes input B of
+# spare_g00_nand20 off its tie.
+
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+set fault $::env(SPARE_FAULT)
+
+if {$fault eq "island"} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_g21_* [$inst getName]]} continue
+        set scan_in [$inst findITerm SCD]
+        if {$scan_in ne "NULL" && [string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+            set from [$scan_in getNet]
+            set to   [[$inst findITerm Q] getNet]
+            foreach iterm [$to getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $from
+                }
+            }
+            foreach bterm [$to getBTerms] {
+                $bterm disconnect
+                $bterm connect $from
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    if {!$removed} { error "spoil: no island g21" }
+    puts "spoil: island g21 removed, $removed cells"
+} elseif {$fault eq "open"} {
+    set inst [$block findInst spare_g00_nand20]
+    if {$inst eq "NULL"} { error "spoil: no spare_g00_nand20" }
+    [$inst findITerm B] disconnect
+    puts "spoil: spare_g00_nand20/B left open"
+} else {
+    error "spoil: unknown fault $fault"
+}
+
+write_db $::env(FLOW_OUT)/spares_$fault.odb
