@@ -2,7 +2,7 @@
 # spares.mk : spare-cell island checks of both levels
 # ==========================================================================
 
-SPARE_CHECKS := $(FLOW)/checks/spares
+SPARE_CHECKS := $(CHECK_BUILD)/spares
 SPARE_BAD    := $(SPARE_CHECKS)/bad
 SPARE_VIEWS  ?= $(PAIR)/views
 
