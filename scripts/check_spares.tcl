@@ -45,20 +45,25 @@ set tie_limit    7
 # The pair has a grid of at least 5 rows by 4 columns over its logic and an
 # island at each SRAM's pin edge, all on pclk. The top has dsp_clk islands
 # numbered west to east along the spine at a pitch of at most 220 um, and
-# one island each on cfg_clk and ref_clk.
+# one island each on cfg_clk and ref_clk. Islands added for reach beyond
+# these (x<NN> in the pair, cfg<NN> and ref<NN> at the top) are checked
+# like the others.
 if {$level eq "pair"} {
-    set island_pattern {^(g[0-9][0-9]|sram_c|sram_u)$}
+    set island_pattern {^(g[0-9][0-9]|sram_c|sram_u|x[0-9][0-9])$}
+    set extra_pattern  {^x[0-9][0-9]$}
     set grid_rows      5
     set grid_columns   4
     set dsp_pitch      {}
 } else {
-    set island_pattern {^(dsp[0-9][0-9]|cfg|ref)$}
+    set island_pattern {^(dsp[0-9][0-9]|cfg|cfg[0-9][0-9]|ref|ref[0-9][0-9])$}
+    set extra_pattern  {^(cfg|ref)[0-9][0-9]$}
     set dsp_pitch      220.0
 }
 proc island_clock {island} {
     if {$::level eq "pair"} { return pclk }
-    if {[string match dsp* $island]} { return dsp_clk }
-    return ${island}_clk
+    foreach clock {dsp cfg ref} {
+        if {[string match $clock* $island]} { return ${clock}_clk }
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -121,6 +126,7 @@ if {$level eq "pair"} {
     }
     lappend expected cfg ref
 }
+lappend expected {*}[lsort [lsearch -all -inline -regexp $found $extra_pattern]]
 
 # --------------------------------------------------------------------------
 # Count table

@@ -10,10 +10,19 @@ read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
 set fault $::env(SPARE_FAULT)
 
+# The flow marks spares and their nets dont_touch, which blocks the edit.
+proc release {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+}
+
 if {$fault eq "island"} {
     set removed 0
     foreach inst [$block getInsts] {
         if {![string match spare_g21_* [$inst getName]]} continue
+        release $inst
         set scan_in [$inst findITerm SCD]
         if {$scan_in ne "NULL" && [string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
             set from [$scan_in getNet]
@@ -37,6 +46,7 @@ if {$fault eq "island"} {
 } elseif {$fault eq "open"} {
     set inst [$block findInst spare_g00_nand20]
     if {$inst eq "NULL"} { error "spoil: no spare_g00_nand20" }
+    release $inst
     [$inst findITerm B] disconnect
     puts "spoil: spare_g00_nand20/B left open"
 } else {
