@@ -389,3 +389,53 @@ and the read select stand beside the command registers, and the last gate
 of the read path beside the result register, because the banks' address,
 write data and read value pass through the executor's registers in the
 flat netlist.
+
+The scripts of the ECO (``eco/``), its checksums and its configurations
+remain at commit 30af965, from which release 1.1 is built.
+
+7. Review of the release 1.2 plan
+=================================
+
+Release 1.2 is a new implementation of both levels from the RTL with the
+RESET_SEEN change, and spare-cell islands for later metal-only ECOs
+("Listowel-BLW plan", section 11). Its plan was reviewed against the
+requirements. The findings are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+G1    A taller outline might miss the area      none      No change. The goals are 965,000 um2      die_area_um2 goals of both
+      goals, if these were the estimates of               for the partition and 4,850,000 um2 for   sign-off runs, run
+      the first floorplan (941,700 and                    the die. The partition is 726.24 x        release_1_2
+      4,697,100 um2).                                     1,326.78 um (963,564 um2) and the die
+                                                          3,064.80 x 1,568.70 um (4,807,752 um2).
+
+G2    A 4 x 4 grid over the northern logic      high      The grid covers the extent of the         own spare check on the placed
+      leaves the band between the SRAMs, with             placed logic (4 x 5), one island stands   and routed partition (reach
+      the read and macro-input registers and              beside each SRAM's pin edge outside its   of each gate kind and of a
+      the collision bypass, about 510 um from             halo, and islands are added where a       pclk spare flop), and
+      a spare.                                            cell is out of reach. The reach is 200    spare-check-fails, which
+                                                          um, Manhattan.                            fails with island g21 removed
+
+G3    Ten top islands are 306 um apart, and a   medium    The dsp_clk islands stand in a row at a   own spare check on the routed
+      dsp_clk cell beside the decoder passes              pitch of 164 um, derived from the reach   top, with the distance to a
+      a domain-blind check with a cfg_clk                 and the spine's height, and the reach     spare flop of each cell's own
+      flop 306 um away.                                   to a spare flop is measured by clock      clock
+                                                          domain. Islands of cfg_clk and ref_clk
+                                                          are added wherever their logic is out
+                                                          of reach.
+
+G4    One tie cell drives 27 spare inputs,      medium    Four tie cells an island, at most seven   fanout check of both sign-off
+      over the library's default fan-out              loads each, counted in the island's       runs; tie loads in the own
+      limit of 8.                                         area. Ties and their nets are kept from   spare check
+                                                          repair.
+====  ========================================  ========  ========================================  ==============================
+
+The partition needed 27 islands, not about 22. Besides the 4 x 5 grid
+and the two SRAM islands, five were added in the band between the SRAMs,
+where global placement leaves repair buffers out of the SRAM islands'
+reach. The top needed 33 islands, not about 17: 20 on dsp_clk, 10 on
+cfg_clk and 3 on ref_clk. The command FIFO's 573 cfg_clk registers spread
+over about 1,700 um of the spine, and the clock-stop controller's logic
+and ports over about 600 um, so one island of each clock cannot reach
+them.

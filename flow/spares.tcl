@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 }
 
 set domains [lsort -unique $scan_chain_clocks]
+set register_domain [dict create]
 foreach domain $domains {
     set flops($domain) {}
     set clock_count [dict create]
@@ -45,14 +46,140 @@ foreach domain $domains {
         if {$reset ne "NULL"} { dict incr resets($domain) $reset }
     }
     set root($domain) [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_count] 0]
-    puts [format "spares: %s, %d flops, clock net %s" $domain [llength $flops($domain)] [$root($domain) getName]]
+    foreach cell [all_registers -clock $domain] {
+        dict set register_domain [$block findInst [get_full_name $cell]] $domain
+    }
+}
+
+# --------------------------------------------------------------------------
+# Logic by clock
+# --------------------------------------------------------------------------
+# A cell belongs to the clocks of the registers that its output reaches
+# through other cells, and if it reaches none, to the clocks of those that
+# feed it. Clock pins, asynchronous resets and the scan path carry no data
+# of a clock. Ports count as points of their cells' clocks, since their
+# buffers are placed at the pins after this stage.
+proc data_input {iterm} {
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" &&
+          ![regexp {^(CLK|RESET_B|SCD|SCE|rst_n|scan_.*)$} [[$iterm getMTerm] getName]]}
+}
+proc walk {start direction} {
+    set marks [dict create]
+    dict for {domain nets} $start {
+        set queue $nets
+        set seen [dict create]
+        while {[llength $queue]} {
+            set net   [lindex $queue end]
+            set queue [lrange $queue 0 end-1]
+            if {[dict exists $seen $net] || [$net isSpecial]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $::register_domain $inst] || [[$inst getMaster] isBlock]} continue
+                if {$direction eq "up" && [$iterm isOutputSignal]} {
+                    dict set marks $inst $domain 1
+                    foreach input [$inst getITerms] {
+                        if {[data_input $input] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+                    }
+                } elseif {$direction eq "down" && [data_input $iterm]} {
+                    dict set marks $inst $domain 1
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                    }
+                }
+            }
+        }
+    }
+    return $marks
+}
+set ends   [dict create]
+set starts [dict create]
+foreach inst [$block getInsts] {
+    set domain [expr {[dict exists $register_domain $inst] ? [dict get $register_domain $inst] :
+                      [[$inst getMaster] isBlock] ? $spare_default_domain : ""}]
+    if {$domain eq ""} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[data_input $iterm]} { dict lappend ends $domain [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { dict lappend starts $domain [$iterm getNet] }
+    }
+}
+set fanout [walk $ends up]
+set fanin  [walk $starts down]
+# Repeaters go on long nets later, so a net of a clock longer than the
+# step below also counts at points along the way from its driver to each
+# data load. Loads on resets and the scan path need no spare flop.
+set net_step 60.0
+proc pin_point {term} {
+    if {[string match *dbBTerm $term]} {
+        set box [$term getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    }
+    if {[[[$term getInst] getMaster] isBlock]} {
+        lassign [$term getAvgXY] found x y
+        if {!$found} { return {} }
+        return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+    centre [$term getInst]
+}
+proc net_points {net} {
+    set points {}
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [pin_point $iterm]
+            if {![llength $driver]} { return {} }
+        } elseif {[data_input $iterm] && [llength [set point [pin_point $iterm]]]} {
+            lappend loads $point
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set driver [pin_point $bterm] } else { lappend loads [pin_point $bterm] }
+    }
+    if {$driver eq ""} { return $loads }
+    lassign $driver x0 y0
+    foreach load $loads {
+        lassign $load x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set steps [expr {int($length / $::net_step)}]
+        for {set step 1} {$step <= $steps} {incr step} {
+            set share [expr {$step / double($steps + 1)}]
+            lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        }
+        lappend points $load
+    }
+    return $points
+}
+foreach domain $domains { set domain_points($domain) {} }
+foreach inst [$block getInsts] {
+    if {[dict exists $register_domain $inst]} {
+        set marks [dict create [dict get $register_domain $inst] 1]
+    } else {
+        set marks [expr {[dict exists $fanout $inst] ? [dict get $fanout $inst] :
+                         [dict exists $fanin $inst] ? [dict get $fanin $inst] : {}}]
+    }
+    foreach domain [dict keys $marks] {
+        if {$domain ni $domains} continue
+        if {![[$inst getMaster] isBlock]} { lappend domain_points($domain) [centre $inst] }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            lappend domain_points($domain) {*}[net_points $net]
+        }
+    }
+}
+foreach domain $domains {
+    puts [format "spares: %s, %d flops and %d points of logic, clock net %s" $domain \
+              [llength $flops($domain)] [llength $domain_points($domain)] [$root($domain) getName]]
 }
 
 # --------------------------------------------------------------------------
 # Island sites
 # --------------------------------------------------------------------------
-# An island stands on the placed cell nearest its aim, so that it lands on
-# rows among the logic and never on an SRAM or in a channel.
+# In the partition an island stands on the placed cell nearest its aim, so
+# that it lands on rows among the logic and never on an SRAM. The top's
+# spine has rows from edge to edge.
 proc nearest_logic {x y} {
     set best {}
     set best_distance 1e12
@@ -70,7 +197,10 @@ proc nearest_logic {x y} {
 set islands {}
 set island_count [dict create $spare_default_domain -1]
 proc add_island {name domain x y} {
-    lappend ::islands [list $name $domain {*}[nearest_logic $x $y]]
+    if {$::spare_snap_to_logic} {
+        lassign [nearest_logic $x $y] x y
+    }
+    lappend ::islands [list $name $domain $x $y]
 }
 
 proc percentile {values fraction} {
@@ -83,6 +213,10 @@ set logic_y [lmap point $logic {lindex $point 1}]
 lassign $spare_extent_trim trim_west trim_east trim_south trim_north
 set x_low  [percentile $logic_x $trim_west]
 set x_high [percentile $logic_x [expr {1.0 - $trim_east}]]
+if {$spare_extent_to_die} {
+    set x_low  [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set x_high [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+}
 set y_low  [percentile $logic_y $trim_south]
 set y_high [percentile $logic_y [expr {1.0 - $trim_north}]]
 puts [format "spares: placed logic %.0f to %.0f um across, %.0f to %.0f um up" $x_low $x_high $y_low $y_high]
@@ -121,9 +255,17 @@ if {$::env(FLOW_LEVEL) eq "pair"} {
         add_island sram_$name pclk $x $pin_y
     }
 } else {
-    # Row along the spine, one island at the banks and the executor
+    # Row along the spine, one island at the banks and the executor. The
+    # row's height is that of every point of logic, the partitions' pins
+    # below the spine and the ports above it included.
+    set all_y {}
+    foreach domain $domains {
+        lappend all_y {*}[lmap point $domain_points($domain) {lindex $point 1}]
+    }
+    set y_low  [tcl::mathfunc::min {*}$all_y]
+    set y_high [tcl::mathfunc::max {*}$all_y]
     set half_height [expr {($y_high - $y_low) / 2.0}]
-    set pitch  [expr {2.0 * ($spare_reach - $spare_margin - $half_height)}]
+    set pitch  [expr {2.0 * ($spare_reach - $spare_margin - $half_height - $spare_row_slack)}]
     set y_mid  [expr {($y_low + $y_high) / 2.0}]
     set anchor_x {}
     foreach inst [$block getInsts] {
@@ -208,8 +350,8 @@ proc cover {points domain} {
 }
 
 foreach domain $domains {
-    set added [cover $flops($domain) $domain]
-    puts "spares: $added islands added for the reach of $domain flops"
+    set added [cover $domain_points($domain) $domain]
+    puts "spares: $added islands added for the reach of $domain logic"
 }
 set added [cover $logic ""]
 puts "spares: $added islands added for the reach of the logic"
@@ -225,14 +367,34 @@ set spare_area 0.0
 set width  [expr {8 * 0.48}]
 set height 3.78
 
+# The nearest reset net of the clock with room under the fan-out limit of
+# 8, or the nearest of all if none has room, which placement's repair then
+# buffers.
 proc reset_net {domain x y} {
+    set best [nearest_reset $domain $x $y 8]
+    if {$best eq ""} { set best [nearest_reset $domain $x $y 1000000] }
+    if {$best eq ""} { error "spares: no $domain reset net near $x $y" }
+    return $best
+}
+# A register without a reset has its pin tied high, often behind buffers.
+proc tied_net {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set master [[$driver getInst] getMaster]
+        if {[string match sg13g2_tie* [$master getName]]} { return 1 }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+proc nearest_reset {domain x y limit} {
     set best {}
     set best_distance 1e12
     dict for {net count} $::resets($domain) {
         set loads [llength [$net getITerms]]
-        if {$loads > 8} continue
+        if {$loads > $limit} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || [tied_net $net]} continue
         lassign [centre [$driver getInst]] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
@@ -240,7 +402,6 @@ proc reset_net {domain x y} {
             set best $net
         }
     }
-    if {$best eq ""} { error "spares: no $domain reset net with room near $x $y" }
     return $best
 }
 
@@ -251,7 +412,7 @@ foreach island $islands {
     set ties {}
     for {set index 0} {$index < $tie_cells} {incr index} {
         set tie [odb::dbInst_create $block [$db findMaster $tie_master] spare_${name}_tie$index]
-        set net [odb::dbNet_create $block spare_${name}_tie$index]
+        set net [odb::dbNet_create $block spare_${name}_low$index]
         [$tie findITerm L_LO] connect $net
         lappend ties [list $tie $net]
     }

@@ -606,9 +606,14 @@ proc mark_fanin {domain nets} {
 
 set endpoints [dict create]
 set startpoints [dict create]
+# Asynchronous resets and the scan path are no data of a clock: a reset
+# or scan buffer needs spare gates near it, but no spare flop.
+proc data_pin {iterm} {
+    expr {![regexp {^(RESET_B|SCD|SCE|rst_n|scan_.*)$} [[$iterm getMTerm] getName]]}
+}
 dict for {inst domains} $registers {
     foreach iterm [inputs $inst] {
-        if {[dict exists $clock_pins $iterm] || [$iterm getNet] eq "NULL"} continue
+        if {[dict exists $clock_pins $iterm] || [$iterm getNet] eq "NULL" || ![data_pin $iterm]} continue
         foreach domain $domains { dict lappend endpoints $domain [$iterm getNet] }
     }
     foreach domain $domains { dict lappend startpoints $domain {*}[outputs $inst] }
@@ -624,6 +629,34 @@ dict for {inst domains} $clock_cell {
         foreach domain $domains { dict lappend endpoints $domain [$iterm getNet] }
     }
 }
+# Cells that reach only resets and the scan path, the scan outputs
+# included, need spare gates nearby, and no spare flop.
+set async_cell [dict create]
+set queue {}
+dict for {inst domains} $registers {
+    foreach iterm [inputs $inst] {
+        if {![data_pin $iterm] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+}
+set async_seen [dict create]
+while {[llength $queue]} {
+    set net   [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $async_seen $net]} continue
+    dict set async_seen $net 1
+    set source [driver $net]
+    if {$source eq "NULL" || [string match *dbBTerm $source]} continue
+    set inst [$source getInst]
+    if {[stops $inst] || [dict exists $async_cell $inst]} continue
+    dict set async_cell $inst 1
+    foreach iterm [inputs $inst] {
+        if {[$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+}
+
 array set fanout {}
 array set fanin  {}
 dict for {domain nets} $endpoints   { mark_fanout $domain [lsort -unique $nets] }
@@ -671,7 +704,7 @@ dict for {inst where} $spare_of {
 
 set cells {}
 set unplaced_cells 0
-set classes [dict create clock 0 register 0 fanout 0 fanin 0 constant 0 mode 0 none 0]
+set classes [dict create clock 0 register 0 fanout 0 fanin 0 constant 0 mode 0 reset 0 none 0]
 set nodomain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -691,6 +724,9 @@ foreach inst [$block getInsts] {
     } elseif {[info exists fanout($inst)]} {
         set domains $fanout($inst)
         dict incr classes fanout
+    } elseif {[dict exists $async_cell $inst]} {
+        set domains {}
+        dict incr classes reset
     } elseif {[info exists fanin($inst)] && [llength [lsearch -all -inline -not $fanin($inst) constant]]} {
         set domains [lsearch -all -inline -not $fanin($inst) constant]
         dict incr classes fanin
@@ -710,7 +746,8 @@ foreach inst [$block getInsts] {
 check [expr {$unplaced_cells == 0}] "every logic cell placed ($unplaced_cells not)"
 check [expr {[llength $cells] > 0}] "[llength $cells] logic cells: [dict get $classes clock] on clock trees,\
     [dict get $classes register] registers, [dict get $classes fanout] by fan-out, [dict get $classes fanin] by fan-in,\
-    [dict get $classes constant] constant, [dict get $classes mode] on mode trees"
+    [dict get $classes constant] constant, [dict get $classes mode] on mode trees,\
+    [dict get $classes reset] on resets or the scan path alone"
 check [expr {![llength $nodomain]}] "every logic cell that is not constant has a clock domain [first $nodomain]"
 
 proc measure {cells targets reach} {

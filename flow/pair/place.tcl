@@ -31,5 +31,11 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
+# Spares stay where they were legalized, so that later repairs and the
+# tree's legalization never push an island out of its reach.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 write_db  $::env(FLOW_OUT)/place.odb
 write_def $::env(FLOW_OUT)/place.def

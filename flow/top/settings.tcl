@@ -47,10 +47,15 @@ set sync_first_pattern  {*first_stage*}
 # --------------------------------------------------------------------------
 # A row of dsp_clk islands along the spine, placed so that one stands at the
 # register banks and the executor, and one island at the logic of each
-# other clock. Islands are added where the reach needs them.
+# other clock. Islands are added where the reach needs them. The row runs
+# from edge to edge, because the port buffers are placed at the pins on the
+# west and east edges after the islands.
 set spare_extent_trim     {0.0 0.0 0.0 0.0}
+set spare_extent_to_die    1
+set spare_snap_to_logic   0
 set spare_reach           200.0
 set spare_margin          14.0
+set spare_row_slack       3.0
 set spare_anchor_dsp      {u_reg_bank_* u_cmd_exec.*}
 set spare_anchor_other    {cfg_clk cfg {u_cfg_decoder.*} ref_clk ref {u_power_ctrl.*}}
 set spare_default_domain  dsp_clk
