@@ -394,7 +394,131 @@ block power            212.2 mW            release_1_1
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
 count each partition at 48.78 mW, the power of its own run.
 
-10. Fill and density
+10. Spare cells
+===============
+
+Both levels hold islands of spare cells for metal-only changes. An island
+contains the cells below, and four ``sg13g2_tielo`` cells, each driving at
+most seven spare inputs. Every input of a spare gate is tied low and its
+output is open. Each spare flop has D tied low, is clocked from the root of
+its island's clock and balanced in that clock's tree, is reset by a reset
+net of the same clock, and lies on that clock's scan chain, so its Q
+drives the next flop's scan input only. Spare gates and ties are kept from
+resizing and removal, and every spare cell is fixed where it was first
+legalized.
+
+The cells of one island are listed below.
+
+====================  =====  ==================
+Cell                  Count  Use
+====================  =====  ==================
+``sg13g2_sdfrbp_1``   2      register
+``sg13g2_nand2_1``    2      gate
+``sg13g2_nor2_1``     2      gate
+``sg13g2_a21oi_1``    1      gate
+``sg13g2_o21ai_1``    1      gate
+``sg13g2_nand3_1``    1      gate
+``sg13g2_xor2_1``     1      gate
+``sg13g2_mux2_1``     1      gate
+``sg13g2_inv_2``      2      inverter
+``sg13g2_buf_4``      1      buffer
+``sg13g2_tielo``      4      ties of the spares
+====================  =====  ==================
+
+Every logic cell lies within 200 um (Manhattan, between cell centres) of a
+spare of each gate kind, and within 200 um of a spare flop on its own
+clock (run release_1_2, the spare check on both routed levels). A cell
+whose output reaches registers belongs to their clocks. A cell that
+reaches none belongs to the clocks of the registers that feed it. Cells on
+resets or on the scan path alone need spare gates only.
+
+The partition has 27 islands on ``pclk``: a 4 x 5 grid (``g00`` to
+``g43``, row 0 at the south), one beside the pins of each SRAM (``sram_c``
+and ``sram_u``), and five in the band between the SRAMs (``x00`` to
+``x04``). Their centres are given below in the partition's own
+coordinates. The table was written by ``scripts/spare_table.py`` from the
+routed partition.
+
+======  =====  ======  ======  =====
+Island  Clock  x (um)  y (um)  Cells
+======  =====  ======  ======  =====
+g00     pclk   153     532     18
+g01     pclk   277     533     18
+g02     pclk   443     526     18
+g03     pclk   571     532     18
+g10     pclk   95      718     18
+g11     pclk   280     709     18
+g12     pclk   455     710     18
+g13     pclk   578     708     18
+g20     pclk   98      873     18
+g21     pclk   275     878     18
+g22     pclk   455     884     18
+g23     pclk   634     883     18
+g30     pclk   98      1066    18
+g31     pclk   264     1052    18
+g32     pclk   458     1060    18
+g33     pclk   632     1060    18
+g40     pclk   98      1235    18
+g41     pclk   279     1232    18
+g42     pclk   463     1232    18
+g43     pclk   627     1237    18
+sram_c  pclk   152     354     18
+sram_u  pclk   572     355     18
+x00     pclk   154     121     18
+x01     pclk   287     20      18
+x02     pclk   356     246     18
+x03     pclk   424     391     18
+x04     pclk   547     108     18
+======  =====  ======  ======  =====
+
+The top has 33 islands. Twenty on ``dsp_clk`` stand in a row along the
+spine, 164 um apart, from the west edge to the east edge (``dsp00`` to
+``dsp19``). One of them stands at the register banks and the command
+executor. Ten on ``cfg_clk`` (``cfg`` and ``cfg01`` to ``cfg09``) follow the
+configuration decoder and the command FIFO, whose registers spread over
+about 1,700 um of the spine. Three on ``ref_clk`` (``ref``, ``ref01`` and
+``ref02``) stand at the clock-stop and reset controller and its ports. The
+table below was written by ``scripts/spare_table.py`` from the routed top.
+
+======  =======  ======  ======  =====
+Island  Clock    x (um)  y (um)  Cells
+======  =======  ======  ======  =====
+cfg     cfg_clk  1909    1550    18
+cfg01   cfg_clk  620     1508    18
+cfg02   cfg_clk  765     1463    18
+cfg03   cfg_clk  944     1538    18
+cfg04   cfg_clk  1196    1540    18
+cfg05   cfg_clk  1424    1505    18
+cfg06   cfg_clk  1530    1402    18
+cfg07   cfg_clk  1648    1548    18
+cfg08   cfg_clk  2127    1547    18
+cfg09   cfg_clk  2350    1530    18
+dsp00   dsp_clk  13      1376    18
+dsp01   dsp_clk  110     1375    18
+dsp02   dsp_clk  271     1468    18
+dsp03   dsp_clk  440     1467    18
+dsp04   dsp_clk  612     1472    18
+dsp05   dsp_clk  771     1470    18
+dsp06   dsp_clk  933     1469    18
+dsp07   dsp_clk  1095    1469    18
+dsp08   dsp_clk  1259    1473    18
+dsp09   dsp_clk  1427    1470    18
+dsp10   dsp_clk  1586    1469    18
+dsp11   dsp_clk  1749    1470    18
+dsp12   dsp_clk  1913    1470    18
+dsp13   dsp_clk  2075    1468    18
+dsp14   dsp_clk  2239    1471    18
+dsp15   dsp_clk  2407    1470    18
+dsp16   dsp_clk  2564    1473    18
+dsp17   dsp_clk  2734    1469    18
+dsp18   dsp_clk  2824    1459    18
+dsp19   dsp_clk  3044    1375    18
+ref     ref_clk  2352    1553    18
+ref01   ref_clk  1766    1536    18
+ref02   ref_clk  2021    1558    18
+======  =======  ======  ======  =====
+
+11. Fill and density
 ====================
 
 The block is delivered without metal or active fill, and the PDK's density
@@ -410,12 +534,12 @@ filled with filler cells but no metal fill is drawn.
 The chip team must therefore fill the block's area with the rest of the
 die and run the PDK's density rules on the assembled chip.
 
-11. Not checked
+12. Not checked
 ===============
 
 The checks that were not made on the block are listed below.
 
-- The PDK's density rules, and any fill (section 10).
+- The PDK's density rules, and any fill (section 11).
 - The inside of the SRAMs, which DRC and LVS take as black boxes.
 - Capture through the scan chains, which is not simulated. Shift is
   simulated through all 20 chains, and no ATPG was run.

@@ -141,7 +141,7 @@ estimates.
 ====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
-  Both are left to the chip (integration notes, section 10).
+  Both are left to the chip (integration notes, section 11).
 - Capture through the scan chains is not simulated, and no ATPG was run.
   Shift is simulated through all 20 chains.
 - The static IR drop is computed on the workload's average power. Dynamic

@@ -377,13 +377,23 @@ proc reset_net {domain x y} {
     return $best
 }
 # A register without a reset has its pin tied high, often behind buffers.
-proc tied_net {net} {
+# At the top a synchronizer's own reset comes straight from rst_n, which
+# does not suit a spare flop; the partition's reset port is synchronized
+# in the top.
+proc unsuited_reset {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set master [[$driver getInst] getMaster]
         if {[string match sg13g2_tie* [$master getName]]} { return 1 }
         if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} { return 0 }
         set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
+        if {$net eq "NULL"} { return 1 }
+    }
+    expr {!$::spare_reset_from_port}
+}
+# The reset of a reset synchronizer's stages is the unsynchronized one.
+proc resets_synchronizer {net} {
+    foreach iterm [$net getITerms] {
+        if {[string match *reset_sync.*_stage* [[$iterm getInst] getName]]} { return 1 }
     }
     return 0
 }
@@ -394,7 +404,7 @@ proc nearest_reset {domain x y limit} {
         set loads [llength [$net getITerms]]
         if {$loads > $limit} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [tied_net $net]} continue
+        if {$driver eq "NULL" || [unsuited_reset $net] || [resets_synchronizer $net]} continue
         lassign [centre [$driver getInst]] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {

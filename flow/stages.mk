@@ -243,8 +243,9 @@ ci-place-top: $(TOP)/global/global.odb
 	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,$(TOP_SDC),top_func)
 	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,constraints/blw_top.shift.sdc,top_shift)
 
-# The last netlist of the CI flow against the RTL, with scan_en at 0.
-equiv-pair: $(PAIR)/global/global.odb
+# The last netlist of the CI flow, spares included, against the RTL, with
+# scan_en at 0.
+equiv-pair: $(PAIR)/place/place.odb
 	@mkdir -p $(FLOW)/equiv/pair
 	@FLOW_IN=$< FLOW_OUT=$(FLOW)/equiv/pair $(PNR_RUN) flow/write_netlist.tcl > $(FLOW)/equiv/pair/write.log 2>&1
 	@$(EQUIV) blw_pair $(FLOW)/equiv/pair/netlist.v $(FLOW)/equiv/pair/check pclk - $(RTL)

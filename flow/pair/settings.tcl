@@ -66,6 +66,7 @@ set spare_grid            {4 5}
 set spare_extent_trim     {0.0 0.0 0.03 0.0}
 set spare_extent_to_die    0
 set spare_snap_to_logic   1
+set spare_reset_from_port 1
 set spare_reach           200.0
 set spare_margin          14.0
 set spare_sram_gap        4.0

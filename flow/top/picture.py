@@ -158,7 +158,7 @@ for name, size, center in labels:
 legend = [("registers", "registers"), ("logic", "other logic"),
           ("clock cells", "clock tree"), ("spares", "spare islands"),
           ("partitions", "blw_pair partition")]
-painter.setFont(pya.QFont("DejaVu Sans", 13))
+painter.setFont(pya.QFont("DejaVu Sans", 12))
 corner = pixel(pya.Point(die.left, die.bottom))
 left = corner.x
 y = corner.y + 16
@@ -170,7 +170,7 @@ for kind, string in legend:
     painter.setPen(pya.QColor("#202020"))
     text = pya.QRectF(left + 30, y - 5, 250, 30)
     painter.drawText(text, left_aligned, string)
-    left += 30 + painter.fontMetrics().horizontalAdvance(string) + 40
+    left += 30 + painter.fontMetrics().horizontalAdvance(string) + 22
 
 die_size = "die %.2f x %.2f um" % (die.width() * layout.dbu, die.height() * layout.dbu)
 text = pya.QRectF(corner.x, y - 5, width - 2 * corner.x, 30)

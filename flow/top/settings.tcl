@@ -53,6 +53,7 @@ set sync_first_pattern  {*first_stage*}
 set spare_extent_trim     {0.0 0.0 0.0 0.0}
 set spare_extent_to_die    1
 set spare_snap_to_logic   0
+set spare_reset_from_port 0
 set spare_reach           200.0
 set spare_margin          14.0
 set spare_row_slack       3.0
