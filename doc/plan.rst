@@ -817,3 +817,44 @@ route                  wires removed from the nets on the new cells' pins
 
 The ECO was signed off as ``blw_top_eco`` in run release_1_1, with 34
 cells added, none moved, removed or resized, and 116 nets routed again.
+
+The ECO's scripts, patches and checksums remain at commit 30af965, from
+which release 1.1 is built. Release 1.2 takes the change into the RTL.
+
+12. Release 1.2 spare islands
+=============================
+
+Release 1.2 implements both levels again from the RTL with RESET_SEEN, and
+adds islands of spare cells for metal-only changes. The islands are placed
+by ``flow/spares.tcl`` after global placement, legalized with the rest in
+the placement stage and fixed there. Their rules are listed below.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+island                 2 scan flops, 2 nand2, 2 nor2, a21oi, o21ai, nand3,
+                       xor2, mux2, 2 inv_2, buf_4 and 4 tielo (7 loads
+                       each at most), 284.9 um2
+reach                  200 um Manhattan from every logic cell to a spare of
+                       each gate kind and to a spare flop of its clock
+margin                 14 um of the reach is kept for legalization, since an
+                       island's cells spread over about 20 um
+partition              4 x 5 grid over the placed logic above the lowest 3%
+                       of it, one island beside each SRAM's pins, and more
+                       where a cell is out of reach: 27
+top                    row of dsp_clk islands from edge to edge at a pitch of
+                       2 x (200 - 14 - 101 - 3) = 164 um, where 101 um is
+                       half the height of the spine's logic and pins, one
+                       at the banks and the executor, and cfg_clk and
+                       ref_clk islands where their logic is out of reach: 33
+spare flop             clocked from the clock's root, reset from the nearest
+                       synchronized reset net of its clock, on its clock's
+                       chain by location
+=====================  ======================================================
+
+The partition's height follows from the islands' area. At the growth
+measured on the first routed partition with islands (16.5% over the scan
+netlist) and 53%, the partition would be 969,000 um2, over its goal of
+965,000 um2, so it is sized for 53.5%. The core is 722.40 x 1,319.22 um, the
+partition 726.24 x 1,326.78 um and the die 3,064.80 x 1,568.70 um (1.95:1).
+The pins keep their edges and their order along each edge.

@@ -455,11 +455,31 @@ foreach island $islands {
         [lindex $tie 1] setDoNotTouch 1
     }
 
-    # Block of cells, four to a row, centred on the site
+    # Block of cells, four to a row, centred on the site. Kinds with one
+    # cell an island take the middle slots, so that they stand nearest the
+    # site, from which the reach was planned.
+    set single_names {}
+    foreach {kind master_name count pins} $island_cells {
+        if {$count == 1} { lappend single_names spare_${name}_${kind}0 }
+    }
+    set single {}
+    set others {}
     foreach inst $cells {
+        if {[$inst getName] in $single_names} { lappend single $inst } else { lappend others $inst }
+    }
+    set middle {5 6 9 10 13 14}
+    set order  [lrepeat [llength $cells] {}]
+    foreach inst $single slot_index $middle {
+        if {$inst ne ""} { lset order $slot_index $inst }
+    }
+    set free [lsearch -all -exact $order {}]
+    foreach inst $others slot_index $free {
+        lset order $slot_index $inst
+    }
+    foreach inst $order {
         set column [expr {$slot % 4}]
         set row    [expr {$slot / 4}]
-        $inst setLocation [um [expr {$x + ($column - 2) * $width}]] [um [expr {$y + ($row - 2) * $height}]]
+        $inst setLocation [um [expr {$x + ($column - 1.5) * $width}]] [um [expr {$y + ($row - 2) * $height}]]
         $inst setPlacementStatus PLACED
         set master [$inst getMaster]
         set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]

@@ -12,8 +12,9 @@ RTL         := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(w
 
 PAIR_SDC    := constraints/blw_pair.func.sdc
 TOP_SDC     := constraints/blw_top.func.sdc
-PAIR_TCL    := flow/setup.tcl flow/pair/settings.tcl
-TOP_TCL     := flow/setup.tcl flow/top/settings.tcl $(FLOW)/pair/abstract/blw_pair.lef \
+PAIR_TCL    := flow/setup.tcl flow/pair/settings.tcl flow/pin_order.tcl flow/handoff/release_1_1/blw_pair_pins.csv
+TOP_TCL     := flow/setup.tcl flow/top/settings.tcl flow/pin_order.tcl flow/handoff/release_1_1/blw_top_pins.csv \
+               $(FLOW)/pair/abstract/blw_pair.lef \
                $(FLOW)/pair/abstract/blw_pair_slow.lib
 SCAN_TCL    := flow/scan_swap.tcl
 STITCH_TCL  := flow/scan_stitch.tcl

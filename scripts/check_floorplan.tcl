@@ -35,11 +35,12 @@ proc overlaps {a b} {
 # --------------------------------------------------------------------------
 # Targets of the plan
 # --------------------------------------------------------------------------
-# Pair: 726 x 1289 um at 53%, SRAMs upright in the south-west and
+# Pair: 726 x 1315 um, sized for 53.5% with its spare islands (the area
+# goal leaves no room for 53%), SRAMs upright in the south-west and
 # south-east corners with their pins facing the logic, every pin north,
 # signals to Metal5, grid on Metal5 and TopMetal1, four chains on pclk.
-# Top: 4 x 726 + 3 x 20 + 2 x 50 = 3065 um wide and 40 + 1289 + 20 + 180
-# = 1529 um, rounded up to rows, tall, partitions in a row along the south
+# Top: 4 x 726 + 3 x 20 + 2 x 50 = 3065 um wide and 40 + 1315 + 20 + 180
+# = 1555 um, rounded up to rows, tall, partitions in a row along the south
 # with channels of 30 um at most, samples and transmit symbols west,
 # restored samples and decisions east, the rest north, signals to
 # TopMetal1, grid on TopMetal2, four chains (two dsp_clk, one cfg_clk, one
@@ -47,14 +48,14 @@ proc overlaps {a b} {
 set level $::env(FLOW_LEVEL)
 set aspect_range {1.9 2.1}
 if {$level eq "pair"} {
-    set outline      {726 1289}
+    set outline      {726 1315}
     set outline_tol  {0.03 0.03}
-    set utilization  {0.53 0.40 0.545}
+    set utilization  {0.535 0.40 0.55}
     set top_signal   Metal5
     set supply_set   {Metal1 Metal5 TopMetal1}
     set chain_clocks {pclk pclk pclk pclk}
 } else {
-    set outline      {3065 1531}
+    set outline      {3065 1557}
     set outline_tol  {0.03 0.03}
     set utilization  {0.0 0.0 1.0}
     set top_signal   TopMetal1
@@ -102,7 +103,7 @@ if {$level eq "pair"} {
     set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
     lassign $utilization target least most
     check [expr {$target_utilization == $target}] \
-        [format "utilization target %.2f in the settings, planned %.2f" $target_utilization $target]
+        [format "utilization target %.3f in the settings, planned %.3f" $target_utilization $target]
     check [expr {$used >= $least && $used <= $most}] \
         [format "placed utilization %.1f%%, within %.0f%% to %.1f%% before the tree" \
              [expr {100 * $used}] [expr {100 * $least}] [expr {100 * $most}]]

@@ -103,6 +103,8 @@ cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
     -exclude left:* -exclude right:* -exclude bottom:* \
     -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+source flow/pin_order.tcl
+follow_pin_order $pin_order_file
 
 # --------------------------------------------------------------------------
 # Checkpoint

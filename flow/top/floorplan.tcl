@@ -107,6 +107,8 @@ set_io_pin_constraint -pin_names $east  -region right:$spine_range
 set_io_pin_constraint -pin_names $north -region top:*
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
     -exclude bottom:* -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+source flow/pin_order.tcl
+follow_pin_order $pin_order_file
 
 write_db  $::env(FLOW_OUT)/floorplan.odb
 write_def $::env(FLOW_OUT)/floorplan.def

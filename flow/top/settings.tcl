@@ -25,6 +25,7 @@ set end_region_width    240.0
 # --------------------------------------------------------------------------
 set west_ports          {rx_sample* rx_valid tx_symbol*}
 set east_ports          {dec_symbol* dec_valid out_sample* out_valid*}
+set pin_order_file      flow/handoff/release_1_1/blw_top_pins.csv
 set pin_layers_h        {Metal3 Metal5}
 set pin_layers_v        {Metal2 Metal4}
 set signal_layers       Metal2-TopMetal1
@@ -55,7 +56,7 @@ set spare_extent_to_die    1
 set spare_snap_to_logic   0
 set spare_reset_from_port 0
 set spare_reach           200.0
-set spare_margin          14.0
+set spare_margin          18.0
 set spare_row_slack       3.0
 set spare_anchor_dsp      {u_reg_bank_* u_cmd_exec.*}
 set spare_anchor_other    {cfg_clk cfg {u_cfg_decoder.*} ref_clk ref {u_power_ctrl.*}}
