@@ -39,5 +39,6 @@ set reset_tree_delay      6.0
 # --------------------------------------------------------------------------
 set pin_diode             sg13g2_antennanp
 set route_adjustments     {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+set slew_margin           15
 set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

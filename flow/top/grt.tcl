@@ -76,10 +76,12 @@ puts [format "grt: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [
 # Repair on global routes
 # --------------------------------------------------------------------------
 # Functional mode, setup at slow and hold at both corners, as after the
-# tree.
+# tree. Slew and load keep a margin, because sign-off extracts the slow
+# corner at 1.12 times the nominal capacitance that the flow estimates
+# with (a 630 um net missed the slew limit by 2% at sign-off).
 source flow/top/reset_trees.tcl
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
