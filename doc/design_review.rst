@@ -418,7 +418,7 @@ G2    A 4 x 4 grid over the northern logic      high      The grid covers the ex
                                                           um, Manhattan.                            fails with island g21 removed
 
 G3    Ten top islands are 306 um apart, and a   medium    The dsp_clk islands stand in a row at a   own spare check on the routed
-      dsp_clk cell beside the decoder passes              pitch of 164 um, derived from the reach   top, with the distance to a
+      dsp_clk cell beside the decoder passes              pitch of 156 um, derived from the reach   top, with the distance to a
       a domain-blind check with a cfg_clk                 and the spine's height, and the reach     spare flop of each cell's own
       flop 306 um away.                                   to a spare flop is measured by clock      clock
                                                           domain. Islands of cfg_clk and ref_clk
@@ -431,11 +431,11 @@ G4    One tie cell drives 27 spare inputs,      medium    Four tie cells an isla
                                                           repair.
 ====  ========================================  ========  ========================================  ==============================
 
-The partition needed 27 islands, not about 22. Besides the 4 x 5 grid
-and the two SRAM islands, five were added in the band between the SRAMs,
+The partition needed 28 islands, not about 22. Besides the 4 x 5 grid
+and the two SRAM islands, six were added in the band between the SRAMs,
 where global placement leaves repair buffers out of the SRAM islands'
-reach. The top needed 33 islands, not about 17: 20 on dsp_clk, 10 on
-cfg_clk and 3 on ref_clk. The command FIFO's 573 cfg_clk registers spread
+reach. The top needed 35 islands, not about 17: 20 on dsp_clk, 10 on
+cfg_clk and 5 on ref_clk. The command FIFO's 573 cfg_clk registers spread
 over about 1,700 um of the spine, and the clock-stop controller's logic
 and ports over about 600 um, so one island of each clock cannot reach
 them.

@@ -158,10 +158,16 @@ both set.
 position is the centre of the shape, from the south-west corner of the die.
 West and east are ordered from south to north, and north from west to
 east. ``VDD`` and ``VSS`` are listed where their TopMetal2 straps reach the
-west and east edges. The ECO of release 1.1 left the abstract and the pin
-order as they were: ``make handoff-unchanged`` writes both from the
-released top and finds them equal, byte for byte, to the ECO'd top's (run
-release_1_1).
+west and east edges.
+
+The outline and the LEF changed from release 1.1. The die is 37.80 um
+taller (3,064.80 x 1,568.70 um), the west and east pins moved up with the
+spine by the same amount, and the north pins kept their x. Every signal pin
+keeps its edge and its place in the order along it, at both levels:
+``make pin-order-check`` compares the signal pins of ``blw_top_pins.csv``
+and of the partition's own list with those of release 1.1 (run
+release_1_2). The supply strap ends are not compared, since they follow the
+outline.
 
 3.5 Check of the views
 ----------------------
@@ -432,10 +438,10 @@ whose output reaches registers belongs to their clocks. A cell that
 reaches none belongs to the clocks of the registers that feed it. Cells on
 resets or on the scan path alone need spare gates only.
 
-The partition has 27 islands on ``pclk``: a 4 x 5 grid (``g00`` to
+The partition has 28 islands on ``pclk``: a 4 x 5 grid (``g00`` to
 ``g43``, row 0 at the south), one beside the pins of each SRAM (``sram_c``
-and ``sram_u``), and five in the band between the SRAMs (``x00`` to
-``x04``). Their centres are given below in the partition's own
+and ``sram_u``), and six in the band between the SRAMs (``x00`` to
+``x05``). Their centres are given below in the partition's own
 coordinates. The table was written by ``scripts/spare_table.py`` from the
 routed partition.
 
@@ -471,13 +477,13 @@ x03     pclk   424     391     18
 x04     pclk   547     108     18
 ======  =====  ======  ======  =====
 
-The top has 33 islands. Twenty on ``dsp_clk`` stand in a row along the
-spine, 164 um apart, from the west edge to the east edge (``dsp00`` to
+The top has 35 islands. Twenty on ``dsp_clk`` stand in a row along the
+spine, 156 um apart, from the west edge to the east edge (``dsp00`` to
 ``dsp19``). One of them stands at the register banks and the command
 executor. Ten on ``cfg_clk`` (``cfg`` and ``cfg01`` to ``cfg09``) follow the
 configuration decoder and the command FIFO, whose registers spread over
-about 1,700 um of the spine. Three on ``ref_clk`` (``ref``, ``ref01`` and
-``ref02``) stand at the clock-stop and reset controller and its ports. The
+about 1,700 um of the spine. Five on ``ref_clk`` (``ref`` and ``ref01`` to
+``ref04``) stand at the clock-stop and reset controller and its ports. The
 table below was written by ``scripts/spare_table.py`` from the routed top.
 
 ======  =======  ======  ======  =====

@@ -837,16 +837,18 @@ island                 2 scan flops, 2 nand2, 2 nor2, a21oi, o21ai, nand3,
                        each at most), 284.9 um2
 reach                  200 um Manhattan from every logic cell to a spare of
                        each gate kind and to a spare flop of its clock
-margin                 14 um of the reach is kept for legalization, since an
-                       island's cells spread over about 20 um
+margin                 14 um of the reach in the partition and 18 um at the
+                       top are kept for legalization, since an island's
+                       cells spread over about 20 um; kinds with one cell an
+                       island take the middle of the island
 partition              4 x 5 grid over the placed logic above the lowest 3%
                        of it, one island beside each SRAM's pins, and more
-                       where a cell is out of reach: 27
+                       where a cell is out of reach: 28
 top                    row of dsp_clk islands from edge to edge at a pitch of
-                       2 x (200 - 14 - 101 - 3) = 164 um, where 101 um is
+                       2 x (200 - 18 - 101 - 3) = 156 um, where 101 um is
                        half the height of the spine's logic and pins, one
                        at the banks and the executor, and cfg_clk and
-                       ref_clk islands where their logic is out of reach: 33
+                       ref_clk islands where their logic is out of reach: 35
 spare flop             clocked from the clock's root, reset from the nearest
                        synchronized reset net of its clock, on its clock's
                        chain by location

@@ -2,34 +2,34 @@ name,figure,value
 blw_pair,bench_loop_latency_cycles,5
 blw_pair,bench_symbols_per_cycle,1
 blw_pair,bench_wake_latency_cycles,12
-blw_pair,cell_area_um2,305414
-blw_pair,core_area_um2,925698
-blw_pair,die_area_um2,936109
+blw_pair,cell_area_um2,320840
+blw_pair,core_area_um2,953005
+blw_pair,die_area_um2,963561
 blw_pair,excepted_endpoints,0
 blw_pair,exceptions,4
-blw_pair,hold_slack_ns,0.088465
+blw_pair,hold_slack_ns,0.082016
 blw_pair,period_ns,8
-blw_pair,power_mw,48.7799
-blw_pair,setup_slack_ns,0.315742
+blw_pair,power_mw,50.7914
+blw_pair,setup_slack_ns,0.227681
 blw_pair,synth_cells,9264
-blw_pair,timed_endpoints,18124
-blw_pair,wire_length_um,570787
+blw_pair,timed_endpoints,18348
+blw_pair,wire_length_um,587593
 blw_top,bench_loop_latency_cycles,5
 blw_top,bench_symbols_per_cycle,1
 blw_top,bench_wake_latency_cycles,12
-blw_top,cell_area_um2,225733
-blw_top,core_area_um2,4.6919e+06
-blw_top,die_area_um2,4.6919e+06
-blw_top,excepted_endpoints,4040
+blw_top,cell_area_um2,237877
+blw_top,core_area_um2,4.80775e+06
+blw_top,die_area_um2,4.80775e+06
+blw_top,excepted_endpoints,4188
 blw_top,exceptions,20
-blw_top,hold_slack_ns,0.059151
+blw_top,hold_slack_ns,0.052622
 blw_top,max_delays_ns,8
 blw_top,period_ns,8
-blw_top,power_mw,212.194
-blw_top,setup_slack_ns,0.107196
-blw_top,synth_cells,7481
-blw_top,timed_endpoints,13255
-blw_top,wire_length_um,1.72991e+06
+blw_top,power_mw,221.002
+blw_top,setup_slack_ns,0.163412
+blw_top,synth_cells,7496
+blw_top,timed_endpoints,13559
+blw_top,wire_length_um,1.73938e+06
 blw_top_eco,bench_loop_latency_cycles,5
 blw_top_eco,bench_symbols_per_cycle,1
 blw_top_eco,bench_wake_latency_cycles,12

@@ -8,7 +8,7 @@ Run spare_islands (both levels)
 
 Release 1.2 adds islands of spare cells after global placement
 (``flow/spares.tcl``) and sizes the partition for them. Both levels were
-built five times at commits 42ea187 to 435b8f1 while the islands were
+built eight times at commits 42ea187 to f37a419 while the islands were
 placed, and each build was judged by the project's spare check
 (``make spare-check``) on the routed levels.
 
@@ -52,24 +52,53 @@ Four changes followed. Each cell takes the clocks of the registers that
 its output reaches, or if none, of those that feed it, and long nets count
 at points every 60 um along the way, where repeaters will go. The row runs
 from edge to edge at a pitch set by the reach, less a margin of 14 um, and
-by the height of all points of logic (164 um). Spares are fixed after the
+by the height of all points of logic (164 um at first). Spares are fixed after the
 first legalization. Spare flops take the nearest reset net that is not
 tied high behind buffers.
 
-3. Results
-==========
+3. Resets and the islands' own spread
+=====================================
 
-The spare check passed on both routed levels of commit 435b8f1:
+The top's first sign-off subsets then failed twice. Spare flops of
+islands cfg09 and ref01 had taken the net of ``rst_n`` itself, and later
+the reset of the decoder's reset synchronizer, both unsynchronized:
 
 ::
 
-    spares: PASS pair, 27 islands, 486 spare cells, reach within 200.0 um on route.odb
-    spares: PASS top, 33 islands, 594 spare cells, reach within 200.0 um on route.odb
+    fail unlisted/func: 4 crossings with no [[crossing]] entry: rst_n (asynchronous) to spare_cfg09_dff1 (cfg_clk), ...
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
 
-The partition has the 4 x 5 grid, the two SRAM islands and five islands
+A spare flop now takes the nearest reset net of its clock that is neither
+tied high, nor driven from a top-level port, nor the reset of a reset
+synchronizer's stages. After the pins were held at release 1.1's places
+(run release_1_2, section 1) one mux2 of the top lay 201.8 um from the
+nearest spare mux2. Kinds with one cell an island now take the middle of
+the island's block, and the top's margin is 18 um (pitch 156 um).
+
+4. Results
+==========
+
+The spare check passed on both routed levels of commit f37a419:
+
+::
+
+    spares: PASS pair, 28 islands, 504 spare cells, reach within 200.0 um on route.odb
+    spares: PASS top, 35 islands, 630 spare cells, reach within 200.0 um on route.odb
+
+The partition has the 4 x 5 grid, the two SRAM islands and six islands
 added in the band between the SRAMs, where global placement leaves repair
-buffers. The top has 20 dsp_clk, 10 cfg_clk and 3 ref_clk islands, against
+buffers. The top has 20 dsp_clk, 10 cfg_clk and 5 ref_clk islands, against
 about 17 in the plan, because the command FIFO's registers spread over
-1,700 um of the spine. The check's own rule was changed on the way: cells
-that reach only resets, the scan path or the scan outputs need spare gates
-and no spare flop, in the check as in the stage.
+1,700 um of the spine and the clock-stop controller's logic and ports over
+about 600 um. The check's own rule was changed on the way: cells that
+reach only resets, the scan path or the scan outputs need spare gates and
+no spare flop, in the check as in the stage.
+
+The worst distances of that build are listed below (um, against 200).
+
+=========  ==========  ==========
+Target     partition   top
+=========  ==========  ==========
+gate kind  189.1       181.9
+own flop   179.3       169.4
+=========  ==========  ==========
