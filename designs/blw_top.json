@@ -44,7 +44,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],
@@ -83,7 +83,8 @@
       "+test=regs",
       "+test=decay",
       "+test=monitor",
-      "+test=status"
+      "+test=status",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",
