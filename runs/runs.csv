@@ -32,3 +32,6 @@ release_1_1,blw_pair,sign-off,0.316,0.000,0.088,0,0,305414,53.8,927899e
 release_1_1,blw_top,sign-off,0.107,0.000,0.059,0,0,225733,not recorded,927899e
 release_1_1,blw_top_eco,sign-off,0.095,0.000,0.059,0,0,226336,not recorded,927899e
 model_check_gain,blw_top,model check,not run,not run,not run,not run,not run,not run,not run,6c79167
+function_release_1_2,blw_top,function checks,not run,not run,not run,not run,not run,not run,not run,f207d17
+function_release_1_2,blw_pair,function checks,not run,not run,not run,not run,not run,not run,not run,f207d17
+function_release_1_2,blw_top,faults check,not run,not run,not run,not run,not run,not run,not run,f207d17
