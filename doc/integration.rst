@@ -356,10 +356,9 @@ is 1 for the whole of a test, during which every clock root takes
 ``scan_clk`` and every reset that a register drives is replaced by
 ``rst_n``, and 0 in functional use. ``rst_n`` must be held high while
 shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. A
-partition chain holds 740 or 737 flops, and the top's chains 540, 543, 775
-and 21 in release 1.1 (scan shift check of run release_1_1). The ECO of
-release 1.1 added two RESET_SEEN flops to each of chains 0 and 1, which
-held 538 and 541 flops in release 1.0. Capture between the
+partition chain holds 754 or 751 flops, and the top's chains 561, 562, 795
+and 31 in release 1.2, spare flops included (scan shift check of run
+release_1_2). Capture between the
 functional clock domains is not timed, so patterns must not rely on a
 capture across domains.
 
@@ -368,7 +367,7 @@ A test on the tester runs as follows:
 1. Set ``scan_mode`` to 1 and keep it there for the whole test.
 2. Assert ``rst_n`` for at least two ``scan_clk`` cycles with ``scan_clk``
    running, then release it. Every register then starts from its reset.
-3. Keep ``rst_n`` high, set ``scan_en`` to 1 and shift for at least 775
+3. Keep ``rst_n`` high, set ``scan_en`` to 1 and shift for at least 795
    ``scan_clk`` cycles, the longest chain.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift out and in
    again.

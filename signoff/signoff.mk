@@ -54,6 +54,7 @@ signoff-top: top
 # hand-off views against sign-off's figures, and the pin order against
 # release 1.1's.
 own-checks: top
+	$(MAKE) handoff
 	$(MAKE) xprop
 	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
 	$(MAKE) scan-sim LEVEL=pair SCAN_STAGE=route
