@@ -426,7 +426,7 @@ G3    Ten top islands are 306 um apart, and a   medium    The dsp_clk islands st
                                                           of reach.
 
 G4    One tie cell drives 27 spare inputs,      medium    Four tie cells an island, at most seven   fanout check of both sign-off
-      over the library's default fan-out              loads each, counted in the island's       runs; tie loads in the own
+      over the library's default fan-out                  loads each, counted in the island's       runs; tie loads in the own
       limit of 8.                                         area. Ties and their nets are kept from   spare check
                                                           repair.
 ====  ========================================  ========  ========================================  ==============================

@@ -442,38 +442,39 @@ The partition has 28 islands on ``pclk``: a 4 x 5 grid (``g00`` to
 and ``sram_u``), and six in the band between the SRAMs (``x00`` to
 ``x05``). Their centres are given below in the partition's own
 coordinates. The table was written by ``scripts/spare_table.py`` from the
-routed partition.
+routed partition of run release_1_2.
 
 ======  =====  ======  ======  =====
 Island  Clock  x (um)  y (um)  Cells
 ======  =====  ======  ======  =====
-g00     pclk   153     532     18
-g01     pclk   277     533     18
-g02     pclk   443     526     18
-g03     pclk   571     532     18
-g10     pclk   95      718     18
-g11     pclk   280     709     18
-g12     pclk   455     710     18
-g13     pclk   578     708     18
-g20     pclk   98      873     18
-g21     pclk   275     878     18
-g22     pclk   455     884     18
-g23     pclk   634     883     18
-g30     pclk   98      1066    18
-g31     pclk   264     1052    18
-g32     pclk   458     1060    18
-g33     pclk   632     1060    18
-g40     pclk   98      1235    18
-g41     pclk   279     1232    18
-g42     pclk   463     1232    18
-g43     pclk   627     1237    18
-sram_c  pclk   152     354     18
-sram_u  pclk   572     355     18
-x00     pclk   154     121     18
-x01     pclk   287     20      18
-x02     pclk   356     246     18
-x03     pclk   424     391     18
-x04     pclk   547     108     18
+g00     pclk   152     529     18
+g01     pclk   266     541     18
+g02     pclk   450     530     18
+g03     pclk   569     528     18
+g10     pclk   93      747     18
+g11     pclk   272     710     18
+g12     pclk   453     709     18
+g13     pclk   625     722     18
+g20     pclk   95      884     18
+g21     pclk   269     882     18
+g22     pclk   467     884     18
+g23     pclk   626     882     18
+g30     pclk   99      1060    18
+g31     pclk   266     1060    18
+g32     pclk   445     1053    18
+g33     pclk   631     1060    18
+g40     pclk   94      1221    18
+g41     pclk   264     1235    18
+g42     pclk   469     1234    18
+g43     pclk   623     1234    18
+sram_c  pclk   151     355     18
+sram_u  pclk   568     352     18
+x00     pclk   152     109     18
+x01     pclk   291     208     18
+x02     pclk   368     36      18
+x03     pclk   377     389     18
+x04     pclk   555     181     18
+x05     pclk   570     18      18
 ======  =====  ======  ======  =====
 
 The top has 35 islands. Twenty on ``dsp_clk`` stand in a row along the
@@ -483,44 +484,47 @@ executor. Ten on ``cfg_clk`` (``cfg`` and ``cfg01`` to ``cfg09``) follow the
 configuration decoder and the command FIFO, whose registers spread over
 about 1,700 um of the spine. Five on ``ref_clk`` (``ref`` and ``ref01`` to
 ``ref04``) stand at the clock-stop and reset controller and its ports. The
-table below was written by ``scripts/spare_table.py`` from the routed top.
+table below was written by ``scripts/spare_table.py`` from the routed top
+of run release_1_2.
 
 ======  =======  ======  ======  =====
 Island  Clock    x (um)  y (um)  Cells
 ======  =======  ======  ======  =====
-cfg     cfg_clk  1909    1550    18
-cfg01   cfg_clk  620     1508    18
-cfg02   cfg_clk  765     1463    18
-cfg03   cfg_clk  944     1538    18
-cfg04   cfg_clk  1196    1540    18
-cfg05   cfg_clk  1424    1505    18
-cfg06   cfg_clk  1530    1402    18
-cfg07   cfg_clk  1648    1548    18
-cfg08   cfg_clk  2127    1547    18
-cfg09   cfg_clk  2350    1530    18
-dsp00   dsp_clk  13      1376    18
-dsp01   dsp_clk  110     1375    18
-dsp02   dsp_clk  271     1468    18
-dsp03   dsp_clk  440     1467    18
-dsp04   dsp_clk  612     1472    18
-dsp05   dsp_clk  771     1470    18
-dsp06   dsp_clk  933     1469    18
-dsp07   dsp_clk  1095    1469    18
-dsp08   dsp_clk  1259    1473    18
-dsp09   dsp_clk  1427    1470    18
-dsp10   dsp_clk  1586    1469    18
-dsp11   dsp_clk  1749    1470    18
-dsp12   dsp_clk  1913    1470    18
-dsp13   dsp_clk  2075    1468    18
-dsp14   dsp_clk  2239    1471    18
-dsp15   dsp_clk  2407    1470    18
-dsp16   dsp_clk  2564    1473    18
-dsp17   dsp_clk  2734    1469    18
-dsp18   dsp_clk  2824    1459    18
-dsp19   dsp_clk  3044    1375    18
-ref     ref_clk  2352    1553    18
-ref01   ref_clk  1766    1536    18
-ref02   ref_clk  2021    1558    18
+cfg     cfg_clk  1988    1547    18
+cfg01   cfg_clk  600     1528    18
+cfg02   cfg_clk  721     1454    18
+cfg03   cfg_clk  904     1531    18
+cfg04   cfg_clk  1118    1534    18
+cfg05   cfg_clk  1351    1518    18
+cfg06   cfg_clk  1528    1465    18
+cfg07   cfg_clk  1714    1544    18
+cfg08   cfg_clk  2239    1543    18
+cfg09   cfg_clk  2418    1527    18
+dsp00   dsp_clk  38      1378    18
+dsp01   dsp_clk  245     1470    18
+dsp02   dsp_clk  351     1468    18
+dsp03   dsp_clk  502     1466    18
+dsp04   dsp_clk  663     1470    18
+dsp05   dsp_clk  822     1469    18
+dsp06   dsp_clk  975     1470    18
+dsp07   dsp_clk  1129    1470    18
+dsp08   dsp_clk  1288    1466    18
+dsp09   dsp_clk  1451    1466    18
+dsp10   dsp_clk  1603    1465    18
+dsp11   dsp_clk  1759    1469    18
+dsp12   dsp_clk  1912    1471    18
+dsp13   dsp_clk  2071    1469    18
+dsp14   dsp_clk  2222    1466    18
+dsp15   dsp_clk  2379    1471    18
+dsp16   dsp_clk  2541    1469    18
+dsp17   dsp_clk  2693    1469    18
+dsp18   dsp_clk  2816    1477    18
+dsp19   dsp_clk  3001    1378    18
+ref     ref_clk  2200    1530    18
+ref01   ref_clk  1548    1547    18
+ref02   ref_clk  1785    1546    18
+ref03   ref_clk  2011    1558    18
+ref04   ref_clk  2456    1529    18
 ======  =======  ======  ======  =====
 
 11. Fill and density

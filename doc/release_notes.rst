@@ -6,7 +6,55 @@
 Listowel-BLW release notes
 ============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is a new implementation of both levels from the RTL, which now
+holds the RESET_SEEN change of release 1.1 with the same function, register
+map and host sequence. Both levels hold islands of spare cells for later
+metal-only changes: 28 in each partition and 35 in the top, each with two
+scan flops, eleven gates and four tie cells ("Listowel-BLW integration
+notes", section 10). Every logic cell lies within 200 um of a spare of each
+gate kind and of a spare flop of its own clock. The spare flops are clocked,
+reset and on the scan chains like the other flops.
+
+The partition grew by 37.80 um in height for the islands, to 726.24 x
+1,326.78 um, and the die to 3,064.80 x 1,568.70 um. The outlines and the
+LEF changed from release 1.1, and every signal pin keeps its edge and its
+place in the order along it (``make pin-order-check``). The top's scan
+chains hold 561, 562, 795 and 31 flops and a partition's 754, 754, 754 and
+751.
+
+The release figures come from run release_1_2: one ``make signoff`` from
+a clean checkout of commit 2d0137f, which built both levels from the RTL to
+GDS, ran the sign-off command on each and then the project's own checks.
+The results are listed below.
+
+=================================  ===============  ==========================================
+Requirement                        Limit            Result of release 1.2
+=================================  ===============  ==========================================
+setup slack, pair and top          0 ns or more     0.228 ns and 0.624 ns (slow)
+hold slack, pair and top           0 ns or more     0.082 ns and 0.054 ns (fast)
+flat setup and hold                0 ns or more     0.102 ns and 0.069 ns
+``dsp_clk`` insertion and skew     4.6 and 0.7 ns   3.10 ns and 0.39 ns (slow), 13,191 sinks
+partition utilization              53%              53.9%
+static IR drop, pair and top       1.5% and 1.0%    0.068% and 0.33%
+die area (goal)                    4,850,000 um2    4,807,752 um2 (3,064.80 x 1,568.70 um)
+partition area (goal)              965,000 um2      963,561 um2 (726.24 x 1,326.78 um)
+spare reach, gate and own flop     200 um           189.1 and 179.3 um (pair), 182.6 and
+                                                    169.4 um (top)
+spare islands                      (none)           28 per partition, 35 at the top
+top's logic cells (estimate)       about 9,000      6,798
+placed instances (estimate)        about 76,000     73,145
+power                              (none)           221.0 mW
+=================================  ===============  ==========================================
+
+At release 1.2 ``signoff/pending`` is empty. ``blw_pair`` and
+``blw_top`` passed the sign-off command's release bars (``signoff run
+--release``) on the build of run release_1_2, with every main figure within
+2% of the recorded one (section 3 of its record).
+
+2. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
@@ -34,7 +82,7 @@ command on the partition, the released top and the ECO'd top, and ran the
 project's own checks on the ECO'd top.
 
 The results that differ from release 1.0 are listed below. Every other
-figure of section 4 is the same in run release_1_1.
+figure of section 5 is the same in run release_1_1.
 
 =================================  ===============  ==========================================
 Requirement                        Limit            Result of release 1.1
@@ -56,7 +104,7 @@ case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -72,14 +120,14 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-3. Delivered
+4. Delivered
 ============
 
 The block is delivered as the repository at the release commit and the
-views that ``make handoff`` builds from its routed databases, the top's
-being the ECO'd top from release 1.1 on. The top's LEF and pin order are
-the same as in release 1.0, byte for byte (``make handoff-unchanged``). The files are
-listed below. "Listowel-BLW integration notes", section 3, describes each.
+views that ``make handoff`` builds from its routed databases. In release
+1.1 the top was the ECO'd top, whose LEF and pin order equalled release
+1.0's. In release 1.2 the LEF changed with the outline, and the signal
+pins keep release 1.1's order. The files are listed below. "Listowel-BLW integration notes", section 3, describes each.
 
 ======================================  ==================================================
 Item                                    Content
@@ -87,10 +135,12 @@ Item                                    Content
 RTL                                     SystemVerilog of both levels, ``rtl/``
 testbench and reference model           ``tb/`` and ``model/``
 constraints                             functional and scan shift mode of each level
-flow                                    synthesis, floorplan, power grid, scan, placement,
-                                        clock tree, routing, GDS and views of each level
-ECO of release 1.1                      ``eco/``: patches of the RTL, model and testbench,
-                                        the checksums of release 1.0 and the stage scripts
+flow                                    synthesis, floorplan, power grid, scan, spare
+                                        islands, placement, clock tree, routing, GDS and
+                                        views of each level
+ECO of release 1.1                      ``eco/`` at commit 30af965: patches of the RTL,
+                                        model and testbench, the checksums of release 1.0
+                                        and the stage scripts
 sign-off configuration                  ``signoff/`` with the locked limits of each level
 GDS                                     ``blw_top.gds``, the partitions merged
 LEF                                     ``blw_top.lef``
@@ -102,7 +152,7 @@ constraints for the chip                ``blw_top.func.sdc`` and ``blw_top.shift
 pin order                               ``blw_top_pins.csv``
 ======================================  ==================================================
 
-4. Results of release 1.0
+5. Results of release 1.0
 =========================
 
 The results of run release_1_0 are listed below against the
@@ -137,7 +187,7 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-5. Known limitations
+6. Known limitations
 ====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
@@ -148,19 +198,32 @@ estimates.
   drop was not computed.
 - The SRAMs are black boxes to DRC and LVS.
 - Seven mutants survive the function checks within their bars. None can
-  show at the ports ("Listowel-BLW design review", section 4).
+  show at the ports ("Listowel-BLW design review", section 4, and run
+  function_release_1_2).
 - The top's ``dsp_clk`` trunk takes about 0.05 ns more than its share of
   the insertion budget, within the budget's margin (plan, section 6.2).
 - Release 1.1: two cases of RESET_SEEN cannot be sent at the ports and are
   not tested (a clear in the first cycle after ``rst_n``, and a read or
   clear in the first cycle after a soft reset), and the lost reset of the
   new register survives as a mutant, because no port shows it (run
-  eco_function).
+  eco_function). It was not drawn in release 1.2's runs.
+- Release 1.2: the partition has 28 islands and the top 35, against about
+  22 and 17 in the plan, because the reach is held for every logic cell
+  and the top's ``cfg_clk`` and ``ref_clk`` logic spreads along the spine
+  (run spare_islands). The reach is measured between cell centres, not
+  along routes around the SRAMs.
+- Release 1.2: in scan mode with ``scan_en`` low, the clock-loss watchdog
+  sees ``scan_clk`` on both the ``dsp_clk`` and ``ref_clk`` roots and flags
+  a clock loss for a few edges in every 16, so the command FIFO refuses
+  packets then. Capture patterns must not rely on configuration packets
+  (run function_release_1_2).
 
-6. Open items
+7. Open items
 =============
 
-Nothing is pending at release 1.0: ``signoff/pending`` is empty.
-Both levels passed the sign-off command's release bars (``signoff run
+Nothing is pending at release 1.2, nor was at release 1.0:
+``signoff/pending`` is empty. At release 1.1 it held the model check's
+gain case, which is corrected in release 1.2 (run model_check_gain).
+At release 1.0 both levels passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_0, with every main figure
 within 2% of the recorded one (run release_1_0, section 4).

@@ -35,3 +35,7 @@ model_check_gain,blw_top,model check,not run,not run,not run,not run,not run,not
 function_release_1_2,blw_top,function checks,not run,not run,not run,not run,not run,not run,not run,f207d17
 function_release_1_2,blw_pair,function checks,not run,not run,not run,not run,not run,not run,not run,f207d17
 function_release_1_2,blw_top,faults check,not run,not run,not run,not run,not run,not run,not run,f207d17
+spare_islands,blw_pair,own spare check,not run,not run,not run,not run,not run,not recorded,not recorded,f37a419
+spare_islands,blw_top,own spare check,not run,not run,not run,not run,not run,not recorded,not recorded,f37a419
+release_1_2,blw_pair,sign-off,0.228,0.000,0.082,0,0,320840,53.9,2d0137f
+release_1_2,blw_top,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,2d0137f

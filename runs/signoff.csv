@@ -17,32 +17,16 @@ blw_pair,wire_length_um,587593
 blw_top,bench_loop_latency_cycles,5
 blw_top,bench_symbols_per_cycle,1
 blw_top,bench_wake_latency_cycles,12
-blw_top,cell_area_um2,237877
+blw_top,cell_area_um2,237957
 blw_top,core_area_um2,4.80775e+06
 blw_top,die_area_um2,4.80775e+06
 blw_top,excepted_endpoints,4188
 blw_top,exceptions,20
-blw_top,hold_slack_ns,0.052622
+blw_top,hold_slack_ns,0.054093
 blw_top,max_delays_ns,8
 blw_top,period_ns,8
-blw_top,power_mw,221.002
-blw_top,setup_slack_ns,0.163412
+blw_top,power_mw,220.984
+blw_top,setup_slack_ns,0.62382
 blw_top,synth_cells,7496
 blw_top,timed_endpoints,13559
-blw_top,wire_length_um,1.73938e+06
-blw_top_eco,bench_loop_latency_cycles,5
-blw_top_eco,bench_symbols_per_cycle,1
-blw_top_eco,bench_wake_latency_cycles,12
-blw_top_eco,cell_area_um2,226336
-blw_top_eco,core_area_um2,4.6919e+06
-blw_top_eco,die_area_um2,4.6919e+06
-blw_top_eco,excepted_endpoints,4048
-blw_top_eco,exceptions,20
-blw_top_eco,hold_slack_ns,0.059182
-blw_top_eco,max_delays_ns,8
-blw_top_eco,period_ns,8
-blw_top_eco,power_mw,212.229
-blw_top_eco,setup_slack_ns,0.094975
-blw_top_eco,synth_cells,7496
-blw_top_eco,timed_endpoints,13279
-blw_top_eco,wire_length_um,1.73964e+06
+blw_top,wire_length_um,1.73848e+06
