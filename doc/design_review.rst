@@ -407,7 +407,7 @@ Row   Failing case                              Severity  Fix or reason for none
 G1    A taller outline might miss the area      none      No change. The goals are 965,000 um2      die_area_um2 goals of both
       goals, if these were the estimates of               for the partition and 4,850,000 um2 for   sign-off runs, run
       the first floorplan (941,700 and                    the die. The partition is 726.24 x        release_1_2
-      4,697,100 um2).                                     1,326.78 um (963,564 um2) and the die
+      4,697,100 um2).                                     1,326.78 um (963,561 um2) and the die
                                                           3,064.80 x 1,568.70 um (4,807,752 um2).
 
 G2    A 4 x 4 grid over the northern logic      high      The grid covers the extent of the         own spare check on the placed

@@ -12,10 +12,11 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of 3,064.80 x 1,530.90 um (run release_1_0), which contains the four pair
-partitions of 726.24 x 1,288.98 um and their eight SRAMs. Release 1.1 adds
-STATUS bit 4 (RESET_SEEN) by an ECO on the routed top of release 1.0, and
-its pins, pin order, outline and partitions are those of release 1.0. Its ports and
+of 3,064.80 x 1,568.70 um (run release_1_2), which contains the four pair
+partitions of 726.24 x 1,326.78 um and their eight SRAMs. Release 1.1 added
+STATUS bit 4 (RESET_SEEN) by an ECO on the routed top of release 1.0.
+Release 1.2 implements both levels again from the RTL with that change and
+with islands of spare cells (section 10). Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
 
@@ -189,20 +190,20 @@ with loads but no parasitics, a negative slack, or a model arc more than
 gives it the fast model as the slow one, and passes only if the check fails
 on its arcs.
 
-The worst slack of the views of release 1.1 is listed below in ns, beside
-the ECO'd top's sign-off (run release_1_1, section 3). The models agree
-with flat timing within 7.3 ps at slow, 2.5 ps at typical and 2.0 ps at
-fast, over 586 arcs a corner.
+The worst slack of the views of release 1.2 is listed below in ns, beside
+the top's sign-off (run release_1_2). The models agree with flat timing
+within 7.1 ps at slow, 2.3 ps at typical and 1.7 ps at fast, over 586 arcs
+a corner.
 
 ======  =======  ============  ============  ============  ============
 Mode    Corner   Setup, views  Setup, top    Hold, views   Hold, top
 ======  =======  ============  ============  ============  ============
-func    slow     0.164         0.095         0.317         0.338
-func    typical  1.926         1.906         0.167         0.171
-func    fast     2.409         2.399         0.084         0.088
-shift   slow     2.524         2.536         0.175         0.182
-shift   typical  4.688         4.683         0.117         0.109
-shift   fast     5.869         5.853         0.051         0.059
+func    slow     0.102         0.624         0.271         0.255
+func    typical  1.854         1.856         0.159         0.147
+func    fast     2.399         2.400         0.079         0.078
+shift   slow     2.261         2.268         0.207         0.180
+shift   typical  4.520         4.508         0.119         0.099
+shift   fast     5.749         5.724         0.067         0.054
 ======  =======  ============  ============  ============  ============
 
 3.6 Differences from sign-off
@@ -224,18 +225,21 @@ partition's own run                shown beside for reference only, since
                                    budgets, which flat timing does not have
 =================================  ==========================================
 
-In run release_1_1 two figures differ from the top's sign-off by more
-than 20 ps. Functional setup at slow reads 0.164 ns in the check against
-0.095 ns at sign-off, on the path from the executor's command address to
-the response word, whose long spine wires (loads of 110 to 220 fF) the two
-extractions price differently. Functional hold at slow differs by 21 ps
-for the same reason. Hold at fast, the corner that binds hold, agrees
-within 8 ps in both modes. Release 1.0 (run release_1_0) showed the same
-causes, with 0.177 ns against 0.107 ns.
+In run release_1_2 three figures differ from the top's sign-off by more
+than 20 ps. Functional setup at slow reads 0.102 ns in the check against
+0.624 ns at the top's sign-off, because its worst path lies inside pair a
+(the restorer's ``error_sum[9]`` to ``gain_product[34]``), which the top's
+sign-off times through the partition's views. The partition's own sign-off
+reads 0.228 ns, and the rest is the router's extraction of the partition
+against sign-off's. Hold in shift at slow (27 ps) and setup in shift at
+fast (25 ps) differ for the same reason. Hold at fast, the corner that
+binds hold, agrees within 13 ps in both modes. Releases 1.0 and 1.1 showed
+the same causes (0.177 ns against 0.107 ns, and 0.164 ns against
+0.095 ns).
 
 The views are final once every level has passed its whole sign-off run on
 the layouts that they are built from and the hand-off check passes on them,
-as in run release_1_1.
+as in run release_1_2.
 
 4. Clocks and resets
 ====================
@@ -255,12 +259,12 @@ The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
 SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
-the insertion is 3.11 ns at slow and 1.24 ns at fast, with a skew of
-0.43 ns and 0.12 ns (run release_1_1, the project's clock check on the
-hand-off netlists of the ECO'd top with each corner's parasitics of both
-levels, as in release 1.0). The
-``dsp_clk`` port registers have a mean arrival of 3.18 ns at slow, 1.96 ns
-at typical and 1.29 ns at fast (run release_1_0, the top's sign-off). The
+the insertion is 3.10 ns at slow and 1.25 ns at fast, with a skew of
+0.39 ns and 0.11 ns over 13,191 sinks, the spare flops included (run
+release_1_2, the project's clock check on the hand-off netlists with each
+corner's parasitics of both levels). The ``dsp_clk`` port registers have a
+mean arrival of 3.10 ns at slow, 1.92 ns at typical and 1.27 ns at fast
+(run release_1_2, the top's sign-off). The
 port budgets count from the mean clock arrival at the port registers.
 
 ``rst_n`` and ``cfg_rst_n`` may assert at any time. Both are synchronized
@@ -390,14 +394,14 @@ below.
 =====================  ==================  ====================
 Figure                 Value               Run
 =====================  ==================  ====================
-partition drop         0.055% (0.66 mV)    release_1_1
-top drop               0.31% (3.76 mV)     release_1_1
-partition power        48.8 mW             release_1_1
-block power            212.2 mW            release_1_1
+partition drop         0.068% (0.81 mV)    release_1_2
+top drop               0.33% (4.00 mV)     release_1_2
+partition power        50.8 mW             release_1_2
+block power            221.0 mW            release_1_2
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
-count each partition at 48.78 mW, the power of its own run.
+count each partition at 50.79 mW, the power of its own run.
 
 10. Spare cells
 ===============
