@@ -97,7 +97,26 @@ the other, on the same build. Both passed, the record check included:
 
 ``signoff/pending`` was empty.
 
-4. Not run
+4. Earlier attempts
+===================
+
+Two earlier clean-clone runs did not make the release. The run of commit
+9bc4e94 passed the partition's sign-off, and its top failed setup by
+0.011 ns at slow (``u_cmd_exec.command_pair[0]`` to
+``u_cmd_exec.result[22]``). It was stopped once the pin order was found
+changed from release 1.1, which commit f37a419 then held. The run of
+commit a4cdedd passed both sign-offs (31 checks at the top, faults 15 of
+15), and its own checks stopped at the four-state check of the hand-off
+netlists, which make had not yet written:
+
+::
+
+    build/handoff/blw_top.v:0: error: cannot read this file
+    xprop: FAIL on build/handoff/blw_top.v build/handoff/blw_pair.v
+
+Commit 2d0137f builds the hand-off views first in the own checks.
+
+5. Not run
 ==========
 
 The density rules and fill are left to the chip, as in release 1.0.
