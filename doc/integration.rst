@@ -72,10 +72,9 @@ the north edge. The pin order of each edge is delivered with the views
 =================
 
 ``make handoff`` builds the views into ``build/handoff/``, each from the
-routed database of its level that the sign-off runs read (the ECO'd top's
-and the partition's ``route.odb``) or from the GDS of the ECO'd top's
-sign-off. None of
-them is committed. The files are listed below.
+routed database of its level that the sign-off runs read (each level's
+``route.odb``) or from the GDS of the top's sign-off. None of them is
+committed. The files are listed below.
 
 =========================  ===================================================
 File                       Contents
@@ -177,7 +176,7 @@ outline.
 netlists, the parasitics of every corner and the constraints of both modes,
 as six scenes. It reports the worst setup and hold of each mode and corner
 beside the figures of the top's and the partition's sign-off runs, which it
-reads from ``build/signoff/blw_top_eco/report.json`` and
+reads from ``build/signoff/blw_top/report.json`` and
 ``build/signoff/blw_pair/report.json`` (``HANDOFF_SIGNOFF`` names others),
 and it fails where a top figure is missing.
 It then sets each corner's model against flat timing of the same ports,
