@@ -74,3 +74,107 @@ $(ECO)/release.ok: $(RELEASE_FILES) $(RELEASE_SUMS) scripts/release_checksums.sh
 	@mkdir -p $(@D)
 	@FLOW_VERSIONS="$(FLOW_VERSIONS)" scripts/release_checksums.sh check $(RELEASE_SUMS) $(FLOW)
 	@touch $@
+
+# --------------------------------------------------------------------------
+# ECO stages on the routed top
+# --------------------------------------------------------------------------
+# The edit reconnects two spare gates on the routed top and removes the
+# wiring of every net whose pins change. The route lays those nets again
+# in a scratch session from the edited DEF, with every other net held as
+# special wiring, and their wiring is spliced into the edited DEF. The
+# database of the result is read from that DEF. The edit starts only from
+# a rebuilt top that equals the release.
+ECO_THREADS ?= 8
+ECO_SETTINGS := eco/settings.tcl
+
+$(ECO)/%: export FLOW_LEVEL          = top
+$(ECO)/%: export FLOW_DESIGN         = blw_top
+$(ECO)/%: export FLOW_SDC            = $(TOP_SDC)
+$(ECO)/%: export FLOW_BLOCK_LEF      = $(TOP_PAIR_LEF)
+$(ECO)/%: export FLOW_BLOCK_LIB_slow = $(TOP_PAIR_VIEWS)/blw_pair_slow.lib
+$(ECO)/%: export FLOW_BLOCK_LIB_fast = $(TOP_PAIR_VIEWS)/blw_pair_fast.lib
+$(ECO)/%: export FLOW_THREADS        = $(ECO_THREADS)
+$(ECO)/%: export ECO_CHANGED         = $(ECO)/edit/changed_nets.txt
+
+# $(1) is the stage's script and $(2) what it reads
+define eco_stage
+@echo "stage $(@D)"
+@mkdir -p $(@D)
+@FLOW_IN=$(2) FLOW_OUT=$(@D) FLOW_CORNERS=slow \
+    $(PNR_RUN) $(1) > $(@D)/log.txt 2>&1 || { grep "^eco:" $(@D)/log.txt; tail -20 $(@D)/log.txt; exit 1; }
+@grep -h "^eco:" $(@D)/log.txt || true
+endef
+
+.PHONY: eco-route
+
+eco-route: $(ECO)/route/route.odb
+
+$(ECO)/edit/inputs: $(ECO)/release.ok $(TOP)/route/route.odb eco/edit.tcl $(ECO_SETTINGS) \
+        flow/spare_island.tcl flow/setup.tcl FORCE
+	$(stamp)
+$(ECO)/edit/edit.def $(ECO)/edit/changed_nets.txt $(ECO)/edit/used_spares.txt: $(ECO)/edit/edit.odb ;
+$(ECO)/edit/edit.odb: $(ECO)/edit/inputs
+	$(call eco_stage,eco/edit.tcl,$(TOP)/route/route.odb)
+
+$(ECO)/scratch/inputs: $(ECO)/edit/edit.def $(ECO)/edit/changed_nets.txt eco/route.tcl $(ECO_SETTINGS) FORCE
+	$(stamp)
+$(ECO)/scratch/scratch.def: $(ECO)/scratch/inputs
+	$(call eco_stage,eco/route.tcl,$(ECO)/edit/edit.def)
+
+$(ECO)/route/route.def: $(ECO)/scratch/scratch.def $(ECO)/edit/edit.def eco/splice.py
+	@mkdir -p $(@D)
+	@python3 eco/splice.py $(ECO)/edit/edit.def $< $(ECO)/edit/changed_nets.txt $@
+
+$(ECO)/route/route.odb: $(ECO)/route/route.def eco/database.tcl
+	$(call eco_stage,eco/database.tcl,$<)
+
+# --------------------------------------------------------------------------
+# Patched RTL synthesized
+# --------------------------------------------------------------------------
+# The same script as the release, on the patched copy. Sign-off proves the
+# ECO'd netlist equal to this one.
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+$(ECO)/synth/inputs: $(ECO_SRC)/applied $(SYNTH_SCRIPT) $(TOP_SDC) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE $(ECO_SRC)/applied,$^) $(ECO_RTL) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+$(ECO)/synth/blw_top.v: $(ECO)/synth/inputs
+	@echo "stage $(@D)"
+	@rm -rf $(@D)/stages
+	@$(SYNTH) $(SYNTH_SCRIPT) blw_top $(@D) $(TOP_SDC) blw_pair $(THREADS) $(ECO_RTL) \
+	    > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+	@grep -E "^(logic|registers)" $(@D)/counts.rpt
+
+# --------------------------------------------------------------------------
+# Views, timing, GDS and picture of the ECO'd top
+# --------------------------------------------------------------------------
+.PHONY: eco eco-gds picture-eco
+
+eco: $(ECO)/synth/blw_top.v $(ECO)/route/route.odb $(ECO)/views/blw_top.v $(ECO)/route/timing.rpt \
+     $(ECO)/gds/blw_top.gds
+
+$(ECO)/views/inputs: $(ECO)/route/route.odb flow/top/views.tcl $(TOP_BACKEND) FORCE
+	$(stamp)
+$(ECO)/views/blw_top.spef $(ECO)/views/blw_top.lef: $(ECO)/views/blw_top.v ;
+$(ECO)/views/blw_top.v: $(ECO)/views/inputs
+	@echo "stage $(@D)"
+	@for corner in slow typ fast; do \
+	    FLOW_IN=$(ECO)/route/route.odb FLOW_OUT=$(@D) FLOW_CORNERS=$$corner FLOW_SDC=$(TOP_SDC) \
+	    $(PNR_RUN) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; done
+
+$(ECO)/route/timing.rpt: $(ECO)/views/blw_top.spef flow/top/timing.tcl
+	$(call top_report,$(ECO)/route/route.odb,$(ECO)/views/blw_top.spef)
+
+eco-gds: $(ECO)/gds/blw_top.gds
+
+$(ECO)/gds/inputs: $(ECO)/route/route.def flow/top/gds.py $(TOP_PAIR_LEF) $(TOP_PAIR_VIEWS)/blw_pair.gds FORCE
+	$(stamp)
+$(ECO)/gds/blw_top.gds: $(ECO)/gds/inputs
+	@echo "stage $(@D)"
+	@$(KLAYOUT) -zz -r flow/top/gds.py -rd routed=$(ECO)/route/route.def -rd gds=$@ \
+	    -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd map=$(TOP_PLATFORM)/sg13g2.map \
+	    -rd blocks=blw_pair -rd block_layouts=$(TOP_PAIR_VIEWS)/blw_pair.gds \
+	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
