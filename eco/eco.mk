@@ -178,3 +178,43 @@ $(ECO)/gds/blw_top.gds: $(ECO)/gds/inputs
 	    -rd blocks=blw_pair -rd block_layouts=$(TOP_PAIR_VIEWS)/blw_pair.gds \
 	    > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
+
+# --------------------------------------------------------------------------
+# Mask list of the respin
+# --------------------------------------------------------------------------
+# Release 1.2's and the ECO'd GDS of the top, and the partition's GDS of
+# each, compared layer by layer. Only Metal1 to Metal3 and Via1 to Via2
+# of the top may differ.
+MASK_WORK    := $(ECO)/masks
+MASK_LYP      = $(TOP_KIT_LIBS)/../libs.tech/klayout/tech/sg13g2.lyp
+MASK_ALLOWED := Metal1 Via1 Metal2 Via2 Metal3
+
+.PHONY: mask-list mask-list-fails
+
+# $(1) and $(2) are the old and new top, $(3) and $(4) the old and new
+# partition, $(5) the report
+mask_check = $(KLAYOUT) -zz -r scripts/mask_list.py -rd old_top=$(1) -rd new_top=$(2) -rd old_block=$(3) \
+    -rd new_block=$(4) -rd block=blw_pair -rd lyp=$(MASK_LYP) -rd allowed="$(MASK_ALLOWED)" -rd report=$(5)
+
+mask-list: $(TOP)/gds/blw_top.gds $(ECO)/gds/blw_top.gds $(PAIR)/views/blw_pair.gds
+	@mkdir -p $(MASK_WORK)
+	@$(call mask_check,$(TOP)/gds/blw_top.gds,$(ECO)/gds/blw_top.gds,$(PAIR)/views/blw_pair.gds,$(TOP_PAIR_VIEWS)/blw_pair.gds,$(MASK_WORK)/mask_list.rpt)
+
+# The check must fail on a box added to Metal4 of the top, to Activ of the
+# top and to Metal2 of the partition.
+MASK_BAD := $(MASK_WORK)/bad
+
+define mask_fault
+@mkdir -p $(MASK_BAD)
+@$(KLAYOUT) -zz -r tests/cases/mask_spoil.py -rd gds=$(2) -rd out=$(MASK_BAD)/$(1).gds -rd cell=$(3) \
+    -rd layer=$(4) > $(MASK_BAD)/$(1).log 2>&1 || { tail -5 $(MASK_BAD)/$(1).log; exit 1; }
+@if $(call mask_check,$(TOP)/gds/blw_top.gds,$(if $(5),$(ECO)/gds/blw_top.gds,$(MASK_BAD)/$(1).gds),$(PAIR)/views/blw_pair.gds,$(if $(5),$(MASK_BAD)/$(1).gds,$(TOP_PAIR_VIEWS)/blw_pair.gds),$(MASK_BAD)/$(1).rpt) > $(MASK_BAD)/$(1)_check.log 2>&1; then \
+    echo "mask-list-fails: the check passed $(1)"; exit 1; fi
+@grep "FAIL" $(MASK_BAD)/$(1)_check.log | head -2
+@echo "mask-list-fails: the check failed on $(1), as it must"
+endef
+
+mask-list-fails: $(TOP)/gds/blw_top.gds $(ECO)/gds/blw_top.gds $(PAIR)/views/blw_pair.gds
+	$(call mask_fault,top_metal4,$(ECO)/gds/blw_top.gds,blw_top,50/0,)
+	$(call mask_fault,top_activ,$(ECO)/gds/blw_top.gds,blw_top,1/0,)
+	$(call mask_fault,pair_metal2,$(TOP_PAIR_VIEWS)/blw_pair.gds,blw_pair,10/0,block)

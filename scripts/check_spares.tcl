@@ -91,6 +91,31 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} { lappend unplaced $name }
 }
 check [expr {![llength $unparsed]}] "every spare_* name parses as an island and kind of this level [first $unparsed]"
+
+# Spares that an ECO has used, listed in FLOW_USED with their kind. They
+# count as logic from here on, and their island as short of them.
+set used       [dict create]
+set used_count [dict create]
+set unlisted   {}
+if {[info exists ::env(FLOW_USED)] && $::env(FLOW_USED) ne ""} {
+    set record [open $::env(FLOW_USED)]
+    while {[gets $record line] >= 0} {
+        if {[string trim $line] eq ""} continue
+        set inst [$block findInst [lindex $line 0]]
+        if {$inst eq "NULL" || ![dict exists $spare_of $inst]} {
+            lappend unlisted [lindex $line 0]
+            continue
+        }
+        lassign [dict get $spare_of $inst] island kind
+        dict set used $inst [list $island $kind]
+        dict incr used_count "$island $kind"
+        dict set spares $island $kind [lsearch -all -inline -not -exact [dict get $spares $island $kind] $inst]
+        dict unset spare_of $inst
+        puts "used  [$inst getName] ($kind) of island $island"
+    }
+    close $record
+    check [expr {![llength $unlisted]}] "every used cell in [file tail $::env(FLOW_USED)] is a spare of this level [first $unlisted]"
+}
 check [expr {![llength $wrong_master]}] "every spare's master is of its kind [first $wrong_master]"
 check [expr {![llength $unplaced]}] "every spare is placed [first $unplaced]"
 
@@ -140,8 +165,9 @@ foreach island $expected {
     set lacking {}
     foreach kind $kinds {
         set count [expr {[dict exists $spares $island $kind] ? [llength [dict get $spares $island $kind]] : 0}]
+        set taken [expr {[dict exists $used_count "$island $kind"] ? [dict get $used_count "$island $kind"] : 0}]
         lappend row [format %5d $count]
-        if {$count < [dict get $island_cells $kind]} { lappend lacking $kind }
+        if {$count + $taken < [dict get $island_cells $kind] || $count < 1} { lappend lacking $kind }
     }
     if {![dict exists $spares $island]} {
         set status missing
@@ -158,7 +184,7 @@ set spare_count [dict size $spare_of]
 puts [format "%-8s %d spare cells in %d islands" all $spare_count [llength $found]]
 puts ""
 check [expr {![llength $missing]}] "every island present, [llength $expected] expected [first $missing]"
-check [expr {![llength $short]}] "every island holds its cells [first $short]"
+check [expr {![llength $short]}] "every island holds its cells, less those used and at least one of each kind [first $short]"
 
 if {$level eq "top"} {
     set centres {}
@@ -237,6 +263,20 @@ dict for {inst where} $spare_of {
 }
 check [expr {![llength $loose_input]}] "every input of $gate_count spare gates on a spare tie [first $loose_input]"
 check [expr {![llength $used_output]}] "every output of the spare gates open [first $used_output]"
+
+# A used spare has left its ties and drives logic
+set idle {}
+dict for {inst where} $used {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [tied $iterm])} { lappend idle $pin }
+        if {[$iterm isOutputSignal] && [open_output $iterm]} { lappend idle $pin }
+    }
+}
+if {[dict size $used]} {
+    check [expr {![llength $idle]}] "every input of [dict size $used] used spares off the ties and every output driving logic [first $idle]"
+}
 
 # --------------------------------------------------------------------------
 # Clocks and registers

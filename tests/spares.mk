@@ -6,6 +6,10 @@ SPARE_CHECKS := $(CHECK_BUILD)/spares
 SPARE_BAD    := $(SPARE_CHECKS)/bad
 SPARE_VIEWS  ?= $(PAIR)/views
 
+# Release 1.3 checks the ECO'd top, with the spares that the ECO used
+SPARE_TOP_DB   ?= $(ECO)/route/route.odb
+SPARE_TOP_USED ?= $(ECO)/edit/used_spares.txt
+
 .PHONY: spare-check spare-check-pair spare-check-fails
 
 # $(1) is the checkpoint, $(2) the level and $(3) the log's name. The top
@@ -14,18 +18,20 @@ SPARE_VIEWS  ?= $(PAIR)/views
 define spare_check
 @mkdir -p $(SPARE_CHECKS)
 @$(if $(filter top,$(2)),FLOW_BLOCK_LIB_slow=$(SPARE_VIEWS)/blw_pair_slow.lib) \
-    FLOW_IN=$(1) FLOW_LEVEL=$(2) FLOW_DESIGN=blw_$(2) FLOW_SDC=constraints/blw_$(2).func.sdc \
+    FLOW_IN=$(1) FLOW_LEVEL=$(2) FLOW_DESIGN=blw_$(2) FLOW_SDC=constraints/blw_$(2).func.sdc FLOW_USED=$(4) \
     $(PNR_RUN) scripts/check_spares.tcl > $(SPARE_CHECKS)/$(3).txt 2>&1; status=$$?; \
+    grep "^used" $(SPARE_CHECKS)/$(3).txt; \
     sed -n '/^target/,/^$$/p' $(SPARE_CHECKS)/$(3).txt; \
     grep -E "^FAIL|^Error|ERROR" $(SPARE_CHECKS)/$(3).txt; \
     test $$status -eq 0 && grep "^spares: PASS" $(SPARE_CHECKS)/$(3).txt \
     || { tail -1 $(SPARE_CHECKS)/$(3).txt | grep "^spares: FAIL" || echo "spares: FAIL $(2), no verdict"; exit 1; }
 endef
 
-spare-check: $(PAIR)/route/route.odb $(TOP)/route/route.odb
+spare-check: $(PAIR)/route/route.odb $(SPARE_TOP_DB) $(SPARE_TOP_USED)
 	@status=0; \
 	$(MAKE) -s spare-check-one SPARE_DB=$(PAIR)/route/route.odb SPARE_LEVEL=pair SPARE_LOG=pair_route || status=1; \
-	$(MAKE) -s spare-check-one SPARE_DB=$(TOP)/route/route.odb SPARE_LEVEL=top SPARE_LOG=top_route || status=1; \
+	$(MAKE) -s spare-check-one SPARE_DB=$(SPARE_TOP_DB) SPARE_LEVEL=top SPARE_LOG=top_route \
+	    SPARE_USED=$(SPARE_TOP_USED) || status=1; \
 	exit $$status
 
 spare-check-pair: $(PAIR)/place/place.odb
@@ -33,7 +39,7 @@ spare-check-pair: $(PAIR)/place/place.odb
 
 .PHONY: spare-check-one
 spare-check-one:
-	$(call spare_check,$(SPARE_DB),$(SPARE_LEVEL),$(SPARE_LOG))
+	$(call spare_check,$(SPARE_DB),$(SPARE_LEVEL),$(SPARE_LOG),$(SPARE_USED))
 
 # --------------------------------------------------------------------------
 # The check on spoiled partitions
