@@ -218,3 +218,50 @@ mask-list-fails: $(TOP)/gds/blw_top.gds $(ECO)/gds/blw_top.gds $(PAIR)/views/blw
 	$(call mask_fault,top_metal4,$(ECO)/gds/blw_top.gds,blw_top,50/0,)
 	$(call mask_fault,top_activ,$(ECO)/gds/blw_top.gds,blw_top,1/0,)
 	$(call mask_fault,pair_metal2,$(TOP_PAIR_VIEWS)/blw_pair.gds,blw_pair,10/0,block)
+
+# --------------------------------------------------------------------------
+# Own checks of the ECO'd top
+# --------------------------------------------------------------------------
+# The four-state reset check on the patched RTL and on the hand-off
+# netlists, which come from the ECO'd top, and the scan shift through
+# every chain of the routed ECO'd top with the routed partition. Flat
+# timing, insertion and skew read the hand-off netlists and parasitics.
+ECO_CHECKS := $(ECO)/checks
+ECO_SCAN   := $(ECO_CHECKS)/scan
+
+.PHONY: eco-xprop eco-scan-sim picture-eco
+
+eco-xprop: $(ECO_SRC)/applied $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v
+	@$(MAKE) -s xprop CHECK_RTL="$(ECO_RTL)" XPROP_DIR=$(ECO_CHECKS)/xprop/rtl
+	@$(MAKE) -s xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v" XPROP_DIR=$(ECO_CHECKS)/xprop/netlist
+
+$(ECO_SCAN)/blw_top.v: $(ECO)/route/route.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_top.log 2>&1 \
+	    || { tail -20 $(@D)/blw_top.log; exit 1; }
+
+$(ECO_SCAN)/blw_pair.v: $(PAIR)/route/route.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_pair.log 2>&1 \
+	    || { tail -20 $(@D)/blw_pair.log; exit 1; }
+
+eco-scan-sim: $(ECO_SCAN)/blw_top.v $(ECO_SCAN)/blw_pair.v $(SCAN_MODELS)
+	@rm -f $(ECO_SCAN)/top/*.log
+	@if $(call scan_check,top,$(ECO_SCAN)/blw_top.v $(ECO_SCAN)/blw_pair.v,$(ECO_SCAN)/top); then \
+	    cat $(ECO_SCAN)/top/chains.log; \
+	    grep "^scan: PASS" $(ECO_SCAN)/top/four_state.log | sed 's/^scan:/scan: four states,/'; \
+	    grep "^scan: PASS" $(ECO_SCAN)/top/two_state.log | sed 's/^scan:/scan: two states,/'; \
+	else \
+	    $(call scan_failure,$(ECO_SCAN)/top); echo "scan: FAIL on the ECO'd top"; exit 1; \
+	fi
+
+# The committed pictures of the ECO'd top: the die, and the window of the
+# nets routed again
+picture-eco: doc/images/blw_top_eco_routed.png
+
+doc/images/blw_top_eco_routed.png doc/images/blw_top_eco_window.png &: $(ECO)/route/route.def \
+        $(ECO)/edit/changed_nets.txt $(ECO)/edit/used_spares.txt $(TOP_PAIR_LEF) eco/picture.py
+	@mkdir -p $(@D)
+	@$(PICTURE_RUN) eco/picture.py -rd routed=$(ECO)/route/route.def -rd lefs="$(TOP_LEFS)" \
+	    -rd changed=$(ECO)/edit/changed_nets.txt -rd used=$(ECO)/edit/used_spares.txt \
+	    -rd png=doc/images/blw_top_eco_routed.png -rd zoom=doc/images/blw_top_eco_window.png

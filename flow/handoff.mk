@@ -4,8 +4,11 @@
 
 HANDOFF_WORK    := $(FLOW)/handoff
 
-HANDOFF_TOP_ODB ?= $(TOP)/route/route.odb
-HANDOFF_TOP_GDS ?= $(TOP)/gds/blw_top.gds
+# Release 1.3 hands off the ECO'd top. Release 1.2's top can be handed off
+# with HANDOFF_TOP_ODB=build/flow/top/route/route.odb, its GDS and its
+# sign-off report.
+HANDOFF_TOP_ODB ?= $(ECO)/route/route.odb
+HANDOFF_TOP_GDS ?= $(ECO)/gds/blw_top.gds
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TCLSH   ?= tclsh
@@ -92,7 +95,7 @@ $(HANDOFF)/blw_top_%.lib: $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF)/
 # runs named here, and the model of each corner is set against flat
 # timing of the same ports.
 HANDOFF_CHECK   := $(HANDOFF_WORK)/check
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top/report.json $(SIGNOFF_OUT)/blw_pair/report.json
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top_eco/report.json $(SIGNOFF_OUT)/blw_pair/report.json
 
 # $(1) is the script, $(2) the log's name and $(3) the script's inputs.
 define handoff_check_step
@@ -127,6 +130,25 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 	@grep -c "^FAIL slow: " $(HANDOFF_CHECK)/bad/compare.log \
 	    | sed 's/^/handoff check failed, as it must, on a fast model given as the slow one: arcs over 20 ps: /'
 
+
+# --------------------------------------------------------------------------
+# Abstract and pin order against release 1.2
+# --------------------------------------------------------------------------
+# The ECO must leave the top's LEF and pin order as release 1.2 had them.
+# Both are written from release 1.2's routed top and compared byte for
+# byte.
+HANDOFF_RELEASE := $(HANDOFF_WORK)/release_1_2
+
+.PHONY: handoff-unchanged
+handoff-unchanged: $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv $(TOP)/route/route.odb flow/handoff/top.tcl
+	@mkdir -p $(HANDOFF_RELEASE)
+	@FLOW_IN=$(TOP)/route/route.odb HANDOFF_OUT=$(HANDOFF_RELEASE) FLOW_THREADS=$(HANDOFF_THREADS) \
+	    $(PNR_RUN) flow/handoff/top.tcl > $(HANDOFF_RELEASE)/top.log 2>&1 \
+	    || { tail -20 $(HANDOFF_RELEASE)/top.log; exit 1; }
+	@status=0; for file in blw_top.lef blw_top_pins.csv; do \
+	    if cmp -s $(HANDOFF_RELEASE)/$$file $(HANDOFF)/$$file; then \
+	        echo "PASS handoff: $$file equals release 1.2's"; \
+	    else echo "FAIL handoff: $$file differs from release 1.2's"; status=1; fi; done; exit $$status
 
 # --------------------------------------------------------------------------
 # Pin order against release 1.1

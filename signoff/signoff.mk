@@ -4,8 +4,8 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff-function-pair signoff-function-top \
-        signoff-early-pair signoff-early-top signoff-pair signoff-top \
+.PHONY: signoff-function-pair signoff-function-top signoff-function-eco \
+        signoff-early-pair signoff-early-top signoff-pair signoff-top signoff-eco \
         own-checks signoff ci
 
 # --------------------------------------------------------------------------
@@ -20,6 +20,11 @@ signoff-function-pair:
 
 signoff-function-top:
 	$(SIGNOFF) run signoff/blw_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
+
+# The patched copy of release 1.3, with the scan-mode run that loads the
+# table and compares samples after the clear
+signoff-function-eco: eco-sources
+	$(SIGNOFF) run signoff/blw_top_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_function
 
 # --------------------------------------------------------------------------
 # Early checks of constraints
@@ -36,8 +41,9 @@ signoff-early-top: $(TOP)/synth/blw_top.v
 # Whole runs
 # --------------------------------------------------------------------------
 # One whole run at a time: the pair first, since the top's levels check
-# reads the pair's verdict. SIGNOFF_FLAGS passes --record or --release to
-# both runs.
+# reads the pair's verdict, then release 1.2's top as rebuilt, and the
+# ECO'd top once the rebuild has been checked against release 1.2's
+# checksums. SIGNOFF_FLAGS passes --record or --release to the three runs.
 SIGNOFF_FLAGS ?=
 
 signoff-pair: pair
@@ -46,19 +52,22 @@ signoff-pair: pair
 signoff-top: top
 	$(SIGNOFF) run signoff/blw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top
 
-# The project's own checks of what the command leaves to it: the
-# four-state reset simulation on the RTL and the hand-off netlists, the
-# scan shift through every chain, flat timing across the levels, insertion
-# and skew, utilization, the floorplans and the die's aspect, the spare
-# islands of both levels, the partition's views against the partition, the
-# hand-off views against sign-off's figures, and the pin order against
-# release 1.1's.
-own-checks: top
+signoff-eco: release-check eco
+	$(SIGNOFF) run signoff/blw_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top_eco
+
+# The project's own checks of what the command leaves to it, on the ECO'd
+# top of release 1.3: the four-state reset simulation on the patched RTL
+# and the hand-off netlists, the scan shift through every chain, flat
+# timing across the levels, insertion and skew, utilization, the
+# floorplans and the die's aspect, the spare islands with the used spares,
+# the partition's views against the partition, the hand-off views against
+# sign-off's figures, the top's abstract and pin order against release
+# 1.2's, the pin order against release 1.1's, and the mask list.
+own-checks: eco
 	$(MAKE) handoff
-	$(MAKE) xprop
-	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
+	$(MAKE) eco-xprop
 	$(MAKE) scan-sim LEVEL=pair SCAN_STAGE=route
-	$(MAKE) scan-sim LEVEL=top SCAN_STAGE=route
+	$(MAKE) eco-scan-sim
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 	$(MAKE) utilization
@@ -67,13 +76,15 @@ own-checks: top
 	$(MAKE) spare-check
 	$(MAKE) view-check
 	$(MAKE) handoff-check
+	$(MAKE) handoff-unchanged
 	$(MAKE) pin-order-check
+	$(MAKE) mask-list
 
-signoff: signoff-pair signoff-top own-checks
+signoff: signoff-pair signoff-top signoff-eco own-checks
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-ci: signoff-function-pair signoff-function-top model-check ci-place \
+ci: signoff-function-pair signoff-function-top signoff-function-eco model-check ci-place \
     spare-check-pair equiv-pair check-floorplan signoff-early-pair signoff-early-top
 	@echo "ci: every step passed"
