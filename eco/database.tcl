@@ -13,6 +13,12 @@ foreach block_lef [split [string trim $::env(FLOW_BLOCK_LEF)]] {
 }
 read_def $::env(FLOW_IN)
 
+# The flow's wire values, which every stage sets in the technology as
+# flow/setup.tcl does, in the units of the cell Liberty, so that
+# extraction from this database equals the flow's
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+source $platform/setRC.tcl
+
 set block [ord::get_db_block]
 puts "eco: [llength [$block getInsts]] cells and [llength [$block getNets]] nets in the spliced DEF"
 write_db $::env(FLOW_OUT)/route.odb

@@ -265,3 +265,17 @@ doc/images/blw_top_eco_routed.png doc/images/blw_top_eco_window.png &: $(ECO)/ro
 	@$(PICTURE_RUN) eco/picture.py -rd routed=$(ECO)/route/route.def -rd lefs="$(TOP_LEFS)" \
 	    -rd changed=$(ECO)/edit/changed_nets.txt -rd used=$(ECO)/edit/used_spares.txt \
 	    -rd png=doc/images/blw_top_eco_routed.png -rd zoom=doc/images/blw_top_eco_window.png
+
+# Timing of the new paths and the load of every net routed again, in both
+# modes at both corners, on the hand-off parasitics of the ECO'd top
+.PHONY: eco-paths
+eco-paths: $(ECO)/route/route.odb $(HANDOFF)/blw_top_slow.spef $(HANDOFF)/blw_top_fast.spef eco/paths.tcl
+	@mkdir -p $(ECO)/paths
+	@rm -f $(ECO)/paths/summary.txt
+	@for mode in func shift; do for corner in slow fast; do \
+	    FLOW_IN=$(ECO)/route/route.odb FLOW_OUT=$(ECO)/paths FLOW_CORNERS=$$corner \
+	    FLOW_SDC=constraints/blw_top.$$mode.sdc FLOW_SPEF=$(HANDOFF)/blw_top_$$corner.spef \
+	    $(PNR_RUN) eco/paths.tcl > $(ECO)/paths/log_$${mode}_$$corner.txt 2>&1 \
+	    || { tail -20 $(ECO)/paths/log_$${mode}_$$corner.txt; exit 1; }; \
+	    grep "^eco:" $(ECO)/paths/log_$${mode}_$$corner.txt >> $(ECO)/paths/summary.txt; done; done
+	@cat $(ECO)/paths/summary.txt

@@ -46,7 +46,11 @@ foreach path $reports {
     set file [open $path]
     set data [json::json2dict [read $file]]
     close $file
+    # The ECO'd top's run (blw_top_eco) stands for the top
     set level [dict get $data name]
+    if {[string match blw_top* $level]} {
+        set level blw_top
+    }
     dict set signoff $level [dict get $data figures]
 }
 set kit_corner(slow) slow_1p08V_125C
