@@ -1,24 +1,39 @@
 # ==========================================================================
-# database.tcl : database of the spliced DEF
+# database.tcl : edited database with the changed nets' wiring
 # ==========================================================================
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-foreach block_lef [split [string trim $::env(FLOW_BLOCK_LEF)]] {
-    read_lef $block_lef
-}
-read_def $::env(FLOW_IN)
-
-# The flow's wire values, which every stage sets in the technology as
-# flow/setup.tcl does, in the units of the cell Liberty, so that
-# extraction from this database equals the flow's
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-source $platform/setRC.tcl
+# The wiring of the scratch session is laid into the edited database step
+# by step. Its DEF must then equal the spliced DEF, which sign-off reads.
+set checkpoint $::env(FLOW_IN)
+set ::clock_tree_built 1
+source flow/setup.tcl
+source eco/wires.tcl
 
 set block [ord::get_db_block]
-puts "eco: [llength [$block getInsts]] cells and [llength [$block getNets]] nets in the spliced DEF"
-write_db $::env(FLOW_OUT)/route.odb
+set out   $::env(FLOW_OUT)
+
+set record [open $::env(ECO_WIRES)]
+set count 0
+while {[gets $record line] >= 0} {
+    lassign $line name steps
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        puts "eco: FAIL net $name is not in the edited database"
+        exit 1
+    }
+    wire_replay $net $steps
+    if {[wire_dump $net] ne $steps} {
+        puts "eco: FAIL the wiring of $name differs once laid"
+        exit 1
+    }
+    incr count
+}
+close $record
+
+write_db  $out/route.odb
+write_def $out/database.def
+if {[catch {exec cmp -s $out/database.def $::env(ECO_DEF)}]} {
+    puts "eco: FAIL the database's DEF differs from the spliced DEF"
+    exit 1
+}
+puts "eco: wiring of $count nets laid into the edited database, whose DEF equals the spliced DEF"

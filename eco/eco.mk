@@ -82,7 +82,8 @@ $(ECO)/release.ok: $(RELEASE_FILES) $(RELEASE_SUMS) scripts/release_checksums.sh
 # wiring of every net whose pins change. The route lays those nets again
 # in a scratch session from the edited DEF, with every other net held as
 # special wiring, and their wiring is spliced into the edited DEF. The
-# database of the result is read from that DEF. The edit starts only from
+# same wiring is laid into the edited database, whose DEF must then equal
+# the spliced one. The edit starts only from
 # a rebuilt top that equals the release.
 ECO_THREADS ?= 8
 ECO_SETTINGS := eco/settings.tcl
@@ -95,6 +96,8 @@ $(ECO)/%: export FLOW_BLOCK_LIB_slow = $(TOP_PAIR_VIEWS)/blw_pair_slow.lib
 $(ECO)/%: export FLOW_BLOCK_LIB_fast = $(TOP_PAIR_VIEWS)/blw_pair_fast.lib
 $(ECO)/%: export FLOW_THREADS        = $(ECO_THREADS)
 $(ECO)/%: export ECO_CHANGED         = $(ECO)/edit/changed_nets.txt
+$(ECO)/%: export ECO_WIRES           = $(ECO)/scratch/wires.txt
+$(ECO)/%: export ECO_DEF             = $(ECO)/route/route.def
 
 # $(1) is the stage's script and $(2) what it reads
 define eco_stage
@@ -116,8 +119,10 @@ $(ECO)/edit/edit.def $(ECO)/edit/changed_nets.txt $(ECO)/edit/used_spares.txt: $
 $(ECO)/edit/edit.odb: $(ECO)/edit/inputs
 	$(call eco_stage,eco/edit.tcl,$(TOP)/route/route.odb)
 
-$(ECO)/scratch/inputs: $(ECO)/edit/edit.def $(ECO)/edit/changed_nets.txt eco/route.tcl $(ECO_SETTINGS) FORCE
+$(ECO)/scratch/inputs: $(ECO)/edit/edit.def $(ECO)/edit/changed_nets.txt eco/route.tcl eco/wires.tcl \
+        $(ECO_SETTINGS) FORCE
 	$(stamp)
+$(ECO)/scratch/wires.txt: $(ECO)/scratch/scratch.def ;
 $(ECO)/scratch/scratch.def: $(ECO)/scratch/inputs
 	$(call eco_stage,eco/route.tcl,$(ECO)/edit/edit.def)
 
@@ -125,8 +130,8 @@ $(ECO)/route/route.def: $(ECO)/scratch/scratch.def $(ECO)/edit/edit.def eco/spli
 	@mkdir -p $(@D)
 	@python3 eco/splice.py $(ECO)/edit/edit.def $< $(ECO)/edit/changed_nets.txt $@
 
-$(ECO)/route/route.odb: $(ECO)/route/route.def eco/database.tcl
-	$(call eco_stage,eco/database.tcl,$<)
+$(ECO)/route/route.odb: $(ECO)/route/route.def $(ECO)/scratch/wires.txt $(ECO)/edit/edit.odb eco/database.tcl eco/wires.tcl
+	$(call eco_stage,eco/database.tcl,$(ECO)/edit/edit.odb)
 
 # --------------------------------------------------------------------------
 # Patched RTL synthesized
@@ -279,3 +284,20 @@ eco-paths: $(ECO)/route/route.odb $(HANDOFF)/blw_top_slow.spef $(HANDOFF)/blw_to
 	    || { tail -20 $(ECO)/paths/log_$${mode}_$$corner.txt; exit 1; }; \
 	    grep "^eco:" $(ECO)/paths/log_$${mode}_$$corner.txt >> $(ECO)/paths/summary.txt; done; done
 	@cat $(ECO)/paths/summary.txt
+
+# The database stage must fail where the spliced DEF is not the one that
+# its wiring gives: here with one net's wiring taken out.
+.PHONY: eco-database-fails
+eco-database-fails: $(ECO)/route/route.def $(ECO)/scratch/wires.txt $(ECO)/edit/edit.odb
+	@mkdir -p $(ECO)/bad
+	@python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	    start = text.index("    - eco_clock_lost_d "); end = text.index(";", start); \
+	    open(sys.argv[2], "w").write(text[:start] + text[start:end].split(" + ROUTED")[0].split("\n")[0] + " ;" + text[end + 1:])' \
+	    $(ECO)/route/route.def $(ECO)/bad/route.def
+	@if FLOW_IN=$(ECO)/edit/edit.odb FLOW_OUT=$(ECO)/bad ECO_DEF=$(ECO)/bad/route.def FLOW_CORNERS=slow \
+	    ECO_WIRES=$(ECO)/scratch/wires.txt FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(ECO_THREADS) \
+	    FLOW_BLOCK_LIB_slow=$(TOP_PAIR_VIEWS)/blw_pair_slow.lib \
+	    $(PNR_RUN) eco/database.tcl > $(ECO)/bad/database.log 2>&1; then \
+	    echo "eco-database-fails: the stage passed a DEF without one net's wiring"; exit 1; fi
+	@grep "^eco: FAIL" $(ECO)/bad/database.log
+	@echo "eco-database-fails: the stage failed on a DEF without one net's wiring, as it must"

@@ -7,6 +7,7 @@
 # moves nor routes again, so the changed nets are routed around the wiring
 # exactly as released. Only their wiring is kept, spliced into the DEF.
 source eco/settings.tcl
+source eco/wires.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -115,6 +116,13 @@ foreach name [dict keys $changed] {
 close $report
 
 check_antennas -report_file $out/antenna.rpt
+
+# The wiring of the changed nets, step by step, for their database
+set record [open $out/wires.txt w]
+foreach name [dict keys $changed] {
+    puts $record [list $name [wire_dump [dict get $changed $name]]]
+}
+close $record
 
 # The held shapes go again before the scratch DEF is written, because
 # special wiring cannot carry every released shape, and only the changed
