@@ -280,6 +280,8 @@ eco-paths: $(ECO)/route/route.odb $(HANDOFF)/blw_top_slow.spef $(HANDOFF)/blw_to
 	@for mode in func shift; do for corner in slow fast; do \
 	    FLOW_IN=$(ECO)/route/route.odb FLOW_OUT=$(ECO)/paths FLOW_CORNERS=$$corner \
 	    FLOW_SDC=constraints/blw_top.$$mode.sdc FLOW_SPEF=$(HANDOFF)/blw_top_$$corner.spef \
+	    ECO_CHANGED=$(ECO)/edit/changed_nets.txt FLOW_THREADS=$(ECO_THREADS) FLOW_BLOCK_LIB_slow=$(TOP_PAIR_VIEWS)/blw_pair_slow.lib \
+	    FLOW_BLOCK_LIB_fast=$(TOP_PAIR_VIEWS)/blw_pair_fast.lib \
 	    $(PNR_RUN) eco/paths.tcl > $(ECO)/paths/log_$${mode}_$$corner.txt 2>&1 \
 	    || { tail -20 $(ECO)/paths/log_$${mode}_$$corner.txt; exit 1; }; \
 	    grep "^eco:" $(ECO)/paths/log_$${mode}_$$corner.txt >> $(ECO)/paths/summary.txt; done; done

@@ -79,6 +79,7 @@ own-checks: eco
 	$(MAKE) handoff-unchanged
 	$(MAKE) pin-order-check
 	$(MAKE) mask-list
+	$(MAKE) eco-paths
 
 signoff: signoff-pair signoff-top signoff-eco own-checks
 
