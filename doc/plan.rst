@@ -860,3 +860,40 @@ netlist) and 53%, the partition would be 969,000 um2, over its goal of
 965,000 um2, so it is sized for 53.5%. The core is 722.40 x 1,319.22 um, the
 partition 726.24 x 1,326.78 um and the die 3,064.80 x 1,568.70 um (1.95:1).
 The pins keep their edges and their order along each edge.
+
+13. Release 1.3 metal-only ECO
+==============================
+
+Release 1.3 holds the clock-loss flag at 0 in scan mode with a change of
+the routed top of release 1.2 that adds, moves and resizes no cell. The
+partitions and the base layers of the whole die stay as released, and only
+Metal1 to Metal3 and Via1 to Via2 of the top may change. The steps and
+their rules are listed below.
+
+=====================  ======================================================
+Step                   Rule
+=====================  ======================================================
+start                  release 1.2 rebuilt by make and equal to
+                       ``eco/release_1_2.sha256`` (netlists, routed DEFs,
+                       GDS, LEFs and the partition's three Liberty views)
+objects                found by query: the flag register by its output's
+                       name, the nearest ref_clk island (within 200 um),
+                       the nets of the ``scan_mode`` tree and their layers
+gate                   D and not ``scan_mode``, from two spare kinds that
+                       the island holds twice; an inverter and a nor2 where
+                       a net of ``scan_mode`` itself qualifies, else a nand2
+                       with the inverted ``scan_mode`` and an inverter
+layers                 every net whose pins change lies within Metal1 to
+                       Metal3 as released, and is routed again whole with
+                       Metal3 as the top layer; antennas cured by metal
+other nets             held exactly, as special wiring in a scratch session
+                       from the edited DEF, with the new wiring spliced back
+goals                  no cell added, removed, moved or resized, at most ten
+                       nets routed again
+masks                  found by comparing the two releases' GDS layer by
+                       layer, and only the five allowed may differ
+=====================  ======================================================
+
+Every net of the ``scan_mode`` tree that carries the signal itself has long
+runs on Metal4 and Metal5, so only the first inverter's output qualifies
+and the gate is a nand2 and an inverter (run eco_metal).
