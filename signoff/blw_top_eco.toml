@@ -48,3 +48,13 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 10
+
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+# The fault damages the patched copy of the sources, which the design file
+# of the ECO names.
+[[fault]]
+name  = "eco_scan_flag"
+build = "patch -p1 -d build/eco/src < tests/faults/eco_scan_flag.patch"
+fails = "bench:run/test=scan"
