@@ -439,3 +439,68 @@ cfg_clk and 5 on ref_clk. The command FIFO's 573 cfg_clk registers spread
 over about 1,700 um of the spine, and the clock-stop controller's logic
 and ports over about 600 um, so one island of each clock cannot reach
 them.
+
+8. Review of the release 1.3 plan
+=================================
+
+Release 1.3 is a metal-only ECO of the released top of release 1.2
+("Listowel-BLW plan", section 12). The plan first proposed that the
+error-power monitor skip the table clear, and was reviewed with that
+change (M1 to M4). M1 showed the change wrong, so the plan now holds the
+scan-mode hold of the clock-loss flag, which a second review read (M5 to
+M7). The findings are listed below.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+M1    With ALIGN_DEPTH 28 the update cycles     high      The monitor change is dropped. The host   test=status of blw_top_eco
+      that carry the clear's zero corrections             learns of every reset from RESET_SEEN,    (RESET_SEEN through each
+      run from cycle 33 to 288 after the                  and release 1.3 changes the clock-loss    reset alone), test=scan
+      release, so a rule on the clearing bit              flag instead. The monitor is as in        (RESET_SEEN after a clock
+      admits 257 to 288, and the table stays              release 1.2.                              loss after scan mode) and
+      zero until it is reloaded or adapts.                                                          test=monitor, run
+      ERR_POWER still reads high after every                                                        function_release_1_3
+      reset.
+
+M2    A net whose pins change is routed again   medium    Before the edit a script lists the        layer listing in the ECO's
+      whole. Release 1.2 routes long signal               layers of the released wiring of every    run record, frozen check of
+      runs on Metal4 and Metal5, so such a                net whose pins change, and the            blw_top_eco, GDS mask list
+      reroute can change Metal4 or Metal5, and            connections are chosen so that those      (make mask-list)
+      the mask list grows from five to seven              nets lie within Metal1 to Metal3.
+      or the frozen layers fail.
+
+M3    Nothing holds the five-mask target. A     low       The frozen layers hold Metal4, Via3 and   frozen check of blw_top_eco,
+      Metal4 jog on a new net passes the                  everything above, and the ECO route's     GDS mask list (make
+      frozen check and the goals, and the mask            top layer is Metal3. Metal4 and Via3      mask-list)
+      list shows seven masks with no record.              are released only with a written reason.
+
+M4    New partition views cannot reach the      low       No longer applies: release 1.3 does not   checksum check of the
+      top's sign-off, because a shared layout             change the partition. A later partition   partition's views before the
+      file names them and no configuration can            ECO writes its views to a folder of its   ECO (make release-check)
+      override it.                                        own.
+
+M5    A mux2 with the tie on A0, S on           low       An inv_2 on the released D net and a      equivalence in blw_top_eco
+      scan_mode and A1 on the released D gives            nor2 of its output and scan_mode give D   (scan_mode free), and
+      D only in scan mode, so in functional               and not scan_mode. Both kinds are held    test=clockloss and the
+      mode the flag never rises and a lost                twice in every island.                    functional clock losses of
+      dsp_clk neither resets the pairs nor                                                          test=scan, which fail on the
+      refuses packets.                                                                              inverse rule, run
+                                                                                                    function_release_1_3
+
+M6    In scan mode the flag takes scan_clk,     low       The rule is stated as: while scan_mode    test=scan of blw_top_eco, in
+      and with scan_en at 1 it loads its chain            is 1 and scan_en is 0 the flag loads 0    which every packet in scan
+      input, so a 1 shifted into it stays up              at every edge of its clock, and in        mode must be answered OK, and
+      for up to three edges after scan_en                 shift it is a chain bit ("Listowel-BLW    fault eco_scan_flag; section
+      falls.                                              interface and function", section 6.3).    6.3 of the interface
+                                                                                                    document
+
+M7    A release 1.2 pattern that captures the   low       The integration and release notes say     release notes of release 1.3
+      flag at 1 miscompares on release 1.3                that capture on the ref_clk chain
+      silicon, which captures 0, and rejects a            changed and that patterns must be
+      good die.                                           generated again from the release 1.3
+                                                          netlist.
+====  ========================================  ========  ========================================  ==============================
+
+The RTL has no shift, so the case of M6 in which a 1 is shifted into the
+flag cannot be simulated on the RTL. test=scan covers capture with
+``scan_en`` at 0 and the refusals that the old rule gave there.

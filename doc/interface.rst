@@ -552,6 +552,38 @@ first change after that. The flag resets the pair-reset counter of section
 6.2 and the four pair resets, so that no pair leaves reset before
 ``dsp_clk`` has run 16 cycles after the flag clears.
 
+From release 1.3 scan mode holds the flag at 0. While ``scan_mode`` is 1 and
+``scan_en`` is 0, the flag loads 0 at every edge of its clock, which is
+``scan_clk`` in scan mode. In shift it is a bit of a scan chain. While
+``scan_mode`` is 0 the flag behaves as in release 1.2.
+
+In scan mode the toggle register and the reference domain both take
+``scan_clk``, so the synchronized toggle changes only every eight edges.
+In release 1.2 the flag therefore rose for two edges in every eight
+whenever ``scan_en`` was 0, and a command that met it was refused (section
+5.4). The block could not be configured through its ports in scan mode.
+From release 1.3 every command is queued in scan mode and answered as in
+functional mode. The pair resets follow ``rst_n`` in scan mode (section
+6.2), so the flag never reset a pair there, and nothing changes in
+functional mode. A capture that gave the flag as 1 gives it as 0.
+
+Note that both ports of every table macro stay idle in scan mode, as in
+earlier releases. A table write in scan mode is answered but not stored,
+and a table read or a cancellation read gives the macro's last output.
+
+The block is reset with ``rst_n`` after scan mode and before functional use
+("Listowel-BLW integration notes", section 8). The watchdog's count of
+silent cycles is not held in scan mode, and the flag rises only as that
+count steps from five to six. Without the reset, two cases differ from
+this section:
+
+- The flag can rise once just after ``scan_mode`` falls, even with
+  ``dsp_clk`` running, and reset the pairs.
+- If scan mode is entered with the flag up and left within about eight
+  ``scan_clk`` edges, before the toggle has changed, while ``dsp_clk`` is
+  still lost, the count stays at six and the flag stays at 0. The pairs
+  stay in reset, but packets are queued and answered TIMEOUT, not REFUSED.
+
 6.4 Stop and wake
 -----------------
 
