@@ -162,7 +162,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +    longint correction = wrap(longint'(word[16 * p +: 16]), 16);
 +    longint corrected  = (in_value <<< 4) - correction;
 +    sample[12 * p +: 12] = 12'(sat(((corrected <<< 12) + (longint'(1) <<< 15)) >>> 16, 12));
-   end
++  end
 +  loaded = word != '0;
 +  return 1'b1;
 +endfunction
@@ -190,7 +190,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +    if (loaded) loaded_checks++;
 +    check(sample == wanted, $sformatf("pair %s out_sample %06h at root edge %0d, should be %06h", pair_name(pair),
 +                                      sample, root_edge, wanted));
-+  end
+   end
 +endfunction
 +
 +always @(negedge dsp_root) begin
@@ -262,7 +262,8 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 -    if (status != STATUS_REFUSED) break;
 -    scan_refused++;
 +    return;
-+  end
+   end
+-  check(status == STATUS_OK, $sformatf("%s in scan mode: status %0d", what, status));
 +  status = 8'hFF;
 +  data   = '0;
 +  packet_id++;
@@ -340,8 +341,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +    port_expect(read_packet(pair, REG_LEVEL0 + index), $sformatf("%s, LEVEL%0d read", what, index), value);
 +    check(value == level, $sformatf("%s: LEVEL%0d of pair %s reads %08h, written %08h", what, index,
 +                                    pair_name(pair), value, level));
-   end
--  check(status == STATUS_OK, $sformatf("%s in scan mode: status %0d", what, status));
++  end
 +endtask
 +
 +// 225 random words at the full byte rate, then eight of them read back
@@ -504,7 +504,7 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
    functional   = 1'b0;
    scan_mode    = 1'b1;
    scan_en      = 1'b0;
-@@ -1588,38 +1879,43 @@
+@@ -1588,38 +1879,50 @@
      check(out_valid == '0 && out_sample == '0 && pwr_awake == '0 && !cfg_out_valid && cfg_out_data == '0,
            "an output left its reset value while rst_n was low");
    end
@@ -539,27 +539,44 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +  port_expect(read_packet(1, REG_LEVEL0 + 2), "LEVEL2 read of pair b", value);
    check(value == 32'h0123_0456, $sformatf("LEVEL2 of pair b reads %08h in scan mode", value));
  
-   @(negedge scan_clk);
+-  @(negedge scan_clk);
 -  pwr_stop[1]     = 1'b1;
 -  scan_excused[1] = 1'b1;
-+  pwr_stop[1] = 1'b1;
-+  watch[1]    = WATCH_NONE;
-   scan_cycles(10);
-   check(!out_valid[1] && pwr_awake == 4'b1101, $sformatf("stop of pair b: out_valid %04b pwr_awake %04b",
-                                                          out_valid, pwr_awake));
-+  watch[1] = WATCH_HELD;
-   scan_cycles(20);
-   check(!out_valid[1], "pair b delivered a sample during its stop");
-   @(negedge scan_clk);
-   pwr_stop[1] = 1'b0;
-   scan_cycles(SCAN_AWAKE_EDGES);
-   check(pwr_awake == 4'b1111, $sformatf("pwr_awake is %04b after the wake of pair b", pwr_awake));
+-  scan_cycles(10);
+-  check(!out_valid[1] && pwr_awake == 4'b1101, $sformatf("stop of pair b: out_valid %04b pwr_awake %04b",
+-                                                         out_valid, pwr_awake));
+-  scan_cycles(20);
+-  check(!out_valid[1], "pair b delivered a sample during its stop");
+-  @(negedge scan_clk);
+-  pwr_stop[1] = 1'b0;
+-  scan_cycles(SCAN_AWAKE_EDGES);
+-  check(pwr_awake == 4'b1111, $sformatf("pwr_awake is %04b after the wake of pair b", pwr_awake));
 -  scan_excused[1] = 1'b0;
-+  check(watch[1] == WATCH_STRICT, "pair b gave no valid sample after its wake");
++  // A stop and a wake of each pair, with its gate in STATUS
++  for (int x = 0; x < 4; x++) begin
++    @(negedge scan_clk);
++    pwr_stop[x] = 1'b1;
++    watch[x]    = WATCH_NONE;
++    scan_cycles(10);
++    check(!out_valid[x] && pwr_awake == 4'(~(4'b0001 << x)),
++          $sformatf("stop of pair %s: out_valid %04b pwr_awake %04b", pair_name(x), out_valid, pwr_awake));
++    watch[x] = WATCH_HELD;
++    port_expect(read_packet(x, REG_STATUS), $sformatf("STATUS read of pair %s in its stop", pair_name(x)), value);
++    check(!value[2], $sformatf("STATUS of pair %s reads %08h in its stop", pair_name(x), value));
++    check(!out_valid[x], $sformatf("pair %s delivered a sample during its stop", pair_name(x)));
++    @(negedge scan_clk);
++    pwr_stop[x] = 1'b0;
++    scan_cycles(SCAN_AWAKE_EDGES);
++    check(pwr_awake == 4'b1111, $sformatf("pwr_awake is %04b after the wake of pair %s", pwr_awake, pair_name(x)));
++    check(watch[x] == WATCH_STRICT, $sformatf("pair %s gave no valid sample after its wake", pair_name(x)));
++    port_expect(read_packet(x, REG_STATUS), $sformatf("STATUS read of pair %s after its wake", pair_name(x)),
++                value);
++    check(value[2], $sformatf("STATUS of pair %s reads %08h after its wake", pair_name(x), value));
++  end
  
    // The functional clocks run again at other periods
    dsp_period  = 9.7;
-@@ -1628,28 +1924,99 @@
+@@ -1628,28 +1931,110 @@
    dsp_running = 1'b1;
    cfg_running = 1'b1;
    ref_running = 1'b1;
@@ -651,6 +668,17 @@ diff -ruN a/tb/blw_tb_runs.svh b/tb/blw_tb_runs.svh
 +  wait_clear_end(1, "end of the clear after the clock loss in functional mode");
 +  load_table(1, "table load of pair b after the clear");
 +  root_cycles(600);
++
++  // A slow dsp_clk is no loss. At 29 ns the toggle changes every 5.8
++  // ref_clk cycles, and the flag needs six without a change.
++  clear_reset_seen("RESET_SEEN clear before a slow dsp_clk");
++  dsp_period = 29.0;
++  root_cycles(200);
++  port_expect(read_packet(0, REG_PARAM), "PARAM read with dsp_clk at 29 ns", value);
++  check(pwr_awake == 4'b1111, $sformatf("pwr_awake is %04b with dsp_clk at 29 ns", pwr_awake));
++  expect_reset_seen(1'b0, "STATUS after dsp_clk ran at 29 ns");
++  dsp_period = 8.0;
++  root_cycles(20);
 +
 +  // Scan mode entered with the flag down: the pairs run on without a reset
 +  enter_scan(1'b0, "entry with the flag down");
