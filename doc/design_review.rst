@@ -481,11 +481,10 @@ M4    New partition views cannot reach the      low       No longer applies: rel
 
 M5    A mux2 with the tie on A0, S on           low       An inv_2 on the released D net and a      equivalence in blw_top_eco
       scan_mode and A1 on the released D gives            nor2 of its output and scan_mode give D   (scan_mode free), and
-      D only in scan mode, so in functional               and not scan_mode. Both kinds are held    test=clockloss and the
-      mode the flag never rises and a lost                twice in every island.                    functional clock losses of
-      dsp_clk neither resets the pairs nor                                                          test=scan, which fail on the
-      refuses packets.                                                                              inverse rule, run
-                                                                                                    function_release_1_3
+      D only in scan mode, so in functional               and not scan_mode. Both kinds are held    test=clockloss and test=scan,
+      mode the flag never rises and a lost                twice in every island.                    which both fail on the
+      dsp_clk neither resets the pairs nor                                                          inverse rule (run
+      refuses packets.                                                                              function_release_1_3)
 
 M6    In scan mode the flag takes scan_clk,     low       The rule is stated as: while scan_mode    test=scan of blw_top_eco, in
       and with scan_en at 1 it loads its chain            is 1 and scan_en is 0 the flag loads 0    which every packet in scan
