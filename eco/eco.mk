@@ -32,18 +32,15 @@ bench-eco: $(ECO_SRC)/applied
 	@$(MAKE) -s bench BENCH_DESIGN=$(ECO_DESIGN) BENCH_DIR=build/tb_eco TEST="$(TEST)"
 
 # --------------------------------------------------------------------------
-# Function checks of the patched copy
+# Mutants of the changed module
 # --------------------------------------------------------------------------
-# The draw over all modules seldom falls on the changed flag, so a second
-# configuration draws over the clock-stop controller and the top's own
-# logic alone. MUTANT_SEED gives that draw another seed.
+# The draw over all modules (signoff-function-eco and the whole run of
+# blw_top_eco) seldom falls on the changed flag, so a second configuration
+# draws over the clock-stop controller and the top's own logic alone.
+# MUTANT_SEED gives that draw another seed.
 MUTANT_SEED ?=
 
-.PHONY: signoff-function-eco signoff-mutants-eco-power
-
-signoff-function-eco: $(ECO_SRC)/applied
-	$(SIGNOFF) run signoff/blw_top_eco.toml --only lock,design,bench,coverage,mutants \
-	    --out $(SIGNOFF_OUT)/eco_function
+.PHONY: signoff-mutants-eco-power
 
 signoff-mutants-eco-power: $(ECO_SRC)/applied
 	$(SIGNOFF) run signoff/blw_top_eco_power.toml --only lock,design,bench,mutants $(if $(MUTANT_SEED),--seed $(MUTANT_SEED)) \

@@ -62,7 +62,8 @@ signoff-eco: release-check eco
 # floorplans and the die's aspect, the spare islands with the used spares,
 # the partition's views against the partition, the hand-off views against
 # sign-off's figures, the top's abstract and pin order against release
-# 1.2's, the pin order against release 1.1's, and the mask list.
+# 1.2's, the pin order against release 1.1's, the mask list, the new
+# paths' timing, and the mutants drawn over the clock-stop controller.
 own-checks: eco
 	$(MAKE) handoff
 	$(MAKE) eco-xprop
@@ -80,6 +81,7 @@ own-checks: eco
 	$(MAKE) pin-order-check
 	$(MAKE) mask-list
 	$(MAKE) eco-paths
+	$(MAKE) signoff-mutants-eco-power
 
 signoff: signoff-pair signoff-top signoff-eco own-checks
 
