@@ -39,3 +39,4 @@ spare_islands,blw_pair,own spare check,not run,not run,not run,not run,not run,n
 spare_islands,blw_top,own spare check,not run,not run,not run,not run,not run,not recorded,not recorded,f37a419
 release_1_2,blw_pair,sign-off,0.228,0.000,0.082,0,0,320840,53.9,2d0137f
 release_1_2,blw_top,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,2d0137f
+function_release_1_3,blw_top_eco,function checks,not run,not run,not run,not run,not run,not run,not run,810964d
