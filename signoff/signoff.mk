@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff-function-pair signoff-function-top signoff-function-eco \
+.PHONY: signoff-function-pair signoff-function-top signoff-function-eco signoff-bench-eco \
         signoff-early-pair signoff-early-top signoff-pair signoff-top signoff-eco \
         own-checks signoff ci
 
@@ -25,6 +25,11 @@ signoff-function-top:
 # table and compares samples after the clear
 signoff-function-eco: eco-sources
 	$(SIGNOFF) run signoff/blw_top_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_function
+
+# CI runs the patched copy's testbench alone, to stay near 20 minutes: its
+# coverage and mutants run in the whole sign-off of blw_top_eco.
+signoff-bench-eco: eco-sources
+	$(SIGNOFF) run signoff/blw_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
 
 # --------------------------------------------------------------------------
 # Early checks of constraints
@@ -88,6 +93,6 @@ signoff: signoff-pair signoff-top signoff-eco own-checks
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-ci: signoff-function-pair signoff-function-top signoff-function-eco model-check ci-place \
+ci: signoff-function-pair signoff-function-top signoff-bench-eco model-check ci-place \
     spare-check-pair equiv-pair check-floorplan signoff-early-pair signoff-early-top
 	@echo "ci: every step passed"
