@@ -444,7 +444,7 @@ them.
 =================================
 
 Release 1.3 is a metal-only ECO of the released top of release 1.2
-("Listowel-BLW plan", section 12). The plan first proposed that the
+("Listowel-BLW plan", section 13). The plan first proposed that the
 error-power monitor skip the table clear, and was reviewed with that
 change (M1 to M4). M1 showed the change wrong, so the plan now holds the
 scan-mode hold of the clock-loss flag, which a second review read (M5 to
@@ -479,12 +479,14 @@ M4    New partition views cannot reach the      low       No longer applies: rel
       file names them and no configuration can            ECO writes its views to a folder of its   ECO (make release-check)
       override it.                                        own.
 
-M5    A mux2 with the tie on A0, S on           low       An inv_2 on the released D net and a      equivalence in blw_top_eco
-      scan_mode and A1 on the released D gives            nor2 of its output and scan_mode give D   (scan_mode free), and
-      D only in scan mode, so in functional               and not scan_mode. Both kinds are held    test=clockloss and test=scan,
-      mode the flag never rises and a lost                twice in every island.                    which both fail on the
-      dsp_clk neither resets the pairs nor                                                          inverse rule (run
-      refuses packets.                                                                              function_release_1_3)
+M5    A mux2 with the tie on A0, S on           low       The gate gives D and not scan_mode from   equivalence in blw_top_eco
+      scan_mode and A1 on the released D gives            two kinds held twice in every island,     (scan_mode free), and
+      D only in scan mode, so in functional               and no mux2. The plan's inv_2 and nor2    test=clockloss and test=scan,
+      mode the flag never rises and a lost                need scan_mode itself, which release 1.2  which both fail on the
+      dsp_clk neither resets the pairs nor                carries only on nets with Metal4 and      inverse rule (runs
+      refuses packets.                                    Metal5 wiring (M2), so the layout uses a  function_release_1_3 and
+                                                          nand2 of D and the inverted scan_mode     eco_metal)
+                                                          and an inv_2.
 
 M6    In scan mode the flag takes scan_clk,     low       The rule is stated as: while scan_mode    test=scan of blw_top_eco, in
       and with scan_en at 1 it loads its chain            is 1 and scan_en is 0 the flag loads 0    which every packet in scan

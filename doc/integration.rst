@@ -12,11 +12,13 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of 3,064.80 x 1,568.70 um (run release_1_2), which contains the four pair
+of 3,064.80 x 1,568.70 um (run release_1_3), which contains the four pair
 partitions of 726.24 x 1,326.78 um and their eight SRAMs. Release 1.1 added
 STATUS bit 4 (RESET_SEEN) by an ECO on the routed top of release 1.0.
 Release 1.2 implements both levels again from the RTL with that change and
-with islands of spare cells (section 10). Its ports and
+with islands of spare cells (section 10). Release 1.3 holds the clock-loss
+flag at 0 in scan mode, by a change of the routed top of release 1.2 in
+five metal and via masks (section 11). Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
 
@@ -72,9 +74,9 @@ the north edge. The pin order of each edge is delivered with the views
 =================
 
 ``make handoff`` builds the views into ``build/handoff/``, each from the
-routed database of its level that the sign-off runs read (each level's
-``route.odb``) or from the GDS of the top's sign-off. None of them is
-committed. The files are listed below.
+routed database of its level that the sign-off runs read (the partition's
+``route.odb`` and, from release 1.3, the ECO'd top's) or from the GDS of
+the top's sign-off. None of them is committed. The files are listed below.
 
 =========================  ===================================================
 File                       Contents
@@ -166,7 +168,7 @@ spine by the same amount, and the north pins kept their x. Every signal pin
 keeps its edge and its place in the order along it, at both levels:
 ``make pin-order-check`` compares the signal pins of ``blw_top_pins.csv``
 and of the partition's own list with those of release 1.1 (run
-release_1_2). The supply strap ends are not compared, since they follow the
+release_1_3). The supply strap ends are not compared, since they follow the
 outline.
 
 3.5 Check of the views
@@ -176,7 +178,7 @@ outline.
 netlists, the parasitics of every corner and the constraints of both modes,
 as six scenes. It reports the worst setup and hold of each mode and corner
 beside the figures of the top's and the partition's sign-off runs, which it
-reads from ``build/signoff/blw_top/report.json`` and
+reads from ``build/signoff/blw_top_eco/report.json`` and
 ``build/signoff/blw_pair/report.json`` (``HANDOFF_SIGNOFF`` names others),
 and it fails where a top figure is missing.
 It then sets each corner's model against flat timing of the same ports,
@@ -189,8 +191,8 @@ with loads but no parasitics, a negative slack, or a model arc more than
 gives it the fast model as the slow one, and passes only if the check fails
 on its arcs.
 
-The worst slack of the views of release 1.2 is listed below in ns, beside
-the top's sign-off (run release_1_2). The models agree with flat timing
+The worst slack of the views of release 1.3 is listed below in ns, beside
+the ECO'd top's sign-off (run release_1_3). The models agree with flat timing
 within 7.1 ps at slow, 2.3 ps at typical and 1.7 ps at fast, over 586 arcs
 a corner.
 
@@ -200,7 +202,7 @@ Mode    Corner   Setup, views  Setup, top    Hold, views   Hold, top
 func    slow     0.102         0.624         0.271         0.255
 func    typical  1.854         1.856         0.159         0.147
 func    fast     2.399         2.400         0.079         0.078
-shift   slow     2.261         2.268         0.207         0.180
+shift   slow     2.261         2.267         0.207         0.180
 shift   typical  4.520         4.508         0.119         0.099
 shift   fast     5.749         5.724         0.067         0.054
 ======  =======  ============  ============  ============  ============
@@ -224,7 +226,7 @@ partition's own run                shown beside for reference only, since
                                    budgets, which flat timing does not have
 =================================  ==========================================
 
-In run release_1_2 three figures differ from the top's sign-off by more
+In run release_1_3 three figures differ from the top's sign-off by more
 than 20 ps. Functional setup at slow reads 0.102 ns in the check against
 0.624 ns at the top's sign-off, because its worst path lies inside pair a
 (the restorer's ``error_sum[9]`` to ``gain_product[34]``), which the top's
@@ -238,7 +240,7 @@ the same causes (0.177 ns against 0.107 ns, and 0.164 ns against
 
 The views are final once every level has passed its whole sign-off run on
 the layouts that they are built from and the hand-off check passes on them,
-as in run release_1_2.
+as in run release_1_3.
 
 4. Clocks and resets
 ====================
@@ -260,10 +262,10 @@ skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
 the insertion is 3.10 ns at slow and 1.25 ns at fast, with a skew of
 0.39 ns and 0.11 ns over 13,191 sinks, the spare flops included (run
-release_1_2, the project's clock check on the hand-off netlists with each
+release_1_3, the project's clock check on the hand-off netlists with each
 corner's parasitics of both levels). The ``dsp_clk`` port registers have a
 mean arrival of 3.10 ns at slow, 1.92 ns at typical and 1.27 ns at fast
-(run release_1_2, the top's sign-off). The
+(run release_1_3, the top's sign-off). The
 port budgets count from the mean clock arrival at the port registers.
 
 ``rst_n`` and ``cfg_rst_n`` may assert at any time. Both are synchronized
@@ -361,9 +363,20 @@ is 1 for the whole of a test, during which every clock root takes
 shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. A
 partition chain holds 754 or 751 flops, and the top's chains 561, 562, 795
 and 31 in release 1.2, spare flops included (scan shift check of run
-release_1_2). Capture between the
+release_1_3). Capture between the
 functional clock domains is not timed, so patterns must not rely on a
 capture across domains.
+
+From release 1.3 the clock-loss flag of the reference domain loads 0 at
+every ``scan_clk`` edge while ``scan_mode`` is 1 and ``scan_en`` is 0, and
+shifts as a chain bit while ``scan_en`` is 1. In release 1.2 the flag rose
+for a few edges in every 16 in scan mode, and every configuration packet
+was refused while it was up ("Listowel-BLW interface and function",
+section 6.3). Scan capture on the ``ref_clk`` chain (chain 3) has changed
+with it: a capture that gave a flag of 1 in release 1.2 gives 0. Test
+patterns must therefore be generated again from the release 1.3 netlist,
+and release 1.2 patterns must not be used on release 1.3 silicon. The
+chains and their lengths are unchanged.
 
 A test on the tester runs as follows:
 
@@ -393,10 +406,10 @@ below.
 =====================  ==================  ====================
 Figure                 Value               Run
 =====================  ==================  ====================
-partition drop         0.068% (0.81 mV)    release_1_2
-top drop               0.33% (4.00 mV)     release_1_2
-partition power        50.8 mW             release_1_2
-block power            221.0 mW            release_1_2
+partition drop         0.068% (0.81 mV)    release_1_3
+top drop               0.33% (4.00 mV)     release_1_3
+partition power        50.8 mW             release_1_3
+block power            221.0 mW            release_1_3
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
@@ -435,7 +448,7 @@ Cell                  Count  Use
 
 Every logic cell lies within 200 um (Manhattan, between cell centres) of a
 spare of each gate kind, and within 200 um of a spare flop on its own
-clock (run release_1_2, the spare check on both routed levels). A cell
+clock (run release_1_3, the spare check on both routed levels). A cell
 whose output reaches registers belongs to their clocks. A cell that
 reaches none belongs to the clocks of the registers that feed it. Cells on
 resets or on the scan path alone need spare gates only.
@@ -445,7 +458,7 @@ The partition has 28 islands on ``pclk``: a 4 x 5 grid (``g00`` to
 and ``sram_u``), and six in the band between the SRAMs (``x00`` to
 ``x05``). Their centres are given below in the partition's own
 coordinates. The table was written by ``scripts/spare_table.py`` from the
-routed partition of run release_1_2.
+routed partition of run release_1_3.
 
 ======  =====  ======  ======  =====
 Island  Clock  x (um)  y (um)  Cells
@@ -487,50 +500,103 @@ executor. Ten on ``cfg_clk`` (``cfg`` and ``cfg01`` to ``cfg09``) follow the
 configuration decoder and the command FIFO, whose registers spread over
 about 1,700 um of the spine. Five on ``ref_clk`` (``ref`` and ``ref01`` to
 ``ref04``) stand at the clock-stop and reset controller and its ports. The
-table below was written by ``scripts/spare_table.py`` from the routed top
-of run release_1_2.
+table below was written by ``scripts/spare_table.py`` from the ECO'd top of
+run release_1_3, with the ECO's list of used spares. It gives the spares
+left in each island. Island ``ref04`` gave a nand2 and an inverter to the
+release 1.3 change and keeps one of each kind (section 11). The reach of
+the remaining spares is 182.6 um to a gate kind and 169.4 um to a flop of
+the cell's own clock, at most, within the 200 um.
 
-======  =======  ======  ======  =====
-Island  Clock    x (um)  y (um)  Cells
-======  =======  ======  ======  =====
-cfg     cfg_clk  1988    1547    18
-cfg01   cfg_clk  600     1528    18
-cfg02   cfg_clk  721     1454    18
-cfg03   cfg_clk  904     1531    18
-cfg04   cfg_clk  1118    1534    18
-cfg05   cfg_clk  1351    1518    18
-cfg06   cfg_clk  1528    1465    18
-cfg07   cfg_clk  1714    1544    18
-cfg08   cfg_clk  2239    1543    18
-cfg09   cfg_clk  2418    1527    18
-dsp00   dsp_clk  38      1378    18
-dsp01   dsp_clk  245     1470    18
-dsp02   dsp_clk  351     1468    18
-dsp03   dsp_clk  502     1466    18
-dsp04   dsp_clk  663     1470    18
-dsp05   dsp_clk  822     1469    18
-dsp06   dsp_clk  975     1470    18
-dsp07   dsp_clk  1129    1470    18
-dsp08   dsp_clk  1288    1466    18
-dsp09   dsp_clk  1451    1466    18
-dsp10   dsp_clk  1603    1465    18
-dsp11   dsp_clk  1759    1469    18
-dsp12   dsp_clk  1912    1471    18
-dsp13   dsp_clk  2071    1469    18
-dsp14   dsp_clk  2222    1466    18
-dsp15   dsp_clk  2379    1471    18
-dsp16   dsp_clk  2541    1469    18
-dsp17   dsp_clk  2693    1469    18
-dsp18   dsp_clk  2816    1477    18
-dsp19   dsp_clk  3001    1378    18
-ref     ref_clk  2200    1530    18
-ref01   ref_clk  1548    1547    18
-ref02   ref_clk  1785    1546    18
-ref03   ref_clk  2011    1558    18
-ref04   ref_clk  2456    1529    18
-======  =======  ======  ======  =====
+======  =======  ======  ======  =====  ==========
+Island  Clock    x (um)  y (um)  Cells  Used
+======  =======  ======  ======  =====  ==========
+cfg     cfg_clk  1988    1547    18     none
+cfg01   cfg_clk  600     1528    18     none
+cfg02   cfg_clk  721     1454    18     none
+cfg03   cfg_clk  904     1531    18     none
+cfg04   cfg_clk  1118    1534    18     none
+cfg05   cfg_clk  1351    1518    18     none
+cfg06   cfg_clk  1528    1465    18     none
+cfg07   cfg_clk  1714    1544    18     none
+cfg08   cfg_clk  2239    1543    18     none
+cfg09   cfg_clk  2418    1527    18     none
+dsp00   dsp_clk  38      1378    18     none
+dsp01   dsp_clk  245     1470    18     none
+dsp02   dsp_clk  351     1468    18     none
+dsp03   dsp_clk  502     1466    18     none
+dsp04   dsp_clk  663     1470    18     none
+dsp05   dsp_clk  822     1469    18     none
+dsp06   dsp_clk  975     1470    18     none
+dsp07   dsp_clk  1129    1470    18     none
+dsp08   dsp_clk  1288    1466    18     none
+dsp09   dsp_clk  1451    1466    18     none
+dsp10   dsp_clk  1603    1465    18     none
+dsp11   dsp_clk  1759    1469    18     none
+dsp12   dsp_clk  1912    1471    18     none
+dsp13   dsp_clk  2071    1469    18     none
+dsp14   dsp_clk  2222    1466    18     none
+dsp15   dsp_clk  2379    1471    18     none
+dsp16   dsp_clk  2541    1469    18     none
+dsp17   dsp_clk  2693    1469    18     none
+dsp18   dsp_clk  2816    1477    18     none
+dsp19   dsp_clk  3001    1378    18     none
+ref     ref_clk  2200    1530    18     none
+ref01   ref_clk  1548    1547    18     none
+ref02   ref_clk  1785    1546    18     none
+ref03   ref_clk  2011    1558    18     none
+ref04   ref_clk  2456    1529    16     inv, nand2
+======  =======  ======  ======  =====  ==========
 
-11. Fill and density
+11. Release 1.3 change
+======================
+
+Release 1.3 changes the top's metal and via masks only. The flag register
+``u_power_ctrl.clock_lost`` now takes D and not ``scan_mode`` from two
+spare gates of island ``ref04``, 12 um from it: ``spare_ref04_nand20``
+takes the released D net and the output of the first inverter of the
+``scan_mode`` tree, and ``spare_ref04_inv1`` drives the flag's D pin. No
+cell was added, removed, moved or resized. Six nets were routed again on
+Metal1 to Metal3, every other wire is as released, and sign-off's frozen
+check found the base layers, placement, clock tree, pins, pin order,
+outline and every layer from Via3 up unchanged (run release_1_3). The
+changes to the hand-off views are listed below.
+
+=========================  ===================================================
+View                       Release 1.3 against release 1.2
+=========================  ===================================================
+``blw_top.v``              changed: the two spare gates connected, two new
+                           nets
+``blw_top.gds``            changed on Metal1, Via1, Metal2, Via2 and Metal3
+``blw_top_*.spef``         changed on the six nets and their neighbours
+``blw_top_*.lib``          rewritten from the new netlist and parasitics
+``blw_top.lef``            unchanged, byte for byte
+``blw_top_pins.csv``       unchanged, byte for byte
+``blw_pair.v``, GDS, LEF   unchanged: the partition is release 1.2's
+and views
+=========================  ===================================================
+
+.. figure:: images/blw_top_eco_routed.png
+   :width: 640
+   :alt: the routed top with the two used spares and the nets routed again
+
+   The ECO'd top with the used spares in orange and the nets routed again
+   in magenta (run release_1_3), drawn by ``make picture-eco``.
+
+.. figure:: images/blw_top_eco_window.png
+   :width: 700
+   :alt: the window of the change, from the scan_mode inverter to island ref04
+
+   The window of the change: the inverted ``scan_mode`` runs from its
+   inverter at the west end to island ``ref04`` and the flag register at
+   the east end.
+
+The mask list of the respin comes from ``make mask-list``, which compares
+release 1.2's and release 1.3's GDS layer by layer. Five masks differ,
+all in the top: Metal1, Via1, Metal2, Via2 and Metal3. The partition's
+GDS and every other layer of the top are unchanged. The remaining spares
+are given in section 10. Behaviour in functional mode is unchanged.
+
+12. Fill and density
 ====================
 
 The block is delivered without metal or active fill, and the PDK's density
@@ -546,13 +612,14 @@ filled with filler cells but no metal fill is drawn.
 The chip team must therefore fill the block's area with the rest of the
 die and run the PDK's density rules on the assembled chip.
 
-12. Not checked
+13. Not checked
 ===============
 
 The checks that were not made on the block are listed below.
 
-- The PDK's density rules, and any fill (section 11).
+- The PDK's density rules, and any fill (section 12).
 - The inside of the SRAMs, which DRC and LVS take as black boxes.
 - Capture through the scan chains, which is not simulated. Shift is
-  simulated through all 20 chains, and no ATPG was run.
+  simulated through all 20 chains, and no ATPG was run. The testbench runs
+  the block in scan mode with ``scan_en`` low through its ports.
 - Dynamic IR drop. The drop is static, on the workload's average power.

@@ -6,7 +6,84 @@
 Listowel-BLW release notes
 ============================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is release 1.2 with one metal-only change of the top. While
+``scan_mode`` is 1 and ``scan_en`` is 0, the clock-loss flag of the
+reference domain loads 0 at every edge of its clock, which is ``scan_clk``
+in scan mode. In shift it is a chain bit as before, and while
+``scan_mode`` is 0 it behaves as in release 1.2 ("Listowel-BLW interface
+and function", section 6.3). In release 1.2 the flag rose in scan mode
+whenever ``scan_en`` was low, and every configuration packet was refused
+while it was up, so the block could not be configured or tested through
+its ports in scan mode. Nothing changes in functional mode.
+
+Scan capture on the ``ref_clk`` chain (chain 3) has changed: a capture that
+gave the flag as 1 now gives 0. Test patterns must be generated again from
+the release 1.3 netlist, and release 1.2 patterns must not be used on
+release 1.3 silicon.
+
+The change was made on the routed top of release 1.2, which make rebuilds
+and checks against its checksums first, from two spare gates of island
+``ref04`` 12 um from the flag register: a nand2 of the released D net and
+the inverted ``scan_mode``, and an inverter onto the flag's D pin. No cell
+was added, removed, moved or resized, and six nets were routed again on
+Metal1 to Metal3 with every other wire held as released. The partition,
+its GDS, LEF and views, the top's LEF, the ports and the pin order are
+those of release 1.2.
+
+The mask list of the respin, from the layer-by-layer comparison of release
+1.2's and release 1.3's GDS (``make mask-list``), is given below. Every
+other mask of the top, and every mask of the partition, is unchanged.
+
+=========  ======  ===================================
+Mask       GDS     Change
+=========  ======  ===================================
+Metal1     8/0     new connections at the spare pins
+Via1       19/0    new vias
+Metal2     10/0    new wires
+Via2       29/0    new vias
+Metal3     30/0    new wires
+=========  ======  ===================================
+
+The change also gives the block's ``scan_mode`` net a new load: the
+inverted ``scan_mode`` now runs 617.5 um on Metal1 to Metal3 to the island.
+It is constant in both modes, and its load of 131 fF at slow is within the
+300 fF limit of its inverter.
+
+The release figures come from run release_1_3: one ``make signoff`` from a
+clean checkout of commit 1cfb945, which rebuilt release 1.2 from the RTL
+to GDS, checked it against release 1.2's checksums, applied the ECO, ran
+the sign-off command on the partition, the rebuilt top and the ECO'd top,
+and ran the project's own checks on the ECO'd top. The results that
+concern the change are listed below. Every other figure of section 2 is
+the same in run release_1_3, since the partition and the cells of the top
+are release 1.2's.
+
+=================================  ===============  ==========================================
+Requirement                        Limit            Result of release 1.3
+=================================  ===============  ==========================================
+cells added, removed, moved or     0 (goal)         0, 0, 0 and 0
+resized
+nets routed again (goal)           at most 10       6
+masks changed                      Metal1 to        Metal1, Via1, Metal2, Via2 and Metal3
+                                   Metal3, Via1,
+                                   Via2
+setup and hold slack, top          0 ns or more     0.624 ns (slow) and 0.054 ns (fast)
+flat setup and hold                0 ns or more     0.102 ns and 0.069 ns
+``dsp_clk`` insertion and skew     4.6 and 0.7 ns   3.10 ns and 0.39 ns (slow), 13,191 sinks
+flag D pin, setup and hold         0 ns or more     37.330 ns (slow) and 0.312 ns (fast)
+spare reach, gate and own flop     200 um           182.6 and 169.4 um (top), the two used
+                                                    spares excluded
+power                              (none)           221.0 mW
+=================================  ===============  ==========================================
+
+At release 1.3 ``signoff/pending`` is empty. ``blw_pair``, ``blw_top`` and
+``blw_top_eco`` passed the sign-off command's release bars (``signoff run
+--release``) on the build of run release_1_3.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is a new implementation of both levels from the RTL, which now
@@ -54,7 +131,7 @@ At release 1.2 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_2, with every main figure within
 2% of the recorded one (section 3 of its record).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
@@ -82,7 +159,7 @@ command on the partition, the released top and the ECO'd top, and ran the
 project's own checks on the ECO'd top.
 
 The results that differ from release 1.0 are listed below. Every other
-figure of section 5 is the same in run release_1_1.
+figure of section 6 is the same in run release_1_1.
 
 =================================  ===============  ==========================================
 Requirement                        Limit            Result of release 1.1
@@ -104,7 +181,7 @@ case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -120,14 +197,16 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-4. Delivered
+5. Delivered
 ============
 
 The block is delivered as the repository at the release commit and the
 views that ``make handoff`` builds from its routed databases. In release
 1.1 the top was the ECO'd top, whose LEF and pin order equalled release
 1.0's. In release 1.2 the LEF changed with the outline, and the signal
-pins keep release 1.1's order. The files are listed below. "Listowel-BLW integration notes", section 3, describes each.
+pins keep release 1.1's order. In release 1.3 the top is the ECO'd top,
+whose LEF and pin order equal release 1.2's. The files are listed below.
+"Listowel-BLW integration notes", section 3, describes each.
 
 ======================================  ==================================================
 Item                                    Content
@@ -138,6 +217,8 @@ constraints                             functional and scan shift mode of each l
 flow                                    synthesis, floorplan, power grid, scan, spare
                                         islands, placement, clock tree, routing, GDS and
                                         views of each level
+ECO of release 1.3                      ``eco/``: patches of the RTL and testbench, the
+                                        checksums of release 1.2 and the stage scripts
 ECO of release 1.1                      ``eco/`` at commit 30af965: patches of the RTL,
                                         model and testbench, the checksums of release 1.0
                                         and the stage scripts
@@ -152,7 +233,7 @@ constraints for the chip                ``blw_top.func.sdc`` and ``blw_top.shift
 pin order                               ``blw_top_pins.csv``
 ======================================  ==================================================
 
-5. Results of release 1.0
+6. Results of release 1.0
 =========================
 
 The results of run release_1_0 are listed below against the
@@ -187,11 +268,11 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-6. Known limitations
+7. Known limitations
 ====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
-  Both are left to the chip (integration notes, section 11).
+  Both are left to the chip (integration notes, section 12).
 - Capture through the scan chains is not simulated, and no ATPG was run.
   Shift is simulated through all 20 chains.
 - The static IR drop is computed on the workload's average power. Dynamic
@@ -215,13 +296,29 @@ estimates.
 - Release 1.2: in scan mode with ``scan_en`` low, the clock-loss watchdog
   sees ``scan_clk`` on both the ``dsp_clk`` and ``ref_clk`` roots and flags
   a clock loss for a few edges in every 16, so the command FIFO refuses
-  packets then. Capture patterns must not rely on configuration packets
-  (run function_release_1_2).
+  packets then (run function_release_1_2). Closed in release 1.3.
+- Release 1.3: the table macros stay idle in scan mode, so a table load in
+  scan mode is answered but not stored. ``test=scan`` loads and compares
+  the table in functional mode after scan mode, and compares samples after
+  the clear in scan mode (run function_release_1_3).
+- Release 1.3: the watchdog's count of silent cycles is not held in scan
+  mode. If scan mode is left within about eight ``scan_clk`` edges of
+  entering it with the flag up, while ``dsp_clk`` is still lost and without
+  ``rst_n``, the flag stays 0 and the loss is not flagged until the clock
+  toggles again. The block must be reset with ``rst_n`` after scan mode, as
+  the integration notes require (run function_release_1_3).
+- Release 1.3: a second draw of mutants over the clock-stop controller
+  (seed 1, made for review and not a sign-off run) caught 25 of 30 against
+  the bar of 26. Two survivors got tests, and five are reset-synchronizer,
+  scan-mux or unreset registers that no port shows (run
+  function_release_1_3).
+- Release 1.3: the inverted ``scan_mode`` runs 617.5 um to the island. It is
+  constant in both modes, so no timing or slew is computed on it.
 
-7. Open items
+8. Open items
 =============
 
-Nothing is pending at release 1.2, nor was at release 1.0:
+Nothing is pending at release 1.3, nor was at release 1.2 or 1.0:
 ``signoff/pending`` is empty. At release 1.1 it held the model check's
 gain case, which is corrected in release 1.2 (run model_check_gain).
 At release 1.0 both levels passed the sign-off command's release bars (``signoff run

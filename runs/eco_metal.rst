@@ -9,10 +9,12 @@ Run eco_metal (blw_top_eco)
 Release 1.3 holds the clock-loss flag at 0 in scan mode. The change is made
 on the routed top of release 1.2 from two spare gates, with every cell in
 place and only Metal1 to Metal3 and Via1 to Via2 changed. Run eco_metal is
-the ECO of commit 170b84e and later on the working build, which passed the
-release check first (``PASS release check: 14 checksums equal those of
-eco/release_1_2.sha256``). The stages and their figures are those that
-``make signoff`` runs, and each stage gave the same files on every run.
+the ECO of commits 3d561d5 to 170b84e on the working build, which passed
+the release check first (``PASS release check: 14 checksums equal those
+of eco/release_1_2.sha256``). The stages and their figures are those that
+``make signoff`` runs. Each stage gave the same files on every run, and
+the clean-clone run release_1_3 (commit 1cfb945) gave the same DEF, GDS
+and database byte for byte.
 
 1. Objects found by query
 =========================

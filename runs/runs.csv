@@ -40,3 +40,7 @@ spare_islands,blw_top,own spare check,not run,not run,not run,not run,not run,no
 release_1_2,blw_pair,sign-off,0.228,0.000,0.082,0,0,320840,53.9,2d0137f
 release_1_2,blw_top,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,2d0137f
 function_release_1_3,blw_top_eco,function checks,not run,not run,not run,not run,not run,not run,not run,810964d
+eco_metal,blw_top_eco,ECO route and sign-off,0.624,0.000,0.054,0,0,237957,not recorded,170b84e
+release_1_3,blw_pair,sign-off,0.228,0.000,0.082,0,0,320840,53.9,1cfb945
+release_1_3,blw_top,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,1cfb945
+release_1_3,blw_top_eco,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,1cfb945

@@ -30,3 +30,19 @@ blw_top,setup_slack_ns,0.62382
 blw_top,synth_cells,7496
 blw_top,timed_endpoints,13559
 blw_top,wire_length_um,1.73848e+06
+blw_top_eco,bench_loop_latency_cycles,5
+blw_top_eco,bench_symbols_per_cycle,1
+blw_top_eco,bench_wake_latency_cycles,12
+blw_top_eco,cell_area_um2,237957
+blw_top_eco,core_area_um2,4.80775e+06
+blw_top_eco,die_area_um2,4.80775e+06
+blw_top_eco,excepted_endpoints,4188
+blw_top_eco,exceptions,20
+blw_top_eco,hold_slack_ns,0.054089
+blw_top_eco,max_delays_ns,8
+blw_top_eco,period_ns,8
+blw_top_eco,power_mw,220.984
+blw_top_eco,setup_slack_ns,0.623819
+blw_top_eco,synth_cells,7469
+blw_top_eco,timed_endpoints,13558
+blw_top_eco,wire_length_um,1.73911e+06
