@@ -243,6 +243,7 @@ module blw_top
   blw_power_ctrl u_power_ctrl (
     .clk          (ref_clk_root),
     .rst_n        (ref_rst_n),
+    .scan_mode    (scan_mode),
     .pwr_stop     (pwr_stop),
     .pwr_lpi      (pwr_lpi),
     .pwr_awake    (pwr_awake),
