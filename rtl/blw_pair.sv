@@ -185,6 +185,7 @@ module blw_pair #(
   ) u_aligner (
     .clk              (pclk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .restored         (out_sample),
     .address          (restored_address),
     .ungained         (restored_ungained),
