@@ -9,7 +9,6 @@ include flow/stages.mk
 include flow/pair_backend.mk
 include tools/checks.mk
 include flow/top_backend.mk
-include eco/eco.mk
 include tb/bench.mk
 include signoff/signoff.mk
 include flow/handoff.mk

@@ -4,11 +4,8 @@
 
 HANDOFF_WORK    := $(FLOW)/handoff
 
-# Release 1.3 hands off the ECO'd top. Release 1.2's top can be handed off
-# with HANDOFF_TOP_ODB=build/flow/top/route/route.odb, its GDS and its
-# sign-off report.
-HANDOFF_TOP_ODB ?= $(ECO)/route/route.odb
-HANDOFF_TOP_GDS ?= $(ECO)/gds/blw_top.gds
+HANDOFF_TOP_ODB ?= $(TOP)/route/route.odb
+HANDOFF_TOP_GDS ?= $(TOP)/gds/blw_top.gds
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_TCLSH   ?= tclsh
@@ -95,7 +92,7 @@ $(HANDOFF)/blw_top_%.lib: $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF)/
 # runs named here, and the model of each corner is set against flat
 # timing of the same ports.
 HANDOFF_CHECK   := $(HANDOFF_WORK)/check
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top_eco/report.json $(SIGNOFF_OUT)/blw_pair/report.json
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top/report.json $(SIGNOFF_OUT)/blw_pair/report.json
 
 # $(1) is the script, $(2) the log's name and $(3) the script's inputs.
 define handoff_check_step
@@ -132,25 +129,6 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 
 
 # --------------------------------------------------------------------------
-# Abstract and pin order against release 1.2
-# --------------------------------------------------------------------------
-# The ECO must leave the top's LEF and pin order as release 1.2 had them.
-# Both are written from release 1.2's routed top and compared byte for
-# byte.
-HANDOFF_RELEASE := $(HANDOFF_WORK)/release_1_2
-
-.PHONY: handoff-unchanged
-handoff-unchanged: $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv $(TOP)/route/route.odb flow/handoff/top.tcl
-	@mkdir -p $(HANDOFF_RELEASE)
-	@FLOW_IN=$(TOP)/route/route.odb HANDOFF_OUT=$(HANDOFF_RELEASE) FLOW_THREADS=$(HANDOFF_THREADS) \
-	    $(PNR_RUN) flow/handoff/top.tcl > $(HANDOFF_RELEASE)/top.log 2>&1 \
-	    || { tail -20 $(HANDOFF_RELEASE)/top.log; exit 1; }
-	@status=0; for file in blw_top.lef blw_top_pins.csv; do \
-	    if cmp -s $(HANDOFF_RELEASE)/$$file $(HANDOFF)/$$file; then \
-	        echo "PASS handoff: $$file equals release 1.2's"; \
-	    else echo "FAIL handoff: $$file differs from release 1.2's"; status=1; fi; done; exit $$status
-
-# --------------------------------------------------------------------------
 # Pin order against release 1.1
 # --------------------------------------------------------------------------
 # The outlines and LEFs changed in release 1.2, but every signal pin keeps
@@ -181,3 +159,30 @@ pin-order-check-fails: $(PIN_WORK)/blw_pair_pins.csv
 	    blw_pair > $(PIN_WORK)/swapped.log; then echo "pin order check passed two swapped pins"; exit 1; fi
 	@grep "^FAIL" $(PIN_WORK)/swapped.log
 	@echo "pin order check failed on two swapped pins, as it must"
+
+# --------------------------------------------------------------------------
+# Abstracts and pin order against release 1.3
+# --------------------------------------------------------------------------
+# Both LEFs and both pin orders must equal release 1.3's byte for byte, so
+# that the block drops into the chip's floorplan unchanged. The list was
+# written from run release_1_3's build with
+#   scripts/release_checksums.sh write flow/handoff/release_1_3.sha256 BUILD FILE...
+UNCHANGED_SUMS  := flow/handoff/release_1_3.sha256
+UNCHANGED_FILES := $(PAIR)/views/blw_pair.lef $(PIN_WORK)/blw_pair_pins.csv $(HANDOFF)/blw_top.lef \
+                   $(HANDOFF)/blw_top_pins.csv
+UNCHANGED_BAD   := $(HANDOFF_WORK)/unchanged_bad
+
+.PHONY: handoff-unchanged handoff-unchanged-fails
+handoff-unchanged: $(UNCHANGED_FILES) $(UNCHANGED_SUMS)
+	@scripts/release_checksums.sh check $(UNCHANGED_SUMS) build
+
+# The check must fail on a pin order with one line more.
+handoff-unchanged-fails: $(UNCHANGED_FILES) $(UNCHANGED_SUMS)
+	@rm -rf $(UNCHANGED_BAD) && mkdir -p $(UNCHANGED_BAD)
+	@for file in $(UNCHANGED_FILES); do \
+	    mkdir -p $(UNCHANGED_BAD)/$$(dirname $${file#build/}); cp $$file $(UNCHANGED_BAD)/$${file#build/}; done
+	@echo "north,99,extra" >> $(UNCHANGED_BAD)/handoff/blw_top_pins.csv
+	@if scripts/release_checksums.sh check $(UNCHANGED_SUMS) $(UNCHANGED_BAD) > $(UNCHANGED_BAD)/check.log; then \
+	    echo "handoff-unchanged-fails: the check passed a changed pin order"; exit 1; fi
+	@grep "^FAIL" $(UNCHANGED_BAD)/check.log
+	@echo "handoff-unchanged-fails: the check failed on a changed pin order, as it must"

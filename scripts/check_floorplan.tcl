@@ -35,29 +35,26 @@ proc overlaps {a b} {
 # --------------------------------------------------------------------------
 # Targets of the plan
 # --------------------------------------------------------------------------
-# Pair: 726 x 1315 um, sized for 53.5% with its spare islands (the area
-# goal leaves no room for 53%), SRAMs upright in the south-west and
-# south-east corners with their pins facing the logic, every pin north,
-# signals to Metal5, grid on Metal5 and TopMetal1, four chains on pclk.
-# Top: 4 x 726 + 3 x 20 + 2 x 50 = 3065 um wide and 40 + 1315 + 20 + 180
-# = 1555 um, rounded up to rows, tall, partitions in a row along the south
-# with channels of 30 um at most, samples and transmit symbols west,
-# restored samples and decisions east, the rest north, signals to
-# TopMetal1, grid on TopMetal2, four chains (two dsp_clk, one cfg_clk, one
-# ref_clk). The die stands at about 2:1.
+# Both outlines are release 1.3's, exactly: the pair 726.24 x 1326.78 um
+# (349 rows) at 53% within one point with its spare islands, SRAMs upright
+# in the south-west and south-east corners with their pins facing the
+# logic, every pin north, signals to Metal5, grid on Metal5 and TopMetal1,
+# four chains on pclk. The top 3064.80 x 1568.70 um with the partitions in
+# a row along the south and channels of 30 um at most, samples and
+# transmit symbols west, restored samples and decisions east, the rest
+# north, signals to TopMetal1, grid on TopMetal2, four chains (two
+# dsp_clk, one cfg_clk, one ref_clk). The die stands at about 2:1.
 set level $::env(FLOW_LEVEL)
 set aspect_range {1.9 2.1}
 if {$level eq "pair"} {
-    set outline      {726 1315}
-    set outline_tol  {0.03 0.03}
-    set utilization  {0.535 0.40 0.55}
+    set outline      {726.24 1326.78}
+    set core_rows_planned 349
+    set utilization  {0.40 0.55}
     set top_signal   Metal5
     set supply_set   {Metal1 Metal5 TopMetal1}
     set chain_clocks {pclk pclk pclk pclk}
 } else {
-    set outline      {3065 1557}
-    set outline_tol  {0.03 0.03}
-    set utilization  {0.0 0.0 1.0}
+    set outline      {3064.80 1568.70}
     set top_signal   TopMetal1
     set supply_set   {Metal1 TopMetal1 TopMetal2}
     set chain_clocks {dsp_clk dsp_clk cfg_clk ref_clk}
@@ -68,10 +65,10 @@ if {$level eq "pair"} {
 # --------------------------------------------------------------------------
 set width  [um [$die dx]]
 set height [um [$die dy]]
-check [expr {abs($width / [lindex $outline 0] - 1) <= [lindex $outline_tol 0]}] \
-    [format "outline width %.1f um, planned %d" $width [lindex $outline 0]]
-check [expr {abs($height / [lindex $outline 1] - 1) <= [lindex $outline_tol 1]}] \
-    [format "outline height %.1f um, planned %d" $height [lindex $outline 1]]
+check [expr {abs($width - [lindex $outline 0]) < 0.005}] \
+    [format "outline width %.2f um, release 1.3's %.2f" $width [lindex $outline 0]]
+check [expr {abs($height - [lindex $outline 1]) < 0.005}] \
+    [format "outline height %.2f um, release 1.3's %.2f" $height [lindex $outline 1]]
 
 # The top's die, as its floorplan derives it from the partition's outline
 # and the top's settings, which a separate interpreter reads.
@@ -101,11 +98,11 @@ if {$level eq "pair"} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
-    lassign $utilization target least most
-    check [expr {$target_utilization == $target}] \
-        [format "utilization target %.3f in the settings, planned %.3f" $target_utilization $target]
+    lassign $utilization least most
+    check [expr {$core_rows == $core_rows_planned}] \
+        [format "core of %d rows in the settings, release 1.3's %d" $core_rows $core_rows_planned]
     check [expr {$used >= $least && $used <= $most}] \
-        [format "placed utilization %.1f%%, within %.0f%% to %.1f%% before the tree" \
+        [format "placed utilization %.1f%%, within %.0f%% to %.0f%% before the tree" \
              [expr {100 * $used}] [expr {100 * $least}] [expr {100 * $most}]]
 }
 

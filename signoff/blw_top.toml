@@ -97,3 +97,8 @@ fails = "bench:run/test=converge"
 name  = "eco_clear_wins"
 patch = "tests/faults/eco_clear_wins.patch"
 fails = "bench:run/test=status"
+
+[[fault]]
+name  = "eco_scan_flag"
+patch = "tests/faults/eco_scan_flag.patch"
+fails = "bench:run/test=scan"

@@ -4,9 +4,8 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff-function-pair signoff-function-top signoff-function-eco signoff-bench-eco \
-        signoff-early-pair signoff-early-top signoff-pair signoff-top signoff-eco \
-        own-checks signoff ci
+.PHONY: signoff-function-pair signoff-function-top signoff-early-pair signoff-early-top \
+        signoff-pair signoff-top own-checks signoff ci
 
 # --------------------------------------------------------------------------
 # Function checks at each level
@@ -20,16 +19,6 @@ signoff-function-pair:
 
 signoff-function-top:
 	$(SIGNOFF) run signoff/blw_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
-
-# The patched copy of release 1.3, with the scan-mode run that loads the
-# table and compares samples after the clear
-signoff-function-eco: eco-sources
-	$(SIGNOFF) run signoff/blw_top_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_function
-
-# CI runs the patched copy's testbench alone, to stay near 20 minutes: its
-# coverage and mutants run in the whole sign-off of blw_top_eco.
-signoff-bench-eco: eco-sources
-	$(SIGNOFF) run signoff/blw_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
 
 # --------------------------------------------------------------------------
 # Early checks of constraints
@@ -46,9 +35,7 @@ signoff-early-top: $(TOP)/synth/blw_top.v
 # Whole runs
 # --------------------------------------------------------------------------
 # One whole run at a time: the pair first, since the top's levels check
-# reads the pair's verdict, then release 1.2's top as rebuilt, and the
-# ECO'd top once the rebuild has been checked against release 1.2's
-# checksums. SIGNOFF_FLAGS passes --record or --release to the three runs.
+# reads the pair's verdict. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
 
 signoff-pair: pair
@@ -57,23 +44,19 @@ signoff-pair: pair
 signoff-top: top
 	$(SIGNOFF) run signoff/blw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top
 
-signoff-eco: release-check eco
-	$(SIGNOFF) run signoff/blw_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top_eco
-
-# The project's own checks of what the command leaves to it, on the ECO'd
-# top of release 1.3: the four-state reset simulation on the patched RTL
-# and the hand-off netlists, the scan shift through every chain, flat
-# timing across the levels, insertion and skew, utilization, the
-# floorplans and the die's aspect, the spare islands with the used spares,
-# the partition's views against the partition, the hand-off views against
-# sign-off's figures, the top's abstract and pin order against release
-# 1.2's, the pin order against release 1.1's, the mask list, the new
-# paths' timing, and the mutants drawn over the clock-stop controller.
-own-checks: eco
+# The project's own checks of what the command leaves to it: the
+# four-state reset simulation on the RTL and the hand-off netlists, the
+# scan shift through every chain at both levels, flat timing across the
+# levels, insertion and skew, utilization, the floorplans and the die's
+# aspect, the spare islands, the partition's views against the partition,
+# the hand-off views against sign-off's figures, both abstracts and pin
+# orders against release 1.3's, and the pin order against release 1.1's.
+own-checks: top
 	$(MAKE) handoff
-	$(MAKE) eco-xprop
+	$(MAKE) xprop
+	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
 	$(MAKE) scan-sim LEVEL=pair SCAN_STAGE=route
-	$(MAKE) eco-scan-sim
+	$(MAKE) scan-sim LEVEL=top SCAN_STAGE=route
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 	$(MAKE) utilization
@@ -84,15 +67,12 @@ own-checks: eco
 	$(MAKE) handoff-check
 	$(MAKE) handoff-unchanged
 	$(MAKE) pin-order-check
-	$(MAKE) mask-list
-	$(MAKE) eco-paths
-	$(MAKE) signoff-mutants-eco-power
 
-signoff: signoff-pair signoff-top signoff-eco own-checks
+signoff: signoff-pair signoff-top own-checks
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-ci: signoff-function-pair signoff-function-top signoff-bench-eco model-check ci-place \
+ci: signoff-function-pair signoff-function-top model-check ci-place \
     spare-check-pair equiv-pair check-floorplan signoff-early-pair signoff-early-top
 	@echo "ci: every step passed"

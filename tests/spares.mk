@@ -6,11 +6,11 @@ SPARE_CHECKS := $(CHECK_BUILD)/spares
 SPARE_BAD    := $(SPARE_CHECKS)/bad
 SPARE_VIEWS  ?= $(PAIR)/views
 
-# Release 1.3 checks the ECO'd top, with the spares that the ECO used
-SPARE_TOP_DB   ?= $(ECO)/route/route.odb
-SPARE_TOP_USED ?= $(ECO)/edit/used_spares.txt
+# A top whose spares were used by an ECO names them in SPARE_TOP_USED
+SPARE_TOP_DB   ?= $(TOP)/route/route.odb
+SPARE_TOP_USED ?=
 
-.PHONY: spare-check spare-check-pair spare-check-fails spare-check-used-fails
+.PHONY: spare-check spare-check-pair spare-check-fails
 
 # $(1) is the checkpoint, $(2) the level and $(3) the log's name. The top
 # times the partitions from their views. A run passes only on its closing
@@ -63,16 +63,3 @@ endef
 spare-check-fails: $(PAIR)/place/place.odb tests/cases/spares_spoil.tcl
 	$(call spare_fault,island,^FAIL .*every island present.*g21[^0-9])
 	$(call spare_fault,open,^FAIL .*spare gates on a spare tie.*spare_g00_nand20/B)
-
-# The ECO'd top checked without its list of used spares must fail on the
-# used spares' inputs, which have left their ties.
-spare-check-used-fails: $(SPARE_TOP_DB)
-	@mkdir -p $(SPARE_BAD)
-	@if FLOW_IN=$(SPARE_TOP_DB) FLOW_LEVEL=top FLOW_DESIGN=blw_top FLOW_SDC=constraints/blw_top.func.sdc \
-	    FLOW_BLOCK_LIB_slow=$(SPARE_VIEWS)/blw_pair_slow.lib FLOW_USED= \
-	    $(PNR_RUN) scripts/check_spares.tcl > $(SPARE_BAD)/check_unlisted.txt 2>&1; then \
-	    echo "spare-check-used-fails: the check passed used spares that were not listed"; exit 1; fi
-	@grep -E "^FAIL .*spare gates on a spare tie" $(SPARE_BAD)/check_unlisted.txt \
-	    || { grep -E "^FAIL|^Error" $(SPARE_BAD)/check_unlisted.txt; \
-	         echo "spare-check-used-fails: failed for another reason"; exit 1; }
-	@echo "spare-check-used-fails: the check failed on used spares that were not listed, as it must"

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # --------------------------------------------------------------------------
-# Outline from the cell area
+# Area estimate
 # --------------------------------------------------------------------------
 # Standard-cell area of the netlist, the growth of each flop when it
 # becomes a scan flop, the spare islands and the SRAMs.
@@ -33,21 +33,20 @@ foreach inst [$block getInsts] {
 source flow/spare_island.tcl
 set spare_area  [expr {$spare_islands_planned * [island_area [ord::get_db]]}]
 set routed_area [expr {($cell_area + $scan_extra) * (1.0 + $repair_growth) + $spare_area + $macro_area}]
-set core_area   [expr {$routed_area / $target_utilization}]
 
-# The upright SRAMs set a floor on the height, with room above them.
+# From release 1.4 the outline is release 1.3's, so that the block drops
+# into the chip's floorplan unchanged. The estimate above is printed
+# against it.
+set row_height  3.78
+set core_height [expr {$core_rows * $row_height}]
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_width  [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set row_height  3.78
-set least_height [expr {$sram_width + 40 * $row_height}]
-set core_height [expr {max($core_area / $core_width, $least_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, growth %.0f%%, spares %.0f um2, macros %.0f um2" \
           $cell_area $scan_extra [expr {100 * $repair_growth}] $spare_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um for %.1f%% at routing" \
-          $core_width $core_height [expr {100 * $target_utilization}]]
+puts [format "floorplan: core %.2f x %.2f um, %.1f%% estimated at routing" \
+          $core_width $core_height [expr {100 * $routed_area / ($core_width * $core_height)}]]
 
 set rows  [expr {round($core_height / $row_height)}]
 set sites [expr {round($core_width / 0.48)}]

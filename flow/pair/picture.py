@@ -59,7 +59,9 @@ styles = {"outline":      ("#404040", None,      1),
           "clock leaves": ("#f09090", None,      1),
           "clock trunk":  ("#d01010", None,      1),
           "clock cells":  ("#b00010", "#b00010", 0),
-          "spares":       ("#0a7a2a", "#1fb04a", 0)}
+          "spares":       ("#0a7a2a", "#1fb04a", 0),
+          "aligner":      ("#c07000", "#f0b040", 0),
+          "aligner gates": ("#6a1b9a", "#9c4dcc", 0)}
 layers = {}
 for number, name in enumerate(styles, 1):
     layers[name] = picture.layer(number, 0, name)
@@ -70,8 +72,9 @@ top.shapes(layers["outline"]).insert(die)
 # --------------------------------------------------------------------------
 # Cells by kind
 # --------------------------------------------------------------------------
-# Fillers, decaps, antenna diodes and ties are left out. Spare cells are
-# drawn enlarged, so that each island shows at the picture's scale.
+# Fillers, decaps, antenna diodes and ties are left out. Spare cells and
+# the aligner's entry gates are drawn enlarged, so that each shows at the
+# picture's scale.
 skipped = re.compile(r"sg13g2_(fill|decap|antenna|tie)")
 copies = {"u_canceller.u_table_c.u_macro": "copy C",
           "u_canceller.u_table_u.u_macro": "copy U"}
@@ -86,7 +89,12 @@ for instance in design.each_inst():
     if name is None or skipped.match(cell):
         continue
     box = instance.bbox(cell_outline)
-    if cell.startswith("RM_IHPSG13"):
+    if name.startswith("u_aligner.") and "slgcp" in cell:
+        box = box.enlarged(4 / layout.dbu, 4 / layout.dbu)
+        top.shapes(layers["aligner gates"]).insert(box)
+    elif name.startswith("u_aligner.") and "dfr" in cell:
+        top.shapes(layers["aligner"]).insert(box)
+    elif cell.startswith("RM_IHPSG13"):
         top.shapes(layers["memories"]).insert(box)
         labels.append((copies.get(name, name), box.center()))
     elif name.startswith("clk") or "slgcp" in cell:
@@ -154,7 +162,8 @@ for string, center in labels:
     painter.drawText(pya.QRectF(-150, -20, 300, 40), centered, string)
     painter.restore()
 
-legend = [("registers", "registers"), ("logic", "other logic"),
+legend = [("aligner", "aligner registers"), ("aligner gates", "aligner entry gates"),
+          ("registers", "other registers"), ("logic", "other logic"),
           ("clock cells", "clock tree"), ("spares", "spare islands"),
           ("memories", "SRAM")]
 painter.setFont(pya.QFont("DejaVu Sans", 14))

@@ -6,10 +6,11 @@
 # Outline
 # --------------------------------------------------------------------------
 # The width gives the top a die of 2:1 with four partitions in a row. The
-# height follows from the utilization target.
+# height was set in release 1.2 by the utilization target of 53.5% and
+# stays release 1.3's: 349 rows, a partition of 726.24 x 1326.78 um.
 set core_width          722.40
+set core_rows           349
 set core_margin         1.92
-set target_utilization  0.535
 
 # Growth from the synthesized netlist to the routed one: scan flops are
 # counted exactly, clock tree, hold and timing repair as a share, and the
@@ -61,8 +62,9 @@ set sync_first_pattern  {}
 # The grid leaves out the southern 3% of the cells, which stand at the
 # SRAM pins between the two copies.
 # Islands are added where a cell is farther than the reach less the margin
-# from every island, and named x00 onwards. The outline allows for the
-# islands planned.
+# from every island, and named x00 onwards. The area estimate allows for
+# the islands planned, two more than the 28 of release 1.3, since the
+# placement of the logic decides how many the reach needs.
 set spare_grid            {4 5}
 set spare_extent_trim     {0.0 0.0 0.03 0.0}
 set spare_extent_to_die    0
@@ -73,4 +75,4 @@ set spare_margin          14.0
 set spare_sram_gap        4.0
 set spare_default_domain  pclk
 set spare_prefix          {pclk x}
-set spare_islands_planned 28
+set spare_islands_planned 30

@@ -4,4 +4,4 @@
 
 source flow/pair/settings.tcl
 set signal_layers      Metal2-TopMetal1
-set target_utilization 0.60
+set core_rows          360
