@@ -8,7 +8,7 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
-set scan_ff sg13g2_sdfrbp_*
+set scan_ff sg13g2_sdfrbp*
 
 proc location {inst} {
     lassign [$inst getLocation] x y

@@ -8,6 +8,7 @@ source flow/setup.tcl
 set db      [ord::get_db]
 set block   [ord::get_db_block]
 set scan_ff [$db findMaster sg13g2_sdfrbp_1]
+set scan_q  [$db findMaster sg13g2_sdfrbpq_1]
 set scan_en [[$block findBTerm scan_en] getNet]
 
 # --------------------------------------------------------------------------
@@ -17,8 +18,11 @@ set scan_en [[$block findBTerm scan_en] getNet]
 # flop is made anew under its own name, in its own placement group, and
 # takes over its nets. SCD loops back from Q until the chains are stitched
 # by location, to avoid one tie net with thousands of loads before
-# placement.
+# placement. From release 1.4 a flop whose Q_N is unused becomes the
+# q-only scan flop, 5.44 um2 smaller, which makes room for the aligner's
+# read tree within the outline.
 set swapped 0
+set q_only  0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_dfrbp*_1 $master]} continue
@@ -34,7 +38,9 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
 
-    set flop [odb::dbInst_create $block $scan_ff $name]
+    set flop_master [expr {[dict exists $nets Q_N] ? $scan_ff : $scan_q}]
+    if {$flop_master eq $scan_q} { incr q_only }
+    set flop [odb::dbInst_create $block $flop_master $name]
     if {$group ne "NULL"} {
         $group addInst $flop
     }
@@ -50,7 +56,7 @@ foreach inst [$block getInsts] {
     [$flop findITerm SCE] connect $scan_en
     incr swapped
 }
-puts "scan: $swapped flops swapped to [$scan_ff getName]"
+puts "scan: $swapped flops swapped, $q_only of them to [$scan_q getName] and the rest to [$scan_ff getName]"
 
 # --------------------------------------------------------------------------
 # Clock gates

@@ -39,7 +39,7 @@ foreach domain $domains {
     set resets($domain) [dict create]
     foreach cell [all_registers -clock $domain -edge_triggered] {
         set inst [$block findInst [get_full_name $cell]]
-        if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
         lappend flops($domain) [centre $inst]
         dict incr clock_count [[$inst findITerm CLK] getNet]
         set reset [[$inst findITerm RESET_B] getNet]

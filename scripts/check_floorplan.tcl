@@ -306,7 +306,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
 }
 set loose 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
         incr loose
     }
 }

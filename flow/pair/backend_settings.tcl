@@ -6,7 +6,7 @@
 # Ports
 # --------------------------------------------------------------------------
 set port_buffer           sg13g2_buf_2
-set port_cell_patterns    {sg13g2_buf_* sg13g2_dlygate* sg13g2_sdfrbp_*}
+set port_cell_patterns    {sg13g2_buf_* sg13g2_dlygate* sg13g2_sdfrbp*}
 
 # --------------------------------------------------------------------------
 # Clock tree

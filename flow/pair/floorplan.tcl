@@ -13,7 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # --------------------------------------------------------------------------
 # Standard-cell area of the netlist, the growth of each flop when it
 # becomes a scan flop, the spare islands and the SRAMs.
-set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_area   [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area  0.0
 set scan_extra 0.0

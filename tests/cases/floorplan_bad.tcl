@@ -33,7 +33,7 @@ set macro  [[$copy_u getBBox] xMin]
 $buffer setLocation [expr {$macro + 10 * $dbu}] [expr {[[$copy_u getBBox] yMax] + $dbu}]
 
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
         [$inst findITerm SCD] disconnect
         break
     }

@@ -24,7 +24,7 @@ if {$fault eq "island"} {
         if {![string match spare_g21_* [$inst getName]]} continue
         release $inst
         set scan_in [$inst findITerm SCD]
-        if {$scan_in ne "NULL" && [string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+        if {$scan_in ne "NULL" && [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
             set from [$scan_in getNet]
             set to   [[$inst findITerm Q] getNet]
             foreach iterm [$to getITerms] {
