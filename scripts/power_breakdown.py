@@ -739,6 +739,7 @@ class Level:
     def clock_gating(self):
         self.gated = Counter()
         self.roots = Counter()
+        self.rate_mismatch = 0
         flops = 0
         spare_flops = 0
         gated_spare = 0
@@ -756,6 +757,10 @@ class Level:
             if source[0] == "gate":
                 self.gated[source[1]] += 1
                 gated_spare += instance.startswith("spare_")
+                gated_clock = self.activity.get(f"{source[1]}.GCLK", (0.0,))[0]
+                own_clock = self.activity.get(f"{instance}.CLK", (None,))[0]
+                if own_clock is None or abs(own_clock - gated_clock) > 0.01 * gated_clock:
+                    self.rate_mismatch += 1
             else:
                 self.roots[source] += 1
         self.macro_clocks = Counter()
@@ -781,6 +786,7 @@ class Level:
             "spare_flops": spare_flops,
             "gated_fraction_without_spares": (gated - gated_spare) / (flops - spare_flops)
             if flops > spare_flops else 0.0,
+            "gated_flops_off_their_gate_rate": self.rate_mismatch,
             "clock_gates": len(self.enables),
             "gates_with_flops": len(self.gated),
             "average_enable_per_flop": weighted / gated if gated else None,
