@@ -550,7 +550,7 @@ class Level:
         self.reached = {}
         self.unit = {}
         self.ties = Counter()
-        self.shared = [0, 0.0]
+        self.spread = [0, 0.0]
         for instance, (cell, *_) in self.power.items():
             kind = self.kind(cell)
             if kind in ("fill", "antenna", "tap", "tie"):
@@ -580,8 +580,8 @@ class Level:
                     if len(leaders) > 1:
                         self.ties[" = ".join(leaders)] += 1
                     if len(counts) > 1:
-                        self.shared[0] += 1
-                        self.shared[1] += self.power[instance][4]
+                        self.spread[0] += 1
+                        self.spread[1] += self.power[instance][4]
             self.unit[instance] = unit
         expected = EXPECTED_UNITS.get(self.level, [])
         absent = [unit for unit in expected if unit not in self.unit.values()]
@@ -953,8 +953,8 @@ def write(level_data, out):
         "hold_cells": level_data.hold["count"],
         "hold_cell_area_um2": level_data.hold["area"],
         "hold_cell_power_mw": mw(level_data.hold["power"]),
-        "cells_reaching_several_units": level_data.shared[0],
-        "power_of_cells_reaching_several_units_mw": mw(level_data.shared[1]),
+        "cells_reaching_several_units": level_data.spread[0],
+        "power_of_cells_reaching_several_units_mw": mw(level_data.spread[1]),
     })
     for kind, (count, area) in sorted(level_data.area_kinds.items()):
         figures[f"{kind}_cells"] = count
