@@ -44,3 +44,5 @@ eco_metal,blw_top_eco,ECO route and sign-off,0.624,0.000,0.054,0,0,237957,not re
 release_1_3,blw_pair,sign-off,0.228,0.000,0.082,0,0,320840,53.9,1cfb945
 release_1_3,blw_top,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,1cfb945
 release_1_3,blw_top_eco,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,1cfb945
+power_baseline,blw_pair,power breakdown,not run,not run,not run,not run,not run,320840,53.9,1cfb945
+power_baseline,blw_top_eco,power breakdown,not run,not run,not run,not run,not run,237957,not recorded,1cfb945
