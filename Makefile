@@ -11,5 +11,6 @@ include tools/checks.mk
 include flow/top_backend.mk
 include tb/bench.mk
 include signoff/signoff.mk
+include flow/power.mk
 include flow/handoff.mk
 include tests/spares.mk

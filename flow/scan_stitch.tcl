@@ -94,17 +94,45 @@ foreach group $groups {
         foreach member $part {
             dict lappend bands [expr {int(floor([lindex $member 2] / $scan_band))}] $member
         }
-        set order {}
+        set walk {}
         set east 1
         foreach band [lsort -integer -decreasing [dict keys $bands]] {
             set row [lsort -real -index 1 [dict get $bands $band]]
             if {!$east} { set row [lreverse $row] }
             set east [expr {!$east}]
             foreach member $row {
-                set inst [lindex $member 0]
-                lappend order $inst
-                if {[dict exists $second_of $inst]} {
-                    lappend order [dict get $second_of $inst]
+                lappend walk [lindex $member 0]
+            }
+        }
+
+        # The flops behind one clock gate follow each other where the walk
+        # first meets one of them. Their subtree is skewed against its
+        # neighbours' by the gate, and a chain that jumps between subtrees
+        # needed a hold buffer on almost every link of the aligner.
+        set gated [dict create]
+        set clock_count [dict create]
+        foreach inst $walk {
+            set net [[$inst findITerm CLK] getNet]
+            dict lappend gated $net $inst
+            dict incr clock_count $net
+        }
+        set free [lindex [lsort -stride 2 -index 1 -integer -decreasing $clock_count] 0]
+        set order {}
+        set done [dict create]
+        foreach inst $walk {
+            set net [[$inst findITerm CLK] getNet]
+            if {$net eq $free} {
+                set next [list $inst]
+            } elseif {![dict exists $done $net]} {
+                set next [dict get $gated $net]
+                dict set done $net 1
+            } else {
+                continue
+            }
+            foreach flop $next {
+                lappend order $flop
+                if {[dict exists $second_of $flop]} {
+                    lappend order [dict get $second_of $flop]
                 }
             }
         }

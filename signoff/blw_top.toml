@@ -18,6 +18,15 @@ gds   = "build/flow/top/gds/blw_top.gds"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # --------------------------------------------------------------------------
+# Power goal of release 1.4
+# --------------------------------------------------------------------------
+# 12% below release 1.3's 221.0 mW, on the workload run at the typical
+# corner
+[[goal]]
+figure = "power_mw"
+max    = 194.0
+
+# --------------------------------------------------------------------------
 # Planted faults
 # --------------------------------------------------------------------------
 # Each patch takes out the fix of one row of the design review, and the

@@ -136,7 +136,7 @@ view.max_hier()
 
 # A column east of the die holds the legend.
 area = die.to_dtype(picture.dbu).enlarged(20, 20)
-area.right += 330
+area.right += 380
 height = 900
 width = round(height * area.width() / area.height())
 image = view.get_image_with_options(width, height, 0, 2, 0, area, False)
