@@ -57,7 +57,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # --------------------------------------------------------------------------
 # Build and write
 # --------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
