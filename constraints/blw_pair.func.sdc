@@ -66,3 +66,12 @@ set_input_delay  {*}$outside -max 5.5 $data_in
 set_input_delay  {*}$outside -min 0.0 $data_in
 set_output_delay {*}$outside -max 6.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
+
+# The layout flow frees scan_en (see Mode), which would time it as a
+# functional input. It changes only between shift and capture, on the
+# 40 ns scan_clk of shift mode, whose split of the period leaves it
+# 12.5 ns inside the partition, so the flow takes that budget. Sign-off
+# holds scan_en constant in both modes and reads no such delay.
+if {[info exists ::blw_scan_en_free] && $::blw_scan_en_free} {
+    set_input_delay {*}$outside -max [expr {8.0 - 12.5}] [get_ports scan_en]
+}

@@ -340,6 +340,17 @@ proc cover {points domain} {
             set x $seed_x
             set y $seed_y
         }
+
+        # The middle can fall where no logic stands, and the nearest logic
+        # can then lie out of the seed's reach. The island then goes to
+        # the seed itself.
+        if {$::spare_snap_to_logic} {
+            lassign [nearest_logic $x $y] snap_x snap_y
+            if {abs($snap_x - $seed_x) + abs($snap_y - $seed_y) > $reach} {
+                set x $seed_x
+                set y $seed_y
+            }
+        }
         set owner [expr {$domain eq "" ? $::spare_default_domain : $domain}]
         dict incr ::island_count $owner
         add_island [format %s%02d [dict get $::spare_prefix $owner] [dict get $::island_count $owner]] $owner $x $y

@@ -46,7 +46,7 @@ set grid_layers         {Metal5 TopMetal1}
 # --------------------------------------------------------------------------
 # Placement and scan
 # --------------------------------------------------------------------------
-set place_density       0.62
+set place_density       0.70
 
 # Each chain by the clocks of its flops, in scan_in and scan_out order.
 # The pair has one clock.
