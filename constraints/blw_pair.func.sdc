@@ -70,8 +70,12 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # The layout flow frees scan_en (see Mode), which would time it as a
 # functional input. It changes only between shift and capture, on the
 # 40 ns scan_clk of shift mode, whose split of the period leaves it
-# 12.5 ns inside the partition, so the flow takes that budget. Sign-off
-# holds scan_en constant in both modes and reads no such delay.
+# 12.5 ns inside the partition. The flow gives its paths two pclk cycles
+# for setup (10.5 ns inside) and keeps hold at the first edge. A lower
+# maximum input delay would not serve, since the timer takes a minimum
+# above the maximum down to it. Sign-off holds scan_en constant in both
+# modes and reads neither line.
 if {[info exists ::blw_scan_en_free] && $::blw_scan_en_free} {
-    set_input_delay {*}$outside -max [expr {8.0 - 12.5}] [get_ports scan_en]
+    set_multicycle_path -setup 2 -from [get_ports scan_en]
+    set_multicycle_path -hold 1 -from [get_ports scan_en]
 }

@@ -19,8 +19,9 @@ set port_cell_patterns    {sg13g2_buf_* sg13g2_dlygate* sg13g2_sdfrbp*}
 # or three flops and every gate's subtree grew to 30 to 45 cells. Clusters
 # of 150 um fill to eight. The bound on skew counts the gates' own clock
 # pins, which the tree reaches early on purpose, so at 0.20 ns it padded
-# every gated subtree to seven levels. At 0.30 ns the registers' skew
-# stays near 0.10 ns, well inside the partition's share.
+# every gated subtree to seven levels. At 0.45 ns the registers' skew
+# stays near 0.10 ns after the tree (0.21 ns routed), inside the
+# partition's share.
 set cts_cluster_size      8
 set cts_cluster_diameter  150
 set cts_buffer_distance   150
