@@ -22,6 +22,12 @@ set cts_max_skew          0.30
 # so the top's ports keep wider hold margins in shift.
 set setup_margin          0.05
 
+# From release 1.4 the executor's result mux lost 0.61 ns from global to
+# detailed routes (u_cmd_exec.result[22], 0.378 ns at global route and
+# -0.230 ns routed at slow), on spine wires driven by the smallest cells.
+# Repair on global routes therefore aims 0.6 ns above.
+set grt_setup_margin      0.6
+
 # Sign-off's parasitics took 0.03 ns of the top's hold after a repair to
 # 0.05 ns (0.021 ns at fast in run top_signoff_pass), so repair aims 0.10
 # ns above.

@@ -82,7 +82,7 @@ puts [format "grt: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [
 source flow/top/reset_trees.tcl
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestion_repair.rpt
