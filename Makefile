@@ -14,3 +14,4 @@ include signoff/signoff.mk
 include flow/power.mk
 include flow/handoff.mk
 include tests/spares.mk
+include tests/aligner_checks.mk

@@ -33,3 +33,22 @@ aligner-checks-fails: tests/blw_aligner_checks.sv
 	$(call aligner_fault,counter,aligner: write_index is [0-9]* in reset)
 	$(call aligner_fault,output,aligner: aligned is [0-9a-f]* in reset)
 	$(call aligner_fault,entry,aligner: entry 13 is [0-9a-f]* in reset)
+
+# --------------------------------------------------------------------------
+# The checks on the design as it stands
+# --------------------------------------------------------------------------
+# Sign-off's design check takes a bind as the bench reaching inside the
+# design, so the design files do not name the module. The bench is built
+# here from a copy of the top's design file with the module added, and
+# every run must pass.
+ALIGNER_CHECKS := build/checks/aligner/bench
+.PHONY: aligner-checks
+
+$(ALIGNER_CHECKS)/design.json: designs/blw_top.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["files"].append("tests/blw_aligner_checks.sv"); json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+
+aligner-checks: $(ALIGNER_CHECKS)/design.json tests/blw_aligner_checks.sv
+	@$(MAKE) -s bench BENCH_DESIGN=$(ALIGNER_CHECKS)/design.json BENCH_DIR=$(ALIGNER_CHECKS)
+	@if grep -l "aligner:" $(ALIGNER_CHECKS)/*.log; then echo "aligner-checks: FAIL"; exit 1; fi
+	@echo "aligner-checks: PASS, every run of the bench with the aligner's checks bound"
