@@ -39,7 +39,8 @@ Module             Unit
 ``blw_input``      input registers, decision to level map, error formation
 ``blw_restorer``   baseline and ungained integrators, gain update
 ``blw_canceller``  table address, table copies C and U, table update
-``blw_aligner``    ``ALIGN_DEPTH`` stages of restored samples, address, U
+``blw_aligner``    delay of restored samples, address and U, a gated
+                   circular buffer from release 1.4 (section 14)
 ``blw_monitor``    error-power monitor
 ``blw_table_ram``  wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 =================  ========================================================
@@ -897,3 +898,105 @@ masks                  found by comparing the two releases' GDS layer by
 Every net of the ``scan_mode`` tree that carries the signal itself has long
 runs on Metal4 and Metal5, so only the first inverter's output qualifies
 and the gate is a nand2 and an inverter (run eco_metal).
+
+14. Release 1.4 aligner
+=======================
+
+Release 1.4 implements both levels again from the RTL with a new aligner
+that lowers the power of the block, with the ports, clocks, modes,
+latencies, timing targets, outlines, LEFs and pins of release 1.3. The
+shift register of 28 stages by 67 bits moved every bit in every cycle,
+although each value is written once and read once. Its 1,876 flops and
+their share of the clock tree took 21.9 mW of the partition's 50.8 mW (run
+power_baseline).
+
+14.1 Structure
+--------------
+
+From release 1.4 the aligner is a circular buffer with the same ports and
+the same port-to-port behaviour from reset. Its parts are listed below.
+
+======================  =====================================================
+Part                    Function
+======================  =====================================================
+entries                 ``ALIGN_DEPTH`` - 1 = 27 registers of 67 bits
+                        (``g_entry[i].data``), each clocked through its own
+                        ``blw_clock_gate`` (``sg13g2_slgcp_1``, test enable
+                        ``scan_en``)
+write counter           ``write_index``, modulo ``ALIGN_DEPTH`` - 1, with its
+                        one-hot decode ``write_select``
+gate enable             ``write_select[i]`` or the pair in reset
+read tree               AND-OR of every entry with its select bit, read in
+                        the cycle in which the entry is written again
+output register         ``aligned``, 67 bits
+======================  =====================================================
+
+The entry written in a cycle holds the value written 27 cycles earlier.
+That value goes through the read tree into the output register at the same
+edge, so the output register holds what the shift register's last stage
+held, in every cycle from reset. Every register is reset by the pair reset,
+so the outputs are 0 until the first value arrives. Every gate opens while
+the pair is in reset, so that a gate-level run whose reset is low from time
+0 clears every entry at its first clock edge (design review P1). In a stop
+the pair's clock stands, and the counter holds with the rest. In shift
+every gate is open and all flops shift as before. The read is one cycle
+from register to register and needs no exception. The structure holds for
+``ALIGN_DEPTH`` 16 to 28.
+
+An entry's 67 flops see one clock edge in 27. Each cycle clocks one entry
+and the output register, 134 flops against 1,876.
+
+14.2 Layout
+-----------
+
+The q-only scan flop ``sg13g2_sdfrbpq_1`` takes the place of
+``sg13g2_sdfrbp_1`` wherever ``Q_N`` is unused, which is every flop of the
+partition and the top but the spare flops. It is 5.44 um2 smaller, which
+gives 16,000 um2 of the partition back. The scan swap chooses the cell, and
+the scan stitch, the floorplan check and the spare check take both kinds.
+
+The placer puts the aligner bit-sliced along the data flow, with each bit
+of all 27 entries together, so each entry's flops stand across the whole
+aligner. The clock tree gives each gate a subtree of its 67 flops, with
+clusters of up to 150 um (eight flops), and a skew bound of 0.45 ns, since
+the bound counts the gates' own clock pins, which the tree reaches early on
+purpose. The scan stitch keeps the flops behind one gate together in a
+chain, so that few links cross between subtrees (a chain that jumped
+between them needed a hold buffer on almost every link of the aligner).
+
+The partition's area is set by the outline of release 1.3, which leaves no
+room for growth. The measures that made the aligner fit are listed below,
+with the routed utilization of the runs that decided them (run
+pair_fit_1_4).
+
+==========================================  ==================================
+Measure                                     Effect
+==========================================  ==================================
+new aligner with ``sg13g2_sdfrbp_1``        58.2% after the tree
+q-only scan flop                            -16,000 um2
+flops of one gate kept together in a chain  1,560 hold buffers fewer on the
+                                            aligner's scan links
+clusters of 150 um, skew bound 0.45 ns      about -3,500 um2 of clock tree
+placement density 0.70 (from 0.62)          shorter aligner nets
+synthesis at high effort                    about -1,000 um2 of logic
+two pclk cycles for scan_en in the flow     about -2,700 um2 of ``scan_en``
+                                            buffers
+routed                                      53.6% (53% within one point)
+==========================================  ==================================
+
+``scan_en`` is held constant by sign-off in both modes. The flow frees it so
+that shift paths get hold repair, and then times it as a functional input
+with the 2.5 ns budget of the pins, which built a fast tree to 3,000 pins.
+It changes only between shift and capture on the 40 ns ``scan_clk``, whose
+split of the period leaves it 12.5 ns inside the partition, so the flow
+gives its paths two ``pclk`` cycles for setup and keeps hold at the first
+edge. Sign-off reads neither line.
+
+14.3 Power
+----------
+
+Each level's own configuration holds a goal on ``power_mw``, on the
+workload run at the typical corner, 44.0 mW for ``blw_pair`` and 194.0 mW
+for ``blw_top``, about 13% and 12% below release 1.3. The measured figures
+are given in the release notes.
+
