@@ -53,8 +53,8 @@ clusters of 150 um (from 60)                54.3%        clock tree 20,675 to 18
 skew bound 0.45 ns (from 0.20)              54.0%        clock tree 17,667 um2
 synthesis at high effort, placement         53.9%        943 um2 less logic at synthesis
 density 0.70
-two pclk cycles for ``scan_en``             53.6% routed ``scan_en`` buffers 6,056 to 4,342
-                                                         um2, 440 hold cells
+two pclk cycles for ``scan_en``             53.6%        ``scan_en`` buffers 6,056 to 4,342
+                                            (routed)     um2, 440 hold cells
 ==========================================  ===========  ====================================
 
 Each gate's 67 flops stand across the whole aligner, so with clusters of
