@@ -51,8 +51,9 @@ q-only scan flop, and the flops behind one  54.5%        -16,058 um2 of flops, 3
 gate kept together in a chain
 clusters of 150 um (from 60)                54.3%        clock tree 20,675 to 18,436 um2
 skew bound 0.45 ns (from 0.20)              54.0%        clock tree 17,667 um2
-synthesis at high effort, placement         53.9%        943 um2 less logic at synthesis
-density 0.70
+synthesis at high effort, placement         53.9%        943 um2 less logic at synthesis,
+density 0.70, first ``scan_en`` budget      (53.96%      461 delay cells on ``scan_en``
+                                            routed)
 two pclk cycles for ``scan_en``             53.6%        ``scan_en`` buffers 6,056 to 4,342
                                             (routed)     um2, 440 hold cells
 ==========================================  ===========  ====================================
