@@ -505,3 +505,57 @@ M7    A release 1.2 pattern that captures the   low       The integration and re
 The RTL has no shift, so the case of M6 in which a 1 is shifted into the
 flag cannot be simulated on the RTL. test=scan covers capture with
 ``scan_en`` at 0 and the refusals that the old rule gave there.
+
+9. Review of the release 1.4 plan
+=================================
+
+Release 1.4 replaces the aligner's shift register by a clock-gated
+circular buffer on release 1.3's outlines ("Listowel-BLW plan", section
+14). The review of that plan showed the faults listed below, each of which
+changed the plan.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+P1    A gate-level run from a random start      medium    Every entry's gate opens in its write     gatesim of both sign-offs
+      with the pair's reset low from time 0               cycle or while the pair is in reset, as   (random starts and all ones,
+      and never falling: the counter clears               every other gate of the partition. The    synthesized and routed
+      at the first edge, so only entry 0's                unit comparison with the shift register   netlists), the unit proof and
+      gate opens in reset, and entries 1 to               starts from random register values.       bench of the aligner (make
+      26 keep their power-up values and reach                                                       aligner-proof, make
+      ``aligned_*`` 2 to 27 edges after the                                                         aligner-check), and make
+      release.                                                                                      aligner-checks
+
+P2    The outline plan relaxed the locked die-  high      The locked goals stay, and the partition  run power_baseline, run
+      area goals, and the area estimate left              and the die keep release 1.3's outlines,  pair_fit_1_4, the die-area
+      out the hold cells of the shift                     LEFs and pins. The shift register's       goals of both sign-offs, the
+      register, so any growth breaks a locked             delay cells were counted first (364       utilization check, make
+      target.                                             cells, 3,003 um2). The aligner did not    handoff-unchanged
+                                                          fit (58.2% after the tree), and the q-
+                                                          only scan flop with its scripts, a clock
+                                                          tree and chains fitted to the gated
+                                                          entries and a flow budget for
+                                                          ``scan_en`` brought the partition to
+                                                          53.6%.
+
+P3    A lost reset of the write counter, of     medium    The pair's function and mutant checks     run function_release_1_4 (two
+      the output register or of an entry                  ran on the new RTL before the layout,     seeds at the first landing),
+      shows at no port, and the locked bench              with the sign-off seed and seed 1. No     the mutant check of blw_pair
+      cannot gain a run.                                  aligner mutant survived either draw. An   at release, and make
+                                                          assertion module bound to the aligner     aligner-checks with make
+                                                          checks the three resets, but sign-off's   aligner-checks-fails
+                                                          design check takes a bind as the bench
+                                                          reaching inside the design, so it runs
+                                                          as the project's own check.
+====  ========================================  ========  ========================================  ==============================
+
+Sign-off's mutant runs replace the pair by one flat netlist, so a module
+bound to ``blw_aligner`` is not built into them in any case. A lost reset
+in the aligner that a future draw picks would have to be caught by the
+ports, or be listed with its reason.
+
+From release 1.4 the change of release 1.3 stands in the RTL, and the
+rows of section 8 that name ``blw_top_eco`` are covered by the same runs
+and fault in the top's own configuration, which plants fault
+eco_scan_flag with the others. ``blw_top_eco`` stays buildable at commit
+1cfb945.
