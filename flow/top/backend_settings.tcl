@@ -28,6 +28,14 @@ set setup_margin          0.05
 # Repair on global routes therefore aims 0.6 ns above.
 set grt_setup_margin      0.6
 
+# The global routes' estimate of those nets fell short of their extracted
+# load by 1.3 to 1.8 times, mostly coupling along the spine's buses, and a
+# buf_1 drove 1.23 mm to an out_sample register (328 fF at sign-off, 300
+# allowed). Slew, load and setup are repaired on global routes with every
+# layer's capacitance taken 1.6 times, and no wire longer than 800 um.
+set wire_cap_factor       1.6
+set max_wire_length       800
+
 # Sign-off's parasitics took 0.03 ns of the top's hold after a repair to
 # 0.05 ns (0.021 ns at fast in run top_signoff_pass), so repair aims 0.10
 # ns above.

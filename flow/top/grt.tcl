@@ -79,10 +79,29 @@ puts [format "grt: routed setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [
 # tree. Slew and load keep a margin, because sign-off extracts the slow
 # corner at 1.12 times the nominal capacitance that the flow estimates
 # with (a 630 um net missed the slew limit by 2% at sign-off).
+# From release 1.4 slew, load and setup are repaired with every layer's
+# capacitance scaled by the settings' factor, and hold with the plain
+# values, since the estimate fell short on the spine's long nets.
+proc layer_rc_scaled {factor} {
+    rename ::set_layer_rc ::plain_set_layer_rc
+    proc ::set_layer_rc {args} [format {
+        set at [lsearch $args -capacitance]
+        if {$at >= 0} { lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * %s}] }
+        plain_set_layer_rc {*}$args
+    } $factor]
+    source $::platform/setRC.tcl
+    rename ::set_layer_rc {}
+    rename ::plain_set_layer_rc ::set_layer_rc
+}
+
 source flow/top/reset_trees.tcl
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+layer_rc_scaled $wire_cap_factor
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $grt_setup_margin
+layer_rc_scaled 1.0
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/congestion_repair.rpt
