@@ -50,7 +50,8 @@ signoff-top: top
 # levels, insertion and skew, utilization, the floorplans and the die's
 # aspect, the spare islands, the partition's views against the partition,
 # the hand-off views against sign-off's figures, both abstracts and pin
-# orders against release 1.3's, and the pin order against release 1.1's.
+# orders against release 1.3's, the pin order against release 1.1's, and
+# the bench with the aligner's checks bound.
 own-checks: top
 	$(MAKE) handoff
 	$(MAKE) xprop
@@ -67,6 +68,7 @@ own-checks: top
 	$(MAKE) handoff-check
 	$(MAKE) handoff-unchanged
 	$(MAKE) pin-order-check
+	$(MAKE) aligner-checks
 
 signoff: signoff-pair signoff-top own-checks
 
