@@ -19,7 +19,10 @@ set cts_max_skew          0.30
 # register, the partitions' too, which the top sees only through their
 # timing view. Flat timing put that mean up to 0.2 ns later at fast, which
 # cuts into the outputs' hold, and routing moved single ports by 0.1 ns,
-# so the top's ports keep wider hold margins in shift.
+# so the top's ports keep wider hold margins in shift. From release 1.4 the
+# partitions' later tree moved that mean further, and flat timing found
+# scan_in[2] 8 ps short of hold at fast with the inputs' margin of 0.20 ns,
+# which is now 0.30 ns.
 set setup_margin          0.05
 
 # From release 1.4 the executor's result mux lost 0.61 ns from global to
@@ -41,7 +44,7 @@ set max_wire_length       800
 # ns above.
 set hold_margin           0.10
 set shift_output_margin   0.35
-set shift_input_margin    0.20
+set shift_input_margin    0.30
 set port_delay_cell       sg13g2_dlygate4sd3_1
 
 # Bound on each reset tree behind its scan mux, from 8 ns in shift less the
