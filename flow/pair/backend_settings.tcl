@@ -17,15 +17,14 @@ set port_cell_patterns    {sg13g2_buf_* sg13g2_dlygate* sg13g2_sdfrbp*}
 # From release 1.4 each of the aligner's 27 entry gates drives 67 flops
 # that stand bit-sliced across the aligner, so clusters of 60 um held two
 # or three flops and every gate's subtree grew to 30 to 45 cells. Clusters
-# of 150 um fill to eight. The bound on skew counts the gates' own clock
-# pins, which the tree reaches early on purpose, so at 0.20 ns it padded
-# every gated subtree to seven levels. At 0.45 ns the registers' skew
-# stays near 0.10 ns after the tree (0.21 ns routed), inside the
-# partition's share.
+# of 150 um fill to eight. The skew bound stays at 0.20 ns: at 0.45 ns the
+# tree was smaller, but the SRAMs' clock pins came 0.45 ns before the
+# latest entries, and the flat skew of dsp_clk reached 0.845 ns against
+# 0.7 ns (run pair_fit_1_4).
 set cts_cluster_size      8
 set cts_cluster_diameter  150
 set cts_buffer_distance   150
-set cts_max_skew          0.45
+set cts_max_skew          0.20
 
 # Left to choose, the builder kept to buffers once the SRAMs' Metal5 straps
 # were in (CTS-0934), and each trunk level took 0.11 ns against 0.06 ns for

@@ -73,6 +73,54 @@ repair_antennas $port_diode -ratio_margin $antenna_margin
 check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt
 
 # --------------------------------------------------------------------------
+# Ties at the SRAMs
+# --------------------------------------------------------------------------
+# Repair gives each constant SRAM pin a tie cell of its own, some 250 to a
+# copy, and takes shared ties apart again at every call. Once repair is
+# done, up to eight neighbouring pins of one copy share a tie, the Liberty
+# fanout limit, which gives about 3,200 um2 back, and their nets are routed
+# again.
+global_route -start_incremental
+set removed 0
+set macros  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach macro $macros {
+    foreach kind {sg13g2_tielo sg13g2_tiehi} {
+        set pins {}
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+            set iterms [$net getITerms]
+            if {[llength $iterms] != 2} continue
+            foreach other $iterms {
+                if {$other ne $iterm && [[[$other getInst] getMaster] getName] eq $kind} {
+                    set box [$iterm getBBox]
+                    lappend pins [list $iterm [$other getInst] [$box yMin] [$box xMin]]
+                }
+            }
+        }
+        set pins [lsort -integer -index 2 [lsort -integer -index 3 $pins]]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set group  [lrange $pins $first [expr {$first + 7}]]
+            set shared [[lindex $group 0 0] getNet]
+            foreach pin [lrange $group 1 end] {
+                lassign $pin iterm tie
+                set old [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $shared
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old
+                incr removed
+            }
+        }
+    }
+}
+global_route -end_incremental
+puts "grt: $removed SRAM tie cells removed, their pins share a neighbour's"
+
+# --------------------------------------------------------------------------
 # Reports and checkpoint
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
