@@ -958,9 +958,9 @@ the scan stitch, the floorplan check and the spare check take both kinds.
 The placer puts the aligner bit-sliced along the data flow, with each bit
 of all 27 entries together, so each entry's flops stand across the whole
 aligner. The clock tree gives each gate a subtree of its 67 flops, with
-clusters of up to 150 um (eight flops), and a skew bound of 0.45 ns, since
-the bound counts the gates' own clock pins, which the tree reaches early on
-purpose. The scan stitch keeps the flops behind one gate together in a
+clusters of up to 150 um (eight flops) and release 1.3's skew bound of
+0.20 ns, which keeps the SRAMs' clock pins near the entries' and the whole
+block's skew within 0.7 ns. The scan stitch keeps the flops behind one gate together in a
 chain, so that few links cross between subtrees (a chain that jumped
 between them needed a hold buffer on almost every link of the aligner).
 
@@ -976,12 +976,13 @@ new aligner with ``sg13g2_sdfrbp_1``        58.2% after the tree
 q-only scan flop                            -16,000 um2
 flops of one gate kept together in a chain  1,560 hold buffers fewer on the
                                             aligner's scan links
-clusters of 150 um, skew bound 0.45 ns      about -3,500 um2 of clock tree
+clusters of 150 um                          about -2,200 um2 of clock tree
 placement density 0.70 (from 0.62)          shorter aligner nets
 synthesis at high effort                    about -1,000 um2 of logic
 two pclk cycles for scan_en in the flow     about -2,700 um2 of ``scan_en``
                                             buffers
-routed                                      53.6% (53% within one point)
+ties shared by neighbouring SRAM pins       -3,200 um2
+routed                                      53.8% (53% within one point)
 ==========================================  ==================================
 
 ``scan_en`` is held constant by sign-off in both modes. The flow frees it so

@@ -12,8 +12,9 @@ Release 1.3 was routed at 53.87%, 1,249 um2 below 54.0%. Run
 power_baseline had estimated that the new aligner adds 14,000 to 18,000
 um2 more than it saves. This run is the series of partition builds on the
 working tree, from commit f017f9c (the new aligner) to commit 7312a0e,
-that made it fit. Each stage was run with eight threads from the stage
-that changed. The figures after the clock tree are the flow's own
+that made it fit, and its last two builds, which kept the flat skew of
+``dsp_clk`` within its limit (commit a90d935). Each stage was run with
+eight threads from the stage that changed. The figures after the clock tree are the flow's own
 (``build/flow/pair/cts/figures.rpt``), those of the last row the routed
 partition's.
 
@@ -56,6 +57,10 @@ density 0.70, first ``scan_en`` budget      (53.96%      461 delay cells on ``sc
                                             routed)
 two pclk cycles for ``scan_en``             53.6%        ``scan_en`` buffers 6,056 to 4,342
                                             (routed)     um2, 440 hold cells
+skew bound back at 0.20 ns                  54.09%       flat skew 0.845 to 0.556 ns
+                                            (routed)
+SRAM pins share ties after repair           53.76%       442 tie cells fewer, -3,200 um2
+                                            (routed)
 ==========================================  ===========  ====================================
 
 Each gate's 67 flops stand across the whole aligner, so with clusters of
@@ -64,6 +69,25 @@ to 30 to 45 cells. The bound on skew counts the gates' own clock pins,
 which the tree reaches about 0.85 ns before the registers on purpose, and
 at 0.20 ns it padded every gated subtree to seven levels. The registers'
 skew stayed near 0.10 ns after the tree at every bound tried.
+
+With the bound at 0.45 ns the routed partition's clock pins spread from
+1.501 ns (copy U) to 2.136 ns (the latest entries) at slow, and the own
+clock check of the whole block gave:
+
+.. code-block:: text
+
+   FAIL clock slow dsp_clk insertion 4.042 ns (limit 4.6), skew 0.845 ns (limit 0.7), 13227 sinks
+
+   part       sinks earliest   latest   spread
+   top         1123    3.701    4.042    0.341
+   u_pair_a    3026    3.203    3.869    0.665
+
+The SRAMs' clock pins stood 0.3 to 0.45 ns before the flops, and the
+entries behind their gates came last. At 0.20 ns, release 1.3's bound, the
+partition spread from 1.626 to 1.918 ns and the block's skew fell to 0.556
+ns, but the partition rose to 54.09%. Tie cells shared by neighbouring
+SRAM pins, after the last repair on global routes and routed again there,
+brought it to 53.76%.
 
 ``scan_en`` is held constant by sign-off in both modes, but the flow frees
 it for hold repair on the shift paths, and so timed it as a functional
@@ -80,10 +104,11 @@ edge, left the minimum alone.
 
 The tries below changed nothing or made it worse, and were dropped.
 
-* Up to eight SRAM pins on one tie cell. The partition has 509 ties, one
-  for each constant SRAM pin, and sharing them would have saved about
-  3,200 um2. The tree builder split them again (``RSZ-9912 Tie cells held
-  too many pins or too much wire: added 442``).
+* Up to eight SRAM pins on one tie cell before the tree. The partition
+  has 509 ties, one for each constant SRAM pin, and the tree builder's
+  repair split them again (``RSZ-9912 Tie cells held too many pins or too
+  much wire: added 442``). Shared after the last repair, on global routes,
+  they stay (section 2).
 * ``repair_timing -recover_power`` after setup repair. It was taken back
   (``RSZ-9930 ... it saved no area, or it cost slack``).
 * The gated subtrees built first, and the tree from ``pclk`` to the gates
@@ -98,24 +123,21 @@ and in the hold cells of the level registers' input pins.
 4. Result
 =========
 
-The routed partition of commit 7312a0e is listed below against release
+The routed partition of commit a90d935 is listed below against release
 1.3 (run release_1_3).
 
 ==================  =============  =============
 Figure              Release 1.3    This run
 ==================  =============  =============
-cells               14,826         16,084
-cell area           320,840 um2    318,170 um2
-utilization         53.87%         53.59%
-hold cells          973 at tree    440
-clock tree cells    759 at tree    1,212
-setup at slow       0.247 ns       0.170 ns
-hold at fast        0.105 ns       0.088 ns
-insertion at slow   1.388 ns       2.136 ns
-skew of registers   0.136 ns       0.323 ns
+cell area           320,840 um2    319,775 um2
+utilization         53.87%         53.76%
+setup at slow       0.247 ns       0.211 ns
+hold at fast        0.105 ns       0.085 ns
+insertion at slow   1.388 ns       1.918 ns
+clock pins spread   0.233 ns       0.292 ns
+skew of registers   0.136 ns       0.246 ns
 ==================  =============  =============
 
-The registers' skew doubled and the insertion grew by 0.75 ns, both inside
-the partition's shares of 0.35 ns and 2.3 ns. The routed partition has no
-DRC violation and no antenna fault. Sign-off of this partition passed
-every check but the record, whose figures are those of release 1.3.
+The insertion grew by 0.53 ns and the spread by 0.06 ns, inside the
+partition's shares of 2.3 ns and 0.35 ns. The routed partition has no DRC
+violation and no antenna fault.
