@@ -77,7 +77,7 @@ check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt
 # --------------------------------------------------------------------------
 # Repair gives each constant SRAM pin a tie cell of its own, some 250 to a
 # copy, and takes shared ties apart again at every call. Once repair is
-# done, up to eight neighbouring pins of one copy share a tie, the Liberty
+# done, up to eight pins of one copy share a tie, the Liberty
 # fanout limit, which gives about 3,200 um2 back, and their nets are routed
 # again.
 global_route -start_incremental
@@ -101,9 +101,17 @@ foreach macro $macros {
                 }
             }
         }
-        set pins [lsort -integer -index 2 [lsort -integer -index 3 $pins]]
-        for {set first 0} {$first < [llength $pins]} {incr first 8} {
-            set group  [lrange $pins $first [expr {$first + 7}]]
+        # Pins next to each other never share a tie: the router joined two
+        # such pins (A_WEN and A_BIST_EN of copy C, 0.25 um apart) into a
+        # Metal2 notch of 0.175 um that sign-off's DRC found (M2.b). Each
+        # run of 16 pins by height gives one tie to its even pins and one
+        # to its odd ones.
+        set pins   [lsort -integer -index 2 [lsort -integer -index 3 $pins]]
+        set groups {}
+        for {set index 0} {$index < [llength $pins]} {incr index} {
+            dict lappend groups [list [expr {$index / 16}] [expr {$index % 2}]] [lindex $pins $index]
+        }
+        foreach group [dict values $groups] {
             set shared [[lindex $group 0 0] getNet]
             foreach pin [lrange $group 1 end] {
                 lassign $pin iterm tie
