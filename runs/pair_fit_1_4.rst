@@ -13,7 +13,7 @@ power_baseline had estimated that the new aligner adds 14,000 to 18,000
 um2 more than it saves. This run is the series of partition builds on the
 working tree, from commit f017f9c (the new aligner) to commit 7312a0e,
 that made it fit, and its last two builds, which kept the flat skew of
-``dsp_clk`` within its limit (commit a90d935). Each stage was run with
+``dsp_clk`` within its limit and passed DRC (commit e81a2cd). Each stage was run with
 eight threads from the stage that changed. The figures after the clock tree are the flow's own
 (``build/flow/pair/cts/figures.rpt``), those of the last row the routed
 partition's.
@@ -59,7 +59,7 @@ two pclk cycles for ``scan_en``             53.6%        ``scan_en`` buffers 6,0
                                             (routed)     um2, 440 hold cells
 skew bound back at 0.20 ns                  54.09%       flat skew 0.845 to 0.556 ns
                                             (routed)
-SRAM pins share ties after repair           53.76%       442 tie cells fewer, -3,200 um2
+SRAM pins share ties after repair           53.76%       440 tie cells fewer, -3,200 um2
                                             (routed)
 ==========================================  ===========  ====================================
 
@@ -87,7 +87,17 @@ entries behind their gates came last. At 0.20 ns, release 1.3's bound, the
 partition spread from 1.626 to 1.918 ns and the block's skew fell to 0.556
 ns, but the partition rose to 54.09%. Tie cells shared by neighbouring
 SRAM pins, after the last repair on global routes and routed again there,
-brought it to 53.76%.
+brought it to 53.76%. The first such build joined two neighbouring pins of
+one tie (``A_WEN`` and ``A_BIST_EN`` of copy C, 0.25 um apart) into a
+Metal2 notch that the router passed and sign-off's DRC did not:
+
+.. code-block:: text
+
+   fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (138.57, 372.73) in blw_pair
+
+Since then each run of 16 pins by height gives one tie to its even pins
+and one to its odd ones, so that no two neighbouring pins share a tie, and
+DRC passed.
 
 ``scan_en`` is held constant by sign-off in both modes, but the flow frees
 it for hold repair on the shift paths, and so timed it as a functional
@@ -123,18 +133,18 @@ and in the hold cells of the level registers' input pins.
 4. Result
 =========
 
-The routed partition of commit a90d935 is listed below against release
+The routed partition of commit e81a2cd is listed below against release
 1.3 (run release_1_3).
 
 ==================  =============  =============
 Figure              Release 1.3    This run
 ==================  =============  =============
-cell area           320,840 um2    319,775 um2
+cell area           320,840 um2    319,790 um2
 utilization         53.87%         53.76%
-setup at slow       0.247 ns       0.211 ns
-hold at fast        0.105 ns       0.085 ns
-insertion at slow   1.388 ns       1.918 ns
-clock pins spread   0.233 ns       0.292 ns
+setup at slow       0.247 ns       0.217 ns
+hold at fast        0.105 ns       0.088 ns
+insertion at slow   1.388 ns       1.916 ns
+clock pins spread   0.233 ns       0.289 ns
 skew of registers   0.136 ns       0.246 ns
 ==================  =============  =============
 
