@@ -75,7 +75,7 @@ module blw_aligner_proof #(
   (* keep *) logic             invariant_all;
 
   assign write_index      = u_circular.write_index;
-  assign counter_in_range = write_index < INDEX_WIDTH'(ENTRIES);
+  assign counter_in_range = int'(write_index) < ENTRIES;
 
   // Stage k of the shift register sits in the entry written k + 1 edges
   // ago, at (write_index - 1 - k) mod ENTRIES. The output register is the
