@@ -23,8 +23,9 @@ yosys flatten
 yosys clk2fflogic
 yosys opt -fast
 
-# The clock samplers of clk2fflogic start at 1, and the solver would take
-# that as a fact of every first step. Without it every register starts free.
+# sat takes init values as facts of its first step, and clk2fflogic starts
+# its clock samplers at 1. All are removed, so that the base case starts
+# from any register contents with only the first-reset flag set.
 yosys setattr -unset init w:*
 
 # ===========================================================================
