@@ -15,3 +15,4 @@ include flow/power.mk
 include flow/handoff.mk
 include tests/spares.mk
 include tests/aligner_checks.mk
+include tests/aligner/aligner.mk
