@@ -12,13 +12,16 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of 3,064.80 x 1,568.70 um (run release_1_3), which contains the four pair
+of 3,064.80 x 1,568.70 um (run release_1_4), which contains the four pair
 partitions of 726.24 x 1,326.78 um and their eight SRAMs. Release 1.1 added
 STATUS bit 4 (RESET_SEEN) by an ECO on the routed top of release 1.0.
 Release 1.2 implements both levels again from the RTL with that change and
 with islands of spare cells (section 10). Release 1.3 holds the clock-loss
 flag at 0 in scan mode, by a change of the routed top of release 1.2 in
-five metal and via masks (section 11). Its ports and
+five metal and via masks (section 11). Release 1.4 implements both levels
+again from the RTL, with that change in the RTL and the aligner of each
+partition as a clock-gated circular buffer, on release 1.3's outlines,
+LEFs and pins (section 12). Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
 
@@ -74,9 +77,8 @@ the north edge. The pin order of each edge is delivered with the views
 =================
 
 ``make handoff`` builds the views into ``build/handoff/``, each from the
-routed database of its level that the sign-off runs read (the partition's
-``route.odb`` and, from release 1.3, the ECO'd top's) or from the GDS of
-the top's sign-off. None of them is committed. The files are listed below.
+routed database of its level that the sign-off runs read (each level's
+``route.odb``) or from the GDS of the top's sign-off. None of them is committed. The files are listed below.
 
 =========================  ===================================================
 File                       Contents
@@ -168,8 +170,11 @@ spine by the same amount, and the north pins kept their x. Every signal pin
 keeps its edge and its place in the order along it, at both levels:
 ``make pin-order-check`` compares the signal pins of ``blw_top_pins.csv``
 and of the partition's own list with those of release 1.1 (run
-release_1_3). The supply strap ends are not compared, since they follow the
-outline.
+release_1_4). The supply strap ends are not compared, since they follow the
+outline. From release 1.4 ``make handoff-unchanged`` also holds both pin
+orders and both LEFs to release 1.3's: the pin orders byte for byte, the
+LEFs without their ``ANTENNA`` lines, which give each pin's antenna areas
+from the level's own wiring and changed with it.
 
 3.5 Check of the views
 ----------------------
@@ -178,7 +183,7 @@ outline.
 netlists, the parasitics of every corner and the constraints of both modes,
 as six scenes. It reports the worst setup and hold of each mode and corner
 beside the figures of the top's and the partition's sign-off runs, which it
-reads from ``build/signoff/blw_top_eco/report.json`` and
+reads from ``build/signoff/blw_top/report.json`` and
 ``build/signoff/blw_pair/report.json`` (``HANDOFF_SIGNOFF`` names others),
 and it fails where a top figure is missing.
 It then sets each corner's model against flat timing of the same ports,
@@ -191,20 +196,20 @@ with loads but no parasitics, a negative slack, or a model arc more than
 gives it the fast model as the slow one, and passes only if the check fails
 on its arcs.
 
-The worst slack of the views of release 1.3 is listed below in ns, beside
-the ECO'd top's sign-off (run release_1_3). The models agree with flat timing
-within 7.1 ps at slow, 2.3 ps at typical and 1.7 ps at fast, over 586 arcs
+The worst slack of the views of release 1.4 is listed below in ns, beside
+the top's sign-off (run release_1_4). The models agree with flat timing
+within 8.8 ps at slow, 2.6 ps at typical and 1.9 ps at fast, over 586 arcs
 a corner.
 
 ======  =======  ============  ============  ============  ============
 Mode    Corner   Setup, views  Setup, top    Hold, views   Hold, top
 ======  =======  ============  ============  ============  ============
-func    slow     0.102         0.624         0.271         0.255
-func    typical  1.854         1.856         0.159         0.147
-func    fast     2.399         2.400         0.079         0.078
-shift   slow     2.261         2.267         0.207         0.180
-shift   typical  4.520         4.508         0.119         0.099
-shift   fast     5.749         5.724         0.067         0.054
+func    slow     0.466         0.862         0.202         0.242
+func    typical  1.851         1.839         0.123         0.146
+func    fast     2.374         2.368         0.082         0.088
+shift   slow     3.599         3.575         0.162         0.177
+shift   typical  5.329         5.257         0.108         0.118
+shift   fast     6.274         6.201         0.080         0.087
 ======  =======  ============  ============  ============  ============
 
 3.6 Differences from sign-off
@@ -226,21 +231,19 @@ partition's own run                shown beside for reference only, since
                                    budgets, which flat timing does not have
 =================================  ==========================================
 
-In run release_1_3 three figures differ from the top's sign-off by more
-than 20 ps. Functional setup at slow reads 0.102 ns in the check against
-0.624 ns at the top's sign-off, because its worst path lies inside pair a
-(the restorer's ``error_sum[9]`` to ``gain_product[34]``), which the top's
-sign-off times through the partition's views. The partition's own sign-off
-reads 0.228 ns, and the rest is the router's extraction of the partition
-against sign-off's. Hold in shift at slow (27 ps) and setup in shift at
-fast (25 ps) differ for the same reason. Hold at fast, the corner that
-binds hold, agrees within 13 ps in both modes. Releases 1.0 and 1.1 showed
-the same causes (0.177 ns against 0.107 ns, and 0.164 ns against
-0.095 ns).
+In run release_1_4 six figures differ from the top's sign-off by more
+than 20 ps. Functional setup at slow reads 0.466 ns in the check against
+0.862 ns at the top's sign-off, because its worst path lies inside a
+partition, which the top's sign-off times through the partition's views.
+The partition's own sign-off reads 0.195 ns, at its port budgets. Hold at
+slow and typical in functional mode (40 and 23 ps) and setup in shift at
+every corner (24 to 73 ps) differ for the same reasons and by the
+extraction. Hold at fast, the corner that binds hold, agrees within 7 ps
+in both modes.
 
 The views are final once every level has passed its whole sign-off run on
 the layouts that they are built from and the hand-off check passes on them,
-as in run release_1_3.
+as in run release_1_4.
 
 4. Clocks and resets
 ====================
@@ -260,12 +263,12 @@ The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
 SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
-the insertion is 3.10 ns at slow and 1.25 ns at fast, with a skew of
-0.39 ns and 0.11 ns over 13,191 sinks, the spare flops included (run
-release_1_3, the project's clock check on the hand-off netlists with each
-corner's parasitics of both levels). The ``dsp_clk`` port registers have a
-mean arrival of 3.10 ns at slow, 1.92 ns at typical and 1.27 ns at fast
-(run release_1_3, the top's sign-off). The
+the insertion is 4.19 ns at slow and 1.66 ns at fast, with a skew of
+0.68 ns and 0.23 ns over 13,227 sinks, the spare flops included (run
+release_1_4, the project's clock check on the hand-off netlists with each
+corner's parasitics of both levels). Release 1.3 had 3.10 ns and 0.39 ns
+at slow. The aligner's clock gates lengthen the partition's tree, and the
+top delays its own registers to meet it. The
 port budgets count from the mean clock arrival at the port registers.
 
 ``rst_n`` and ``cfg_rst_n`` may assert at any time. Both are synchronized
@@ -361,9 +364,10 @@ is 1 for the whole of a test, during which every clock root takes
 ``scan_clk`` and every reset that a register drives is replaced by
 ``rst_n``, and 0 in functional use. ``rst_n`` must be held high while
 shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. A
-partition chain holds 754 or 751 flops, and the top's chains 561, 562, 795
-and 31 in release 1.2, spare flops included (scan shift check of run
-release_1_3). Capture between the
+partition chain holds 756 or 754 flops, and the top's chains 562, 561, 791
+and 27, spare flops included (scan shift check of run release_1_4). Every
+flop behind one of the aligner's clock gates follows the others of that
+gate in its chain, and every gate is open in shift. Capture between the
 functional clock domains is not timed, so patterns must not rely on a
 capture across domains.
 
@@ -375,15 +379,17 @@ was refused while it was up ("Listowel-BLW interface and function",
 section 6.3). Scan capture on the ``ref_clk`` chain (chain 3) has changed
 with it: a capture that gave a flag of 1 in release 1.2 gives 0. Test
 patterns must therefore be generated again from the release 1.3 netlist,
-and release 1.2 patterns must not be used on release 1.3 silicon. The
-chains and their lengths are unchanged.
+and release 1.2 patterns must not be used on release 1.3 silicon. Release
+1.4 has new netlists, new scan flops (``sg13g2_sdfrbpq_1``) and new chain
+orders and lengths, so patterns must be generated again from the release
+1.4 netlist.
 
 A test on the tester runs as follows:
 
 1. Set ``scan_mode`` to 1 and keep it there for the whole test.
 2. Assert ``rst_n`` for at least two ``scan_clk`` cycles with ``scan_clk``
    running, then release it. Every register then starts from its reset.
-3. Keep ``rst_n`` high, set ``scan_en`` to 1 and shift for at least 795
+3. Keep ``rst_n`` high, set ``scan_en`` to 1 and shift for at least 791
    ``scan_clk`` cycles, the longest chain.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift out and in
    again.
@@ -406,14 +412,16 @@ below.
 =====================  ==================  ====================
 Figure                 Value               Run
 =====================  ==================  ====================
-partition drop         0.068% (0.81 mV)    release_1_3
-top drop               0.33% (4.00 mV)     release_1_3
-partition power        50.8 mW             release_1_3
-block power            221.0 mW            release_1_3
+partition drop         0.061% (0.74 mV)    release_1_4
+top drop               0.29% (3.46 mV)     release_1_4
+partition power        33.7 mW             release_1_4
+block power            151.4 mW            release_1_4
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
-count each partition at 50.79 mW, the power of its own run.
+count each partition at 33.71 mW, the power of its own run. Release 1.3
+took 50.8 mW per partition and 221.0 mW for the block. The release 1.4
+record gives both by unit and by group (run release_1_4, section 2).
 
 10. Spare cells
 ===============
@@ -448,104 +456,98 @@ Cell                  Count  Use
 
 Every logic cell lies within 200 um (Manhattan, between cell centres) of a
 spare of each gate kind, and within 200 um of a spare flop on its own
-clock (run release_1_3, the spare check on both routed levels). A cell
+clock (run release_1_4, the spare check on both routed levels). A cell
 whose output reaches registers belongs to their clocks. A cell that
 reaches none belongs to the clocks of the registers that feed it. Cells on
 resets or on the scan path alone need spare gates only.
 
-The partition has 28 islands on ``pclk``: a 4 x 5 grid (``g00`` to
+The partition has 30 islands on ``pclk``: a 4 x 5 grid (``g00`` to
 ``g43``, row 0 at the south), one beside the pins of each SRAM (``sram_c``
-and ``sram_u``), and six in the band between the SRAMs (``x00`` to
-``x05``). Their centres are given below in the partition's own
+and ``sram_u``), and eight in the band between the SRAMs (``x00`` to
+``x07``). Their centres are given below in the partition's own
 coordinates. The table was written by ``scripts/spare_table.py`` from the
-routed partition of run release_1_3.
+routed partition of run release_1_4.
 
 ======  =====  ======  ======  =====
 Island  Clock  x (um)  y (um)  Cells
 ======  =====  ======  ======  =====
-g00     pclk   152     529     18
-g01     pclk   266     541     18
-g02     pclk   450     530     18
-g03     pclk   569     528     18
-g10     pclk   93      747     18
-g11     pclk   272     710     18
-g12     pclk   453     709     18
-g13     pclk   625     722     18
-g20     pclk   95      884     18
-g21     pclk   269     882     18
-g22     pclk   467     884     18
-g23     pclk   626     882     18
-g30     pclk   99      1060    18
-g31     pclk   266     1060    18
-g32     pclk   445     1053    18
-g33     pclk   631     1060    18
-g40     pclk   94      1221    18
-g41     pclk   264     1235    18
-g42     pclk   469     1234    18
-g43     pclk   623     1234    18
-sram_c  pclk   151     355     18
-sram_u  pclk   568     352     18
-x00     pclk   152     109     18
-x01     pclk   291     208     18
-x02     pclk   368     36      18
-x03     pclk   377     389     18
-x04     pclk   555     181     18
-x05     pclk   570     18      18
+g00     pclk   152     604     18
+g01     pclk   272     602     18
+g02     pclk   450     606     18
+g03     pclk   568     609     18
+g10     pclk   110     768     18
+g11     pclk   273     763     18
+g12     pclk   439     766     18
+g13     pclk   579     765     18
+g20     pclk   93      917     18
+g21     pclk   271     920     18
+g22     pclk   446     919     18
+g23     pclk   632     927     18
+g30     pclk   87      1081    18
+g31     pclk   269     1080    18
+g32     pclk   446     1085    18
+g33     pclk   617     1082    18
+g40     pclk   94      1244    18
+g41     pclk   273     1239    18
+g42     pclk   445     1242    18
+g43     pclk   622     1239    18
+sram_c  pclk   152     353     18
+sram_u  pclk   566     352     18
+x00     pclk   151     113     18
+x01     pclk   154     208     18
+x02     pclk   273     67      18
+x03     pclk   242     350     18
+x04     pclk   361     140     18
+x05     pclk   382     445     18
+x06     pclk   520     245     18
+x07     pclk   571     63      18
 ======  =====  ======  ======  =====
 
-The top has 35 islands. Twenty on ``dsp_clk`` stand in a row along the
-spine, 156 um apart, from the west edge to the east edge (``dsp00`` to
-``dsp19``). One of them stands at the register banks and the command
-executor. Ten on ``cfg_clk`` (``cfg`` and ``cfg01`` to ``cfg09``) follow the
-configuration decoder and the command FIFO, whose registers spread over
-about 1,700 um of the spine. Five on ``ref_clk`` (``ref`` and ``ref01`` to
-``ref04``) stand at the clock-stop and reset controller and its ports. The
-table below was written by ``scripts/spare_table.py`` from the ECO'd top of
-run release_1_3, with the ECO's list of used spares. It gives the spares
-left in each island. Island ``ref04`` gave a nand2 and an inverter to the
-release 1.3 change and keeps one of each kind (section 11). The reach of
-the remaining spares is 182.6 um to a gate kind and 169.4 um to a flop of
-the cell's own clock, at most, within the 200 um.
+The top has 31 islands. Twenty on ``dsp_clk`` stand in a row along the
+spine, about 156 um apart, from the west edge to the east edge (``dsp00``
+to ``dsp19``). Eight on ``cfg_clk`` (``cfg`` and ``cfg01`` to ``cfg07``)
+follow the configuration decoder and the command FIFO along the spine.
+Three on ``ref_clk`` (``ref``, ``ref01`` and ``ref02``) stand at the
+clock-stop and reset controller and its ports. The table below was
+written by ``scripts/spare_table.py`` from the routed top of run
+release_1_4. The islands of release 1.3, and the two spares that its
+change used, are gone with the new implementation (section 12).
 
-======  =======  ======  ======  =====  ==========
-Island  Clock    x (um)  y (um)  Cells  Used
-======  =======  ======  ======  =====  ==========
-cfg     cfg_clk  1988    1547    18     none
-cfg01   cfg_clk  600     1528    18     none
-cfg02   cfg_clk  721     1454    18     none
-cfg03   cfg_clk  904     1531    18     none
-cfg04   cfg_clk  1118    1534    18     none
-cfg05   cfg_clk  1351    1518    18     none
-cfg06   cfg_clk  1528    1465    18     none
-cfg07   cfg_clk  1714    1544    18     none
-cfg08   cfg_clk  2239    1543    18     none
-cfg09   cfg_clk  2418    1527    18     none
-dsp00   dsp_clk  38      1378    18     none
-dsp01   dsp_clk  245     1470    18     none
-dsp02   dsp_clk  351     1468    18     none
-dsp03   dsp_clk  502     1466    18     none
-dsp04   dsp_clk  663     1470    18     none
-dsp05   dsp_clk  822     1469    18     none
-dsp06   dsp_clk  975     1470    18     none
-dsp07   dsp_clk  1129    1470    18     none
-dsp08   dsp_clk  1288    1466    18     none
-dsp09   dsp_clk  1451    1466    18     none
-dsp10   dsp_clk  1603    1465    18     none
-dsp11   dsp_clk  1759    1469    18     none
-dsp12   dsp_clk  1912    1471    18     none
-dsp13   dsp_clk  2071    1469    18     none
-dsp14   dsp_clk  2222    1466    18     none
-dsp15   dsp_clk  2379    1471    18     none
-dsp16   dsp_clk  2541    1469    18     none
-dsp17   dsp_clk  2693    1469    18     none
-dsp18   dsp_clk  2816    1477    18     none
-dsp19   dsp_clk  3001    1378    18     none
-ref     ref_clk  2200    1530    18     none
-ref01   ref_clk  1548    1547    18     none
-ref02   ref_clk  1785    1546    18     none
-ref03   ref_clk  2011    1558    18     none
-ref04   ref_clk  2456    1529    16     inv, nand2
-======  =======  ======  ======  =====  ==========
+======  =======  ======  ======  =====
+Island  Clock    x (um)  y (um)  Cells
+======  =======  ======  ======  =====
+cfg     cfg_clk  1741    1539    18
+cfg01   cfg_clk  742     1502    18
+cfg02   cfg_clk  952     1524    18
+cfg03   cfg_clk  1182    1543    18
+cfg04   cfg_clk  1406    1517    18
+cfg05   cfg_clk  1568    1462    18
+cfg06   cfg_clk  1774    1389    18
+cfg07   cfg_clk  1956    1529    18
+dsp00   dsp_clk  21      1378    18
+dsp01   dsp_clk  244     1468    18
+dsp02   dsp_clk  337     1467    18
+dsp03   dsp_clk  488     1469    18
+dsp04   dsp_clk  641     1469    18
+dsp05   dsp_clk  811     1468    18
+dsp06   dsp_clk  960     1465    18
+dsp07   dsp_clk  1114    1469    18
+dsp08   dsp_clk  1268    1467    18
+dsp09   dsp_clk  1434    1468    18
+dsp10   dsp_clk  1590    1470    18
+dsp11   dsp_clk  1745    1470    18
+dsp12   dsp_clk  1896    1470    18
+dsp13   dsp_clk  2049    1468    18
+dsp14   dsp_clk  2209    1468    18
+dsp15   dsp_clk  2367    1472    18
+dsp16   dsp_clk  2517    1468    18
+dsp17   dsp_clk  2678    1468    18
+dsp18   dsp_clk  2812    1466    18
+dsp19   dsp_clk  2993    1377    18
+ref     ref_clk  2123    1558    18
+ref01   ref_clk  1568    1563    18
+ref02   ref_clk  1810    1543    18
+======  =======  ======  ======  =====
 
 11. Release 1.3 change
 ======================
@@ -580,7 +582,8 @@ and views
    :alt: the routed top with the two used spares and the nets routed again
 
    The ECO'd top with the used spares in orange and the nets routed again
-   in magenta (run release_1_3), drawn by ``make picture-eco``.
+   in magenta (run release_1_3), drawn by ``make picture-eco`` at commit
+   1cfb945.
 
 .. figure:: images/blw_top_eco_window.png
    :width: 700
@@ -593,10 +596,45 @@ and views
 The mask list of the respin comes from ``make mask-list``, which compares
 release 1.2's and release 1.3's GDS layer by layer. Five masks differ,
 all in the top: Metal1, Via1, Metal2, Via2 and Metal3. The partition's
-GDS and every other layer of the top are unchanged. The remaining spares
-are given in section 10. Behaviour in functional mode is unchanged.
+GDS and every other layer of the top are unchanged. Behaviour in
+functional mode is unchanged. From release 1.4 the change stands in the
+RTL of ``blw_power_ctrl`` and is built with the rest, and the ECO's stages
+and checks stay at commit 1cfb945.
 
-12. Fill and density
+12. Release 1.4 change
+======================
+
+Release 1.4 replaces each partition's aligner, a shift register of 28
+stages by 67 bits, by a circular buffer of 27 entries of 67 bits, each
+behind its own clock gate, with one output register ("Listowel-BLW plan",
+section 14). The ports, clocks, modes, latencies, registers and timing
+targets are release 1.3's, so the block is used as before. Every scan flop
+is now the q-only ``sg13g2_sdfrbpq_1`` but the spare flops. The changes to
+the hand-off views are listed below.
+
+=========================  ===================================================
+View                       Release 1.4 against release 1.3
+=========================  ===================================================
+``blw_top.v``,             new: both levels built again from the RTL
+``blw_pair.v``
+``blw_top.gds``            new, on every layer
+``blw_top_*.spef``,        new
+``blw_pair_*.spef``
+``blw_top_*.lib``          new, from the new netlists and parasitics
+``blw_top.lef``            outline, pins, layers and obstructions unchanged;
+                           the pins' antenna figures changed
+``blw_top_pins.csv``       unchanged, byte for byte
+``blw_top.*.sdc``          unchanged
+=========================  ===================================================
+
+Power on the workload run fell from 50.8 to 33.7 mW per partition and
+from 221.0 to 151.4 mW for the block (section 9). The ``dsp_clk``
+insertion rose from 3.10 to 4.19 ns at slow and the skew from 0.39 to
+0.68 ns, within 4.6 and 0.7 ns (section 4). Scan patterns must be
+generated again from the release 1.4 netlist (section 8), and the spare
+islands are new (section 10).
+
+13. Fill and density
 ====================
 
 The block is delivered without metal or active fill, and the PDK's density
@@ -612,12 +650,12 @@ filled with filler cells but no metal fill is drawn.
 The chip team must therefore fill the block's area with the rest of the
 die and run the PDK's density rules on the assembled chip.
 
-13. Not checked
+14. Not checked
 ===============
 
 The checks that were not made on the block are listed below.
 
-- The PDK's density rules, and any fill (section 12).
+- The PDK's density rules, and any fill (section 13).
 - The inside of the SRAMs, which DRC and LVS take as black boxes.
 - Capture through the scan chains, which is not simulated. Shift is
   simulated through all 20 chains, and no ATPG was run. The testbench runs

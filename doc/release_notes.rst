@@ -6,7 +6,61 @@
 Listowel-BLW release notes
 ============================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is a new implementation of both levels from the RTL that
+lowers the block's power. Each partition's aligner, a shift register of 28
+stages by 67 bits that moved every bit in every cycle, is now a circular
+buffer of 27 entries of 67 bits, each behind its own clock gate, with one
+output register. An entry is clocked once in 27 cycles, and the output
+register holds what the shift register's last stage held, in every cycle
+from reset ("Listowel-BLW plan", section 14). The function, ports, clocks,
+modes, latencies, registers and timing targets are release 1.3's, and
+release 1.3's scan-mode hold of the clock-loss flag now stands in the RTL.
+
+The partition and the die keep release 1.3's outlines, and both pin orders
+equal release 1.3's byte for byte. Both LEFs equal release 1.3's apart
+from the pins' antenna figures, which give the antenna areas of each
+level's own wiring behind its pins. The netlists, Liberty views, SPEF and
+GDS changed. Every scan flop but the spares is now the q-only
+``sg13g2_sdfrbpq_1``, and the chains keep their count with new orders and
+lengths, so scan patterns must be generated again from the release 1.4
+netlist.
+
+The release figures come from run release_1_4: one ``make signoff`` from a
+clean checkout of commit acf1c05, which built both levels from the RTL to
+GDS, ran the sign-off command on each and then the project's own checks.
+The results are listed below beside release 1.3's (run release_1_3).
+
+=================================  ===============  ===================  ===================
+Requirement                        Limit            Release 1.3          Release 1.4
+=================================  ===============  ===================  ===================
+power per partition (goal)         at most 44.0 mW  50.8 mW              33.7 mW
+power of the block (goal)          at most 194.0    221.0 mW             151.4 mW
+                                   mW
+setup slack, pair and top          0 ns or more     0.228 and 0.624 ns   0.195 and 0.862 ns
+hold slack, pair and top           0 ns or more     0.082 and 0.054 ns   0.087 and 0.087 ns
+flat setup and hold                0 ns or more     0.102 and 0.069 ns   0.466 and 0.080 ns
+``dsp_clk`` insertion, slow        at most 4.6 ns   3.10 ns              4.19 ns
+``dsp_clk`` skew, slow             at most 0.7 ns   0.39 ns              0.68 ns
+partition utilization              53%, one point   53.9%                53.8%
+static IR drop, pair and top       1.5% and 1.0%    0.068% and 0.33%     0.061% and 0.29%
+die area (goal)                    4,850,000 um2    4,807,752 um2        4,807,752 um2
+partition area (goal)              965,000 um2      963,561 um2          963,561 um2
+spare reach, gate and own flop     200 um           189.1 and 179.3 um   192.8 and 163.3 um
+                                                    (pair)               (pair)
+spare islands                      (none)           28 and 35            30 and 31
+flop clock pins behind a gate      (none)           17.6%                77.4%
+=================================  ===============  ===================  ===================
+
+The block's skew of 0.68 ns is 0.02 ns within its limit: the aligner's
+clock gates lengthen the partition's tree, whose clock pins spread by 0.29
+ns, and the top delays its own registers to meet it. The partition's
+power by unit and group before and after is given in run release_1_4,
+section 2. At release 1.4 ``signoff/pending`` is empty. RELNOTEBARS
+
+2. Release 1.3
 ==============
 
 Release 1.3 is release 1.2 with one metal-only change of the top. While
@@ -57,7 +111,7 @@ clean checkout of commit 1cfb945, which rebuilt release 1.2 from the RTL
 to GDS, checked it against release 1.2's checksums, applied the ECO, ran
 the sign-off command on the partition, the rebuilt top and the ECO'd top,
 and ran the project's own checks on the ECO'd top. The results that
-concern the change are listed below. Every other figure of section 2 is
+concern the change are listed below. Every other figure of section 3 is
 the same in run release_1_3, since the partition and the cells of the top
 are release 1.2's.
 
@@ -83,7 +137,7 @@ At release 1.3 ``signoff/pending`` is empty. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_3.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is a new implementation of both levels from the RTL, which now
@@ -131,7 +185,7 @@ At release 1.2 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_2, with every main figure within
 2% of the recorded one (section 3 of its record).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
@@ -159,7 +213,7 @@ command on the partition, the released top and the ECO'd top, and ran the
 project's own checks on the ECO'd top.
 
 The results that differ from release 1.0 are listed below. Every other
-figure of section 6 is the same in run release_1_1.
+figure of section 7 is the same in run release_1_1.
 
 =================================  ===============  ==========================================
 Requirement                        Limit            Result of release 1.1
@@ -181,7 +235,7 @@ case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -197,7 +251,7 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-5. Delivered
+6. Delivered
 ============
 
 The block is delivered as the repository at the release commit and the
@@ -205,7 +259,10 @@ views that ``make handoff`` builds from its routed databases. In release
 1.1 the top was the ECO'd top, whose LEF and pin order equalled release
 1.0's. In release 1.2 the LEF changed with the outline, and the signal
 pins keep release 1.1's order. In release 1.3 the top is the ECO'd top,
-whose LEF and pin order equal release 1.2's. The files are listed below.
+whose LEF and pin order equal release 1.2's. In release 1.4 both levels
+are built again from the RTL, and both LEFs, apart from their pins'
+antenna figures, and both pin orders equal release 1.3's. The files are
+listed below.
 "Listowel-BLW integration notes", section 3, describes each.
 
 ======================================  ==================================================
@@ -217,8 +274,9 @@ constraints                             functional and scan shift mode of each l
 flow                                    synthesis, floorplan, power grid, scan, spare
                                         islands, placement, clock tree, routing, GDS and
                                         views of each level
-ECO of release 1.3                      ``eco/``: patches of the RTL and testbench, the
-                                        checksums of release 1.2 and the stage scripts
+ECO of release 1.3                      ``eco/`` at commit 1cfb945: patches of the RTL and
+                                        testbench, the checksums of release 1.2 and the
+                                        stage scripts
 ECO of release 1.1                      ``eco/`` at commit 30af965: patches of the RTL,
                                         model and testbench, the checksums of release 1.0
                                         and the stage scripts
@@ -233,7 +291,7 @@ constraints for the chip                ``blw_top.func.sdc`` and ``blw_top.shift
 pin order                               ``blw_top_pins.csv``
 ======================================  ==================================================
 
-6. Results of release 1.0
+7. Results of release 1.0
 =========================
 
 The results of run release_1_0 are listed below against the
@@ -268,11 +326,11 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-7. Known limitations
+8. Known limitations
 ====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
-  Both are left to the chip (integration notes, section 12).
+  Both are left to the chip (integration notes, section 13).
 - Capture through the scan chains is not simulated, and no ATPG was run.
   Shift is simulated through all 20 chains.
 - The static IR drop is computed on the workload's average power. Dynamic
@@ -315,10 +373,22 @@ estimates.
 - Release 1.3: the inverted ``scan_mode`` runs 617.5 um to the island. It is
   constant in both modes, so no timing or slew is computed on it.
 
-8. Open items
+- Release 1.4: the block's ``dsp_clk`` skew is 0.68 ns at slow, 0.02 ns
+  within its limit (run release_1_4, section 3).
+- Release 1.4: the LEFs' antenna figures are those of the new wiring, and
+  only the rest of each LEF is held to release 1.3's.
+- Release 1.4: the aligner's assertion module cannot join sign-off's
+  bench, whose design check takes a bind as reaching inside the design,
+  and sign-off's mutant runs use a flat netlist of the partition. It runs
+  as the project's own check. No aligner mutant survived the draws at the
+  first landing (run function_release_1_4).
+- Release 1.4: the aligner's unit proof reads the project's model of the
+  clock gate cell, not the kit's, and no check compares the two.
+
+9. Open items
 =============
 
-Nothing is pending at release 1.3, nor was at release 1.2 or 1.0:
+Nothing is pending at release 1.4, nor was at release 1.3, 1.2 or 1.0:
 ``signoff/pending`` is empty. At release 1.1 it held the model check's
 gain case, which is corrected in release 1.2 (run model_check_gain).
 At release 1.0 both levels passed the sign-off command's release bars (``signoff run

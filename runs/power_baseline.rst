@@ -22,7 +22,10 @@ released top ``blw_top_eco``, whose power folder exists. The rebuilt top
 group tables to 0.001 mW. The scripts are ``scripts/power_breakdown.py`` and
 ``scripts/aligner_hold_cells.py`` at commit d3fb137, run by the command
 below with ``REL13`` set to that build's folder. The Makefile did not yet
-include ``flow/power.mk``, so make was given both files.
+include ``flow/power.mk``, so make was given both files. The new aligner's
+RTL had already landed (commit f017f9c, 16 minutes before this record);
+it takes nothing from this run, and its area was met in the layout (run
+pair_fit_1_4).
 
 ::
 

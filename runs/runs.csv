@@ -46,3 +46,7 @@ release_1_3,blw_top,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,1cfb945
 release_1_3,blw_top_eco,sign-off,0.624,0.000,0.054,0,0,237957,not recorded,1cfb945
 power_baseline,blw_pair,power breakdown,not run,not run,not run,not run,not run,320840,53.9,1cfb945
 power_baseline,blw_top_eco,power breakdown,not run,not run,not run,not run,not run,237957,not recorded,1cfb945
+pair_fit_1_4,blw_pair,detailed route,0.217,0.000,0.088,0,0,319790,53.8,e81a2cd
+top_route_1_4,blw_top,detailed route,0.886,0.000,0.101,0,0,not recorded,not recorded,e9e2a3f
+release_1_4,blw_pair,sign-off,0.195,0.000,0.087,0,0,319790,53.8,acf1c05
+release_1_4,blw_top,sign-off,0.862,0.000,0.087,0,0,220912,not recorded,acf1c05
