@@ -534,9 +534,9 @@ P2    The outline plan relaxed the locked die-  high      The locked goals stay,
                                                           fit (58.2% after the tree), and the q-
                                                           only scan flop with its scripts, a clock
                                                           tree and chains fitted to the gated
-                                                          entries and a flow budget for
-                                                          ``scan_en`` brought the partition to
-                                                          53.6%.
+                                                          entries, a flow budget for ``scan_en``
+                                                          and shared SRAM ties brought the
+                                                          partition to 53.8%.
 
 P3    A lost reset of the write counter, of     medium    The pair's function and mutant checks     run function_release_1_4 (two
       the output register or of an entry                  ran on the new RTL before the layout,     seeds at the first landing),
@@ -557,5 +557,6 @@ ports, or be listed with its reason.
 From release 1.4 the change of release 1.3 stands in the RTL, and the
 rows of section 8 that name ``blw_top_eco`` are covered by the same runs
 and fault in the top's own configuration, which plants fault
-eco_scan_flag with the others. ``blw_top_eco`` stays buildable at commit
-1cfb945.
+eco_scan_flag with the others. ``blw_top_eco`` and the ECO's own checks
+(``make mask-list``, ``make release-check`` and their failing cases) stay
+buildable at commit 1cfb945.

@@ -593,7 +593,8 @@ and views
    inverter at the west end to island ``ref04`` and the flag register at
    the east end.
 
-The mask list of the respin comes from ``make mask-list``, which compares
+The mask list of the respin comes from ``make mask-list`` at commit
+1cfb945, which compares
 release 1.2's and release 1.3's GDS layer by layer. Five masks differ,
 all in the top: Metal1, Via1, Metal2, Via2 and Metal3. The partition's
 GDS and every other layer of the top are unchanged. Behaviour in

@@ -88,7 +88,8 @@ its GDS, LEF and views, the top's LEF, the ports and the pin order are
 those of release 1.2.
 
 The mask list of the respin, from the layer-by-layer comparison of release
-1.2's and release 1.3's GDS (``make mask-list``), is given below. Every
+1.2's and release 1.3's GDS (``make mask-list`` at commit 1cfb945), is given
+below. Every
 other mask of the top, and every mask of the partition, is unchanged.
 
 =========  ======  ===================================
