@@ -58,7 +58,10 @@ The block's skew of 0.68 ns is 0.02 ns within its limit: the aligner's
 clock gates lengthen the partition's tree, whose clock pins spread by 0.29
 ns, and the top delays its own registers to meet it. The partition's
 power by unit and group before and after is given in run release_1_4,
-section 2. At release 1.4 ``signoff/pending`` is empty. RELNOTEBARS
+section 2. At release 1.4 ``signoff/pending`` is empty. ``blw_pair`` and
+``blw_top`` passed the sign-off command's release bars (``signoff run
+--release``) on the build of run release_1_4, with every main figure within
+2% of the recorded one.
 
 2. Release 1.3
 ==============

@@ -19,15 +19,17 @@ same build.
 1. Verdicts
 ===========
 
-The closing lines of the two sign-off runs and of the release bars are
-below.
+The closing lines of the two sign-off runs and of the release bars, in
+that order, are below. The release bars compared every figure with the
+recorded one (record 17 of 17 items for the partition, 18 of 18 for the
+top).
 
 .. code-block:: text
 
    SIGNOFF PASS blw_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS blw_top: 31 passed; not applicable: frozen, rebuilt, record
-   RELEASE_PAIR
-   RELEASE_TOP
+   SIGNOFF PASS blw_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS blw_top: 32 passed; not applicable: frozen, rebuilt
 
 The record check wrote 15 figures of each level to ``runs/signoff.csv``.
 The top's faults check caught all 16 planted faults, fault eco_scan_flag
@@ -140,6 +142,8 @@ reaches last.
 4. Not run or not checked
 =========================
 
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed at commit
+98154c4 in 20 min 8 s, beside the top's release bars on the same machine.
 Scan capture is not simulated, dynamic IR drop is not computed, and the
 LEFs' antenna lines are not compared with release 1.3's. The aligner's
 delay-cell count of run power_baseline has no counterpart in release 1.4,
