@@ -174,6 +174,7 @@ CHECK_TOP_SPEF     ?= $(HANDOFF)/blw_top_CORNER.spef
 CHECK_PAIR_NETLIST ?= $(HANDOFF)/blw_pair.v
 CHECK_PAIR_SPEF    ?= $(HANDOFF)/blw_pair_CORNER.spef
 CHECK_PAIR_ODB     ?= $(PAIR)/route/route.odb
+CHECK_TOP_DEF      ?= $(TOP)/route/route.def
 CHECK_INPUTS        = $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(TOP_PAIR_FINAL)/blw_pair.lef \
                       $(foreach corner,slow fast,$(HANDOFF)/blw_top_$(corner).spef $(HANDOFF)/blw_pair_$(corner).spef)
 
@@ -197,9 +198,9 @@ define flat_check
 @CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_PAIR_SPEF=$(subst CORNER,$(CHECK_CORNER_$(2)),$(4)) \
     CHECK_OUT=$(CHECKS)/$(dir $(5)) CHECK_THREADS=$(CHECK_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     CHECK_TOP_SPEF=$(subst CORNER,$(CHECK_CORNER_$(2)),$(CHECK_TOP_SPEF)) \
-    CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) \
+    CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_TOP_DEF=$(CHECK_TOP_DEF) \
     $(CHECK_TIMER) $(1) > $(CHECKS)/$(5).log 2>&1; status=$$?; \
-    grep -E "^(PASS|FAIL)|^Error" $(CHECKS)/$(5).log || echo "FAIL $(5): no verdict"; \
+    grep -E "^(PASS|FAIL|goal)|^Error" $(CHECKS)/$(5).log || echo "FAIL $(5): no verdict"; \
     test $$status -eq 0 && grep -q "^PASS" $(CHECKS)/$(5).log
 endef
 
@@ -211,14 +212,18 @@ flat-timing: $(CHECK_INPUTS)
 flat-timing-one:
 	$(call flat_check,scripts/flat_timing.tcl,$(CORNER),$(MODE),$(CHECK_PAIR_SPEF),flat_$(MODE)_$(CORNER))
 
-clock-check: $(CHECK_INPUTS)
-	@status=0; for corner in slow fast; do \
-	    $(MAKE) -s clock-check-one CORNER=$$corner || status=1; done; \
-	cat $(CHECKS)/clock_slow.rpt $(CHECKS)/clock_fast.rpt 2>/dev/null; exit $$status
+# dsp_clk in functional mode against its limits and goals, and scan_clk
+# in shift as figures. The reports give every sink group and the paths to
+# the latest and the earliest sink.
+clock-check: $(CHECK_INPUTS) $(CHECK_TOP_DEF)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	    $(MAKE) -s clock-check-one MODE=$$mode CORNER=$$corner || status=1; done; done; \
+	for corner in slow fast; do sed -n '/^group/,/insertion/p' $(CHECKS)/clock_func_$$corner.rpt; done; \
+	exit $$status
 
 .PHONY: clock-check-one
 clock-check-one:
-	$(call flat_check,scripts/clock_check.tcl,$(CORNER),func,$(CHECK_PAIR_SPEF),clock_$(CORNER))
+	$(call flat_check,scripts/clock_check.tcl,$(CORNER),$(MODE),$(CHECK_PAIR_SPEF),clock_$(MODE)_$(CORNER))
 
 utilization: $(CHECK_PAIR_ODB)
 	@mkdir -p $(CHECKS)
@@ -248,14 +253,26 @@ flat-timing-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef
 flat-timing-bad:
 	$(call flat_check,scripts/flat_timing.tcl,slow,func,$(CHECKS)/bad/blw_pair_heavier.spef,bad/flat_func_slow)
 
-clock-check-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef
+# The clock check must also fail on a top DEF without the west port
+# registers, whose sinks then have no region.
+$(CHECKS)/bad/blw_top_no_west.def: $(CHECK_TOP_DEF)
+	@mkdir -p $(@D)
+	@grep -v -e '- rx_sample_q' -e '- rx_valid_q' $< > $@
+
+clock-check-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef $(CHECKS)/bad/blw_top_no_west.def
 	@if $(MAKE) -s clock-check-bad; then \
 	    echo "clock check passed on a partition with heavier parasitics"; exit 1; \
 	else echo "clock check failed on a partition with heavier parasitics, as it must"; fi
+	@if $(MAKE) -s clock-check-bad-def CHECK_TOP_DEF=$(CHECKS)/bad/blw_top_no_west.def; then \
+	    echo "clock check passed on a top DEF without the west port registers"; exit 1; \
+	else echo "clock check failed on a top DEF without the west port registers, as it must"; fi
 
-.PHONY: clock-check-bad
+.PHONY: clock-check-bad clock-check-bad-def
 clock-check-bad:
 	$(call flat_check,scripts/clock_check.tcl,slow,func,$(CHECKS)/bad/blw_pair_heavier.spef,bad/clock_slow)
+
+clock-check-bad-def:
+	$(call flat_check,scripts/clock_check.tcl,slow,func,$(CHECK_PAIR_SPEF),bad/clock_def_slow)
 
 utilization-fails: $(CHECK_PAIR_ODB) tests/cases/utilization_spoil.tcl
 	@mkdir -p $(CHECKS)/bad
