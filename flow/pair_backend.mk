@@ -85,7 +85,7 @@ doc/images/blw_pair_routed.png: $(PAIR)/route/route.odb flow/pair/picture.py
 $(PAIR_VIEWS)/inputs: $(PAIR)/route/route.odb flow/pair/views.tcl $(PAIR_TCL) $(PAIR_SDC) $(RULE_FILES) FORCE
 	$(stamp)
 $(PAIR_VIEWS)/blw_pair_slow.lib $(PAIR_VIEWS)/blw_pair_typ.lib $(PAIR_VIEWS)/blw_pair_fast.lib \
-$(PAIR_VIEWS)/blw_pair.v: $(PAIR_VIEWS)/blw_pair.lef ;
+$(PAIR_VIEWS)/blw_pair.v $(PAIR_VIEWS)/blw_pair_clock_slow.txt: $(PAIR_VIEWS)/blw_pair.lef ;
 $(PAIR_VIEWS)/blw_pair.lef: $(PAIR_VIEWS)/inputs
 	$(call run_stage,flow/pair/views.tcl,$(PAIR)/route/route.odb,fast)
 	@mv $(@D)/log.txt $(@D)/log_fast.txt

@@ -21,6 +21,7 @@ $(TOP)/%: export FLOW_BLOCK_LEF      = $(TOP_PAIR_LEF)
 $(TOP)/%: export FLOW_BLOCK_LIB_slow = $(TOP_PAIR_VIEWS)/blw_pair_slow.lib
 $(TOP)/%: export FLOW_BLOCK_LIB_fast = $(TOP_PAIR_VIEWS)/blw_pair_fast.lib
 $(TOP)/%: export FLOW_THREADS        = $(TOP_THREADS)
+$(TOP)/%: export FLOW_BLOCK_CLOCK    = $(TOP_PAIR_FINAL)/blw_pair_clock_slow.txt
 
 $(TOP)/floorplan/inputs $(TOP)/scan/inputs $(TOP)/pdn/inputs $(TOP)/global/inputs \
 $(TOP)/stitch/inputs $(TOP)/place/inputs $(TOP)/report/inputs: $(TOP_PAIR_LEF) $(TOP_PAIR_LIBS)
@@ -46,7 +47,7 @@ endef
 
 .PHONY: cts-top grt-top route-top gds-top picture-top top
 
-top: route-top gds-top doc/images/blw_top_routed.png
+top: route-top gds-top doc/images/blw_top_routed.png doc/images/blw_top_clock_tree.png
 
 # --------------------------------------------------------------------------
 # Clock tree
@@ -55,8 +56,8 @@ cts-top: $(TOP)/cts/cts.odb $(TOP)/cts/timing.rpt
 
 # The trees are built under the shift constraints, in which scan_clk
 # reaches every domain, and timing is repaired under the functional ones.
-$(TOP)/cts/inputs: $(TOP)/place/place.odb flow/top/cts.tcl flow/top/cts_repair.tcl \
-                   flow/top/reset_trees.tcl $(TOP_BACKEND) FORCE
+$(TOP)/cts/inputs: $(TOP)/place/place.odb flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/cts_repair.tcl \
+                   flow/top/reset_trees.tcl $(TOP_PAIR_FINAL)/blw_pair_clock_slow.txt $(TOP_BACKEND) FORCE
 	$(stamp)
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs
 	$(call top_stage,flow/top/cts.tcl,$(TOP)/place/place.odb,$(TOP_SHIFT_SDC),tree)
@@ -150,12 +151,19 @@ $(TOP)/gds/blw_top.gds: $(TOP)/gds/inputs
 
 # The committed picture is generated here from the routed DEF, with the
 # partitions drawn as their abstracts.
-picture-top: doc/images/blw_top_routed.png
+picture-top: doc/images/blw_top_routed.png doc/images/blw_top_clock_tree.png
 
 doc/images/blw_top_routed.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/picture.py
 	@mkdir -p $(@D)
 	@$(PICTURE_RUN) flow/top/picture.py -rd routed=$(TOP)/route/route.def \
 	    -rd lefs="$(TOP_LEFS)" -rd png=$@
+
+# The dsp_clk tree from its pin, drawn as lines from each driver to its
+# loads over the spine.
+doc/images/blw_top_clock_tree.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/clock_picture.py
+	@mkdir -p $(@D)
+	@$(PICTURE_RUN) flow/top/clock_picture.py -rd routed=$(TOP)/route/route.def \
+	    -rd lef=$(TOP_PAIR_LEF) -rd png=$@
 
 # --------------------------------------------------------------------------
 # Flat checks

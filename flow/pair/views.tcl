@@ -24,6 +24,30 @@ read_spef $out/blw_pair_$corner.spef
 write_timing_model -library_name blw_pair_$corner -cell_name blw_pair $out/blw_pair_$corner.lib
 
 # --------------------------------------------------------------------------
+# Clock arrival inside the partition
+# --------------------------------------------------------------------------
+# The view carries only the latest sink's latency. The top's tree centres
+# its own registers on the middle of the partition's earliest and latest
+# sink, which it reads from this file. Arrivals are read without the
+# derates, as the flat clock check reads them.
+unset_timing_derate
+set early {}
+set late  {}
+foreach pin [all_registers -clock pclk -rise_clock pclk -clock_pins] {
+    with_output_to_variable text { report_arrival -digits 5 $pin }
+    set at [string first "(pclk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 11}] end] %f:%f low high] != 2} {
+        error "views: no pclk arrival at [get_full_name $pin]"
+    }
+    lappend early $low
+    lappend late  $high
+}
+set clock_file [open $out/blw_pair_clock_$corner.txt w]
+puts $clock_file [format "sinks %d earliest %.4f latest %.4f" [llength $late] \
+                      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+close $clock_file
+
+# --------------------------------------------------------------------------
 # Corner-free views
 # --------------------------------------------------------------------------
 if {$corner eq "slow"} {

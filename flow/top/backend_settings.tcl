@@ -10,7 +10,18 @@
 # for routing.
 set cts_cluster_size      8
 set cts_buffer_distance   150
-set cts_max_skew          0.30
+
+# dsp_clk runs on a trunk of its own from the root mux at the pin to taps
+# above the gates, along the spine a few rows above them. The top's
+# registers hang on branches below the taps, each bounded to a skew well
+# inside the partition's spread and delayed to its middle.
+set trunk_cell            sg13g2_buf_16
+set tap_cell              sg13g2_buf_8
+set branch_root_cell      sg13g2_buf_8
+set branch_delay_cell     sg13g2_buf_2
+set branch_max_skew       0.15
+set trunk_rows            4
+set trunk_layers          Metal4-Metal5
 
 # --------------------------------------------------------------------------
 # Repair
@@ -45,6 +56,12 @@ set max_wire_length       800
 set hold_margin           0.10
 set shift_output_margin   0.35
 set shift_input_margin    0.30
+
+# Registers fed from another clock domain in shift take the shift
+# constraints' hold uncertainty and this margin while hold is repaired
+# after the tree (cts_repair.tcl).
+set shift_hold_uncertainty 0.05
+set shift_crossing_margin  0.10
 set port_delay_cell       sg13g2_dlygate4sd3_1
 
 # Bound on each reset tree behind its scan mux, from 8 ns in shift less the

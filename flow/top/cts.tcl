@@ -3,10 +3,11 @@
 # ==========================================================================
 
 # In shift, scan_clk drives the dsp_clk, cfg_clk and ref_clk trees and the
-# partitions through the clock muxes at the roots, so one tree built on it
-# balances the top's registers of all three domains to the partitions'
-# arrival. Sign-off holds the port registers of shift to the mean arrival
-# of them all. In functional mode the trees below the muxes are the same.
+# partitions through the clock muxes at the roots. The trees are built and
+# timed on it, so that the top's registers of all three domains meet the
+# partitions' arrival in shift as in functional mode, where the trees below
+# the muxes are the same. Sign-off holds the port registers of shift to the
+# mean arrival of them all.
 set checkpoint $::env(FLOW_IN)
 source flow/setup.tcl
 source flow/top/settings.tcl
@@ -97,10 +98,10 @@ puts "cts: $moved north pins moved clear of the grid"
 # so the net of scan_clk to the three clock muxes gets its buffer by hand.
 buffer_ports -inputs -outputs
 set scan_clk_pin [[$block findBTerm scan_clk] getBBox]
-insert_buffer -net scan_clk -buffer_cell sg13g2_buf_4 \
+set scan_clk_buffer [insert_buffer -net scan_clk -buffer_cell sg13g2_buf_4 \
     -buffer_name scan_clk_port -net_name scan_clk_buffered \
     -location [list [expr {[$scan_clk_pin xMin] / double($dbu)}] \
-                    [expr {[$scan_clk_pin yMin] / double($dbu) - 8.0}]]
+                    [expr {[$scan_clk_pin yMin] / double($dbu) - 8.0}]]]
 
 # --------------------------------------------------------------------------
 # Gates and pair resets above their partitions
@@ -145,15 +146,6 @@ foreach pair {a b c d} bit {0 1 2 3} {
 detailed_placement
 check_placement -verbose
 
-# --------------------------------------------------------------------------
-# Clock trees
-# --------------------------------------------------------------------------
-# The partition's insertion comes from its timing view
-# (max_clock_tree_path), so the top's registers are delayed to the
-# partitions' arrival. The muxes and gates stay single, as the RTL has
-# them.
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -no_gate_clones
+source flow/top/clock_tree.tcl
 
 write_db  $::env(FLOW_OUT)/tree.odb
