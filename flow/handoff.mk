@@ -161,16 +161,17 @@ pin-order-check-fails: $(PIN_WORK)/blw_pair_pins.csv
 	@echo "pin order check failed on two swapped pins, as it must"
 
 # --------------------------------------------------------------------------
-# Abstracts and pin order against release 1.3
+# Abstracts and pin order against release 1.4
 # --------------------------------------------------------------------------
-# Both pin orders must equal release 1.3's byte for byte, and so must both
+# Both pin orders must equal release 1.4's byte for byte, and so must both
 # LEFs without their ANTENNA lines: outline, pins, layers and obstructions.
 # The antenna figures of each pin describe the level's own wiring behind
 # it, which a new implementation changes, so they are left out and only
-# counted. The list was written from run
-# release_1_3's build, with the LEFs filtered as below, by
-#   scripts/release_checksums.sh write flow/handoff/release_1_3.sha256 BUILD FILE...
-UNCHANGED_SUMS  := flow/handoff/release_1_3.sha256
+# counted. The list was written from run release_1_4's build, with the
+# LEFs filtered as below, by
+#   scripts/release_checksums.sh write flow/handoff/release_1_4.sha256 BUILD FILE...
+# It equals release 1.3's list, which release 1.4 was held to.
+UNCHANGED_SUMS  := flow/handoff/release_1_4.sha256
 UNCHANGED_LEFS  := $(PAIR)/views/blw_pair.lef $(HANDOFF)/blw_top.lef
 UNCHANGED_PINS  := $(PIN_WORK)/blw_pair_pins.csv $(HANDOFF)/blw_top_pins.csv
 UNCHANGED_WORK  := $(HANDOFF_WORK)/unchanged

@@ -50,7 +50,7 @@ signoff-top: top
 # levels, insertion and skew, utilization, the floorplans and the die's
 # aspect, the spare islands, the partition's views against the partition,
 # the hand-off views against sign-off's figures, both abstracts and pin
-# orders against release 1.3's, the pin order against release 1.1's, and
+# orders against release 1.4's, the pin order against release 1.1's, and
 # the bench with the aligner's checks bound.
 own-checks: top
 	$(MAKE) handoff
