@@ -6,10 +6,10 @@ include = ["signoff/blw_pair.limits.toml", "signoff/blw_pair.layout.toml"]
 design  = "designs/blw_pair.json"
 
 # --------------------------------------------------------------------------
-# Power goal of release 1.4
+# Power goal of release 1.5
 # --------------------------------------------------------------------------
-# 13% below release 1.3's 50.8 mW, on the workload run at the typical
-# corner
+# Within 5% of release 1.4's 33.7 mW, on the same workload run at the
+# typical corner
 [[goal]]
 figure = "power_mw"
-max    = 44.0
+max    = 35.4

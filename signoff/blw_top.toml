@@ -18,13 +18,14 @@ gds   = "build/flow/top/gds/blw_top.gds"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # --------------------------------------------------------------------------
-# Power goal of release 1.4
+# Power goal of release 1.5
 # --------------------------------------------------------------------------
-# 12% below release 1.3's 221.0 mW, on the workload run at the typical
-# corner
+# Four partitions at 35.4 mW and the top's own 16.6 mW of release 1.4 give
+# 158.2 mW, within 5% of release 1.4's 151.4 mW, on the same workload run
+# at the typical corner
 [[goal]]
 figure = "power_mw"
-max    = 194.0
+max    = 159.0
 
 # --------------------------------------------------------------------------
 # Planted faults
