@@ -50,3 +50,4 @@ pair_fit_1_4,blw_pair,detailed route,0.217,0.000,0.088,0,0,319790,53.8,e81a2cd
 top_route_1_4,blw_top,detailed route,0.886,0.000,0.101,0,0,not recorded,not recorded,e9e2a3f
 release_1_4,blw_pair,sign-off,0.195,0.000,0.087,0,0,319790,53.8,acf1c05
 release_1_4,blw_top,sign-off,0.862,0.000,0.087,0,0,220912,not recorded,acf1c05
+clock_top_tree_1_5,blw_top,sign-off slack (build 7),0.948,0.000,0.097,0,0,not recorded,not recorded,a0c332a
