@@ -16,3 +16,4 @@ include flow/handoff.mk
 include tests/spares.mk
 include tests/aligner_checks.mk
 include tests/aligner/aligner.mk
+include tests/gate_model.mk
