@@ -61,7 +61,8 @@
       "+test=collide",
       "+test=regs",
       "+test=decay",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",
