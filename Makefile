@@ -17,3 +17,4 @@ include tests/spares.mk
 include tests/aligner_checks.mk
 include tests/aligner/aligner.mk
 include tests/gate_model.mk
+include tests/pair_table.mk

@@ -76,5 +76,6 @@ signoff: signoff-pair signoff-top own-checks
 # Continuous integration
 # --------------------------------------------------------------------------
 ci: signoff-function-pair signoff-function-top model-check aligner-check aligner-proof gate-model \
-    gate-model-fails ci-place spare-check-pair equiv-pair check-floorplan signoff-early-pair signoff-early-top
+    gate-model-fails pair-table-check pair-table-check-fails ci-place spare-check-pair equiv-pair \
+    check-floorplan signoff-early-pair signoff-early-top
 	@echo "ci: every step passed"
