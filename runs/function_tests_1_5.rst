@@ -295,3 +295,8 @@ Both targets and ``pair-table-check`` with its ``-fails`` target joined
   exit, which the run does not count.
 - The partition check and the gate model check are the project's own, and
   count in neither draw.
+- The sign-off's gate-level runs, which now take ``test=scan`` on the
+  pair's netlists too, and its coverage check were not run here. They run
+  in ``make signoff`` and, for coverage, in CI.
+- The run table (``runs.csv``) holds layout runs, so this run has no line
+  there.
