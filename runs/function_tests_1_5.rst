@@ -169,10 +169,10 @@ meets a write of its address on port B (98 drops it, 11 drops it and adds
 catches for empty stages and writes, whose word no output uses). A table
 read is served only with adaptation off and the update pipeline empty, so
 it can meet only a table write issued one to three cycles before it. The
-top never issues one that close: the commands of a packet are of one kind,
+top never sends one that close: the commands of a packet are of one kind,
 and the top's command executor starts a command of the next packet only
 when every acknowledge of the last has come back. The next table request
-then issues eight cycles after the last write, where three or fewer are
+is then made eight cycles after the last write, where three or fewer are
 needed. No run of the testbench can reach the case at the block's ports.
 
 At the partition's own pins, section 4.9 of the interface document allows
