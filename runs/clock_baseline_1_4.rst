@@ -24,6 +24,18 @@ only because release 1.3 has no gated aligner entries to group.
    PASS clock slow scan_clk insertion 4.545 ns, skew 0.680 ns, 14045 sinks (figures only)
    PASS clock fast scan_clk insertion 1.805 ns, skew 0.225 ns, 14045 sinks (figures only)
 
+The extended check was seen failing on two bad inputs, the partition's
+parasitics eight times heavier (limits) and a top DEF without the west
+port registers (sinks without a region):
+
+.. code-block:: text
+
+   make clock-check-fails
+   FAIL clock func slow: insertion 8.610 ns over 4.6 ns
+   clock check failed on a partition with heavier parasitics, as it must
+   FAIL clock func slow: 97 sinks or groups without an arrival, such as rx_sample_q[0]$_DFF_PN0_/CLK: not placed in build/flow/checks/top/bad/blw_top_no_west.def
+   clock check failed on a top DEF without the west port registers, as it must
+
 1. Arrival by sink group
 ========================
 
