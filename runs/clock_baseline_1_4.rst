@@ -43,20 +43,20 @@ The table below gives the arrival of every sink group at both corners, in
 ns from the ``dsp_clk`` pin. The top's registers are grouped by where they
 are placed, and a partition's pclk pin is read at its first cells.
 
-=============================  ======  =========================  =========================
-Group                          Sinks   Slow (earliest, latest)    Fast (earliest, latest)
-=============================  ======  =========================  =========================
-top west ports                    111  3.704, 4.189               1.506, 1.659
-top spine over u_pair_a           157  3.704, 3.942               1.506, 1.558
-top spine over u_pair_b           245  3.839, 4.025               1.546, 1.584
-top spine over u_pair_c           330  3.823, 4.027               1.530, 1.585
-top spine over u_pair_d           177  3.702, 3.862               1.506, 1.557
-top east ports                    103  3.702, 3.866               1.507, 1.568
-pclk pins (a, b, c, d)              8  1.909, 1.872, 1.877, 1.895  0.783, 0.774, 0.766, 0.779
-partition SRAM clock pins          16  3.509, 3.587               1.434, 1.467
-partition gated entries          7236  3.688, 3.861               1.487, 1.567
-partition other registers        4852  3.551, 3.800               1.446, 1.557
-=============================  ======  =========================  =========================
+=============================  ======  ============================  ============================
+Group                           Sinks  Slow (earliest, latest)       Fast (earliest, latest)
+=============================  ======  ============================  ============================
+top west ports                    111  3.704, 4.189                  1.506, 1.659
+top spine over u_pair_a           157  3.704, 3.942                  1.506, 1.558
+top spine over u_pair_b           245  3.839, 4.025                  1.546, 1.584
+top spine over u_pair_c           330  3.823, 4.027                  1.530, 1.585
+top spine over u_pair_d           177  3.702, 3.862                  1.506, 1.557
+top east ports                    103  3.702, 3.866                  1.507, 1.568
+pclk pins (a, b, c, d)              8  1.909, 1.872, 1.877, 1.895    0.783, 0.774, 0.766, 0.779
+partition SRAM clock pins          16  3.509, 3.587                  1.434, 1.467
+partition gated entries          7236  3.688, 3.861                  1.487, 1.567
+partition other registers        4852  3.551, 3.800                  1.446, 1.557
+=============================  ======  ============================  ============================
 
 Behind its pclk pin the partition spans 1.637 to 1.952 ns at slow (share
 1.952 ns, spread 0.315 ns), inside its 2.3 ns and 0.35 ns. The skew of
