@@ -560,3 +560,38 @@ and fault in the top's own configuration, which plants fault
 eco_scan_flag with the others. ``blw_top_eco`` and the ECO's own checks
 (``make mask-list``, ``make release-check`` and their failing cases) stay
 buildable at commit 1cfb945.
+
+10. Review of the release 1.5 plan
+==================================
+
+Release 1.5 builds both levels again with a designed top clock tree and
+the partition of release 1.4 ("Listowel-BLW plan", section 15). The review
+of that plan showed the faults listed below, each of which changed the
+plan.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+C1    Gate clones made by the tree builder      high      Clones, if used, are made at a fixed      the utilization check and the
+      come after the scan stitch, so each                 count per entry before the stitch, and    partition's hold-cell count in
+      clone boundary inside an entry's chain              every partition tree change is checked    run release_1_5
+      becomes a link between subtrees that                against the 2,288 um2 left under 54.0%.
+      needs a hold cell. Four clones per                  No clone was made: the partition's tree
+      entry cost about 2,460 um2 against                  is release 1.4's, and the top's tree is
+      2,288 um2 of headroom.                              built with gate clones off.
+
+C2    Balancing the SRAM clock pins to the      medium    The SRAM clock pins stay the partition's  the partition's sign-off hold
+      entries adds about one delay cell to                earliest sinks. The partition's tree is   figures, the hold-cell count
+      each of the 104 SRAM inputs, about                  unchanged, and the top centres its own    and the clock check's groups in
+      1,700 um2.                                          registers on the partition's spread.      run release_1_5
+
+C3    A top balanced to the view's latest       medium    The partition's flow writes its earliest  the clock check's skew and goal
+      sink (1.916 ns) centres the top's                   and latest sink behind pclk, and the      (runs clock_top_tree_1_5 and
+      registers on the gated entries and                  top's flow delays each branch to their    release_1_5)
+      gives 0.534 ns of skew, over the goal               middle. The result is judged on the flat
+      of 0.50 ns.                                         clock check.
+
+C4    The first power goals contradicted        low       35.4 mW per partition and 159.0 mW for    the power goals of both
+      each other: four partitions at 36.0 mW              the block, within 5% of release 1.4.      configurations in run
+      and the top's 16.56 mW exceed 160.0 mW.                                                       release_1_5
+====  ========================================  ========  ========================================  ==============================

@@ -12,7 +12,7 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of 3,064.80 x 1,568.70 um (run release_1_4), which contains the four pair
+of 3,064.80 x 1,568.70 um (run release_1_5), which contains the four pair
 partitions of 726.24 x 1,326.78 um and their eight SRAMs. Release 1.1 added
 STATUS bit 4 (RESET_SEEN) by an ECO on the routed top of release 1.0.
 Release 1.2 implements both levels again from the RTL with that change and
@@ -21,7 +21,9 @@ flag at 0 in scan mode, by a change of the routed top of release 1.2 in
 five metal and via masks (section 11). Release 1.4 implements both levels
 again from the RTL, with that change in the RTL and the aligner of each
 partition as a clock-gated circular buffer, on release 1.3's outlines,
-LEFs and pins (section 12). Its ports and
+LEFs and pins (section 12). Release 1.5 builds the top again with a
+clock tree laid out by the flow, on release 1.4's partition, outlines,
+LEFs and pins (section 13). Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
 
@@ -170,11 +172,12 @@ spine by the same amount, and the north pins kept their x. Every signal pin
 keeps its edge and its place in the order along it, at both levels:
 ``make pin-order-check`` compares the signal pins of ``blw_top_pins.csv``
 and of the partition's own list with those of release 1.1 (run
-release_1_4). The supply strap ends are not compared, since they follow the
-outline. From release 1.4 ``make handoff-unchanged`` also holds both pin
-orders and both LEFs to release 1.3's: the pin orders byte for byte, the
-LEFs without their ``ANTENNA`` lines, which give each pin's antenna areas
-from the level's own wiring and changed with it.
+release_1_5). The supply strap ends are not compared, since they follow the
+outline. ``make handoff-unchanged`` also holds both pin orders and both
+LEFs to those of the release before, release 1.4's from release 1.5: the
+pin orders byte for byte, the LEFs without their ``ANTENNA`` lines, which
+give each pin's antenna areas from the level's own wiring and change with
+it. The partition's LEF of release 1.5 is release 1.4's in full.
 
 3.5 Check of the views
 ----------------------
@@ -196,20 +199,20 @@ with loads but no parasitics, a negative slack, or a model arc more than
 gives it the fast model as the slow one, and passes only if the check fails
 on its arcs.
 
-The worst slack of the views of release 1.4 is listed below in ns, beside
-the top's sign-off (run release_1_4). The models agree with flat timing
-within 8.8 ps at slow, 2.6 ps at typical and 1.9 ps at fast, over 586 arcs
+The worst slack of the views of release 1.5 is listed below in ns, beside
+the top's sign-off (run release_1_5). The models agree with flat timing
+within 8.5 ps at slow, 2.2 ps at typical and 1.7 ps at fast, over 586 arcs
 a corner.
 
 ======  =======  ============  ============  ============  ============
 Mode    Corner   Setup, views  Setup, top    Hold, views   Hold, top
 ======  =======  ============  ============  ============  ============
-func    slow     0.466         0.862         0.202         0.242
-func    typical  1.851         1.839         0.123         0.146
-func    fast     2.374         2.368         0.082         0.088
-shift   slow     3.599         3.575         0.162         0.177
-shift   typical  5.329         5.257         0.108         0.118
-shift   fast     6.274         6.201         0.080         0.087
+func    slow     0.466         0.948         0.306         0.310
+func    typical  1.910         1.892         0.174         0.177
+func    fast     2.419         2.401         0.084         0.097
+shift   slow     3.290         3.299         0.383         0.393
+shift   typical  5.137         5.131         0.215         0.222
+shift   fast     6.172         6.157         0.110         0.105
 ======  =======  ============  ============  ============  ============
 
 3.6 Differences from sign-off
@@ -231,19 +234,17 @@ partition's own run                shown beside for reference only, since
                                    budgets, which flat timing does not have
 =================================  ==========================================
 
-In run release_1_4 six figures differ from the top's sign-off by more
+In run release_1_5 one figure differs from the top's sign-off by more
 than 20 ps. Functional setup at slow reads 0.466 ns in the check against
-0.862 ns at the top's sign-off, because its worst path lies inside a
+0.948 ns at the top's sign-off, because its worst path lies inside a
 partition, which the top's sign-off times through the partition's views.
-The partition's own sign-off reads 0.195 ns, at its port budgets. Hold at
-slow and typical in functional mode (40 and 23 ps) and setup in shift at
-every corner (24 to 73 ps) differ for the same reasons and by the
-extraction. Hold at fast, the corner that binds hold, agrees within 7 ps
-in both modes.
+The partition's own sign-off reads 0.195 ns, at its port budgets. Every
+other figure agrees within 18 ps, and hold at fast, the corner that binds
+hold, within 13 ps in both modes.
 
 The views are final once every level has passed its whole sign-off run on
 the layouts that they are built from and the hand-off check passes on them,
-as in run release_1_4.
+as in run release_1_5.
 
 4. Clocks and resets
 ====================
@@ -263,12 +264,30 @@ The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
 SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
-the insertion is 4.19 ns at slow and 1.66 ns at fast, with a skew of
-0.68 ns and 0.23 ns over 13,227 sinks, the spare flops included (run
-release_1_4, the project's clock check on the hand-off netlists with each
-corner's parasitics of both levels). Release 1.3 had 3.10 ns and 0.39 ns
-at slow. The aligner's clock gates lengthen the partition's tree, and the
-top delays its own registers to meet it. The
+of release 1.5 the insertion is 3.30 ns at slow and 1.35 ns at fast, with a
+skew of 0.37 ns and 0.14 ns over 13,227 sinks, the spare flops included
+(run release_1_5, the project's clock check on the hand-off netlists with
+each corner's parasitics of both levels). Release 1.4 had 4.19 ns and
+0.68 ns at slow, and release 1.3 3.10 ns and 0.39 ns. The arrivals at slow
+are listed below, in ns from the ``dsp_clk`` pin.
+
+===============================  ==============  ==============
+Sinks                            Release 1.4     Release 1.5
+===============================  ==============  ==============
+pclk pins of the partitions      1.87 to 1.91    1.26 to 1.31
+partitions' SRAM clock pins      3.51 to 3.59    2.93 to 3.03
+partitions' other sinks          3.55 to 3.86    2.97 to 3.30
+top's registers                  3.70 to 4.19    3.04 to 3.20
+===============================  ==============  ==============
+
+A partition's latency from its pclk pin is 1.68 to 1.99 ns at slow and
+0.68 to 0.80 ns at fast (1.64 to 1.95 ns at slow in release 1.4, whose
+gates drove a buffer ahead of the pin). Its timing view carries the
+latest, and is release 1.4's. The block's Liberty views carry the new insertion of 3.30 ns at
+slow. The top's registers are centred on the middle of the partitions'
+spread, and the chip balances its neighbours against the block's pin as
+before. In shift, ``scan_clk`` reaches every register through the same
+trees with 3.45 ns and 0.37 ns at slow, figures without a limit. The
 port budgets count from the mean clock arrival at the port registers.
 
 ``rst_n`` and ``cfg_rst_n`` may assert at any time. Both are synchronized
@@ -382,7 +401,9 @@ patterns must therefore be generated again from the release 1.3 netlist,
 and release 1.2 patterns must not be used on release 1.3 silicon. Release
 1.4 has new netlists, new scan flops (``sg13g2_sdfrbpq_1``) and new chain
 orders and lengths, so patterns must be generated again from the release
-1.4 netlist.
+1.4 netlist. Release 1.5 keeps the chains' orders and lengths, but the
+top's netlist is new, with its new clock tree and hold cells, so patterns
+must be generated again from the release 1.5 netlist.
 
 A test on the tester runs as follows:
 
@@ -412,16 +433,18 @@ below.
 =====================  ==================  ====================
 Figure                 Value               Run
 =====================  ==================  ====================
-partition drop         0.061% (0.74 mV)    release_1_4
-top drop               0.29% (3.46 mV)     release_1_4
-partition power        33.7 mW             release_1_4
-block power            151.4 mW            release_1_4
+partition drop         0.061% (0.74 mV)    release_1_5
+top drop               0.29% (3.52 mV)     release_1_5
+partition power        33.7 mW             release_1_5
+block power            151.2 mW            release_1_5
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures
 count each partition at 33.71 mW, the power of its own run. Release 1.3
-took 50.8 mW per partition and 221.0 mW for the block. The release 1.4
-record gives both by unit and by group (run release_1_4, section 2).
+took 50.8 mW per partition and 221.0 mW for the block, and release 1.4
+33.7 and 151.4 mW. The release 1.4 record gives both by unit and by group
+(run release_1_4, section 2), and the release 1.5 record the top's clock
+network (run release_1_5).
 
 10. Spare cells
 ===============
@@ -456,7 +479,8 @@ Cell                  Count  Use
 
 Every logic cell lies within 200 um (Manhattan, between cell centres) of a
 spare of each gate kind, and within 200 um of a spare flop on its own
-clock (run release_1_4, the spare check on both routed levels). A cell
+clock (runs release_1_4 and release_1_5, the spare check on both routed
+levels). A cell
 whose output reaches registers belongs to their clocks. A cell that
 reaches none belongs to the clocks of the registers that feed it. Cells on
 resets or on the scan path alone need spare gates only.
@@ -466,7 +490,8 @@ The partition has 30 islands on ``pclk``: a 4 x 5 grid (``g00`` to
 and ``sram_u``), and eight in the band between the SRAMs (``x00`` to
 ``x07``). Their centres are given below in the partition's own
 coordinates. The table was written by ``scripts/spare_table.py`` from the
-routed partition of run release_1_4.
+routed partition of run release_1_4, and the script gives the same table
+for run release_1_5.
 
 ======  =====  ======  ======  =====
 Island  Clock  x (um)  y (um)  Cells
@@ -510,7 +535,8 @@ follow the configuration decoder and the command FIFO along the spine.
 Three on ``ref_clk`` (``ref``, ``ref01`` and ``ref02``) stand at the
 clock-stop and reset controller and its ports. The table below was
 written by ``scripts/spare_table.py`` from the routed top of run
-release_1_4. The islands of release 1.3, and the two spares that its
+release_1_4, and the script gives the same table for run release_1_5,
+whose islands are placed before the clock tree. The islands of release 1.3, and the two spares that its
 change used, are gone with the new implementation (section 12).
 
 ======  =======  ======  ======  =====
@@ -635,7 +661,44 @@ insertion rose from 3.10 to 4.19 ns at slow and the skew from 0.39 to
 generated again from the release 1.4 netlist (section 8), and the spare
 islands are new (section 10).
 
-13. Fill and density
+13. Release 1.5 change
+======================
+
+Release 1.5 builds both levels again from the RTL of release 1.4 with the
+top's ``dsp_clk`` tree laid out by the flow ("Listowel-BLW plan", section
+15). A trunk runs from the root mux at the ``dsp_clk`` pin to taps of equal
+delay above the four clock gates, and the top's registers hang on branches
+of their own in six regions, each delayed to the middle of the partitions'
+clock spread. The partition comes out byte for byte as in release 1.4.
+The ports, clocks, modes, latencies, registers and timing targets are
+release 1.4's, so the block is used as before. The changes to the hand-off
+views are listed below.
+
+=========================  ===================================================
+View                       Release 1.5 against release 1.4
+=========================  ===================================================
+``blw_top.v``              new: the top's clock tree and its repairs
+``blw_pair.v``             unchanged
+``blw_top.gds``            new in the top's cells and wiring; the partitions'
+                           GDS unchanged
+``blw_top_*.spef``         new
+``blw_pair_*.spef``        unchanged
+``blw_top_*.lib``          new, with the ``dsp_clk`` insertion of 3.30 ns at
+                           slow and 1.35 ns at fast
+``blw_top.lef``            outline, pins, layers and obstructions unchanged;
+                           the pins' antenna figures changed
+``blw_top_pins.csv``       unchanged, byte for byte
+``blw_top.*.sdc``          unchanged
+=========================  ===================================================
+
+The ``dsp_clk`` insertion fell from 4.19 to 3.30 ns at slow and the skew
+from 0.68 to 0.37 ns, and the partition's latency behind its pclk pin is
+1.68 to 1.99 ns at slow (section 4). Power is 33.7 mW per partition and
+151.2 mW for the block (section 9). Scan patterns must be generated again
+from the release 1.5 netlist (section 8). The spare islands are those of
+release 1.4 (section 10).
+
+14. Fill and density
 ====================
 
 The block is delivered without metal or active fill, and the PDK's density
@@ -651,12 +714,12 @@ filled with filler cells but no metal fill is drawn.
 The chip team must therefore fill the block's area with the rest of the
 die and run the PDK's density rules on the assembled chip.
 
-14. Not checked
+15. Not checked
 ===============
 
 The checks that were not made on the block are listed below.
 
-- The PDK's density rules, and any fill (section 13).
+- The PDK's density rules, and any fill (section 14).
 - The inside of the SRAMs, which DRC and LVS take as black boxes.
 - Capture through the scan chains, which is not simulated. Shift is
   simulated through all 20 chains, and no ATPG was run. The testbench runs

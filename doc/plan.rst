@@ -1001,3 +1001,84 @@ workload run at the typical corner, 44.0 mW for ``blw_pair`` and 194.0 mW
 for ``blw_top``, about 13% and 12% below release 1.3. The measured figures
 are given in the release notes.
 
+
+15. Release 1.5 clock trees
+===========================
+
+Release 1.5 implements both levels again from the RTL of release 1.4 and
+gives the block's ``dsp_clk`` its margin back, with the function, ports,
+outlines, LEFs, pins, timing targets, utilization and power of release
+1.4. Release 1.4 reached an insertion of 4.19 ns and a skew of 0.68 ns at
+slow. The tree builder had put part of the partitions' later latency on
+the trunk that they share, and the west port registers hung at the end of
+a long chain of small buffers (run clock_baseline_1_4).
+
+15.1 Goals
+----------
+
+The goals of the release are listed below. The clock goals are judged at
+slow by the clock check beside its limits, and the power goals by each
+level's own configuration on the workload run.
+
+==================================  ==========  ============  ============
+Figure                              Goal        Limit         Release 1.4
+==================================  ==========  ============  ============
+``dsp_clk`` insertion, slow         3.9 ns      4.6 ns        4.19 ns
+``dsp_clk`` skew, slow              0.50 ns     0.7 ns        0.68 ns
+power per partition, typical        35.4 mW                   33.7 mW
+power of the block, typical         159.0 mW                  151.4 mW
+partition utilization               53%         54.0%         53.8%
+==================================  ==========  ============  ============
+
+The insertion goal is section 7's 4.6 ns less its 0.7 ns of margin. The
+power goals are release 1.4's within 5%.
+
+15.2 Top tree
+-------------
+
+The top's ``dsp_clk`` tree is laid out by the flow script
+``flow/top/clock_tree.tcl``, which finds its objects by query. Its parts
+are listed below.
+
+======================  =====================================================
+Part                    Placement and cells
+======================  =====================================================
+root                    the clock mux, moved to the ``dsp_clk`` pin, and a
+                        buf_16 beside it
+trunk                   a buf_16 at the middle of the four gates, and one
+                        at the middle of each pair of gates (the arms), on
+                        Metal4 and Metal5
+taps                    a buf_8 four rows above each gate, driving the gate
+                        and the branch of the spine over its partition
+port branches           the west and east port registers, from the arms
+branches                one buf_8 root at the middle of each region's
+                        registers, a chain of buf_2 ahead of it, and a
+                        tree below it with a skew bound of 0.15 ns
+cfg_clk and ref_clk     a chain of buf_2 after each mux, and a tree below
+======================  =====================================================
+
+Every tap lies equally far from the root along the trunk, so the four
+gates see the same arrival within the wires' differences. The partition's
+timing view carries only its latest sink, so a tree balanced to it would
+centre the top's registers on the gated entries (design review C3). The
+partition's own flow therefore writes the arrival of its earliest and
+latest sink behind the pclk pin, without derates, at slow, and the top's
+flow delays every branch until the mean arrival of its registers meets
+the middle of that span behind the mean pclk pin. The chains are built
+under the shift constraints, in which ``scan_clk`` reaches every domain
+through the muxes, so that ``cfg_clk`` and ``ref_clk`` meet the same
+arrival in shift. No delay stands on the trunk. The trunk, the taps, the
+chains and the branch roots are kept from later repair. A branch root of
+more than eight loads, which the builder leaves in a compact region, has
+its loads split in groups of eight. The layout's estimates misjudge the
+trunk's long wires against the other domains' short ones by up to 0.1 ns
+at fast, so the registers that take data from another domain in shift get
+0.1 ns more hold margin while hold is repaired (run clock_top_tree_1_5).
+
+15.3 Partition
+--------------
+
+The partition's tree is unchanged. Its share of 1.99 ns and its spread of
+0.32 ns are inside section 7's 2.3 and 0.35 ns, and the SRAMs' clock pins
+stay its earliest sinks (design review C2). Its utilization, hold cells
+and power are therefore those of release 1.4 (design review C1).

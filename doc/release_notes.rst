@@ -6,7 +6,74 @@
 Listowel-BLW release notes
 ============================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is a new implementation of both levels from the RTL of
+release 1.4 that gives the block's ``dsp_clk`` its margin back. In release
+1.4 the tree builder had put part of the partitions' later clock on the
+trunk that they share and hung the west port registers at the end of a
+chain of small buffers, which left 0.41 ns of insertion margin and 0.02 ns
+of skew margin to the chip (run clock_baseline_1_4). The top's tree is now
+laid out by the flow: a trunk of buf_16 from the root mux at the
+``dsp_clk`` pin to equal-delay taps above the four clock gates, and the
+top's registers in six regions on branches of their own, each delayed to
+the middle of the partitions' clock spread ("Listowel-BLW plan", section
+15). The partition is release 1.4's, and its GDS, LEF, netlist, Liberty
+views and SPEF come out byte for byte equal to release 1.4's. The
+function, ports, clocks, modes, latencies, registers and timing targets
+are release 1.4's.
+
+The partition and the die keep release 1.4's outlines, and both pin orders
+equal release 1.4's byte for byte. Both LEFs equal release 1.4's apart
+from the pins' antenna figures, and the partition's LEF is equal in full.
+The top's netlist, Liberty views, SPEF and GDS changed. The chains keep
+their order and lengths, but the top's netlist is new, so scan patterns
+must be generated again from the release 1.5 netlist.
+
+The testbench gained two cases in its scan-mode run, a reset pulse with no
+clock edge and a table write in scan mode, and the partition's own bench
+runs it too. They catch three of release 1.4's ten mutant survivors, and
+the other seven are listed with the reason that no port shows them (run
+function_tests_1_5). ``make gate-model`` now checks the project's model of
+the clock gate cell against the PDK's, and ``make pair-table-check`` drives
+table reads right after writes at the partition's pins.
+
+The release figures come from run release_1_5: one ``make signoff`` from a
+clean checkout of commit ce46bb8, which built both levels from the
+RTL to GDS, ran the sign-off command on each and then the project's own
+checks. The results are listed below beside release 1.4's (run
+release_1_4), at slow unless a corner is named.
+
+=================================  ===============  ===================  ===================
+Requirement                        Limit (goal)     Release 1.4          Release 1.5
+=================================  ===============  ===================  ===================
+``dsp_clk`` insertion, slow        4.6 ns (3.9 ns)  4.19 ns              3.30 ns
+``dsp_clk`` skew, slow             0.7 ns (0.50)    0.68 ns              0.37 ns
+``dsp_clk`` insertion and skew,    4.6 and 0.7 ns   1.66 and 0.23 ns     1.35 and 0.14 ns
+fast
+``scan_clk`` insertion and skew    (figures only)   4.55 and 0.68 ns     3.45 and 0.37 ns
+in shift
+power per partition                (35.4 mW)        33.7 mW              33.7 mW
+power of the block                 (159.0 mW)       151.4 mW             151.2 mW
+setup slack, pair and top          0 ns or more     0.195 and 0.862 ns   0.195 and 0.948 ns
+hold slack, pair and top           0 ns or more     0.087 and 0.087 ns   0.087 and 0.097 ns
+flat setup and hold                0 ns or more     0.466 and 0.080 ns   0.466 and 0.084 ns
+partition utilization              53%, one point   53.8%                53.8%
+static IR drop, pair and top       1.5% and 1.0%    0.061% and 0.29%     0.061% and 0.29%
+spare reach, gate and own flop     200 um           189.3 and 161.5 um   189.4 and 161.3 um
+(top)
+=================================  ===============  ===================  ===================
+
+The pclk pins now arrive at 1.26 to 1.31 ns (1.87 to 1.91 ns), the top's
+registers at 3.04 to 3.20 ns (3.70 to 4.19 ns), and the partitions' sinks
+at 2.93 to 3.30 ns, with the SRAM clock pins still the earliest. Run
+release_1_5 gives every sink group at both corners, the clock buffers,
+clock-tree power and hold cells. At release 1.5 ``signoff/pending`` is
+empty. ``blw_pair`` and ``blw_top`` passed the sign-off command's release
+bars (``signoff run --release``) on the build of run release_1_5.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is a new implementation of both levels from the RTL that
@@ -63,7 +130,7 @@ section 2. At release 1.4 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_4, with every main figure within
 2% of the recorded one.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is release 1.2 with one metal-only change of the top. While
@@ -141,7 +208,7 @@ At release 1.3 ``signoff/pending`` is empty. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_3.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is a new implementation of both levels from the RTL, which now
@@ -189,7 +256,7 @@ At release 1.2 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_2, with every main figure within
 2% of the recorded one (section 3 of its record).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
@@ -239,7 +306,7 @@ case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -255,7 +322,7 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-6. Delivered
+7. Delivered
 ============
 
 The block is delivered as the repository at the release commit and the
@@ -295,7 +362,7 @@ constraints for the chip                ``blw_top.func.sdc`` and ``blw_top.shift
 pin order                               ``blw_top_pins.csv``
 ======================================  ==================================================
 
-7. Results of release 1.0
+8. Results of release 1.0
 =========================
 
 The results of run release_1_0 are listed below against the
@@ -330,11 +397,11 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-8. Known limitations
+9. Known limitations
 ====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
-  Both are left to the chip (integration notes, section 13).
+  Both are left to the chip (integration notes, section 14).
 - Capture through the scan chains is not simulated, and no ATPG was run.
   Shift is simulated through all 20 chains.
 - The static IR drop is computed on the workload's average power. Dynamic
@@ -345,6 +412,8 @@ estimates.
   function_release_1_2).
 - The top's ``dsp_clk`` trunk takes about 0.05 ns more than its share of
   the insertion budget, within the budget's margin (plan, section 6.2).
+  From release 1.5 the pclk pins arrive by 1.31 ns at slow, within the
+  top's share of 1.6 ns.
 - Release 1.1: two cases of RESET_SEEN cannot be sent at the ports and are
   not tested (a clear in the first cycle after ``rst_n``, and a read or
   clear in the first cycle after a soft reset), and the lost reset of the
@@ -378,7 +447,8 @@ estimates.
   constant in both modes, so no timing or slew is computed on it.
 
 - Release 1.4: the block's ``dsp_clk`` skew is 0.68 ns at slow, 0.02 ns
-  within its limit (run release_1_4, section 3).
+  within its limit (run release_1_4, section 3). Closed in release 1.5
+  (0.37 ns).
 - Release 1.4: the LEFs' antenna figures are those of the new wiring, and
   only the rest of each LEF is held to release 1.3's.
 - Release 1.4: the aligner's assertion module cannot join sign-off's
@@ -387,12 +457,21 @@ estimates.
   as the project's own check. No aligner mutant survived the draws at the
   first landing (run function_release_1_4).
 - Release 1.4: the aligner's unit proof reads the project's model of the
-  clock gate cell, not the kit's, and no check compares the two.
+  clock gate cell, not the kit's, and no check compares the two. Closed in
+  release 1.5: ``make gate-model`` compares them (run function_tests_1_5).
+- Release 1.5: seven of release 1.4's ten mutant survivors stay, because no
+  port of the block shows them. Three got tests in the scan-mode run (run
+  function_tests_1_5).
+- Release 1.5: the layout estimates misjudge the top's trunk wires against
+  the short wires of ``cfg_clk`` and ``ref_clk`` by up to 0.1 ns at fast.
+  The crossings between the domains are timed only in shift, and their
+  118 capturing registers get 0.1 ns more hold margin in the flow's repair
+  (run clock_top_tree_1_5).
 
-9. Open items
-=============
+10. Open items
+==============
 
-Nothing is pending at release 1.4, nor was at release 1.3, 1.2 or 1.0:
+Nothing is pending at release 1.5, nor was at release 1.4, 1.3, 1.2 or 1.0:
 ``signoff/pending`` is empty. At release 1.1 it held the model check's
 gain case, which is corrected in release 1.2 (run model_check_gain).
 At release 1.0 both levels passed the sign-off command's release bars (``signoff run

@@ -51,3 +51,5 @@ top_route_1_4,blw_top,detailed route,0.886,0.000,0.101,0,0,not recorded,not reco
 release_1_4,blw_pair,sign-off,0.195,0.000,0.087,0,0,319790,53.8,acf1c05
 release_1_4,blw_top,sign-off,0.862,0.000,0.087,0,0,220912,not recorded,acf1c05
 clock_top_tree_1_5,blw_top,sign-off slack (build 7),0.948,0.000,0.097,0,0,not recorded,not recorded,a0c332a
+release_1_5,blw_pair,sign-off,0.195,0.000,0.087,0,0,319790,53.8,ce46bb8
+release_1_5,blw_top,sign-off,0.948,0.000,0.097,0,0,222035,not recorded,ce46bb8

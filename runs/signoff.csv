@@ -17,19 +17,19 @@ blw_pair,wire_length_um,890634
 blw_top,bench_loop_latency_cycles,5
 blw_top,bench_symbols_per_cycle,1
 blw_top,bench_wake_latency_cycles,12
-blw_top,cell_area_um2,220912
+blw_top,cell_area_um2,222035
 blw_top,core_area_um2,4.80775e+06
 blw_top,die_area_um2,4.80775e+06
 blw_top,excepted_endpoints,4172
 blw_top,exceptions,20
-blw_top,hold_slack_ns,0.086983
+blw_top,hold_slack_ns,0.097309
 blw_top,max_delays_ns,8
 blw_top,period_ns,8
-blw_top,power_mw,151.416
-blw_top,setup_slack_ns,0.862339
+blw_top,power_mw,151.159
+blw_top,setup_slack_ns,0.948429
 blw_top,synth_cells,7436
 blw_top,timed_endpoints,13526
-blw_top,wire_length_um,1.71513e+06
+blw_top,wire_length_um,1.71624e+06
 blw_top_eco,bench_loop_latency_cycles,5
 blw_top_eco,bench_symbols_per_cycle,1
 blw_top_eco,bench_wake_latency_cycles,12
