@@ -14,9 +14,13 @@ sdc  = ["constraints/blw_pair.func.sdc"]
 name = "shift"
 sdc  = ["constraints/blw_pair.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/blw_pair.capture.sdc"]
+
 # Port budgets: the partition keeps 2.5 ns from an input pin to its first
 # register and 2.0 ns from its last register to an output pin, and shift
-# keeps the same shares of its 40 ns period
+# and capture keep the same shares of their 40 ns period
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -28,7 +32,7 @@ against   = "mean"
 
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 27.5]
 output_ns = [0.0, 30.0]
 driver    = "sg13g2_buf_4"

@@ -9,9 +9,15 @@ sdc  = ["constraints/blw_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/blw_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/blw_top.capture.sdc"]
+
 # Ports without a budget of the specification: the scan ports in
-# functional mode and every port in shift, whose constraints give each a
-# quarter of its clock's period; resets are bounded by a maximum delay
+# functional mode and every port in shift and capture, whose constraints
+# give each a quarter of its clock's period; resets are bounded by a
+# maximum delay in functional mode and shift, and timed on scan_clk in
+# capture
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -22,7 +28,7 @@ load_ff   = 10
 
 [[timing.port]]
 name      = "*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
