@@ -24,6 +24,11 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     -digits 3 > $out.hold.rpt
 report_parasitic_annotation > $out.annotation.rpt
 
+if {$mode eq "capture"} {
+    source scripts/capture_classes.tcl
+    capture_classes $out.classes.rpt
+}
+
 set setup      [sta::worst_slack -max]
 set hold       [sta::worst_slack -min]
 set setup_tns  [sta::total_negative_slack -max]

@@ -61,8 +61,8 @@ set timing {}
 if {"views" in $parts} {
     set timing [read_table $out/timing.tsv]
 }
-if {[llength $timing] > 0 && [llength $timing] != 7} {
-    fail "timing.tsv holds [expr {[llength $timing] - 1}] scenes, not 6"
+if {[llength $timing] > 0 && [llength $timing] != 10} {
+    fail "timing.tsv holds [expr {[llength $timing] - 1}] scenes, not 9"
 }
 if {[llength $timing] > 0} {
     say "Views timed in one session, against sign-off (worst slack in ns)"

@@ -7,7 +7,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram     RM_IHPSG13_2P_256x32_c2_bm_bist
 set views    $::env(HANDOFF_VIEWS)
 set out      $::env(CHECK_OUT)
-set modes    {func shift}
+set modes    {func shift capture}
 set corners  {slow typ fast}
 
 set cell_lib(slow) slow_1p08V_125C

@@ -28,6 +28,10 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
     -digits 3 > $out.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.rpt
 report_clock_latency -include_internal_latency -digits 3 > $out.latency.rpt
+if {$mode eq "capture"} {
+    source scripts/capture_classes.tcl
+    capture_classes $out.classes.rpt
+}
 
 # --------------------------------------------------------------------------
 # Figures
