@@ -27,6 +27,7 @@ $(TOP)/floorplan/inputs $(TOP)/scan/inputs $(TOP)/pdn/inputs $(TOP)/global/input
 $(TOP)/stitch/inputs $(TOP)/place/inputs $(TOP)/report/inputs: $(TOP_PAIR_LEF) $(TOP_PAIR_LIBS)
 
 TOP_SHIFT_SDC  := constraints/blw_top.shift.sdc
+TOP_CAPTURE_SDC := constraints/blw_top.capture.sdc
 KLAYOUT        ?= klayout
 TOP_PLATFORM    = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_KIT_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -35,7 +36,7 @@ TOP_LEFS        = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2
 TOP_LAYOUTS     = $(TOP_KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                   $(TOP_KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 TOP_BACKEND    := flow/setup.tcl flow/top/settings.tcl flow/top/backend_settings.tcl \
-                  $(TOP_PAIR_LEF) $(TOP_PAIR_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC)
+                  $(TOP_PAIR_LEF) $(TOP_PAIR_LIBS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC)
 
 # A layout stage of the top in both corners: $(1) is its script, $(2) the
 # checkpoint that it reads, $(3) the constraints and $(4) the log's name.
@@ -55,16 +56,19 @@ top: route-top gds-top doc/images/blw_top_routed.png doc/images/blw_top_clock_tr
 cts-top: $(TOP)/cts/cts.odb $(TOP)/cts/timing.rpt
 
 # The trees are built under the shift constraints, in which scan_clk
-# reaches every domain, and timing is repaired under the functional ones.
+# reaches every domain, and timing is repaired under the functional ones,
+# then hold in shift and in capture.
 $(TOP)/cts/inputs: $(TOP)/place/place.odb flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/cts_repair.tcl \
+                   flow/top/crossing_registers.tcl \
                    flow/top/reset_trees.tcl $(TOP_PAIR_FINAL)/blw_pair_clock_slow.txt $(TOP_BACKEND) FORCE
 	$(stamp)
 $(TOP)/cts/cts.odb: $(TOP)/cts/inputs
 	$(call top_stage,flow/top/cts.tcl,$(TOP)/place/place.odb,$(TOP_SHIFT_SDC),tree)
 	$(call top_stage,flow/top/cts_repair.tcl,$(@D)/tree.odb,$(TOP_SDC),func)
 	$(call top_stage,flow/top/cts_repair.tcl,$(@D)/cts.odb,$(TOP_SHIFT_SDC),shift)
+	$(call top_stage,flow/top/cts_repair.tcl,$(@D)/cts.odb,$(TOP_CAPTURE_SDC),capture)
 
-$(TOP)/cts/timing.rpt: $(TOP)/cts/cts.odb flow/top/timing.tcl
+$(TOP)/cts/timing.rpt: $(TOP)/cts/cts.odb flow/top/timing.tcl scripts/capture_classes.tcl
 	$(call top_report,$(TOP)/cts/cts.odb,placement)
 
 # --------------------------------------------------------------------------
@@ -74,12 +78,12 @@ $(TOP)/cts/timing.rpt: $(TOP)/cts/cts.odb flow/top/timing.tcl
 # the parasitics (placement, global or a SPEF file of each corner, with
 # CORNER in its name).
 define top_report
-@for mode in func shift; do for corner in slow fast; do \
+@for mode in func shift capture; do for corner in slow fast; do \
     FLOW_IN=$(1) FLOW_OUT=$(@D) FLOW_CORNERS=$$corner FLOW_SDC=constraints/blw_top.$$mode.sdc \
     FLOW_ROUTED=$(2) FLOW_SPEF=$(if $(filter %.spef,$(2)),$(subst CORNER,$$corner,$(2))) \
     $(PNR_RUN) flow/top/timing.tcl > $(@D)/timing_$${mode}_$$corner.log 2>&1 \
     || { tail -20 $(@D)/timing_$${mode}_$$corner.log; exit 1; }; done; done
-@cat $(@D)/summary_func_*.txt $(@D)/summary_shift_*.txt > $@.tmp
+@cat $(@D)/summary_func_*.txt $(@D)/summary_shift_*.txt $(@D)/summary_capture_*.txt > $@.tmp
 @mv $@.tmp $@
 @cat $@
 endef
@@ -88,16 +92,20 @@ endef
 # Global route
 # --------------------------------------------------------------------------
 # Global route stops on overflow, so a detailed route starts only from a
-# clean one, and the timing there is judged before it.
+# clean one, and the timing there is judged before it. Functional timing
+# is repaired first, then hold in capture.
 grt-top: $(TOP)/grt/grt.odb $(TOP)/grt/timing.rpt
 
-$(TOP)/grt/inputs: $(TOP)/cts/cts.odb flow/top/grt.tcl flow/top/reset_trees.tcl $(TOP_BACKEND) FORCE
+$(TOP)/grt/inputs: $(TOP)/cts/cts.odb flow/top/grt.tcl flow/top/grt_hold.tcl flow/top/crossing_registers.tcl \
+                   flow/top/reset_trees.tcl $(TOP_BACKEND) FORCE
 	$(stamp)
 $(TOP)/grt/grt.odb: $(TOP)/grt/inputs
 	$(call top_stage,flow/top/grt.tcl,$(TOP)/cts/cts.odb,$(TOP_SDC),grt)
 	@grep -E "^grt:|GRT-0018|overflow" $(@D)/grt.log | tail -6
+	$(call top_stage,flow/top/grt_hold.tcl,$(@D)/grt.odb,$(TOP_CAPTURE_SDC),capture)
+	@grep -E "^grt:|GRT-0018|overflow" $(@D)/capture.log | tail -4
 
-$(TOP)/grt/timing.rpt: $(TOP)/grt/grt.odb flow/top/timing.tcl
+$(TOP)/grt/timing.rpt: $(TOP)/grt/grt.odb flow/top/timing.tcl scripts/capture_classes.tcl
 	$(call top_report,$(TOP)/grt/grt.odb,global)
 
 # --------------------------------------------------------------------------
@@ -117,7 +125,7 @@ $(TOP)/route/route.odb: $(TOP)/route/inputs
 # Hand-off views
 # --------------------------------------------------------------------------
 # Netlist, parasitics, abstract and a timing view of each corner, each
-# corner in a session of its own, and the constraints of both modes.
+# corner in a session of its own, and the constraints of every mode.
 $(TOP)/views/inputs: $(TOP)/route/route.odb flow/top/views.tcl $(TOP_BACKEND) FORCE
 	$(stamp)
 $(TOP)/views/blw_top.spef $(TOP)/views/blw_top.lef: $(TOP)/views/blw_top.v ;
@@ -127,9 +135,9 @@ $(TOP)/views/blw_top.v: $(TOP)/views/inputs
 	    FLOW_IN=$(TOP)/route/route.odb FLOW_OUT=$(@D) FLOW_CORNERS=$$corner FLOW_SDC=$(TOP_SDC) \
 	    $(PNR_RUN) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; done
-	@cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(@D)/
+	@cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(@D)/
 
-$(TOP)/route/timing.rpt: $(TOP)/views/blw_top.spef flow/top/timing.tcl
+$(TOP)/route/timing.rpt: $(TOP)/views/blw_top.spef flow/top/timing.tcl scripts/capture_classes.tcl
 	$(call top_report,$(TOP)/route/route.odb,$(TOP)/views/blw_top.spef)
 
 # --------------------------------------------------------------------------
@@ -213,7 +221,7 @@ define flat_check
 endef
 
 flat-timing: $(CHECK_INPUTS)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
+	@status=0; for mode in func shift capture; do for corner in slow fast; do \
 	    $(MAKE) -s flat-timing-one MODE=$$mode CORNER=$$corner || status=1; done; done; exit $$status
 
 .PHONY: flat-timing-one

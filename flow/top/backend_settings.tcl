@@ -62,6 +62,14 @@ set shift_input_margin    0.30
 # after the tree (cts_repair.tcl).
 set shift_hold_uncertainty 0.05
 set shift_crossing_margin  0.10
+
+# In capture the functional crossings have a hold check between the trunk
+# and the cfg_clk or ref_clk tree, with nothing common below scan_clk's
+# split. Run clock_top_tree_1_5 measured up to 0.1 ns between the
+# estimates and extraction of those trees at fast, so their registers
+# start from that margin too.
+set capture_hold_uncertainty 0.05
+set capture_crossing_margin  0.10
 set port_delay_cell       sg13g2_dlygate4sd3_1
 
 # Bound on each reset tree behind its scan mux, from 8 ns in shift less the

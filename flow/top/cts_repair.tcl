@@ -38,37 +38,21 @@ if {$mode eq "func"} {
 }
 
 # --------------------------------------------------------------------------
-# Crossings in shift
+# Crossings in shift and capture
 # --------------------------------------------------------------------------
-# In shift the paths between the three domains are timed on scan_clk. The
-# dsp_clk registers hang behind the trunk's long wires and the other two
-# domains behind their muxes alone, and the estimates here misjudge the
-# two kinds of wire differently, by up to 0.1 ns at fast once routed. The
-# registers that take data from another domain therefore get that much
-# more hold uncertainty while hold is repaired in shift.
-if {$mode eq "shift"} {
-    set scan_port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"]]
-    set domain_of [dict create]
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $scan_port_buffer -filter "direction == output"]] \
-                     -filter "direction == input"] {
-        set mux [get_cells -of_objects $pin]
-        foreach sink [get_fanout -from [get_pins -of_objects $mux -filter "direction == output"] -endpoints_only] {
-            dict set domain_of [get_full_name [get_cells -of_objects $sink]] [get_full_name $mux]
-        }
-    }
-    set crossing_pins {}
-    dict for {register domain} $domain_of {
-        if {[llength [get_pins -quiet $register/D]] == 0} continue
-        foreach start [get_fanin -to [get_pins $register/D] -startpoints_only] {
-            set source [get_full_name [get_cells -of_objects $start]]
-            if {[dict exists $domain_of $source] && [dict get $domain_of $source] ne $domain} {
-                lappend crossing_pins [get_pins $register/CLK]
-                break
-            }
-        }
-    }
-    puts "cts: [llength $crossing_pins] registers take data from another domain in shift"
-    set_clock_uncertainty -hold [expr {$shift_hold_uncertainty + $shift_crossing_margin}] $crossing_pins
+# In both scan modes the paths between the three domains are timed on
+# scan_clk. The dsp_clk registers hang behind the trunk's long wires and
+# the other two domains behind their muxes alone, and the estimates here
+# misjudge the two kinds of wire differently, by up to 0.1 ns at fast once
+# routed. The registers that take data from another domain therefore get
+# that much more hold uncertainty while hold is repaired in either mode.
+if {$mode in {shift capture}} {
+    source flow/top/crossing_registers.tcl
+    set crossing_pins [crossing_clock_pins]
+    puts "cts: [llength $crossing_pins] registers take data from another domain in $mode"
+    set crossing_uncertainty [expr {$mode eq "shift" ? $shift_hold_uncertainty + $shift_crossing_margin
+                                    : $capture_hold_uncertainty + $capture_crossing_margin}]
+    set_clock_uncertainty -hold $crossing_uncertainty $crossing_pins
 }
 repair_timing -hold -hold_margin $hold_margin
 
