@@ -15,7 +15,8 @@ HANDOFF_TCLSH   ?= tclsh
 HANDOFF_TOP_SPEF  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).spef)
 HANDOFF_PAIR_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_pair_$(corner).spef)
 HANDOFF_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/blw_top_$(corner).lib)
-HANDOFF_SDC       := $(HANDOFF)/blw_top.func.sdc $(HANDOFF)/blw_top.shift.sdc
+HANDOFF_SDC       := $(HANDOFF)/blw_top.func.sdc $(HANDOFF)/blw_top.shift.sdc \
+                     $(HANDOFF)/blw_top.capture.sdc
 HANDOFF_VIEWS     := $(HANDOFF)/blw_top.gds $(HANDOFF)/blw_top.lef $(HANDOFF)/blw_top_pins.csv \
                      $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF_TOP_SPEF) \
                      $(HANDOFF_PAIR_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS)
@@ -161,17 +162,17 @@ pin-order-check-fails: $(PIN_WORK)/blw_pair_pins.csv
 	@echo "pin order check failed on two swapped pins, as it must"
 
 # --------------------------------------------------------------------------
-# Abstracts and pin order against release 1.4
+# Abstracts and pin order against release 1.5
 # --------------------------------------------------------------------------
-# Both pin orders must equal release 1.4's byte for byte, and so must both
+# Both pin orders must equal release 1.5's byte for byte, and so must both
 # LEFs without their ANTENNA lines: outline, pins, layers and obstructions.
 # The antenna figures of each pin describe the level's own wiring behind
 # it, which a new implementation changes, so they are left out and only
-# counted. The list was written from run release_1_4's build, with the
-# LEFs filtered as below, by
-#   scripts/release_checksums.sh write flow/handoff/release_1_4.sha256 BUILD FILE...
-# It equals release 1.3's list, which release 1.4 was held to.
-UNCHANGED_SUMS  := flow/handoff/release_1_4.sha256
+# counted. The list was written from a build of release 1.5's commit, with
+# the LEFs filtered as below, by
+#   scripts/release_checksums.sh write flow/handoff/release_1_5.sha256 BUILD FILE...
+# It equals release 1.4's list, which release 1.5 was held to.
+UNCHANGED_SUMS  := flow/handoff/release_1_5.sha256
 UNCHANGED_LEFS  := $(PAIR)/views/blw_pair.lef $(HANDOFF)/blw_top.lef
 UNCHANGED_PINS  := $(PIN_WORK)/blw_pair_pins.csv $(HANDOFF)/blw_top_pins.csv
 UNCHANGED_WORK  := $(HANDOFF_WORK)/unchanged
@@ -202,3 +203,33 @@ handoff-unchanged-fails: $(UNCHANGED_LEFS) $(UNCHANGED_PINS) $(UNCHANGED_SUMS)
 	    echo "handoff-unchanged-fails: the check passed a changed pin order"; exit 1; fi
 	@grep "^FAIL" $(UNCHANGED_BAD)/check.log
 	@echo "handoff-unchanged-fails: the check failed on a changed pin order, as it must"
+
+# --------------------------------------------------------------------------
+# Partition against release 1.5
+# --------------------------------------------------------------------------
+# The partition's layout scripts are release 1.5's, so its netlists,
+# routed DEF, GDS, LEF, timing views, parasitics and clock figures must
+# be release 1.5's byte for byte. The list was written from a build of
+# release 1.5's commit by
+#   scripts/release_checksums.sh write flow/handoff/release_1_5_pair.sha256 build FILE...
+PARTITION_SUMS  := flow/handoff/release_1_5_pair.sha256
+PARTITION_FILES := $(PAIR)/synth/blw_pair.v $(PAIR)/route/route.def $(PAIR)/gds/blw_pair.gds \
+                   $(addprefix $(PAIR)/views/,blw_pair.v blw_pair.gds blw_pair.lef \
+                       blw_pair_slow.lib blw_pair_typ.lib blw_pair_fast.lib blw_pair_slow.spef \
+                       blw_pair_typ.spef blw_pair_fast.spef blw_pair_clock_slow.txt blw_pair_clock_fast.txt)
+PARTITION_BAD   := $(HANDOFF_WORK)/partition_bad
+
+.PHONY: partition-unchanged partition-unchanged-fails
+partition-unchanged: $(PARTITION_FILES) $(PARTITION_SUMS)
+	@scripts/release_checksums.sh check $(PARTITION_SUMS) build
+
+# The check must fail on a routed DEF with one line more.
+partition-unchanged-fails: $(PARTITION_FILES) $(PARTITION_SUMS)
+	@rm -rf $(PARTITION_BAD) && mkdir -p $(PARTITION_BAD)
+	@for file in $(PARTITION_FILES); do \
+	    mkdir -p $(PARTITION_BAD)/$$(dirname $${file#build/}); cp $$file $(PARTITION_BAD)/$${file#build/}; done
+	@echo "# extra" >> $(PARTITION_BAD)/flow/pair/route/route.def
+	@if scripts/release_checksums.sh check $(PARTITION_SUMS) $(PARTITION_BAD) > $(PARTITION_BAD)/check.log; then \
+	    echo "partition-unchanged-fails: the check passed a changed routed DEF"; exit 1; fi
+	@grep "^FAIL" $(PARTITION_BAD)/check.log
+	@echo "partition-unchanged-fails: the check failed on a changed routed DEF, as it must"
