@@ -183,6 +183,7 @@ include tools/checks_timing.mk
 
 .PHONY: flat-timing clock-check utilization top-checks \
         flat-timing-fails clock-check-fails utilization-fails
+CHECK_SDC          ?=
 
 CHECKS             := $(FLOW)/checks/top
 CHECK_TOP_NETLIST  ?= $(HANDOFF)/blw_top.v
@@ -214,7 +215,7 @@ define flat_check
 @CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_PAIR_SPEF=$(subst CORNER,$(CHECK_CORNER_$(2)),$(4)) \
     CHECK_OUT=$(CHECKS)/$(dir $(5)) CHECK_THREADS=$(CHECK_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     CHECK_TOP_SPEF=$(subst CORNER,$(CHECK_CORNER_$(2)),$(CHECK_TOP_SPEF)) \
-    CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_TOP_DEF=$(CHECK_TOP_DEF) \
+    CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_TOP_DEF=$(CHECK_TOP_DEF) CHECK_SDC=$(CHECK_SDC) \
     $(CHECK_TIMER) $(1) > $(CHECKS)/$(5).log 2>&1; status=$$?; \
     grep -E "^(PASS|FAIL|goal)|^Error" $(CHECKS)/$(5).log || echo "FAIL $(5): no verdict"; \
     test $$status -eq 0 && grep -q "^PASS" $(CHECKS)/$(5).log
@@ -268,6 +269,22 @@ flat-timing-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_pair_heavier.spef
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	$(call flat_check,scripts/flat_timing.tcl,slow,func,$(CHECKS)/bad/blw_pair_heavier.spef,bad/flat_func_slow)
+
+# In capture the check must also fail on constraints that remove the
+# resets' hold check, as shift does, since removal then goes unchecked.
+$(CHECKS)/bad/blw_top.capture.sdc: constraints/blw_top.capture.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]" >> $@
+
+.PHONY: flat-timing-capture-fails flat-timing-capture-bad
+flat-timing-capture-fails: $(CHECK_INPUTS) $(CHECKS)/bad/blw_top.capture.sdc
+	@if $(MAKE) -s flat-timing-capture-bad CHECK_SDC=$(CHECKS)/bad/blw_top.capture.sdc; then \
+	    echo "flat timing passed capture with the resets' removal removed"; exit 1; \
+	else echo "flat timing failed capture with the resets' removal removed, as it must"; fi
+
+flat-timing-capture-bad:
+	$(call flat_check,scripts/flat_timing.tcl,fast,capture,$(CHECK_PAIR_SPEF),bad/flat_capture_fast)
 
 # The clock check must also fail on a top DEF without the west port
 # registers, whose sinks then have no region.

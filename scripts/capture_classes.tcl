@@ -64,6 +64,21 @@ proc capture_classes {file_name} {
         puts $classes "class scan_en -> flops   [worst_path $delay -from [get_ports scan_en] -to $enables]"
         puts $classes "class scan_en -> gates   [worst_path $delay -from [get_ports scan_en] -to $gates]"
     }
+    # Latest arrival of scan_en at any pin, counted from the port
+    set port_arrival [get_property [get_ports scan_en] arrival_max_rise]
+    set latest 0.0
+    set latest_pin ""
+    foreach pin [concat $enables $gates] {
+        foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_max_$edge]
+            if {$arrival ne "" && $arrival - $port_arrival > $latest} {
+                set latest [expr {$arrival - $port_arrival}]
+                set latest_pin [get_full_name $pin]
+            }
+        }
+    }
+    puts $classes [format "scan_en latest arrival %.3f ns after the port, at %s" $latest $latest_pin]
+
     foreach port {rst_n cfg_rst_n} {
         foreach delay {max min} {
             puts $classes [format "class %-9s -> resets  %s" $port \
