@@ -50,8 +50,9 @@ signoff-top: top
 # levels, insertion and skew, utilization, the floorplans and the die's
 # aspect, the spare islands, the partition's views against the partition,
 # the hand-off views against sign-off's figures, both abstracts and pin
-# orders against release 1.4's, the pin order against release 1.1's, and
-# the bench with the aligner's checks bound.
+# orders against release 1.5's, the partition against release 1.5's, the
+# pin order against release 1.1's, and the bench with the aligner's checks
+# bound.
 own-checks: top
 	$(MAKE) handoff
 	$(MAKE) xprop
@@ -67,6 +68,7 @@ own-checks: top
 	$(MAKE) view-check
 	$(MAKE) handoff-check
 	$(MAKE) handoff-unchanged
+	$(MAKE) partition-unchanged
 	$(MAKE) pin-order-check
 	$(MAKE) aligner-checks
 
