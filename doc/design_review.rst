@@ -595,3 +595,66 @@ C4    The first power goals contradicted        low       35.4 mW per partition 
       each other: four partitions at 36.0 mW              the block, within 5% of release 1.4.      configurations in run
       and the top's 16.56 mW exceed 160.0 mW.                                                       release_1_5
 ====  ========================================  ========  ========================================  ==============================
+
+11. Review of the release 1.6 plan
+==================================
+
+Release 1.6 makes scan capture a signed-off mode of both levels, with the
+partition of release 1.5 ("Listowel-BLW plan", section 16). The review of
+that plan showed the faults listed below, each of which changed the plan.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+D1    In scan mode ``rst_n`` drives about       high      In ``capture`` ``rst_n`` and              the recovery and removal items
+      13,000 reset pins through the reset                 ``cfg_rst_n`` are inputs on ``scan_clk``  of both sign-offs in capture,
+      muxes with no synchronizer. Bounded as              with the tester's 10 ns share, so both    and the flat check's capture
+      in ``shift``, with its hold check                   checks stand at every reset pin. The      rows (runs capture_baseline_1_5
+      removed, removal is unchecked, so a                 flat check fails capture when a reset     and release_1_6);
+      release near a capture edge could free              pin has no removal check.                 ``make flat-timing-capture-fails``
+      part of a partition before the edge and
+      part after.
+
+D2    With ``scan_en`` timed, every clock gate  high      Listed as registers clocked apart where   the clocks item of both
+      would be a port register, about 1.8 ns              the clocks item counts them. It does      sign-offs in capture (run
+      before its flops' mean arrival, far                 not: it counts 1,941 of the top's 1,945   capture_baseline_1_5)
+      beyond 2% of the period or 300 ps.                  clock pins and none of the partition's
+                                                          gates, so no list is written and no
+                                                          tree was bent.
+
+D3    The spare flops are chain bits in         high      The capture simulation's reference takes  the capture simulation and its
+      neither the RTL nor the synthesized                 them from the spare list: the tied data   masked count (run
+      netlist, so every pattern would fail on             input where their clock pulses, their     capture_sim_1_6)
+      them or skip them unseen.                           load where it does not. Registers that
+                                                          depend on SRAM outputs or registers
+                                                          outside the chains are masked, counted
+                                                          and listed.
+
+D4    A crossing in ``capture`` has no common   medium    Hold in capture is repaired after the     the capture hold of the top's
+      clock path below the ``scan_clk`` split,            tree and again on global routes, with     crossings at fast, flow against
+      so the estimate errors of both trees add            0.1 ns more uncertainty on the 118        sign-off (runs
+      up and a crossing repaired to 0.1 ns can            registers that take data from another     capture_margin_1_6 and
+      end at -0.05 ns at sign-off.                        domain. The margin was set from the       release_1_6)
+                                                          flow's and sign-off's hold on those
+                                                          crossings.
+
+D5    Adding ``capture`` to the partition's     medium    The partition's layout scripts stay as    ``make partition-unchanged`` in
+      repair re-implements it, and nothing                in release 1.5, ``capture`` joins only    the release run (run
+      would show that its netlist, parasitics,            its constraints and sign-off              release_1_6)
+      GDS and views equal release 1.5's.                  configuration, and checksums of its
+                                                          netlists, DEF, GDS, LEF, views and
+                                                          parasitics are compared with release
+                                                          1.5's.
+
+D6    Every root carries ``scan_clk`` in scan   low       The capture simulation is seen failing    the capture simulation's two
+      mode, so a register moved to another                on two neighbours of one chain swapped    failing runs (run
+      root captures the same value and a                  and on one register's clock moved to a    capture_sim_1_6)
+      "wrong root" fault cannot fail the                  gate whose enable is loaded differently.
+      capture simulation.
+
+D7    The plan's fixed names listed only        low       The modes are ``func``, ``shift`` and     the lock and sdc items of both
+      ``func`` and ``shift``, with                        ``capture``, and ``scan_clk`` is bound    sign-offs
+      ``scan_clk`` in shift alone, while the              in ``shift`` and ``capture`` at both
+      locked limits bind it in ``capture``                levels (on the ``pclk`` port inside the
+      too.                                                partition).
+====  ========================================  ========  ========================================  ==============================

@@ -1082,3 +1082,78 @@ The partition's tree is unchanged. Its share of 1.99 ns and its spread of
 0.32 ns are inside section 7's 2.3 and 0.35 ns, and the SRAMs' clock pins
 stay its earliest sinks (design review C2). Its utilization, hold cells
 and power are therefore those of release 1.4 (design review C1).
+
+16. Release 1.6 scan capture
+============================
+
+Release 1.6 makes scan capture a signed-off mode of both levels, with the
+function, ports, outlines, LEFs, pins, clock goals, utilization and power
+of release 1.5. In scan mode every clock root takes ``scan_clk``, so a
+capture pulse clocks the ``dsp_clk``, ``pclk_a`` to ``pclk_d``,
+``cfg_clk`` and ``ref_clk`` registers from one root. Up to release 1.5 a
+capture between domains was timed in no mode, ``scan_en`` was held
+constant in both modes, and capture through the chains was not simulated.
+
+16.1 Capture mode
+-----------------
+
+Both levels have a third mode, ``capture``, with constraints of its own.
+Its settings are listed below.
+
+========================  =====================================================
+Item                      Setting
+========================  =====================================================
+``scan_mode``             held at 1
+functional clock pins     held at 0 (the top's ``dsp_clk``, ``cfg_clk``,
+                          ``ref_clk``)
+``scan_clk``              40 ns, 1.2 ns setup and 0.05 ns hold uncertainty,
+                          5% derates (on the ``pclk`` port in the partition)
+``scan_en``               an input on ``scan_clk``
+``rst_n``, ``cfg_rst_n``  inputs on ``scan_clk``, so that recovery and
+                          removal are checked at every reset pin
+other ports               as in ``shift``
+========================  =====================================================
+
+Every input of the top, ``scan_en`` and both resets included, has 10 ns of
+the period outside the block, and every output is strobed 10 ns before the
+next edge. The partition keeps its shift split of 27.5 ns and 30.0 ns at
+its pins. No false path, clock group or multicycle path is set in
+``capture``, so the scan enable tree, the functional paths, the scan paths
+and every crossing between domains are timed on the one clock. The clocks
+item of sign-off counts only flip-flops as port registers, so the clock
+gates, which clock well ahead of their flops, need no list of registers
+clocked apart (run capture_baseline_1_5).
+
+16.2 Repair
+-----------
+
+Release 1.5 passed ``capture`` as built, with its thinnest margin between
+two trees on the command FIFO's entries into the executor, about 0.1 ns at
+fast (run capture_baseline_1_5). The top's hold is repaired in
+``capture`` after the tree and again on global routes, with 0.1 ns more
+hold uncertainty on the 118 registers that take data from another domain,
+the figure by which the estimates of the trunk and of the ``cfg_clk`` and
+``ref_clk`` trees differ from extraction (run clock_top_tree_1_5). The
+repair after the tree alone left that crossing at 0.096 ns at sign-off,
+because the placement estimates put it 0.10 ns too high. The global
+routes' estimate lies within 0.04 ns of sign-off, and the repair there
+raised the crossing to 0.330 ns (run capture_margin_1_6).
+
+The partition's capture paths are its functional paths at 40 ns, plus
+``scan_en`` and the reset pins, so its layout scripts are release 1.5's and
+``capture`` joins only its constraints and sign-off configuration.
+Checksums of its netlists, routed DEF, GDS, LEF, timing views and
+parasitics are compared with release 1.5's (``make partition-unchanged``).
+
+16.3 Capture simulation
+-----------------------
+
+An own check (``make capture-sim``) loads all 20 chains of the hand-off
+netlists with pseudo-random values, holds the data inputs at random
+values, gives one capture pulse with ``scan_en`` at 0, and shifts the
+response out while the next load goes in. The response is compared with a
+reference evaluated from the synthesized netlists, into which each loaded
+bit is written through the stitch's chain order. The clock gates follow
+their loaded enables, the spare flops take their tied inputs where their
+clock pulses, and the registers that depend on SRAM outputs are masked and
+counted.
