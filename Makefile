@@ -18,3 +18,4 @@ include tests/aligner_checks.mk
 include tests/aligner/aligner.mk
 include tests/gate_model.mk
 include tests/pair_table.mk
+include tests/capture.mk
