@@ -46,7 +46,8 @@ signoff-top: top
 
 # The project's own checks of what the command leaves to it: the
 # four-state reset simulation on the RTL and the hand-off netlists, the
-# scan shift through every chain at both levels, flat timing across the
+# scan shift through every chain at both levels, the scan capture of the
+# hand-off netlists and its two planted faults, flat timing across the
 # levels, insertion and skew, utilization, the floorplans and the die's
 # aspect, the spare islands, the partition's views against the partition,
 # the hand-off views against sign-off's figures, both abstracts and pin
@@ -58,6 +59,8 @@ own-checks: top
 	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
 	$(MAKE) scan-sim LEVEL=pair SCAN_STAGE=route
 	$(MAKE) scan-sim LEVEL=top SCAN_STAGE=route
+	$(MAKE) capture-sim
+	$(MAKE) capture-sim-fails
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 	$(MAKE) utilization
