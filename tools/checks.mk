@@ -1,5 +1,5 @@
 # ==========================================================================
-# checks.mk : simulator commands of the reset and scan checks
+# checks.mk : simulator commands of the reset, scan and capture checks
 # ==========================================================================
 
 SIM_THREADS   ?= 3
