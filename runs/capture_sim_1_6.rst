@@ -7,7 +7,7 @@ Run capture_sim_1_6
 =====================
 
 Release 1.6 makes scan test a signed-off mode ("Listowel-BLW plan",
-section 15), and the new own check simulates capture through all 20
+section 16), and the new own check simulates capture through all 20
 chains of the hand-off netlists (tests README, section 9). The netlists
 of release 1.6 do not exist yet, so the check was run on a copy of a
 finished release 1.5 build: the synthesized netlists of both levels, their
