@@ -234,15 +234,17 @@ define run_check
 @tail -1 $(FLOW)/checks/$(5).txt
 endef
 
-# The partition through global placement, with its constraints in both
-# modes, its SRAMs and its supplies checked.
+# The partition through global placement, with its constraints in every
+# mode, its SRAMs and its supplies checked.
 ci-place: $(PAIR)/global/global.odb
 	$(call run_check,scripts/check_placed.tcl,$(PAIR)/global/global.odb,pair,$(PAIR_SDC),pair_func)
 	$(call run_check,scripts/check_placed.tcl,$(PAIR)/global/global.odb,pair,constraints/blw_pair.shift.sdc,pair_shift)
+	$(call run_check,scripts/check_placed.tcl,$(PAIR)/global/global.odb,pair,constraints/blw_pair.capture.sdc,pair_capture)
 
 ci-place-top: $(TOP)/global/global.odb
 	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,$(TOP_SDC),top_func)
 	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,constraints/blw_top.shift.sdc,top_shift)
+	$(call run_check,scripts/check_placed.tcl,$(TOP)/global/global.odb,top,constraints/blw_top.capture.sdc,top_capture)
 
 # The last netlist of the CI flow, spares included, against the RTL, with
 # scan_en at 0.
