@@ -103,6 +103,7 @@ File                       Contents
 ``blw_pair_fast.spef``     parasitics of one partition at fast
 ``blw_top.func.sdc``       constraints of functional mode
 ``blw_top.shift.sdc``      constraints of scan shift mode
+``blw_top.capture.sdc``    constraints of scan capture mode
 ``blw_top_pins.csv``       pin order, every pin with its direction, edge,
                            layer and position
 =========================  ===================================================
@@ -127,8 +128,8 @@ linked flat with that corner's parasitics of both levels, so that no
 partition view stands between the levels. The functional constraints are
 read without the port drivers, since the chip's cells drive the pins, and
 with ``scan_en`` free, so that the model also holds the scan chain ends on
-the functional clocks. The model covers functional mode only. Scan shift is
-timed from the netlists, parasitics and shift constraints.
+the functional clocks. The model covers functional mode only. Scan shift and
+capture are timed from the netlists, parasitics and their constraints.
 
 The model's setup and hold values contain the block's own 5% derates. Its
 clock-to-output arcs do not, and take the chip's cell derate like any cell.
@@ -174,17 +175,19 @@ keeps its edge and its place in the order along it, at both levels:
 and of the partition's own list with those of release 1.1 (run
 release_1_5). The supply strap ends are not compared, since they follow the
 outline. ``make handoff-unchanged`` also holds both pin orders and both
-LEFs to those of the release before, release 1.4's from release 1.5: the
+LEFs to those of the release before, release 1.5's from release 1.6: the
 pin orders byte for byte, the LEFs without their ``ANTENNA`` lines, which
 give each pin's antenna areas from the level's own wiring and change with
-it. The partition's LEF of release 1.5 is release 1.4's in full.
+it. The partition's LEF of release 1.6 is release 1.5's in full, and
+``make partition-unchanged`` holds the partition's netlists, DEF, GDS,
+timing views and parasitics to release 1.5's by checksum.
 
 3.5 Check of the views
 ----------------------
 
 ``make handoff-check`` loads the views once in one timer session: both
-netlists, the parasitics of every corner and the constraints of both modes,
-as six scenes. It reports the worst setup and hold of each mode and corner
+netlists, the parasitics of every corner and the constraints of the three
+modes, as nine scenes. It reports the worst setup and hold of each mode and corner
 beside the figures of the top's and the partition's sign-off runs, which it
 reads from ``build/signoff/blw_top/report.json`` and
 ``build/signoff/blw_pair/report.json`` (``HANDOFF_SIGNOFF`` names others),
@@ -257,7 +260,7 @@ Clock         Frequency  Requirement
 ``dsp_clk``   125 MHz    symbol clock, may stop when the PLL loses lock
 ``cfg_clk``   50 MHz     asynchronous to the others
 ``ref_clk``   25 MHz     free-running, must run whenever the block is in use
-``scan_clk``  25 MHz     scan shift only
+``scan_clk``  25 MHz     scan shift and capture only
 ============  =========  =====================================================
 
 The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
@@ -386,9 +389,38 @@ shifting. ``scan_en`` selects shift on ``scan_clk`` at up to 25 MHz. A
 partition chain holds 756 or 754 flops, and the top's chains 562, 561, 791
 and 27, spare flops included (scan shift check of run release_1_4). Every
 flop behind one of the aligner's clock gates follows the others of that
-gate in its chain, and every gate is open in shift. Capture between the
-functional clock domains is not timed, so patterns must not rely on a
-capture across domains.
+gate in its chain, and every gate is open in shift. In capture each gate
+follows its functional enable, so the flops behind a gate whose enable is
+loaded closed keep their load.
+
+From release 1.6 capture is a signed-off mode of both levels
+(``capture``). The paths between the functional clock domains, the
+``scan_en`` tree to every scan flop and clock gate, and recovery and
+removal at every reset pin are timed on ``scan_clk`` at both corners, so
+patterns may capture across domains. The tester's timing on ``scan_clk``
+is listed below. As every port budget of the block, it counts from the mean
+arrival of ``scan_clk`` at the registers, 3.23 ns after the pin at slow and
+1.38 ns at fast (run release_1_6).
+
+=========================  =========  ============================================
+Signal                     Direction  Timing on ``scan_clk``
+=========================  =========  ============================================
+``scan_clk``               input      40 ns period at least, 25 MHz
+``scan_en``                input      changes 0 to 10 ns after a rising edge
+``scan_in[19:0]``          input      changes 0 to 10 ns after a rising edge
+``rst_n``, ``cfg_rst_n``   input      change 0 to 10 ns after a rising edge
+``scan_out[19:0]``         output     valid from 30 ns after a rising edge until
+                                      the next rising edge
+=========================  =========  ============================================
+
+``scan_en`` reaches its last pin, a scan flop's enable in a partition,
+8.11 ns after the block's pin at slow and 3.07 ns at fast, with the 5%
+derates (run release_1_6). The capture simulation compares every chain bit of the
+hand-off netlists with the synthesized netlists (run capture_sim_1_6).
+Its reference masks the 256 registers that take an SRAM's read word,
+``u_canceller.cancel_word[31:0]`` and ``u_canceller.stage_b_raw[31:0]`` in
+each partition, because both SRAMs are idle in scan mode and return no
+known word. Pattern generation must take their captures as unknown.
 
 From release 1.3 the clock-loss flag of the reference domain loads 0 at
 every ``scan_clk`` edge while ``scan_mode`` is 1 and ``scan_en`` is 0, and
@@ -403,7 +435,10 @@ and release 1.2 patterns must not be used on release 1.3 silicon. Release
 orders and lengths, so patterns must be generated again from the release
 1.4 netlist. Release 1.5 keeps the chains' orders and lengths, but the
 top's netlist is new, with its new clock tree and hold cells, so patterns
-must be generated again from the release 1.5 netlist.
+must be generated again from the release 1.5 netlist. Release 1.6 has a
+new top netlist with hold cells for capture, and keeps the chains' orders
+and lengths, so patterns must be generated again from the release 1.6
+netlists.
 
 A test on the tester runs as follows:
 
@@ -412,14 +447,15 @@ A test on the tester runs as follows:
    running, then release it. Every register then starts from its reset.
 3. Keep ``rst_n`` high, set ``scan_en`` to 1 and shift for at least 791
    ``scan_clk`` cycles, the longest chain.
-4. Set ``scan_en`` to 0 for the capture cycles, then shift out and in
-   again.
+4. Set ``scan_en`` to 0 for one capture pulse, then set it to 1 and
+   shift the response out while the next load shifts in.
 5. Leave with ``scan_en`` at 0, set ``scan_mode`` to 0, and reset the block
    with ``rst_n`` before functional use.
 
 The scan shift check simulates step 3 alone, from unknown register states
 with ``rst_n`` held high, and checks that every partition reset stays
-inactive during it. Steps 2, 4 and 5 are not simulated.
+inactive during it. The capture simulation runs steps 1 to 4 with 32
+captures of pseudo-random loads and data inputs. Step 5 is not simulated.
 
 9. Power
 ========
@@ -698,7 +734,40 @@ from 0.68 to 0.37 ns, and the partition's latency behind its pclk pin is
 from the release 1.5 netlist (section 8). The spare islands are those of
 release 1.4 (section 10).
 
-14. Fill and density
+14. Release 1.6 change
+======================
+
+Release 1.6 makes scan capture a signed-off mode of both levels
+("Listowel-BLW plan", section 16). The top's hold is repaired in
+``capture`` too, which added 88 hold cells to the top, mostly on the
+crossings between ``cfg_clk``, ``ref_clk`` and ``dsp_clk``. The partition
+is release 1.5's byte for byte. The ports, clocks, latencies, registers
+and functional timing targets are release 1.5's, so the block is used as
+before. The changes to the hand-off views are listed below.
+
+=========================  ===================================================
+View                       Release 1.6 against release 1.5
+=========================  ===================================================
+``blw_top.v``              new: hold cells and resized cells of the capture
+                           repair
+``blw_pair.v``             unchanged
+``blw_top.gds``            new in the top's cells and wiring; the partitions'
+                           GDS unchanged
+``blw_top_*.spef``         new
+``blw_pair_*.spef``        unchanged
+``blw_top_*.lib``          new, functional mode as before
+``blw_top.lef``            outline, pins, layers and obstructions unchanged;
+                           the pins' antenna figures changed
+``blw_top_pins.csv``       unchanged, byte for byte
+``blw_top.capture.sdc``    new
+``blw_top.func.sdc``,      unchanged
+``blw_top.shift.sdc``
+=========================  ===================================================
+
+The restriction on captures across domains is removed (section 8). Scan
+patterns must be generated again from the release 1.6 netlists.
+
+15. Fill and density
 ====================
 
 The block is delivered without metal or active fill, and the PDK's density
@@ -714,14 +783,16 @@ filled with filler cells but no metal fill is drawn.
 The chip team must therefore fill the block's area with the rest of the
 die and run the PDK's density rules on the assembled chip.
 
-15. Not checked
+16. Not checked
 ===============
 
 The checks that were not made on the block are listed below.
 
-- The PDK's density rules, and any fill (section 14).
+- The PDK's density rules, and any fill (section 15).
 - The inside of the SRAMs, which DRC and LVS take as black boxes.
-- Capture through the scan chains, which is not simulated. Shift is
-  simulated through all 20 chains, and no ATPG was run. The testbench runs
-  the block in scan mode with ``scan_en`` low through its ports.
+- Scan pattern generation. No ATPG was run on this machine, so the block's
+  fault coverage is not known. Shift is simulated through all 20 chains,
+  and capture with 32 pseudo-random patterns, without delays and with the
+  256 SRAM read registers masked (section 8). The testbench runs the block
+  in scan mode with ``scan_en`` low through its ports.
 - Dynamic IR drop. The drop is static, on the workload's average power.

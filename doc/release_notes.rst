@@ -401,9 +401,10 @@ estimates.
 ====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
-  Both are left to the chip (integration notes, section 14).
-- Capture through the scan chains is not simulated, and no ATPG was run.
-  Shift is simulated through all 20 chains.
+  Both are left to the chip (integration notes, section 15).
+- No ATPG was run, so the block's fault coverage is not known. Shift is
+  simulated through all 20 chains, and from release 1.6 capture with 32
+  pseudo-random patterns (run capture_sim_1_6).
 - The static IR drop is computed on the workload's average power. Dynamic
   drop was not computed.
 - The SRAMs are black boxes to DRC and LVS.
@@ -466,7 +467,14 @@ estimates.
   the short wires of ``cfg_clk`` and ``ref_clk`` by up to 0.1 ns at fast.
   The crossings between the domains are timed only in shift, and their
   118 capturing registers get 0.1 ns more hold margin in the flow's repair
-  (run clock_top_tree_1_5).
+  (run clock_top_tree_1_5). From release 1.6 they are timed in capture
+  too, and their hold is repaired again on global routes, whose estimates
+  came within 0.025 ns of sign-off (run capture_margin_1_6).
+- Release 1.6: the capture simulation runs without delays, so capture
+  timing rests on sign-off's ``capture`` mode alone. The 256 SRAM read
+  registers are masked whenever their gate is open, and the block's data
+  outputs are not observed. A register moved to another clock root cannot
+  show in it, since every root carries ``scan_clk`` (run capture_sim_1_6).
 
 10. Open items
 ==============

@@ -31,7 +31,8 @@ registers as the shift round and raised their uncertainty to 0.15 ns.
        final |       1 |       3 |            0 |    +0.0% |   0.100 |   0.000 | u_cmd_exec.packet_tag\[0\]$_DFFE_PN0P_/D
 
 The round added three cells, since the shift round had already given the
-same registers the same margin. Sign-off then read 0.096 ns of capture
+same registers the same margin. Build 1 was not committed: it is commit
+9d24c5f with the capture stage of the global-route rule left out. Sign-off then read 0.096 ns of capture
 hold at fast, on ``u_cmd_fifo.memory[6][1]`` to
 ``u_cmd_exec.command_data[1]``, against 0.105 ns in release 1.5. The
 crossing's estimate fell by 0.10 ns from the tree stage to sign-off, as
