@@ -12,7 +12,7 @@ Listowel-BLW integration notes
 Listowel-BLW is the baseline-wander and nonlinear echo compensator of the
 1000BASE-T PHY's DSP. The PHY has one instance of it, between the equalizer
 sum and the trellis decoder. It is delivered as the hardened top ``blw_top``
-of 3,064.80 x 1,568.70 um (run release_1_5), which contains the four pair
+of 3,064.80 x 1,568.70 um (run release_1_6), which contains the four pair
 partitions of 726.24 x 1,326.78 um and their eight SRAMs. Release 1.1 added
 STATUS bit 4 (RESET_SEEN) by an ECO on the routed top of release 1.0.
 Release 1.2 implements both levels again from the RTL with that change and
@@ -23,7 +23,9 @@ again from the RTL, with that change in the RTL and the aligner of each
 partition as a clock-gated circular buffer, on release 1.3's outlines,
 LEFs and pins (section 12). Release 1.5 builds the top again with a
 clock tree laid out by the flow, on release 1.4's partition, outlines,
-LEFs and pins (section 13). Its ports and
+LEFs and pins (section 13). Release 1.6 makes scan capture a signed-off
+mode, with the top's hold repaired in capture, on release 1.5's
+partition, outlines, LEFs and pins (section 14). Its ports and
 registers are specified in "Listowel-BLW interface and function", and its
 floorplan and budgets in "Listowel-BLW plan".
 
@@ -172,8 +174,8 @@ taller (3,064.80 x 1,568.70 um), the west and east pins moved up with the
 spine by the same amount, and the north pins kept their x. Every signal pin
 keeps its edge and its place in the order along it, at both levels:
 ``make pin-order-check`` compares the signal pins of ``blw_top_pins.csv``
-and of the partition's own list with those of release 1.1 (run
-release_1_5). The supply strap ends are not compared, since they follow the
+and of the partition's own list with those of release 1.1 (runs
+release_1_5 and release_1_6). The supply strap ends are not compared, since they follow the
 outline. ``make handoff-unchanged`` also holds both pin orders and both
 LEFs to those of the release before, release 1.5's from release 1.6: the
 pin orders byte for byte, the LEFs without their ``ANTENNA`` lines, which
@@ -202,21 +204,24 @@ with loads but no parasitics, a negative slack, or a model arc more than
 gives it the fast model as the slow one, and passes only if the check fails
 on its arcs.
 
-The worst slack of the views of release 1.5 is listed below in ns, beside
-the top's sign-off (run release_1_5). The models agree with flat timing
-within 8.5 ps at slow, 2.2 ps at typical and 1.7 ps at fast, over 586 arcs
-a corner.
+The worst slack of the views of release 1.6 is listed below in ns, beside
+the top's sign-off (run release_1_6). Hold includes removal. The models
+agree with flat timing within 8.5 ps at slow, 2.5 ps at typical and 1.7 ps
+at fast, over 586 arcs a corner.
 
-======  =======  ============  ============  ============  ============
-Mode    Corner   Setup, views  Setup, top    Hold, views   Hold, top
-======  =======  ============  ============  ============  ============
-func    slow     0.466         0.948         0.306         0.310
-func    typical  1.910         1.892         0.174         0.177
-func    fast     2.419         2.401         0.084         0.097
-shift   slow     3.290         3.299         0.383         0.393
-shift   typical  5.137         5.131         0.215         0.222
-shift   fast     6.172         6.157         0.110         0.105
-======  =======  ============  ============  ============  ============
+=======  =======  ============  ============  ============  ============
+Mode     Corner   Setup, views  Setup, top    Hold, views   Hold, top
+=======  =======  ============  ============  ============  ============
+func     slow     0.466         0.896         0.316         0.320
+func     typical  1.879         1.862         0.173         0.176
+func     fast     2.399         2.383         0.084         0.088
+shift    slow     3.532         3.526         0.396         0.415
+shift    typical  5.270         5.255         0.222         0.237
+shift    fast     6.247         6.227         0.115         0.129
+capture  slow     20.017        20.035        0.319         0.332
+capture  typical  23.529        23.529        0.192         0.217
+capture  fast     25.476        25.462        0.101         0.128
+=======  =======  ============  ============  ============  ============
 
 3.6 Differences from sign-off
 -----------------------------
@@ -237,17 +242,19 @@ partition's own run                shown beside for reference only, since
                                    budgets, which flat timing does not have
 =================================  ==========================================
 
-In run release_1_5 one figure differs from the top's sign-off by more
+In run release_1_6 three figures differ from the top's sign-off by more
 than 20 ps. Functional setup at slow reads 0.466 ns in the check against
-0.948 ns at the top's sign-off, because its worst path lies inside a
+0.896 ns at the top's sign-off, because its worst path lies inside a
 partition, which the top's sign-off times through the partition's views.
-The partition's own sign-off reads 0.195 ns, at its port budgets. Every
-other figure agrees within 18 ps, and hold at fast, the corner that binds
-hold, within 13 ps in both modes.
+The partition's own sign-off reads 0.195 ns, at its port budgets. Capture
+hold at typical and fast reads 25 and 27 ps below the top's sign-off, on
+the removal of ``cfg_rst_n`` at the decoder's reset synchronizer, which
+the two extractions give different delays. Every other figure agrees
+within 20 ps.
 
 The views are final once every level has passed its whole sign-off run on
 the layouts that they are built from and the hand-off check passes on them,
-as in run release_1_5.
+as in run release_1_6.
 
 4. Clocks and resets
 ====================
@@ -267,10 +274,13 @@ The ``dsp_clk`` insertion delay of the block, from its pin to every flop and
 SRAM clock pin and through the top's clock gates, is at most 4.6 ns, and its
 skew across the top and all partitions is at most 0.7 ns. The equalizer and
 decoder neighbours are balanced against that insertion. On the routed top
-of release 1.5 the insertion is 3.30 ns at slow and 1.35 ns at fast, with a
+of release 1.6 the insertion is 3.29 ns at slow and 1.34 ns at fast, with a
 skew of 0.37 ns and 0.14 ns over 13,227 sinks, the spare flops included
-(run release_1_5, the project's clock check on the hand-off netlists with
-each corner's parasitics of both levels). Release 1.4 had 4.19 ns and
+(run release_1_6, the project's clock check on the hand-off netlists with
+each corner's parasitics of both levels). Release 1.6 keeps release 1.5's
+trees, and its arrivals at slow lie within 0.05 ns of those listed below
+for release 1.5 (pclk pins 1.25 to 1.29 ns, top's registers 3.02 to
+3.15 ns). Release 1.4 had 4.19 ns and
 0.68 ns at slow, and release 1.3 3.10 ns and 0.39 ns. The arrivals at slow
 are listed below, in ns from the ``dsp_clk`` pin.
 
@@ -289,8 +299,9 @@ gates drove a buffer ahead of the pin). Its timing view carries the
 latest, and is release 1.4's. The block's Liberty views carry the new insertion of 3.30 ns at
 slow. The top's registers are centred on the middle of the partitions'
 spread, and the chip balances its neighbours against the block's pin as
-before. In shift, ``scan_clk`` reaches every register through the same
-trees with 3.45 ns and 0.37 ns at slow, figures without a limit. The
+before. In shift and capture, ``scan_clk`` reaches every register through
+the same trees with 3.43 ns and 0.37 ns at slow in release 1.6, figures
+without a limit. The
 port budgets count from the mean clock arrival at the port registers.
 
 ``rst_n`` and ``cfg_rst_n`` may assert at any time. Both are synchronized
@@ -469,10 +480,10 @@ below.
 =====================  ==================  ====================
 Figure                 Value               Run
 =====================  ==================  ====================
-partition drop         0.061% (0.74 mV)    release_1_5
-top drop               0.29% (3.52 mV)     release_1_5
-partition power        33.7 mW             release_1_5
-block power            151.2 mW            release_1_5
+partition drop         0.061% (0.74 mV)    release_1_6
+top drop               0.29% (3.50 mV)     release_1_6
+partition power        33.7 mW             release_1_6
+block power            151.2 mW            release_1_6
 =====================  ==================  ====================
 
 Power is taken at the typical corner (1.20 V, 25 C). The top's figures

@@ -6,7 +6,71 @@
 Listowel-BLW release notes
 ============================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 makes scan capture a signed-off mode of both levels
+(``capture``). Up to release 1.5 a capture between the clock domains was
+timed in no mode, ``scan_en`` was held constant in both sign-off modes,
+and capture through the chains was not simulated, so the integration
+notes asked patterns not to rely on a capture across domains. In
+``capture`` the functional clock pins are held at 0, ``scan_clk`` runs at
+40 ns, and ``scan_en``, ``rst_n`` and ``cfg_rst_n`` are inputs on
+``scan_clk`` with the scan ports' 10 ns, so every crossing, the scan
+enable tree, and recovery and removal at every reset pin are timed on the
+one clock at both corners ("Listowel-BLW plan", section 16). That
+restriction on patterns is removed.
+
+Release 1.5 passed ``capture`` as built, with about 0.1 ns of hold at fast
+on the command FIFO's entries into the executor (run
+capture_baseline_1_5). The top's hold is now repaired in ``capture`` after
+the tree and again on global routes, with 0.1 ns of margin on the 118
+registers that take data from another domain, which raised that crossing
+to 0.330 ns on sign-off's extraction (run capture_margin_1_6). The
+partition's layout is unchanged, and its netlists, DEF, GDS, LEF, views
+and parasitics equal release 1.5's by checksum. A new own check simulates
+capture through all 20 chains of the hand-off netlists and compares every
+bit with the synthesized netlists (run capture_sim_1_6).
+
+The outlines, LEFs (apart from the top's antenna figures), pin orders,
+clock trees and power are release 1.5's. The top's netlist, Liberty views,
+SPEF and GDS changed with 88 hold cells, so scan patterns must be
+generated again from the release 1.6 netlists. The hand-off set gains
+``blw_top.capture.sdc``.
+
+The release figures come from run release_1_6: one ``make signoff`` from
+a clean checkout of commit 1393334. The results are listed below beside
+release 1.5's (runs release_1_5 and capture_baseline_1_5), at fast unless
+a corner is named.
+
+=================================  ===============  ===================  ===================
+Requirement                        Limit (goal)     Release 1.5          Release 1.6
+=================================  ===============  ===================  ===================
+capture hold, pair and top         0 ns or more     0.130 and 0.105 ns   0.130 and 0.129 ns
+capture removal, pair and top      0 ns or more     0.239 and 0.154 ns   0.239 and 0.128 ns
+capture setup, pair and top, slow  0 ns or more     7.424 and 19.867 ns  7.424 and 20.035 ns
+flat capture setup and hold        0 ns or more     25.399 and 0.110 ns  25.449 and 0.115 ns
+worst crossing in capture, hold    0 ns or more     0.107 ns             0.261 ns
+setup slack, pair and top, slow    0 ns or more     0.195 and 0.948 ns   0.195 and 0.896 ns
+hold slack, pair and top           0 ns or more     0.087 and 0.097 ns   0.087 and 0.088 ns
+flat setup (slow) and hold         0 ns or more     0.466 and 0.084 ns   0.466 and 0.084 ns
+``dsp_clk`` insertion, slow        4.6 ns (3.9 ns)  3.30 ns              3.29 ns
+``dsp_clk`` skew, slow             0.7 ns (0.50)    0.37 ns              0.37 ns
+power per partition                (35.4 mW)        33.7 mW              33.7 mW
+power of the block                 (159.0 mW)       151.2 mW             151.2 mW
+partition utilization              53%, one point   53.8%                53.8%
+top hold cells                                      192                  280
+=================================  ===============  ===================  ===================
+
+The capture simulation compared 446,848 chain bits in 32 patterns and
+masked 2,080 bits of the 256 registers that take an SRAM's read word,
+with no wrong bit, and failed as it must on two neighbours of one chain
+swapped and on an aligner register moved to another entry's gate. At
+release 1.6 ``signoff/pending`` is empty. ``blw_pair`` and ``blw_top``
+passed the sign-off command's release bars (``signoff run --release``) on
+the build of run release_1_6.
+
+2. Release 1.5
 ==============
 
 Release 1.5 is a new implementation of both levels from the RTL of
@@ -73,7 +137,7 @@ clock-tree power and hold cells. At release 1.5 ``signoff/pending`` is
 empty. ``blw_pair`` and ``blw_top`` passed the sign-off command's release
 bars (``signoff run --release``) on the build of run release_1_5.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is a new implementation of both levels from the RTL that
@@ -130,7 +194,7 @@ section 2. At release 1.4 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_4, with every main figure within
 2% of the recorded one.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is release 1.2 with one metal-only change of the top. While
@@ -208,7 +272,7 @@ At release 1.3 ``signoff/pending`` is empty. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_3.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is a new implementation of both levels from the RTL, which now
@@ -256,7 +320,7 @@ At release 1.2 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_2, with every main figure within
 2% of the recorded one (section 3 of its record).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
@@ -306,7 +370,7 @@ case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -322,7 +386,7 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-7. Delivered
+8. Delivered
 ============
 
 The block is delivered as the repository at the release commit and the
@@ -332,8 +396,9 @@ views that ``make handoff`` builds from its routed databases. In release
 pins keep release 1.1's order. In release 1.3 the top is the ECO'd top,
 whose LEF and pin order equal release 1.2's. In release 1.4 both levels
 are built again from the RTL, and both LEFs, apart from their pins'
-antenna figures, and both pin orders equal release 1.3's. The files are
-listed below.
+antenna figures, and both pin orders equal release 1.3's, as they equal
+release 1.4's in release 1.5 and release 1.5's in release 1.6. The files
+are listed below.
 "Listowel-BLW integration notes", section 3, describes each.
 
 ======================================  ==================================================
@@ -341,7 +406,8 @@ Item                                    Content
 ======================================  ==================================================
 RTL                                     SystemVerilog of both levels, ``rtl/``
 testbench and reference model           ``tb/`` and ``model/``
-constraints                             functional and scan shift mode of each level
+constraints                             functional, scan shift and scan capture mode of
+                                        each level
 flow                                    synthesis, floorplan, power grid, scan, spare
                                         islands, placement, clock tree, routing, GDS and
                                         views of each level
@@ -358,11 +424,12 @@ Liberty                                 ``blw_top_slow.lib``, ``blw_top_typ.lib`
                                         ``blw_top_fast.lib``
 netlists                                ``blw_top.v`` and ``blw_pair.v``
 parasitics                              each level at slow, typical and fast
-constraints for the chip                ``blw_top.func.sdc`` and ``blw_top.shift.sdc``
+constraints for the chip                ``blw_top.func.sdc``, ``blw_top.shift.sdc`` and
+                                        ``blw_top.capture.sdc``
 pin order                               ``blw_top_pins.csv``
 ======================================  ==================================================
 
-8. Results of release 1.0
+9. Results of release 1.0
 =========================
 
 The results of run release_1_0 are listed below against the
@@ -397,8 +464,8 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-9. Known limitations
-====================
+10. Known limitations
+=====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
   Both are left to the chip (integration notes, section 15).
@@ -476,10 +543,10 @@ estimates.
   outputs are not observed. A register moved to another clock root cannot
   show in it, since every root carries ``scan_clk`` (run capture_sim_1_6).
 
-10. Open items
+11. Open items
 ==============
 
-Nothing is pending at release 1.5, nor was at release 1.4, 1.3, 1.2 or 1.0:
+Nothing is pending at release 1.6, nor was at release 1.5, 1.4, 1.3, 1.2 or 1.0:
 ``signoff/pending`` is empty. At release 1.1 it held the model check's
 gain case, which is corrected in release 1.2 (run model_check_gain).
 At release 1.0 both levels passed the sign-off command's release bars (``signoff run

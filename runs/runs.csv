@@ -57,3 +57,5 @@ capture_baseline_1_5,blw_pair,sign-off timing and crossings,0.195,0.000,0.087,0,
 capture_baseline_1_5,blw_top,sign-off timing and crossings,0.948,0.000,0.097,0,not run,222035,not recorded,47174d6
 capture_margin_1_6,blw_top,sign-off timing (build 1),0.951,0.000,0.091,0,not run,not recorded,not recorded,uncommitted
 capture_margin_1_6,blw_top,sign-off timing (build 2),0.896,0.000,0.088,0,not run,223810,not recorded,9d24c5f
+release_1_6,blw_pair,sign-off,0.195,0.000,0.087,0,0,319790,53.8,1393334
+release_1_6,blw_top,sign-off,0.896,0.000,0.088,0,0,223810,not recorded,1393334

@@ -6,30 +6,30 @@ blw_pair,cell_area_um2,319790
 blw_pair,core_area_um2,953005
 blw_pair,die_area_um2,963561
 blw_pair,excepted_endpoints,0
-blw_pair,exceptions,4
+blw_pair,exceptions,5
 blw_pair,hold_slack_ns,0.087398
 blw_pair,period_ns,8
 blw_pair,power_mw,33.7144
 blw_pair,setup_slack_ns,0.195314
 blw_pair,synth_cells,10930
-blw_pair,timed_endpoints,18448
+blw_pair,timed_endpoints,30685
 blw_pair,wire_length_um,890634
 blw_top,bench_loop_latency_cycles,5
 blw_top,bench_symbols_per_cycle,1
 blw_top,bench_wake_latency_cycles,12
-blw_top,cell_area_um2,222035
+blw_top,cell_area_um2,223810
 blw_top,core_area_um2,4.80775e+06
 blw_top,die_area_um2,4.80775e+06
 blw_top,excepted_endpoints,4172
-blw_top,exceptions,20
-blw_top,hold_slack_ns,0.097309
+blw_top,exceptions,22
+blw_top,hold_slack_ns,0.087644
 blw_top,max_delays_ns,8
 blw_top,period_ns,8
 blw_top,power_mw,151.159
-blw_top,setup_slack_ns,0.948429
+blw_top,setup_slack_ns,0.89623
 blw_top,synth_cells,7436
-blw_top,timed_endpoints,13526
-blw_top,wire_length_um,1.71624e+06
+blw_top,timed_endpoints,22230
+blw_top,wire_length_um,1.73283e+06
 blw_top_eco,bench_loop_latency_cycles,5
 blw_top_eco,bench_symbols_per_cycle,1
 blw_top_eco,bench_wake_latency_cycles,12
