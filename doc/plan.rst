@@ -70,6 +70,8 @@ Clock                           Period  Uncertainty  Registers                  
 ``ref_clk``                     40 ns   1.20 ns      clock-stop and reset controller,     func
                                                      clock-loss detector
 ``scan_clk``                    40 ns   1.20 ns      every register                       shift
+                                                                                          and
+                                                                                          capture
 ==============================  ======  ===========  ===================================  =====
 
 ``dsp_clk`` comes from the PHY's timing-recovery PLL and stops whenever the
@@ -80,13 +82,14 @@ stops. Each ``pclk_x`` is ``dsp_clk`` through its own ``blw_clock_gate``
 alone for cable diagnostics and two-pair downshift, and all four close in
 low-power idle.
 
-The two modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` is 1 and
-selects ``scan_clk`` at the root of every domain through a ``blw_clock_mux``,
-and ``scan_en`` enables every clock gate through its test enable. Inside the
-partition, ``scan_clk`` arrives on the ``pclk`` port. Capture runs on
-``scan_clk`` and is not timed as a mode of its own. Its paths within one
-domain are the functional paths at a longer period. Its paths between
-domains, which capture clocks from one root, are left unchecked.
+The three modes are ``func``, ``shift`` and ``capture``. In both scan
+modes, ``scan_mode`` is 1 and selects ``scan_clk`` at the root of every
+domain through a ``blw_clock_mux``. In ``shift`` ``scan_en`` is 1 and
+enables every clock gate through its test enable. In ``capture`` it is an
+input timed on ``scan_clk``, so the paths between domains, which capture
+clocks from one root, are timed too (section 16). Inside the partition,
+``scan_clk`` arrives on the ``pclk`` port in both scan modes. Up to release
+1.5 capture was not timed as a mode of its own.
 
 ``dsp_clk``, ``cfg_clk`` and ``ref_clk`` are asynchronous to each other. Every
 crossing passes a two-stage synchronizer or the Gray-coded command FIFO and is
@@ -985,7 +988,8 @@ ties shared by neighbouring SRAM pins       -3,200 um2
 routed                                      53.8% (53% within one point)
 ==========================================  ==================================
 
-``scan_en`` is held constant by sign-off in both modes. The flow frees it so
+``scan_en`` is held constant by sign-off in ``func`` and ``shift`` (from
+release 1.6 it is timed in ``capture``, section 16). The flow frees it so
 that shift paths get hold repair, and then times it as a functional input
 with the 2.5 ns budget of the pins, which built a fast tree to 3,000 pins.
 It changes only between shift and capture on the 40 ns ``scan_clk``, whose
