@@ -750,8 +750,8 @@ release 1.4 (section 10).
 
 Release 1.6 makes scan capture a signed-off mode of both levels
 ("Listowel-BLW plan", section 16). The top's hold is repaired in
-``capture`` too, which added 88 hold cells to the top, mostly on the
-crossings between ``cfg_clk``, ``ref_clk`` and ``dsp_clk``. The partition
+``capture`` too, after the tree and again on global routes, which added
+88 hold cells to the top. The partition
 is release 1.5's byte for byte. The ports, clocks, latencies, registers
 and functional timing targets are release 1.5's, so the block is used as
 before. The changes to the hand-off views are listed below.
