@@ -172,8 +172,9 @@ partition power (goal 35.4 mW)         33.71 mW         33.71 mW
 placed instances                       77,232           77,328
 =====================================  ===============  ===============
 
-The 88 new hold cells and 57 resized cells of the capture repair added
-1,775 um2 to the top, 0.8%. The clock trees and the partition are
+The top has 88 hold cells more than release 1.5, of which the two capture
+repairs inserted 81 (3 after the tree and 78 on global routes, with 58
+cells resized), and 1,775 um2 more cell area, 0.8%. The clock trees and the partition are
 unchanged, so both clock goals (3.9 and 0.50 ns at slow) hold with the
 same margin as in release 1.5.
 
