@@ -20,15 +20,19 @@ ran the project's own checks. It ended with exit 0 after 48 min 0 s
 1. Verdicts
 ===========
 
-The closing lines of the two sign-off runs are below.
+The closing lines of the two sign-off runs and of the release bars, in
+that order, are below.
 
 .. code-block:: text
 
    SIGNOFF PASS blw_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS blw_top: 31 passed; not applicable: frozen, rebuilt, record
+   SIGNOFF PASS blw_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS blw_top: 32 passed; not applicable: frozen, rebuilt
 
-The record check of the release run wrote both levels' new figures to
-``runs/signoff.csv``, since ``capture`` adds timed endpoints and two case
+The release bars compared every figure with the recorded one (record 17
+of 17 items for the partition, 18 of 18 for the top). The record check of
+the release run wrote both levels' new figures to ``runs/signoff.csv``, since ``capture`` adds timed endpoints and two case
 analyses to each level. The top's faults check caught all 16 planted
 faults, and its levels check read the partition's verdict. The own checks
 closed with these lines:
