@@ -34,7 +34,12 @@ The release bars compared every figure with the recorded one (record 17
 of 17 items for the partition, 18 of 18 for the top). The record check of
 the release run wrote both levels' new figures to ``runs/signoff.csv``, since ``capture`` adds timed endpoints and two case
 analyses to each level. The top's faults check caught all 16 planted
-faults, and its levels check read the partition's verdict. The own checks
+faults, and its levels check read the partition's verdict. CI (``.ci/run``
+from a clean clone of commit 3104859, whose code is that of 1393334, with
+an empty home folder) passed in 15 min 22 s. A first CI run, started
+beside the top's release bars, stopped in the top's coverage item when the
+compiler was killed for lack of memory (``c++: fatal error: Killed signal
+terminated program cc1plus``). It was run again alone on a fresh clone. The own checks
 closed with these lines:
 
 .. code-block:: text
