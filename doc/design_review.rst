@@ -617,10 +617,9 @@ D1    In scan mode ``rst_n`` drives about       high      In ``capture`` ``rst_n
 
 D2    With ``scan_en`` timed, every clock gate  high      Listed as registers clocked apart where   the clocks item of both
       would be a port register, about 1.8 ns              the clocks item counts them. It does      sign-offs in capture (run
-      before its flops' mean arrival, far                 not: it counts 1,941 of the top's 1,945   capture_baseline_1_5)
-      beyond 2% of the period or 300 ps.                  clock pins and none of the partition's
-                                                          gates, so no list is written and no
-                                                          tree was bent.
+      before its flops' mean arrival, far                 not: its clock pins are the flip-flops'   capture_baseline_1_5)
+      beyond 2% of the period or 300 ps.                  and the macros' alone, so no list is
+                                                          written and no tree was bent.
 
 D3    The spare flops are chain bits in         high      The capture simulation's reference takes  the capture simulation and its
       neither the RTL nor the synthesized                 them from the spare list: the tied data   masked count (run

@@ -99,11 +99,11 @@ hold at fast, 0.105 ns, is a path of the same class
 3. Clocks item and crossings
 ============================
 
-The clocks item passed in ``capture`` at every corner. It counts only
-flip-flops as port registers, not the clock gates: 1,941 of the top's 1,945
-clock pins (the four pair gates left out) and 3,022 of the partition's
-3,026 (the four SRAM clock pins left out, and none of the aligner's 43
-gates). The worst offset was 0.168 ns at slow at the top
+The clocks item passed in ``capture`` at every corner. The clock pins
+that it reads are those of the flip-flops and the macros, 1,945 at the top
+(the four partitions' pclk pins among them) and 3,026 in the partition
+(the four SRAM clock pins among them), and no clock gate is among them. It
+holds the 1,941 and 3,022 flip-flops as port registers. The worst offset was 0.168 ns at slow at the top
 (``rx_sample_q[70]``) and 0.203 ns in the partition, within 1.2 ns. No
 ``[[timing.offset]]`` list is therefore written.
 

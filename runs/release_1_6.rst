@@ -143,9 +143,10 @@ top's domains hold 0.261 ns or more at fast on sign-off's extraction (run
 capture_margin_1_6), against 0.107 ns in release 1.5.
 
 The clocks item passed in ``capture`` at every corner with the same port
-registers as in ``shift`` (1,941 of the top's 1,945 clock pins, and 3,022
-of the partition's 3,026). It does not count the clock gates, so no
-``[[timing.offset]]`` list was written.
+registers as in ``shift``, the 1,941 flip-flops of the top and the 3,022
+of the partition. Its clock pins are those of the flip-flops and the
+macros, with no clock gate among them, so no ``[[timing.offset]]`` list
+was written.
 
 The hand-off check timed the views in nine scenes. Capture hold at fast
 reads 0.101 ns there against 0.128 ns at the top's sign-off, on the same
