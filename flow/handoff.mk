@@ -205,19 +205,32 @@ handoff-unchanged-fails: $(UNCHANGED_LEFS) $(UNCHANGED_PINS) $(UNCHANGED_SUMS)
 	@echo "handoff-unchanged-fails: the check failed on a changed pin order, as it must"
 
 # --------------------------------------------------------------------------
-# Partition against release 1.5
+# Partition against release 1.6
 # --------------------------------------------------------------------------
 # The partition's layout scripts are release 1.5's, so its netlists,
 # routed DEF, GDS, LEF, timing views, parasitics and clock figures must
-# be release 1.5's byte for byte. The list was written from a build of
-# release 1.5's commit by
-#   scripts/release_checksums.sh write flow/handoff/release_1_5_pair.sha256 build FILE...
-PARTITION_SUMS  := flow/handoff/release_1_5_pair.sha256
+# be release 1.6's byte for byte, which were release 1.5's. The list was
+# written from a build of release 1.6's commit by
+#   scripts/release_checksums.sh write flow/handoff/release_1_6_pair.sha256 BUILD FILE...
+PARTITION_SUMS  := flow/handoff/release_1_6_pair.sha256
 PARTITION_FILES := $(PAIR)/synth/blw_pair.v $(PAIR)/route/route.def $(PAIR)/gds/blw_pair.gds \
                    $(addprefix $(PAIR)/views/,blw_pair.v blw_pair.gds blw_pair.lef \
                        blw_pair_slow.lib blw_pair_typ.lib blw_pair_fast.lib blw_pair_slow.spef \
                        blw_pair_typ.spef blw_pair_fast.spef blw_pair_clock_slow.txt blw_pair_clock_fast.txt)
 PARTITION_BAD   := $(HANDOFF_WORK)/partition_bad
+
+# $(1) is the list, $(2) the files, $(3) the folder of the spoiled copy,
+# $(4) the file spoiled there and $(5) the target's name.
+define unchanged_fails
+@rm -rf $(3) && mkdir -p $(3)
+@for file in $(2); do \
+    mkdir -p $(3)/$$(dirname $${file#build/}); cp $$file $(3)/$${file#build/}; done
+@echo "# extra" >> $(3)/$(4)
+@if scripts/release_checksums.sh check $(1) $(3) > $(3)/check.log; then \
+    echo "$(5): the check passed a changed $(4)"; exit 1; fi
+@grep "^FAIL" $(3)/check.log
+@echo "$(5): the check failed on a changed $(4), as it must"
+endef
 
 .PHONY: partition-unchanged partition-unchanged-fails
 partition-unchanged: $(PARTITION_FILES) $(PARTITION_SUMS)
@@ -225,11 +238,36 @@ partition-unchanged: $(PARTITION_FILES) $(PARTITION_SUMS)
 
 # The check must fail on a routed DEF with one line more.
 partition-unchanged-fails: $(PARTITION_FILES) $(PARTITION_SUMS)
-	@rm -rf $(PARTITION_BAD) && mkdir -p $(PARTITION_BAD)
-	@for file in $(PARTITION_FILES); do \
-	    mkdir -p $(PARTITION_BAD)/$$(dirname $${file#build/}); cp $$file $(PARTITION_BAD)/$${file#build/}; done
-	@echo "# extra" >> $(PARTITION_BAD)/flow/pair/route/route.def
-	@if scripts/release_checksums.sh check $(PARTITION_SUMS) $(PARTITION_BAD) > $(PARTITION_BAD)/check.log; then \
-	    echo "partition-unchanged-fails: the check passed a changed routed DEF"; exit 1; fi
-	@grep "^FAIL" $(PARTITION_BAD)/check.log
-	@echo "partition-unchanged-fails: the check failed on a changed routed DEF, as it must"
+	$(call unchanged_fails,$(PARTITION_SUMS),$(PARTITION_FILES),$(PARTITION_BAD),flow/pair/route/route.def,partition-unchanged-fails)
+
+# --------------------------------------------------------------------------
+# Top against release 1.6
+# --------------------------------------------------------------------------
+# blw_top keeps release 1.6's layout while the derivative shares its
+# scripts, so its synthesized and final netlists, routed DEF, GDS, LEF,
+# timing views, parasitics and pin order, in its layout folders and its
+# hand-off set, must be release 1.6's byte for byte. The list was written
+# from the build of release 1.6's release run by
+#   scripts/release_checksums.sh write flow/handoff/release_1_6_top.sha256 BUILD FILE...
+TOP_ROW          := $(FLOW)/top
+TOP_ROW_HANDOFF  := build/handoff
+TOP_SUMS         := flow/handoff/release_1_6_top.sha256
+TOP_FILES        := $(TOP_SYNTH)/blw_top.v $(TOP_ROW)/route/route.def $(TOP_ROW)/gds/blw_top.gds \
+                    $(addprefix $(TOP_ROW)/views/,blw_top.v blw_top.lef blw_top_slow.lib blw_top_typ.lib \
+                        blw_top_fast.lib blw_top.spef) \
+                    $(addprefix $(TOP_ROW_HANDOFF)/,blw_top.v blw_top.gds blw_top.lef blw_top_slow.lib \
+                        blw_top_typ.lib blw_top_fast.lib blw_top_slow.spef blw_top_typ.spef \
+                        blw_top_fast.spef blw_top_pins.csv)
+TOP_BAD          := $(HANDOFF_WORK)/top_bad
+
+.PHONY: top-unchanged top-unchanged-fails
+top-unchanged: $(TOP_SUMS)
+	$(if $(filter row,$(ARRANGEMENT)),,$(error top-unchanged checks blw_top, ARRANGEMENT=row))
+	@$(MAKE) -s $(TOP_FILES)
+	@scripts/release_checksums.sh check $(TOP_SUMS) build
+
+# The check must fail on a routed DEF with one line more.
+top-unchanged-fails: $(TOP_SUMS)
+	$(if $(filter row,$(ARRANGEMENT)),,$(error top-unchanged checks blw_top, ARRANGEMENT=row))
+	@$(MAKE) -s $(TOP_FILES)
+	$(call unchanged_fails,$(TOP_SUMS),$(TOP_FILES),$(TOP_BAD),flow/top/route/route.def,top-unchanged-fails)

@@ -58,3 +58,37 @@ proc follow_pin_order {file} {
     }
     puts [format "pin order: %d signal pins at release 1.1's places, west and east moved %.2f um" $placed $shift]
 }
+
+# The derivative's pins go down a west or east edge in a given order, from
+# north to south, pitch_tracks tracks apart on the layers in turn, with
+# the middle pin on the track nearest y_middle. Every pin must lie within
+# y_low and y_high. Pins are as deep as place_pins makes them (0.72 um)
+# and as wide as their layer's minimum width.
+proc place_pins_down_edge {edge names middle y_middle y_low y_high layers pitch_tracks} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+    set track 0.42
+    set depth 0.72
+    set pitch [expr {$pitch_tracks * $track}]
+    set at [lsearch -exact $names $middle]
+    if {$at < 0} { error "pin order: middle pin $middle is not on the $edge edge" }
+    set y_first [expr {round($y_middle / $track) * $track + $at * $pitch}]
+    set y_last  [expr {$y_first - ([llength $names] - 1) * $pitch}]
+    if {$y_first > $y_high || $y_last < $y_low} {
+        error [format "pin order: the %s edge's pins reach %.2f to %.2f um, outside %.2f to %.2f um" \
+                   $edge $y_last $y_first $y_low $y_high]
+    }
+    set x [expr {$edge eq "west" ? $depth / 2.0 : $die_right - $depth / 2.0}]
+    set index 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set width [expr {[[$tech findLayer $layer] getWidth] / double($dbu)}]
+        place_pin -pin_name $name -layer $layer -location [list $x [expr {$y_first - $index * $pitch}]] \
+            -pin_size [list $depth $width]
+        incr index
+    }
+    puts [format "pin order: %d pins down the %s edge from %.2f to %.2f um, %s at %.2f um" \
+              [llength $names] $edge $y_first $y_last $middle [expr {$y_first - $at * $pitch}]]
+}

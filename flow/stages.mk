@@ -3,17 +3,34 @@
 # ==========================================================================
 
 FLOW        := build/flow
-HANDOFF     := build/handoff
 PAIR        := $(FLOW)/pair
-TOP         := $(FLOW)/top
 THREADS     ?= 8
+
+# The top's arrangement: row builds blw_top, the four partitions in a row
+# under a spine on the north edge, and 2x2 the derivative blw_top_2x2, the
+# partitions two by two about a spine across the middle. Both are the cell
+# blw_top from the same synthesized netlist; each lays out, hands off and
+# checks in folders of its own.
+ARRANGEMENT ?= row
+ifeq ($(filter row 2x2,$(ARRANGEMENT)),)
+$(error ARRANGEMENT must be row or 2x2)
+endif
+TOP_SUFFIX  := $(if $(filter 2x2,$(ARRANGEMENT)),_2x2)
+TOP         := $(FLOW)/top$(TOP_SUFFIX)
+TOP_SYNTH   := $(FLOW)/top/synth
+TOP_CONFIG  := blw_top$(TOP_SUFFIX)
+HANDOFF     := build/handoff$(TOP_SUFFIX)
+TOP_PIN_ORDER_row := flow/handoff/release_1_1/blw_top_pins.csv
+TOP_PIN_ORDER_2x2 := flow/handoff/release_1_7/blw_top_2x2_pins.csv
+TOP_PIN_ORDER     := $(TOP_PIN_ORDER_$(ARRANGEMENT))
 
 RTL         := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 PAIR_SDC    := constraints/blw_pair.func.sdc
 TOP_SDC     := constraints/blw_top.func.sdc
 PAIR_TCL    := flow/setup.tcl flow/pair/settings.tcl flow/pin_order.tcl flow/handoff/release_1_1/blw_pair_pins.csv
-TOP_TCL     := flow/setup.tcl flow/top/settings.tcl flow/pin_order.tcl flow/handoff/release_1_1/blw_top_pins.csv \
+TOP_TCL     := flow/setup.tcl flow/top/settings.tcl flow/pin_order.tcl \
+               $(if $(filter row,$(ARRANGEMENT)),$(TOP_PIN_ORDER)) \
                $(FLOW)/pair/abstract/blw_pair.lef \
                $(FLOW)/pair/abstract/blw_pair_slow.lib
 SCAN_TCL    := flow/scan_swap.tcl
@@ -41,9 +58,16 @@ $(PAIR)/%: export FLOW_BLOCK_LIB_fast =
 $(TOP)/%:  export FLOW_LEVEL   = top
 $(TOP)/%:  export FLOW_DESIGN  = blw_top
 $(TOP)/%:  export FLOW_SDC     = $(TOP_SDC)
-$(TOP)/%:  export FLOW_NETLIST = $(TOP)/synth/blw_top.v
+$(TOP)/%:  export FLOW_NETLIST = $(TOP_SYNTH)/blw_top.v
 $(TOP)/%:  export FLOW_BLOCK_LEF      = $(PAIR)/abstract/blw_pair.lef
 $(TOP)/%:  export FLOW_BLOCK_LIB_slow = $(PAIR)/abstract/blw_pair_slow.lib
+$(TOP)/%:  export FLOW_ARRANGEMENT    = $(ARRANGEMENT)
+
+# The derivative's stages read the top's synthesized netlist, whose
+# folder is then outside its own.
+$(TOP_SYNTH)/%: export FLOW_LEVEL   = top
+$(TOP_SYNTH)/%: export FLOW_DESIGN  = blw_top
+$(TOP_SYNTH)/%: export FLOW_SDC     = $(TOP_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-pair floorplan-pair global-pair place-pair abstract-pair \
@@ -167,17 +191,17 @@ $(PAIR)/abstract/blw_pair.lef: $(PAIR)/abstract/inputs
 # --------------------------------------------------------------------------
 # Top
 # --------------------------------------------------------------------------
-synth-top:     $(TOP)/synth/blw_top.v
+synth-top:     $(TOP_SYNTH)/blw_top.v
 floorplan-top: $(TOP)/floorplan/floorplan.odb
 global-top:    $(TOP)/global/global.odb
 place-top:     $(TOP)/place/place.odb $(TOP)/report/timing.rpt
 
-$(TOP)/synth/inputs: $(RTL) $(SYNTH_SCRIPT) $(TOP_SDC) FORCE
+$(TOP_SYNTH)/inputs: $(RTL) $(SYNTH_SCRIPT) $(TOP_SDC) FORCE
 	$(stamp)
-$(TOP)/synth/blw_top.v: $(TOP)/synth/inputs
+$(TOP_SYNTH)/blw_top.v: $(TOP_SYNTH)/inputs
 	$(call run_synth,blw_top,blw_pair)
 
-$(TOP)/floorplan/inputs: $(TOP)/synth/blw_top.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) FORCE
+$(TOP)/floorplan/inputs: $(TOP_SYNTH)/blw_top.v flow/top/floorplan.tcl $(TOP_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/floorplan/floorplan.odb: $(TOP)/floorplan/inputs
 	$(call run_stage,flow/top/floorplan.tcl,)

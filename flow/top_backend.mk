@@ -48,7 +48,7 @@ endef
 
 .PHONY: cts-top grt-top route-top gds-top picture-top top
 
-top: route-top gds-top doc/images/blw_top_routed.png doc/images/blw_top_clock_tree.png
+top: route-top gds-top doc/images/$(TOP_CONFIG)_routed.png doc/images/$(TOP_CONFIG)_clock_tree.png
 
 # --------------------------------------------------------------------------
 # Clock tree
@@ -159,16 +159,16 @@ $(TOP)/gds/blw_top.gds: $(TOP)/gds/inputs
 
 # The committed picture is generated here from the routed DEF, with the
 # partitions drawn as their abstracts.
-picture-top: doc/images/blw_top_routed.png doc/images/blw_top_clock_tree.png
+picture-top: doc/images/$(TOP_CONFIG)_routed.png doc/images/$(TOP_CONFIG)_clock_tree.png
 
-doc/images/blw_top_routed.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/picture.py
+doc/images/$(TOP_CONFIG)_routed.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/picture.py
 	@mkdir -p $(@D)
 	@$(PICTURE_RUN) flow/top/picture.py -rd routed=$(TOP)/route/route.def \
 	    -rd lefs="$(TOP_LEFS)" -rd png=$@
 
 # The dsp_clk tree from its pin, drawn as lines from each driver to its
 # loads over the spine.
-doc/images/blw_top_clock_tree.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/clock_picture.py
+doc/images/$(TOP_CONFIG)_clock_tree.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/clock_picture.py
 	@mkdir -p $(@D)
 	@$(PICTURE_RUN) flow/top/clock_picture.py -rd routed=$(TOP)/route/route.def \
 	    -rd lef=$(TOP_PAIR_LEF) -rd png=$@
@@ -185,7 +185,7 @@ include tools/checks_timing.mk
         flat-timing-fails clock-check-fails utilization-fails
 CHECK_SDC          ?=
 
-CHECKS             := $(FLOW)/checks/top
+CHECKS             := $(FLOW)/checks/top$(TOP_SUFFIX)
 CHECK_TOP_NETLIST  ?= $(HANDOFF)/blw_top.v
 CHECK_TOP_SPEF     ?= $(HANDOFF)/blw_top_CORNER.spef
 CHECK_PAIR_NETLIST ?= $(HANDOFF)/blw_pair.v

@@ -28,8 +28,8 @@ signoff-function-top:
 signoff-early-pair: $(PAIR)/global/global.odb
 	$(SIGNOFF) run signoff/blw_pair.toml --early $(PAIR)/global/global.def --out $(SIGNOFF_OUT)/pair_early
 
-signoff-early-top: $(TOP)/synth/blw_top.v
-	$(SIGNOFF) run signoff/blw_top.toml --early $(TOP)/synth/blw_top.v --out $(SIGNOFF_OUT)/top_early
+signoff-early-top: $(TOP_SYNTH)/blw_top.v
+	$(SIGNOFF) run signoff/blw_top.toml --early $(TOP_SYNTH)/blw_top.v --out $(SIGNOFF_OUT)/top_early
 
 # --------------------------------------------------------------------------
 # Whole runs

@@ -10,7 +10,7 @@ CAPTURE_TIMEOUT  ?= 300
 # flow, so make takes them as they stand and never starts a synthesis or
 # layout stage for this check. A missing one stops it.
 CAPTURE_TEST     := $(abspath $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v)
-CAPTURE_SYNTH    := $(abspath $(TOP)/synth/blw_top.v $(PAIR)/synth/blw_pair.v)
+CAPTURE_SYNTH    := $(abspath $(TOP_SYNTH)/blw_top.v $(PAIR)/synth/blw_pair.v)
 CAPTURE_STITCH   := $(CAPTURE_DIR)/stitch/blw_top.v $(CAPTURE_DIR)/stitch/blw_pair.v
 CAPTURE_LIBRARY  := $(addprefix --library ,$(SCAN_LIBRARY))
 CAPTURE_PLAN     := $(CAPTURE_DIR)/plan
@@ -25,10 +25,15 @@ CAPTURE_INPUTS   := $(CAPTURE_STITCH) $(CAPTURE_SYNTH) $(CAPTURE_TEST) $(SCAN_MO
 # --------------------------------------------------------------------------
 # The stitched checkpoints give the chain order, so a fault in the chains
 # of the netlist under test shows as wrong captures.
-$(CAPTURE_DIR)/stitch/blw_%.v: $(abspath $(FLOW))/%/stitch/stitch.odb tests/scan/write_netlist.tcl
+$(CAPTURE_DIR)/stitch/blw_top.v: $(abspath $(TOP))/stitch/stitch.odb tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
-	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_$*.log 2>&1 \
-	    || { tail -20 $(@D)/blw_$*.log; exit 1; }
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_top.log 2>&1 \
+	    || { tail -20 $(@D)/blw_top.log; exit 1; }
+
+$(CAPTURE_DIR)/stitch/blw_pair.v: $(abspath $(PAIR))/stitch/stitch.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_pair.log 2>&1 \
+	    || { tail -20 $(@D)/blw_pair.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # Plan and reference

@@ -2,7 +2,7 @@
 # checks.mk : four-state reset and scan shift checks
 # ==========================================================================
 
-CHECK_BUILD  := build/checks
+CHECK_BUILD  := build/checks$(TOP_SUFFIX)
 LEVEL        ?= pair
 SCAN_STAGE   ?= stitch
 
@@ -70,10 +70,16 @@ $(SCAN_MODELS): $(CELL_LIBERTY)
 	@$(call liberty_models,$<,$@) > $(@D)/liberty_models.log 2>&1 \
 	    || { tail -20 $(@D)/liberty_models.log; exit 1; }
 
-$(SCAN_DIR)/blw_%.v: $(FLOW)/%/$(SCAN_STAGE)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+# The top's netlist comes from the arrangement's own folder.
+$(SCAN_DIR)/blw_top.v: $(TOP)/$(SCAN_STAGE)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
-	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_$*.log 2>&1 \
-	    || { tail -20 $(@D)/blw_$*.log; exit 1; }
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_top.log 2>&1 \
+	    || { tail -20 $(@D)/blw_top.log; exit 1; }
+
+$(SCAN_DIR)/blw_pair.v: $(PAIR)/$(SCAN_STAGE)/$(SCAN_STAGE).odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	@CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) tests/scan/write_netlist.tcl > $(@D)/blw_pair.log 2>&1 \
+	    || { tail -20 $(@D)/blw_pair.log; exit 1; }
 
 # $(1) is the level, $(2) the netlist files and $(3) the folder. The chains
 # are traced first, and their lengths go into the testbench. Both runs go

@@ -64,7 +64,12 @@ foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
         set region ""
         set best 0
         foreach pair $pairs {
-            set distance [expr {abs($x - [lindex [[$block findInst [dict get $gate_of $pair]] getLocation] 0])}]
+            lassign [[$block findInst [dict get $gate_of $pair]] getLocation] gate_x gate_y
+            if {$arrangement eq "row"} {
+                set distance [expr {abs($x - $gate_x)}]
+            } else {
+                set distance [expr {hypot($x - $gate_x, [lindex [[inst_of $pin] getLocation] 1] - $gate_y)}]
+            }
             if {$region eq "" || $distance < $best} {
                 set region $pair
                 set best $distance
@@ -107,47 +112,104 @@ foreach region [dict keys $sinks] {
 # over its partition. The arms join the taps in pairs at their middle, and
 # the trunk runs from the root mux at the dsp_clk pin to the middle of the
 # arms, so that every tap lies equally far from the root along the spine.
-set trunk_y [um [expr {$gate_y + round($trunk_rows * 3.78 * $dbu)}]]
-set taps {}
-foreach pair $pairs {
-    set gate [dict get $gate_of $pair]
-    set loads [list $gate/CLK [dict get $branch_root $pair]/A]
-    set x [um [lindex [[$block findInst $gate] getLocation] 0]]
-    lappend taps [list $x [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell $tap_cell \
-        -location [list $x $trunk_y] -buffer_name clock_tap_$pair -net_name clock_tap_$pair]]]
-}
-
-proc join_taps {left right cell name {more {}}} {
-    lassign $left  left_x  left_cell
-    lassign $right right_x right_cell
-    set x [expr {($left_x + $right_x) / 2.0}]
-    list $x [get_full_name [insert_buffer -load_pins [get_pins [list $left_cell/A $right_cell/A {*}$more]] \
-        -buffer_cell $cell -location [list $x $::trunk_y] -buffer_name $name -net_name $name]]
-}
-
-# The port registers' branches start at the arms, so that both taps of an
-# arm carry the same load.
-set port_loads [dict create west {} east {}]
-foreach region {west east} {
-    if {[dict exists $branch_root $region]} {
-        dict set port_loads $region [dict get $branch_root $region]/A
+if {$arrangement eq "row"} {
+    set trunk_y [um [expr {$gate_y + round($trunk_rows * 3.78 * $dbu)}]]
+    set taps {}
+    foreach pair $pairs {
+        set gate [dict get $gate_of $pair]
+        set loads [list $gate/CLK [dict get $branch_root $pair]/A]
+        set x [um [lindex [[$block findInst $gate] getLocation] 0]]
+        lappend taps [list $x [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell $tap_cell \
+            -location [list $x $trunk_y] -buffer_name clock_tap_$pair -net_name clock_tap_$pair]]]
     }
+
+    proc join_taps {left right cell name {more {}}} {
+        lassign $left  left_x  left_cell
+        lassign $right right_x right_cell
+        set x [expr {($left_x + $right_x) / 2.0}]
+        list $x [get_full_name [insert_buffer -load_pins [get_pins [list $left_cell/A $right_cell/A {*}$more]] \
+            -buffer_cell $cell -location [list $x $::trunk_y] -buffer_name $name -net_name $name]]
+    }
+
+    # The port registers' branches start at the arms, so that both taps of an
+    # arm carry the same load.
+    set port_loads [dict create west {} east {}]
+    foreach region {west east} {
+        if {[dict exists $branch_root $region]} {
+            dict set port_loads $region [dict get $branch_root $region]/A
+        }
+    }
+    set west_arm [join_taps [lindex $taps 0] [lindex $taps 1] $trunk_cell clock_arm_west [dict get $port_loads west]]
+    set east_arm [join_taps [lindex $taps 2] [lindex $taps 3] $trunk_cell clock_arm_east [dict get $port_loads east]]
+    set middle   [join_taps $west_arm $east_arm $trunk_cell clock_trunk_middle]
+
+    # The root mux moves to the dsp_clk pin, and the trunk's first buffer
+    # stands beside it.
+    set pin_box [[lindex [[$block findBTerm dsp_clk] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set top_row_y [expr {[$die yMax] - round(2 * 3.78 * $dbu)}]
+    [$block findInst $dsp_mux] setLocation $pin_x $top_row_y
+    set trunk_root [get_full_name [insert_buffer -load_pins [get_pins [lindex $middle 1]/A] -buffer_cell $trunk_cell \
+        -location [list [um $pin_x] [um $top_row_y]] -buffer_name clock_trunk_root -net_name clock_trunk_root]]
+
+    set trunk_cells [list $trunk_root [lindex $middle 1] [lindex $west_arm 1] [lindex $east_arm 1] \
+                         {*}[lmap tap $taps { lindex $tap 1 }]]
+} else {
+    # Two by two: the trunk runs along the spine's middle line from the
+    # root mux at the dsp_clk pin on the west edge to the middle of the two
+    # columns' taps, whose arms are equal. Each column's tap stands on the
+    # middle line at its pclk pins, which the column's two partitions share,
+    # and drives the two gates that face each other across the spine and
+    # the two pairs' register branches. The port registers' branches start
+    # at the middle, so that both arms carry the same load.
+    set facing {}
+    foreach pair $pairs {
+        set box [[$block findInst $pair] getBBox]
+        lappend facing [expr {[[$block findInst $pair] getOrient] eq "MX" ? [$box yMin] : [$box yMax]}]
+    }
+    set trunk_y [um [expr {([tcl::mathfunc::min {*}$facing] + [tcl::mathfunc::max {*}$facing]) / 2}]]
+    set columns [dict create]
+    foreach pair $pairs {
+        set box [[[$block findInst $pair] findITerm pclk] getBBox]
+        dict lappend columns [format %.2f [um [expr {([$box xMin] + [$box xMax]) / 2}]]] $pair
+    }
+    if {[dict size $columns] != 2} { error "clock tree: gates in [dict size $columns] columns, not 2" }
+    set taps {}
+    foreach x [lsort -real [dict keys $columns]] {
+        set loads {}
+        foreach pair [dict get $columns $x] {
+            lappend loads [dict get $gate_of $pair]/CLK [dict get $branch_root $pair]/A
+        }
+        set name clock_tap_column[llength $taps]
+        lappend taps [list $x [get_full_name [insert_buffer -load_pins [get_pins $loads] -buffer_cell $tap_cell \
+            -location [list $x $trunk_y] -buffer_name $name -net_name $name]]]
+    }
+
+    proc join_taps {left right cell name {more {}}} {
+        lassign $left  left_x  left_cell
+        lassign $right right_x right_cell
+        set x [expr {($left_x + $right_x) / 2.0}]
+        list $x [get_full_name [insert_buffer -load_pins [get_pins [list $left_cell/A $right_cell/A {*}$more]] \
+            -buffer_cell $cell -location [list $x $::trunk_y] -buffer_name $name -net_name $name]]
+    }
+    set port_loads {}
+    foreach region {west east} {
+        if {[dict exists $branch_root $region]} { lappend port_loads [dict get $branch_root $region]/A }
+    }
+    set middle [join_taps [lindex $taps 0] [lindex $taps 1] $trunk_cell clock_trunk_middle $port_loads]
+
+    # The root mux moves beside the dsp_clk pin on the west edge, and the
+    # trunk's first buffer stands next to it.
+    set pin_box [[lindex [[$block findBTerm dsp_clk] getBPins] 0] getBBox]
+    set pin_x [expr {[$pin_box xMax] + round(2.0 * $dbu)}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    [$block findInst $dsp_mux] setLocation $pin_x $pin_y
+    set trunk_root [get_full_name [insert_buffer -load_pins [get_pins [lindex $middle 1]/A] -buffer_cell $trunk_cell \
+        -location [list [um [expr {$pin_x + round(10.0 * $dbu)}]] [um $pin_y]] \
+        -buffer_name clock_trunk_root -net_name clock_trunk_root]]
+
+    set trunk_cells [list $trunk_root [lindex $middle 1] {*}[lmap tap $taps { lindex $tap 1 }]]
 }
-set west_arm [join_taps [lindex $taps 0] [lindex $taps 1] $trunk_cell clock_arm_west [dict get $port_loads west]]
-set east_arm [join_taps [lindex $taps 2] [lindex $taps 3] $trunk_cell clock_arm_east [dict get $port_loads east]]
-set middle   [join_taps $west_arm $east_arm $trunk_cell clock_trunk_middle]
-
-# The root mux moves to the dsp_clk pin, and the trunk's first buffer
-# stands beside it.
-set pin_box [[lindex [[$block findBTerm dsp_clk] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set top_row_y [expr {[$die yMax] - round(2 * 3.78 * $dbu)}]
-[$block findInst $dsp_mux] setLocation $pin_x $top_row_y
-set trunk_root [get_full_name [insert_buffer -load_pins [get_pins [lindex $middle 1]/A] -buffer_cell $trunk_cell \
-    -location [list [um $pin_x] [um $top_row_y]] -buffer_name clock_trunk_root -net_name clock_trunk_root]]
-
-set trunk_cells [list $trunk_root [lindex $middle 1] [lindex $west_arm 1] [lindex $east_arm 1] \
-                     {*}[lmap tap $taps { lindex $tap 1 }]]
 detailed_placement
 
 # The trunk's long wires are held to the layers whose values the

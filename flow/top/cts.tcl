@@ -134,14 +134,31 @@ proc place_above {patterns x y} {
     }
 }
 
+# In the two-by-two arrangement each partition's pins face the spine from
+# above or below, so the cells stand two rows off the partition's edge on
+# the spine's side, and each column's two gates face each other across it.
+proc pin_x {inst name} {
+    set box [[$inst findITerm $name] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
 foreach pair {a b c d} bit {0 1 2 3} {
     set inst [$block findInst u_pair_$pair]
     lassign [$inst getLocation] pair_x pair_y
-    set spine_y [expr {$pair_y + $pair_height + round(2 * 3.78 * $dbu)}]
-    place_above [list u_clock_gate_$pair.u_cell u_pair_gate_$pair.gate_enable*] \
-        [expr {$pair_x + [pin_centre $pair_master pclk]}] $spine_y
+    if {$arrangement eq "row"} {
+        set spine_y [expr {$pair_y + $pair_height + round(2 * 3.78 * $dbu)}]
+        set clock_x [expr {$pair_x + [pin_centre $pair_master pclk]}]
+        set reset_x [expr {$pair_x + [pin_centre $pair_master rst_n]}]
+    } else {
+        set box [$inst getBBox]
+        set spine_y [expr {[$inst getOrient] eq "MX" ? [$box yMin] - round(3 * 3.78 * $dbu)
+                                                     : [$box yMax] + round(2 * 3.78 * $dbu)}]
+        set clock_x [pin_x $inst pclk]
+        set reset_x [pin_x $inst rst_n]
+    }
+    place_above [list u_clock_gate_$pair.u_cell u_pair_gate_$pair.gate_enable*] $clock_x $spine_y
     place_above [list u_pair_reset.u_pair_reset_mux_$pair.u_cell "u_pair_reset.pair_running\\\[$bit\\\]*"] \
-        [expr {$pair_x + [pin_centre $pair_master rst_n]}] $spine_y
+        $reset_x $spine_y
 }
 detailed_placement
 check_placement -verbose

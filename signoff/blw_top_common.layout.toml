@@ -1,4 +1,12 @@
-# Top: modes, macros, scan, crossings and supply of every top layout
+# ==========================================================================
+# blw_top_common.layout.toml : what both tops' sign-offs share
+# ==========================================================================
+# blw_top and the derivative blw_top_2x2 are the same RTL, constraints and
+# partition in two layouts, so their modes, port budgets of scan and
+# resets, partition views, inserted scan, crossings and planted faults are
+# here, and each top's supply points are in a file of its own
+# (signoff/blw_top.supply.toml, signoff/blw_top_2x2.supply.toml), since an
+# included file can't be overridden.
 
 # Modes
 [[mode]]
@@ -84,47 +92,89 @@ scheme = "qualified"
 from   = ["u_cmd_exec.response_tag", "u_cmd_exec.response_busy", "u_cmd_exec.response_data"]
 reason = "response words held on dsp_clk from the toggle until it is acknowledged, and taken on cfg_clk once the toggle has passed its synchronizer"
 
-# Supply: the chip's grid meets the top's TopMetal2 straps at the west and
-# east edges, where they end.
+# --------------------------------------------------------------------------
+# Planted faults
+# --------------------------------------------------------------------------
+# Each patch takes out the fix of one row of the design review, and the
+# run named is the one that the row gives as its cover. Both tops run
+# them, since both are the same RTL.
 
-# Supply points, written by scripts/power_sources.py from the top's grid
-[power]
-sources.VDD = [
-    ["TopMetal2", 1.0, 26.0], ["TopMetal2", 1.0, 40.0], ["TopMetal2", 3063.8, 40.0],
-    ["TopMetal2", 1.0, 100.0], ["TopMetal2", 3063.8, 100.0], ["TopMetal2", 1.0, 160.0],
-    ["TopMetal2", 3063.8, 160.0], ["TopMetal2", 1.0, 220.0], ["TopMetal2", 3063.8, 220.0],
-    ["TopMetal2", 1.0, 280.0], ["TopMetal2", 3063.8, 280.0], ["TopMetal2", 1.0, 340.0],
-    ["TopMetal2", 3063.8, 340.0], ["TopMetal2", 1.0, 400.0], ["TopMetal2", 3063.8, 400.0],
-    ["TopMetal2", 1.0, 460.0], ["TopMetal2", 3063.8, 460.0], ["TopMetal2", 1.0, 520.0],
-    ["TopMetal2", 3063.8, 520.0], ["TopMetal2", 1.0, 580.0], ["TopMetal2", 3063.8, 580.0],
-    ["TopMetal2", 1.0, 640.0], ["TopMetal2", 3063.8, 640.0], ["TopMetal2", 1.0, 700.0],
-    ["TopMetal2", 3063.8, 700.0], ["TopMetal2", 1.0, 760.0], ["TopMetal2", 3063.8, 760.0],
-    ["TopMetal2", 1.0, 820.0], ["TopMetal2", 3063.8, 820.0], ["TopMetal2", 1.0, 880.0],
-    ["TopMetal2", 3063.8, 880.0], ["TopMetal2", 1.0, 940.0], ["TopMetal2", 3063.8, 940.0],
-    ["TopMetal2", 1.0, 1000.0], ["TopMetal2", 3063.8, 1000.0], ["TopMetal2", 1.0, 1060.0],
-    ["TopMetal2", 3063.8, 1060.0], ["TopMetal2", 1.0, 1120.0], ["TopMetal2", 3063.8, 1120.0],
-    ["TopMetal2", 1.0, 1180.0], ["TopMetal2", 3063.8, 1180.0], ["TopMetal2", 1.0, 1240.0],
-    ["TopMetal2", 3063.8, 1240.0], ["TopMetal2", 1.0, 1300.0], ["TopMetal2", 3063.8, 1300.0],
-    ["TopMetal2", 1.0, 1360.0], ["TopMetal2", 3063.8, 1360.0], ["TopMetal2", 1.0, 1420.0],
-    ["TopMetal2", 3063.8, 1420.0], ["TopMetal2", 1.0, 1480.0], ["TopMetal2", 3063.8, 1480.0],
-]
-sources.VSS = [
-    ["TopMetal2", 1.0, 10.0], ["TopMetal2", 3063.8, 10.0], ["TopMetal2", 1.0, 70.0],
-    ["TopMetal2", 3063.8, 70.0], ["TopMetal2", 1.0, 130.0], ["TopMetal2", 3063.8, 130.0],
-    ["TopMetal2", 1.0, 190.0], ["TopMetal2", 3063.8, 190.0], ["TopMetal2", 1.0, 250.0],
-    ["TopMetal2", 3063.8, 250.0], ["TopMetal2", 1.0, 310.0], ["TopMetal2", 3063.8, 310.0],
-    ["TopMetal2", 1.0, 370.0], ["TopMetal2", 3063.8, 370.0], ["TopMetal2", 1.0, 430.0],
-    ["TopMetal2", 3063.8, 430.0], ["TopMetal2", 1.0, 490.0], ["TopMetal2", 3063.8, 490.0],
-    ["TopMetal2", 1.0, 550.0], ["TopMetal2", 3063.8, 550.0], ["TopMetal2", 1.0, 610.0],
-    ["TopMetal2", 3063.8, 610.0], ["TopMetal2", 1.0, 670.0], ["TopMetal2", 3063.8, 670.0],
-    ["TopMetal2", 1.0, 730.0], ["TopMetal2", 3063.8, 730.0], ["TopMetal2", 1.0, 790.0],
-    ["TopMetal2", 3063.8, 790.0], ["TopMetal2", 1.0, 850.0], ["TopMetal2", 3063.8, 850.0],
-    ["TopMetal2", 1.0, 910.0], ["TopMetal2", 3063.8, 910.0], ["TopMetal2", 1.0, 970.0],
-    ["TopMetal2", 3063.8, 970.0], ["TopMetal2", 1.0, 1030.0], ["TopMetal2", 3063.8, 1030.0],
-    ["TopMetal2", 1.0, 1090.0], ["TopMetal2", 3063.8, 1090.0], ["TopMetal2", 1.0, 1150.0],
-    ["TopMetal2", 3063.8, 1150.0], ["TopMetal2", 1.0, 1210.0], ["TopMetal2", 3063.8, 1210.0],
-    ["TopMetal2", 1.0, 1270.0], ["TopMetal2", 3063.8, 1270.0], ["TopMetal2", 1.0, 1330.0],
-    ["TopMetal2", 3063.8, 1330.0], ["TopMetal2", 1.0, 1390.0], ["TopMetal2", 3063.8, 1390.0],
-    ["TopMetal2", 1.0, 1450.0], ["TopMetal2", 3063.8, 1450.0], ["TopMetal2", 1.0, 1510.0],
-    ["TopMetal2", 3063.8, 1510.0],
-]
+[[fault]]
+name  = "r1_collision_read"
+patch = "tests/faults/r1_collision_read.patch"
+fails = "bench:run/test=collide"
+
+[[fault]]
+name  = "r1_collision_forward"
+patch = "tests/faults/r1_collision_forward.patch"
+fails = "bench:run/test=collide"
+
+[[fault]]
+name  = "r2_stopped_request"
+patch = "tests/faults/r2_stopped_request.patch"
+fails = "bench:run/test=table"
+
+[[fault]]
+name  = "r2_stop_wait"
+patch = "tests/faults/r2_stop_wait.patch"
+fails = "bench:run/test=stopwake,ref_ns=40.3"
+
+[[fault]]
+name  = "r5_relock_count"
+patch = "tests/faults/r5_relock_count.patch"
+fails = "bench:run/test=clockloss"
+
+[[fault]]
+name  = "r6_bridge_reset"
+patch = "tests/faults/r6_bridge_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name  = "r7_valid_mask"
+patch = "tests/faults/r7_valid_mask.patch"
+fails = "bench:run/test=stopwake,ref_ns=40.3"
+
+[[fault]]
+name  = "r7_decision_hold"
+patch = "tests/faults/r7_decision_hold.patch"
+fails = "bench:run/test=stopwake,ref_ns=40.3"
+
+[[fault]]
+name  = "r8_table_clear"
+patch = "tests/faults/r8_table_clear.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name  = "r9_align_depth"
+patch = "tests/faults/r9_align_depth.patch"
+fails = "bench:run/test=converge"
+
+[[fault]]
+name  = "s1_staged_push"
+patch = "tests/faults/s1_staged_push.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name  = "s2_clear_service"
+patch = "tests/faults/s2_clear_service.patch"
+fails = "bench:run/test=table"
+
+[[fault]]
+name  = "s3_reset_abort"
+patch = "tests/faults/s3_reset_abort.patch"
+fails = "bench:run/test=clockloss"
+
+[[fault]]
+name  = "s4_gain_step"
+patch = "tests/faults/s4_gain_step.patch"
+fails = "bench:run/test=converge"
+
+[[fault]]
+name  = "eco_clear_wins"
+patch = "tests/faults/eco_clear_wins.patch"
+fails = "bench:run/test=status"
+
+[[fault]]
+name  = "eco_scan_flag"
+patch = "tests/faults/eco_scan_flag.patch"
+fails = "bench:run/test=scan"
