@@ -216,6 +216,7 @@ define flat_check
     CHECK_OUT=$(CHECKS)/$(dir $(5)) CHECK_THREADS=$(CHECK_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
     CHECK_TOP_SPEF=$(subst CORNER,$(CHECK_CORNER_$(2)),$(CHECK_TOP_SPEF)) \
     CHECK_PAIR_NETLIST=$(CHECK_PAIR_NETLIST) CHECK_TOP_DEF=$(CHECK_TOP_DEF) CHECK_SDC=$(CHECK_SDC) \
+    CHECK_ARRANGEMENT=$(ARRANGEMENT) \
     $(CHECK_TIMER) $(1) > $(CHECKS)/$(5).log 2>&1; status=$$?; \
     grep -E "^(PASS|FAIL|goal)|^Error" $(CHECKS)/$(5).log || echo "FAIL $(5): no verdict"; \
     test $$status -eq 0 && grep -q "^PASS" $(CHECKS)/$(5).log

@@ -48,16 +48,19 @@ set units 0
 set in_components 0
 set location [dict create]
 set pair_x [dict create]
+set pair_y [dict create]
+set location_y [dict create]
 while {[gets $def line] >= 0} {
     if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units]} continue
-    if {[regexp {^DIEAREA \( 0 0 \) \( ([0-9]+) [0-9]+ \)} $line -> die_width]} continue
+    if {[regexp {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $line -> die_width die_height]} continue
     if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
     if {[string match "END COMPONENTS*" $line]} break
     if {!$in_components} continue
-    if {[regexp {^\s*- (\S+) (\S+) .*(?:PLACED|FIXED) \( ([0-9-]+) [0-9-]+ \)} $line -> name master x]} {
+    if {[regexp {^\s*- (\S+) (\S+) .*(?:PLACED|FIXED) \( ([0-9-]+) ([0-9-]+) \)} $line -> name master x y]} {
         set name [string map {\\ {}} $name]
-        if {[regexp {^u_pair_[a-d]$} $name]} { dict set pair_x $name $x }
+        if {[regexp {^u_pair_[a-d]$} $name]} { dict set pair_x $name $x; dict set pair_y $name $y }
         dict set location $name $x
+        dict set location_y $name $y
     }
 }
 close $def
@@ -71,6 +74,23 @@ set port_region [expr {240.0 * $units}]
 set band_start  [expr {10.0 * $units}]
 set pair_order [lsort -integer -stride 2 -index 1 [dict get $pair_x]]
 
+# In the derivative (CHECK_ARRANGEMENT 2x2) the partitions stand two by
+# two, and a register between the port regions belongs to the partition
+# whose column it stands in and whose half of the spine, north or south of
+# the middle between the rows.
+set arrangement [expr {[info exists ::env(CHECK_ARRANGEMENT)] ? $::env(CHECK_ARRANGEMENT) : "row"}]
+if {$arrangement eq "2x2"} {
+    set row_ys [lsort -integer -unique [dict values $pair_y]]
+    set col_xs [lsort -integer -unique [dict values $pair_x]]
+    if {[llength $row_ys] != 2 || [llength $col_xs] != 2} {
+        error "clock: $def_file holds no two-by-two floorplan"
+    }
+    # The rows stand equally far from the north and south edges, so the
+    # spine's middle line is the die's.
+    set spine_middle [expr {$die_height / 2.0}]
+    set column_split [lindex $col_xs 1]
+}
+
 proc top_region {instance} {
     if {![dict exists $::location $instance]} {
         return ""
@@ -78,6 +98,16 @@ proc top_region {instance} {
     set x [dict get $::location $instance]
     if {$x < $::port_region} { return "top west ports" }
     if {$x > $::die_width - $::port_region} { return "top east ports" }
+    if {$::arrangement eq "2x2"} {
+        set y [dict get $::location_y $instance]
+        dict for {pair origin} $::pair_x {
+            set north [expr {[dict get $::pair_y $pair] > $::spine_middle}]
+            set east  [expr {$origin >= $::column_split}]
+            if {$east == ($x >= $::column_split - $::band_start) && $north == ($y > $::spine_middle)} {
+                return "top spine by $pair"
+            }
+        }
+    }
     set region "top spine over [lindex $::pair_order 0]"
     foreach {pair origin} $::pair_order {
         if {$x >= $origin - $::band_start} { set region "top spine over $pair" }

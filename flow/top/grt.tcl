@@ -34,7 +34,14 @@ proc add_diode {net name x y} {
 
 foreach pair $pair_names {
     set inst [$block findInst $pair]
-    set pair_top [[$inst getBBox] yMax]
+    # The edge that holds the pins: the north edge upright, the south edge
+    # of a partition mirrored about the x axis, whose diodes stand a row
+    # below it.
+    if {[$inst getOrient] eq "MX"} {
+        set pair_top [expr {[[$inst getBBox] yMin] - [$diode_master getHeight]}]
+    } else {
+        set pair_top [[$inst getBBox] yMax]
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
