@@ -93,7 +93,7 @@ $(HANDOFF)/blw_top_%.lib: $(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v $(HANDOFF)/
 # runs named here, and the model of each corner is set against flat
 # timing of the same ports.
 HANDOFF_CHECK   := $(HANDOFF_WORK)/check
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/blw_top/report.json $(SIGNOFF_OUT)/blw_pair/report.json
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)/report.json $(SIGNOFF_OUT)/blw_pair/report.json
 
 # $(1) is the script, $(2) the log's name and $(3) the script's inputs.
 define handoff_check_step
@@ -134,7 +134,8 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 # --------------------------------------------------------------------------
 # The outlines and LEFs changed in release 1.2, but every signal pin keeps
 # its edge and its place along it. The files of release 1.1 were written
-# by top.tcl from that release's routed levels.
+# by top.tcl from that release's routed levels. The derivative is held to
+# its own file of release 1.7 (TOP_PIN_ORDER), written the same way.
 PIN_RELEASE := flow/handoff/release_1_1
 PIN_WORK    := $(HANDOFF_WORK)/pins
 
@@ -147,7 +148,7 @@ $(PIN_WORK)/blw_pair_pins.csv: $(PAIR)/route/route.odb flow/handoff/top.tcl
 
 pin-order-check: $(HANDOFF)/blw_top_pins.csv $(PIN_WORK)/blw_pair_pins.csv
 	@status=0; \
-	python3 scripts/pin_order_compare.py $(PIN_RELEASE)/blw_top_pins.csv $(HANDOFF)/blw_top_pins.csv blw_top || status=1; \
+	python3 scripts/pin_order_compare.py $(TOP_PIN_ORDER) $(HANDOFF)/blw_top_pins.csv $(TOP_CONFIG) || status=1; \
 	python3 scripts/pin_order_compare.py $(PIN_RELEASE)/blw_pair_pins.csv $(PIN_WORK)/blw_pair_pins.csv blw_pair || status=1; \
 	exit $$status
 

@@ -3,10 +3,10 @@
 # ==========================================================================
 # Reads a placed or routed top (FLOW_IN) and sums the area of its standard
 # cells, fill and taps left out, by region:
-#   row : the west and east ends (end_region_width of the settings) and
+#   row : the west and east ends (out to the floorplan's port regions) and
 #         the span of each partition with half of each channel beside it;
-#   2x2 : the west and east end regions of the settings and the half of
-#         each column's spine that holds one pair's local logic.
+#   2x2 : the west and east ends and the half of each column's spine that
+#         holds one pair's local logic.
 # A region's density is its cell area over its area from the lowest to
 # the highest row that the top may place in. The row report also sums the
 # local logic of each pair by module (its gate, enable and reset
@@ -41,15 +41,24 @@ foreach pair $pairs {
     }
 }
 
-# Regions as {name x_low x_high y_low y_high}
+# Regions as {name x_low x_high y_low y_high}: the ends reach from the die's
+# edges over the port regions of the floorplan.
+proc fence_x {name} {
+    set region [$::block findRegion $name]
+    if {$region eq "NULL"} { error "spine density: no region $name" }
+    set box [lindex [$region getBoundaries] 0]
+    list [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}]
+}
+set west_end [lindex [fence_x west_ports] 1]
+set east_end [lindex [fence_x east_ports] 0]
 set regions {}
-lappend regions [list west 0.0 $end_region_width $low $high]
-lappend regions [list east [expr {$die_x - $end_region_width}] $die_x $low $high]
+lappend regions [list west 0.0 $west_end $low $high]
+lappend regions [list east $east_end $die_x $low $high]
 foreach pair [lsort -command {apply {{a b} {
         expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $pairs] {
     set box [$pair getBBox]
-    set x_low  [expr {max($end_region_width, [$box xMin] / double($dbu) - $pair_channel / 2.0)}]
-    set x_high [expr {min($die_x - $end_region_width, [$box xMax] / double($dbu) + $pair_channel / 2.0)}]
+    set x_low  [expr {max($west_end, [$box xMin] / double($dbu) - $pair_channel / 2.0)}]
+    set x_high [expr {min($east_end, [$box xMax] / double($dbu) + $pair_channel / 2.0)}]
     if {$arrangement eq "row"} {
         lappend regions [list [$pair getName] $x_low $x_high $low $high]
     } else {

@@ -5,7 +5,7 @@
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff-function-pair signoff-function-top signoff-early-pair signoff-early-top \
-        signoff-pair signoff-top own-checks signoff ci
+        signoff-pair signoff-top own-checks signoff-derivative signoff-early-derivative signoff ci
 
 # --------------------------------------------------------------------------
 # Function checks at each level
@@ -18,43 +18,50 @@ signoff-function-pair:
 	$(SIGNOFF) run signoff/blw_pair.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/pair_function
 
 signoff-function-top:
-	$(SIGNOFF) run signoff/blw_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/top_function
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG)_function
 
 # --------------------------------------------------------------------------
 # Early checks of constraints
 # --------------------------------------------------------------------------
-# The pair is judged on its global placement; the top, which CI does not
-# place, on its synthesized netlist.
+# The pair is judged on its global placement; each top, which CI does not
+# place, on its synthesized netlist (ARRANGEMENT=2x2 for the derivative).
 signoff-early-pair: $(PAIR)/global/global.odb
 	$(SIGNOFF) run signoff/blw_pair.toml --early $(PAIR)/global/global.def --out $(SIGNOFF_OUT)/pair_early
 
 signoff-early-top: $(TOP_SYNTH)/blw_top.v
-	$(SIGNOFF) run signoff/blw_top.toml --early $(TOP_SYNTH)/blw_top.v --out $(SIGNOFF_OUT)/top_early
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --early $(TOP_SYNTH)/blw_top.v --out $(SIGNOFF_OUT)/$(TOP_CONFIG)_early
+
+signoff-early-derivative:
+	$(MAKE) ARRANGEMENT=2x2 signoff-early-top
 
 # --------------------------------------------------------------------------
 # Whole runs
 # --------------------------------------------------------------------------
-# One whole run at a time: the pair first, since the top's levels check
-# reads the pair's verdict. SIGNOFF_FLAGS passes --record or --release.
+# One whole run at a time: the pair first, since each top's levels check
+# reads the pair's verdict, then blw_top and the derivative, each with its
+# own checks. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
 
 signoff-pair: pair
 	$(SIGNOFF) run signoff/blw_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_pair
 
 signoff-top: top
-	$(SIGNOFF) run signoff/blw_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_top
+	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG)
 
-# The project's own checks of what the command leaves to it: the
-# four-state reset simulation on the RTL and the hand-off netlists, the
-# scan shift through every chain at both levels, the scan capture of the
-# hand-off netlists and its two planted faults, flat timing across the
-# levels, insertion and skew, utilization, the floorplans and the die's
-# aspect, the spare islands, the partition's views against the partition,
-# the hand-off views against sign-off's figures, both abstracts and pin
-# orders against release 1.5's, the partition against release 1.5's, the
-# pin order against release 1.1's, and the bench with the aligner's checks
+# The project's own checks of what the command leaves to it, on each top:
+# the four-state reset simulation on the hand-off netlists, the scan shift
+# through every chain, the scan capture of the hand-off netlists and its
+# two planted faults, flat timing across the levels in every mode, insertion
+# and skew against their goals, the top's floorplan, its spare islands, the
+# hand-off views against sign-off's figures and the top's pin order.
+# blw_top adds the checks of what both tops share or of its release: the
+# reset simulation on the RTL, the partition's scan shift, utilization,
+# floorplan and views, both abstracts and pin orders against release 1.5's,
+# the partition and blw_top against release 1.6's, the partition's pin
+# order against release 1.1's, and the bench with the aligner's checks
 # bound.
 own-checks: top
+ifeq ($(ARRANGEMENT),row)
 	$(MAKE) handoff
 	$(MAKE) xprop
 	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
@@ -72,15 +79,35 @@ own-checks: top
 	$(MAKE) handoff-check
 	$(MAKE) handoff-unchanged
 	$(MAKE) partition-unchanged
+	$(MAKE) top-unchanged
+	$(MAKE) top-unchanged-fails
 	$(MAKE) pin-order-check
 	$(MAKE) aligner-checks
+else
+	$(MAKE) handoff
+	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
+	$(MAKE) scan-sim LEVEL=top SCAN_STAGE=route
+	$(MAKE) capture-sim
+	$(MAKE) capture-sim-fails
+	$(MAKE) flat-timing
+	$(MAKE) clock-check
+	$(MAKE) check-floorplan-top
+	$(MAKE) spare-check-one SPARE_DB=$(TOP)/route/route.odb SPARE_LEVEL=top SPARE_LOG=top_route
+	$(MAKE) handoff-check
+	$(MAKE) pin-order-check
+endif
 
-signoff: signoff-pair signoff-top own-checks
+# The derivative is signed off and checked after blw_top, in a make of its
+# own with ARRANGEMENT=2x2.
+signoff-derivative:
+	$(MAKE) ARRANGEMENT=2x2 signoff-top own-checks
+
+signoff: signoff-pair signoff-top own-checks signoff-derivative
 
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 ci: signoff-function-pair signoff-function-top model-check aligner-check aligner-proof gate-model \
     gate-model-fails pair-table-check pair-table-check-fails ci-place spare-check-pair equiv-pair \
-    check-floorplan signoff-early-pair signoff-early-top
+    check-floorplan signoff-early-pair signoff-early-top signoff-early-derivative
 	@echo "ci: every step passed"

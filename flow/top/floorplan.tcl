@@ -123,10 +123,28 @@ if {$arrangement eq "row"} {
     end_region west_ports $west_registers 0 $end_region_width
     end_region east_ports $east_registers [expr {$die_width - $end_region_width}] $die_width
 } else {
-    # The port registers at each end across the spine, clear of the strip
-    # along the edge where their pins' buffers and the clock roots stand.
-    end_region west_ports $west_registers $end_region_gap $end_region_width $spine_low $spine_high
-    end_region east_ports $east_registers [expr {$die_width - $end_region_width}] \
+    # Each end region is as wide as its cells need at the settings'
+    # density, across the spine and clear of the strip along the edge.
+    proc region_width {patterns} {
+        set area 0.0
+        foreach inst [$::block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}]
+                    break
+                }
+            }
+        }
+        set width [expr {$::end_region_gap + $area / ($::end_region_density * ($::spine_high - $::spine_low))}]
+        puts [format "floorplan: %.0f um2 of cells for a region %.1f um wide" $area $width]
+        return [snap $width 0.48]
+    }
+    set west_width [region_width $west_registers]
+    set east_width [region_width $east_registers]
+    end_region west_ports $west_registers $end_region_gap $west_width $spine_low $spine_high
+    end_region east_ports $east_registers [expr {$die_width - $east_width}] \
         [expr {$die_width - $end_region_gap}] $spine_low $spine_high
 }
 

@@ -71,6 +71,37 @@ for name, block_gds in zip(blocks, block_layouts.split()):
         sys.exit(1)
     import_cell(block_layout, block_layout.cell(name).cell_index(), {})
 
+# The DEF reader placed each block while its cell was still empty, so an
+# instance that is mirrored or rotated stands off by its own size: DEF
+# gives the lower-left corner of the turned outline, not the origin. Each
+# such instance is moved by the corner of its LEF outline turned the same
+# way. Upright instances are exact already.
+def lef_size(name):
+    for path in lefs:
+        with open(path) as text:
+            inside = False
+            for line in text:
+                words = line.split()
+                if words[:2] == ["MACRO", name]:
+                    inside = True
+                elif inside and words[:1] == ["SIZE"]:
+                    return float(words[1]), float(words[3])
+                elif inside and words[:2] == ["END", name]:
+                    break
+    print(f"gds: no LEF size of block {name}")
+    sys.exit(1)
+
+
+for name in blocks:
+    width, height = lef_size(name)
+    outline = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+    for instance in top.each_inst():
+        if instance.cell.name != name or (instance.trans.rot == 0 and not instance.trans.is_mirror()):
+            continue
+        turned = outline.transformed(db.Trans(instance.trans.rot, instance.trans.is_mirror(), 0, 0))
+        instance.trans = db.Trans(instance.trans.rot, instance.trans.is_mirror(),
+                                  instance.trans.disp.x - turned.left, instance.trans.disp.y - turned.bottom)
+
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------

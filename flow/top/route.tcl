@@ -19,6 +19,18 @@ detailed_route \
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -output_drc           $::env(FLOW_OUT)/route_drc.rpt \
     -verbose 1
+
+# A net that detailed routing takes higher than its global route can
+# break an antenna rule that the repair on global routes did not foresee.
+# Its gates then get diodes, and the router finishes the nets changed.
+if {[check_antennas] > 0} {
+    repair_antennas $pin_diode -ratio_margin $antenna_margin
+    detailed_route \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer    [lindex [split $signal_layers -] 1] \
+        -output_drc           $::env(FLOW_OUT)/route_drc.rpt \
+        -verbose 1
+}
 check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt
 
 # --------------------------------------------------------------------------

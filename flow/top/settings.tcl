@@ -132,15 +132,17 @@ if {$arrangement eq "2x2"} {
 
     # The west port registers stand at the west end beside their pins, and
     # the east port registers at the east end, across the spine. A region
-    # is a fence: its rows take its own cells only, so each leaves a strip
-    # of end_region_gap along its edge for the port buffers and the clock
-    # roots beside the pins. The configuration decoder and bridge and the
-    # clock-stop and reset controller follow their pins in the middle of
-    # the west edge, and each pair's local logic (its register bank, clock
-    # gate and enable and awake registers) follows its partition's pins
-    # into its half of the spine; both are measured after placement
-    # (scripts/spine_density.tcl) rather than fenced, since a fence would
-    # push out every buffer that repair adds among them.
-    set end_region_width    240.0
+    # is a fence, whose rows take its own cells only, so each is as wide as
+    # its registers' synthesized area needs at end_region_density, and
+    # leaves a strip of end_region_gap along the edge for the port buffers
+    # and the clock roots beside the pins. The configuration decoder and
+    # bridge and the clock-stop and reset controller follow their pins in
+    # the middle of the west edge, and each pair's local logic (its
+    # register bank, clock gate and enable and awake registers) follows its
+    # partition's pins into its column and its half of the spine, which the
+    # placed density by region shows (scripts/spine_density.tcl). Fenced
+    # beside their pins, the decoder and bridge crowded global routing at
+    # the fence's corner (run top_2x2_place_first).
+    set end_region_density  0.45
     set end_region_gap      15.0
 }
