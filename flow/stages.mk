@@ -247,12 +247,15 @@ $(TOP)/report/timing.rpt: $(TOP)/report/inputs
 # Checks
 # --------------------------------------------------------------------------
 # $(1) is the check script, $(2) the checkpoint, $(3) the level, $(4) the
-# constraints and $(5) the log's name. The top reads the pair's views.
+# constraints and $(5) the log's name. The top reads the pair's views and
+# its arrangement. The pair takes the row, because its check derives the
+# aspect of blw_top's die from its own outline.
 TOP_VIEWS := FLOW_BLOCK_LIB_slow=$(PAIR)/abstract/blw_pair_slow.lib
 
 define run_check
 @mkdir -p $(FLOW)/checks
-@$(if $(filter top,$(3)),$(TOP_VIEWS)) FLOW_IN=$(2) FLOW_LEVEL=$(3) FLOW_DESIGN=blw_$(3) FLOW_SDC=$(4) \
+@$(if $(filter top,$(3)),$(TOP_VIEWS)) FLOW_ARRANGEMENT=$(if $(filter top,$(3)),$(ARRANGEMENT),row) \
+    FLOW_IN=$(2) FLOW_LEVEL=$(3) FLOW_DESIGN=blw_$(3) FLOW_SDC=$(4) \
     $(PNR_RUN) $(1) > $(FLOW)/checks/$(5).txt 2>&1 \
     || { grep -E "^(FAIL|Error)|ERROR" $(FLOW)/checks/$(5).txt; exit 1; }
 @tail -1 $(FLOW)/checks/$(5).txt
@@ -287,7 +290,7 @@ check-floorplan: $(PAIR)/place/place.odb
 	$(call run_check,scripts/check_floorplan.tcl,$(PAIR)/place/place.odb,pair,$(PAIR_SDC),pair_floorplan)
 
 check-floorplan-top: $(TOP)/place/place.odb
-	$(call run_check,scripts/check_floorplan.tcl,$(TOP)/place/place.odb,top,$(TOP_SDC),top_floorplan)
+	$(call run_check,scripts/check_floorplan.tcl,$(TOP)/place/place.odb,top,$(TOP_SDC),top$(TOP_SUFFIX)_floorplan)
 
 # The floorplan check must fail on a spoiled copy of the placed pair.
 check-floorplan-fails: $(PAIR)/place/place.odb

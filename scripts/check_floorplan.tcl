@@ -44,7 +44,17 @@ proc overlaps {a b} {
 # transmit symbols west, restored samples and decisions east, the rest
 # north, signals to TopMetal1, grid on TopMetal2, four chains (two
 # dsp_clk, one cfg_clk, one ref_clk). The die stands at about 2:1.
+#
+# The derivative blw_top_2x2 takes the second PHY's slot of its own locked
+# limits instead of the specification's floorplan: the die 1532.64 x
+# 3107.16 um (822 rows), two columns of two partitions about a spine across
+# the middle, the north row MX and the south row R0, 20 um between the
+# columns and between each row and the spine, and every signal pin on the
+# west or east edge beside the spine, on Metal3 or Metal5. Its layers and
+# chains are those of blw_top.
 set level $::env(FLOW_LEVEL)
+set derivative [expr {$level eq "top" && $arrangement eq "2x2"}]
+set outline_release "release 1.3's"
 set aspect_range {1.9 2.1}
 if {$level eq "pair"} {
     set outline      {726.24 1326.78}
@@ -59,6 +69,14 @@ if {$level eq "pair"} {
     set supply_set   {Metal1 TopMetal1 TopMetal2}
     set chain_clocks {dsp_clk dsp_clk cfg_clk ref_clk}
 }
+if {$derivative} {
+    set outline         {1532.64 3107.16}
+    set outline_release "release 1.7's"
+    set slot_limits     signoff/blw_top_2x2.limits.toml
+    set planned_gap     20.0
+    set planned_channel 20.0
+    set pin_layers      {Metal3 Metal5}
+}
 
 # --------------------------------------------------------------------------
 # Outline and utilization
@@ -66,9 +84,9 @@ if {$level eq "pair"} {
 set width  [um [$die dx]]
 set height [um [$die dy]]
 check [expr {abs($width - [lindex $outline 0]) < 0.005}] \
-    [format "outline width %.2f um, release 1.3's %.2f" $width [lindex $outline 0]]
+    [format "outline width %.2f um, %s %.2f" $width $outline_release [lindex $outline 0]]
 check [expr {abs($height - [lindex $outline 1]) < 0.005}] \
-    [format "outline height %.2f um, release 1.3's %.2f" $height [lindex $outline 1]]
+    [format "outline height %.2f um, %s %.2f" $height $outline_release [lindex $outline 1]]
 
 # The top's die, as its floorplan derives it from the partition's outline
 # and the top's settings, which a separate interpreter reads.
@@ -85,11 +103,44 @@ if {$level eq "pair"} {
     set die_width  $width
     set die_height $height
 }
+
 set aspect [expr {$die_width / $die_height}]
 lassign $aspect_range aspect_low aspect_high
-check [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
-    [format "die %.2f x %.2f um, aspect %.3f, within %.1f to %.1f" \
-         $die_width $die_height $aspect $aspect_low $aspect_high]
+if {$derivative} {
+    # The derivative's die is held to the slot in its locked limits, and
+    # its aspect only reported.
+    set goals [dict create]
+    if {[file readable $slot_limits]} {
+        set channel [open $slot_limits]
+        set section ""
+        set figure  ""
+        foreach line [split [read $channel] "\n"] {
+            set line [string trim $line]
+            if {[string match {\[*} $line]} {
+                set section $line
+                set figure  ""
+            } elseif {$section eq {[[goal]]}} {
+                regexp {^figure\s*=\s*"([^"]+)"} $line -> figure
+                if {[regexp {^max\s*=\s*([0-9.]+)\s*(#.*)?$} $line -> most]} { dict set goals $figure $most }
+            }
+        }
+        close $channel
+    }
+    foreach figure {die_width_um die_height_um} size [list $die_width $die_height] {
+        if {![dict exists $goals $figure]} {
+            check 0 "$figure: no maximum in $slot_limits"
+            continue
+        }
+        set most [dict get $goals $figure]
+        check [expr {$size <= $most}] [format "%s %.2f um, slot at most %s um" $figure $size $most]
+    }
+    puts [format "      aspect %.3f, not held to %.1f to %.1f in the second PHY's slot" \
+              $aspect $aspect_low $aspect_high]
+} else {
+    check [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+        [format "die %.2f x %.2f um, aspect %.3f, within %.1f to %.1f" \
+             $die_width $die_height $aspect $aspect_low $aspect_high]
+}
 
 if {$level eq "pair"} {
     set area 0.0
@@ -139,6 +190,90 @@ if {$level eq "pair"} {
         }
         check [expr {$inside == 0}] "no cell within the halo of [$macro getName] ($inside found)"
     }
+} elseif {$derivative} {
+    set pairs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "blw_pair"} { lappend pairs $inst }
+    }
+    set pairs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pairs]
+    check [expr {[llength $pairs] == 4}] "four partitions ([llength $pairs] found)"
+
+    # Columns and rows by the partitions' origins
+    set column_origins [lsort -integer -unique [lmap inst $pairs { [$inst getBBox] xMin }]]
+    set row_origins    [lsort -integer -unique [lmap inst $pairs { [$inst getBBox] yMin }]]
+    set places [lsort -unique [lmap inst $pairs {
+        list [lsearch $column_origins [[$inst getBBox] xMin]] [lsearch $row_origins [[$inst getBBox] yMin]]
+    }]]
+    check [expr {[llength $column_origins] == 2 && [llength $row_origins] == 2 && [llength $places] == 4}] \
+        [format "two columns of two, origins at x = %s um and y = %s um" \
+             [join [lmap x $column_origins { format %.2f [um $x] }] " and "] \
+             [join [lmap y $row_origins { format %.2f [um $y] }] " and "]]
+    foreach inst $pairs {
+        set name   [$inst getName]
+        set box    [$inst getBBox]
+        set column [lsearch $column_origins [$box xMin]]
+        set row    [lsearch $row_origins [$box yMin]]
+        set orient [expr {$row == 1 ? "MX" : "R0"}]
+        check [expr {[$inst getOrient] eq $orient && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
+            "$name fixed in $orient in the [expr {$row == 1 ? "north" : "south"}] row ([$inst getOrient])"
+        check [expr {[dict exists $pair_places $name] && [dict get $pair_places $name] eq [list $column $row]}] \
+            "$name in column $column and row $row, its place in the settings"
+        check [expr {[$box xMin] % round(0.48 * $dbu) == 0}] \
+            [format "%s at x = %.2f um, on the 0.48 um site grid" $name [um [$box xMin]]]
+    }
+
+    # The rows' facing edges bound the spine and its channels.
+    set south_top    [$die yMin]
+    set north_bottom [$die yMax]
+    set west_column  [$die xMin]
+    foreach inst $pairs {
+        set box [$inst getBBox]
+        if {[$box yMin] == [lindex $row_origins 0]} { set south_top [expr {max($south_top, [$box yMax])}] }
+        if {[$box yMin] == [lindex $row_origins end]} { set north_bottom [expr {min($north_bottom, [$box yMin])}] }
+        if {[$box xMin] == [lindex $column_origins 0]} { set west_column [expr {max($west_column, [$box xMax])}] }
+    }
+    set gap [um [expr {[lindex $column_origins end] - $west_column}]]
+    set gap_on_grid [expr {ceil($planned_gap / 0.48) * 0.48}]
+    check [expr {abs($gap - $gap_on_grid) < 0.005 && $gap <= 30.0}] \
+        [format "columns %.2f um apart, the planned %.0f um on the site grid (%.2f), limit 30" \
+             $gap $planned_gap $gap_on_grid]
+
+    # The port-register regions stand across the spine at both ends.
+    set spine {}
+    foreach region [$block getRegions] {
+        if {[$region getName] ni {west_ports east_ports}} continue
+        foreach box [$region getBoundaries] { lappend spine [list [$box yMin] [$box yMax]] }
+    }
+    set spine [lsort -unique $spine]
+    check [expr {[llength $spine] == 1}] \
+        "one spine height in the port-register regions at both ends ([llength $spine] found)"
+    if {[llength $spine] == 1} {
+        lassign [lindex $spine 0] spine_low spine_high
+        foreach side {south north} channel [list [um [expr {$spine_low - $south_top}]] \
+                                                 [um [expr {$north_bottom - $spine_high}]]] {
+            check [expr {abs($channel - $planned_channel) < 0.005 && $channel <= 30.0}] \
+                [format "%s channel %.2f um between its row and the spine, the planned %.0f, limit 30" \
+                     $side $channel $planned_channel]
+        }
+    } else {
+        check 0 "channels between the rows and the spine, with no spine found"
+    }
+
+    # The top's cells stay in the spine and its channels.
+    set outside  0
+    set unplaced 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {![$inst isPlaced]} {
+            incr unplaced
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { incr outside }
+    }
+    check [expr {$outside == 0 && $unplaced == 0}] \
+        [format "every top cell placed between the rows, %.2f to %.2f um (%d outside, %d unplaced)" \
+             [um $south_top] [um $north_bottom] $outside $unplaced]
 } else {
     set pairs {}
     foreach inst [$block getInsts] {
@@ -183,13 +318,18 @@ proc planned_edge {name} {
     if {$::level eq "pair"} { return top }
     if {[regexp {^(rx_|tx_)} $name]} { return left }
     if {[regexp {^(out_|dec_)} $name]} { return right }
+    if {$::derivative} { return left }
     return top
 }
 set misplaced {}
 set too_high  {}
+set edges     [dict create left 0 right 0 top 0 bottom 0 inside 0]
+set off_span  {}
+set off_layer {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
+    dict incr edges [pin_edge $bterm]
     if {[pin_edge $bterm] ne [planned_edge $name]} {
         lappend misplaced "$name on [pin_edge $bterm]"
     }
@@ -198,10 +338,28 @@ foreach bterm [$block getBTerms] {
             if {[[$box getTechLayer] getRoutingLevel] > [level_of $top_signal]} {
                 lappend too_high $name
             }
+            if {!$derivative} continue
+            if {[[$box getTechLayer] getName] ni $pin_layers} {
+                lappend off_layer "$name on [[$box getTechLayer] getName]"
+            }
+            if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} {
+                lappend off_span [format "%s at y = %.2f um" $name [um [$box yMin]]]
+            }
         }
     }
 }
-check [expr {![llength $misplaced]}] "signal pins on their planned edges [lrange $misplaced 0 4]"
+if {$derivative} {
+    check [expr {![llength $misplaced]}] \
+        "signal pins on their planned edges, [dict get $edges left] west and [dict get $edges right] east [lrange $misplaced 0 4]"
+    check [expr {[dict get $edges top] + [dict get $edges bottom] == 0}] \
+        "no signal pin on the north or south edge ([dict get $edges top] north, [dict get $edges bottom] south)"
+    check [expr {![llength $off_span]}] \
+        [format "signal pins within the spine and its channels, %.2f to %.2f um %s" \
+             [um $south_top] [um $north_bottom] [lrange $off_span 0 4]]
+    check [expr {![llength $off_layer]}] "signal pins on [join $pin_layers " or "] [lrange $off_layer 0 4]"
+} else {
+    check [expr {![llength $misplaced]}] "signal pins on their planned edges [lrange $misplaced 0 4]"
+}
 check [expr {![llength $too_high]}] "signal pins at or below $top_signal [lrange $too_high 0 4]"
 
 # --------------------------------------------------------------------------
@@ -227,7 +385,7 @@ set stray {}
 foreach layer $grid_used {
     if {$layer ni $supply_set} { lappend stray $layer }
 }
-check [expr {![llength $stray]}] "grid metal on $grid_used, within $supply_set"
+check [expr {[llength $grid_used] && ![llength $stray]}] "grid metal on $grid_used, within $supply_set"
 
 # --------------------------------------------------------------------------
 # Scan chains
