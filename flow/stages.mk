@@ -303,6 +303,33 @@ check-floorplan-fails: $(PAIR)/place/place.odb
 	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else grep -c "^FAIL" $(FLOW)/checks/bad/check.txt | sed 's/^/check_floorplan: failures on the spoiled floorplan: /'; fi
 
+.PHONY: check-floorplan-2x2-fails
+
+# The floorplan check must fail on a spoiled copy of the placed derivative,
+# on every line listed for its spoils. Run from the row, it builds the
+# derivative.
+ifeq ($(ARRANGEMENT),2x2)
+check-floorplan-2x2-fails: $(TOP)/place/place.odb
+	@mkdir -p $(FLOW)/checks/bad_2x2
+	@FLOW_IN=$(TOP)/place/place.odb FLOW_OUT=$(FLOW)/checks/bad_2x2 \
+	    $(PNR_RUN) tests/cases/floorplan_2x2_bad.tcl > $(FLOW)/checks/bad_2x2/spoil.txt 2>&1
+	@if $(TOP_VIEWS) FLOW_ARRANGEMENT=2x2 FLOW_IN=$(FLOW)/checks/bad_2x2/floorplan_2x2_bad.odb \
+	    FLOW_LEVEL=top FLOW_DESIGN=blw_top FLOW_SDC=$(TOP_SDC) \
+	    FLOW_SETTINGS=tests/cases/floorplan_2x2_bad_settings.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW)/checks/bad_2x2/check.txt 2>&1; \
+	then echo "check_floorplan passed a spoiled derivative"; exit 1; fi
+	@missed=0; while read -r line; do \
+	    case "$$line" in ""|"#"*) continue ;; esac; \
+	    grep -qF -- "$$line" $(FLOW)/checks/bad_2x2/check.txt \
+	        || { echo "check_floorplan missed: $$line"; missed=1; }; \
+	done < tests/cases/floorplan_2x2_bad.expected; test $$missed = 0
+	@grep -c "^FAIL" $(FLOW)/checks/bad_2x2/check.txt \
+	    | sed 's/^/check_floorplan: failures on the spoiled derivative: /'
+else
+check-floorplan-2x2-fails:
+	@$(MAKE) --no-print-directory ARRANGEMENT=2x2 $@
+endif
+
 # The CI check must fail on a spoiled copy of the pair's global placement.
 ci-place-fails: $(PAIR)/global/global.odb
 	@mkdir -p $(FLOW)/checks/bad
