@@ -303,7 +303,7 @@ check-floorplan-fails: $(PAIR)/place/place.odb
 	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else grep -c "^FAIL" $(FLOW)/checks/bad/check.txt | sed 's/^/check_floorplan: failures on the spoiled floorplan: /'; fi
 
-.PHONY: check-floorplan-2x2-fails
+.PHONY: check-floorplan-2x2-fails check-floorplan-stitch ci-floorplan-2x2
 
 # The floorplan check must fail on a spoiled copy of the placed derivative,
 # on every line listed for its spoils. Run from the row, it builds the
@@ -329,6 +329,15 @@ else
 check-floorplan-2x2-fails:
 	@$(MAKE) --no-print-directory ARRANGEMENT=2x2 $@
 endif
+
+# The floorplan check on the stitched placement, the first checkpoint
+# that holds the chains. CI runs it on the derivative, placed on the
+# pair's placed abstract because CI does not route the pair.
+check-floorplan-stitch: $(TOP)/stitch/stitch.odb
+	$(call run_check,scripts/check_floorplan.tcl,$(TOP)/stitch/stitch.odb,top,$(TOP_SDC),top$(TOP_SUFFIX)_stitch_floorplan)
+
+ci-floorplan-2x2:
+	@$(MAKE) --no-print-directory ARRANGEMENT=2x2 TOP_PAIR_VIEWS=$(PAIR)/abstract check-floorplan-stitch
 
 # The CI check must fail on a spoiled copy of the pair's global placement.
 ci-place-fails: $(PAIR)/global/global.odb
