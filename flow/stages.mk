@@ -247,12 +247,15 @@ $(TOP)/report/timing.rpt: $(TOP)/report/inputs
 # Checks
 # --------------------------------------------------------------------------
 # $(1) is the check script, $(2) the checkpoint, $(3) the level, $(4) the
-# constraints and $(5) the log's name. The top reads the pair's views.
+# constraints and $(5) the log's name. The top reads the pair's views and
+# its arrangement. The pair takes the row, because its check derives the
+# aspect of blw_top's die from its own outline.
 TOP_VIEWS := FLOW_BLOCK_LIB_slow=$(PAIR)/abstract/blw_pair_slow.lib
 
 define run_check
 @mkdir -p $(FLOW)/checks
-@$(if $(filter top,$(3)),$(TOP_VIEWS)) FLOW_IN=$(2) FLOW_LEVEL=$(3) FLOW_DESIGN=blw_$(3) FLOW_SDC=$(4) \
+@$(if $(filter top,$(3)),$(TOP_VIEWS)) FLOW_ARRANGEMENT=$(if $(filter top,$(3)),$(ARRANGEMENT),row) \
+    FLOW_IN=$(2) FLOW_LEVEL=$(3) FLOW_DESIGN=blw_$(3) FLOW_SDC=$(4) \
     $(PNR_RUN) $(1) > $(FLOW)/checks/$(5).txt 2>&1 \
     || { grep -E "^(FAIL|Error)|ERROR" $(FLOW)/checks/$(5).txt; exit 1; }
 @tail -1 $(FLOW)/checks/$(5).txt
@@ -287,7 +290,7 @@ check-floorplan: $(PAIR)/place/place.odb
 	$(call run_check,scripts/check_floorplan.tcl,$(PAIR)/place/place.odb,pair,$(PAIR_SDC),pair_floorplan)
 
 check-floorplan-top: $(TOP)/place/place.odb
-	$(call run_check,scripts/check_floorplan.tcl,$(TOP)/place/place.odb,top,$(TOP_SDC),top_floorplan)
+	$(call run_check,scripts/check_floorplan.tcl,$(TOP)/place/place.odb,top,$(TOP_SDC),top$(TOP_SUFFIX)_floorplan)
 
 # The floorplan check must fail on a spoiled copy of the placed pair.
 check-floorplan-fails: $(PAIR)/place/place.odb
@@ -299,6 +302,42 @@ check-floorplan-fails: $(PAIR)/place/place.odb
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW)/checks/bad/check.txt 2>&1; \
 	then echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else grep -c "^FAIL" $(FLOW)/checks/bad/check.txt | sed 's/^/check_floorplan: failures on the spoiled floorplan: /'; fi
+
+.PHONY: check-floorplan-2x2-fails check-floorplan-stitch ci-floorplan-2x2
+
+# The floorplan check must fail on a spoiled copy of the placed derivative,
+# on every line listed for its spoils. Run from the row, it builds the
+# derivative.
+ifeq ($(ARRANGEMENT),2x2)
+check-floorplan-2x2-fails: $(TOP)/place/place.odb
+	@mkdir -p $(FLOW)/checks/bad_2x2
+	@FLOW_IN=$(TOP)/place/place.odb FLOW_OUT=$(FLOW)/checks/bad_2x2 \
+	    $(PNR_RUN) tests/cases/floorplan_2x2_bad.tcl > $(FLOW)/checks/bad_2x2/spoil.txt 2>&1
+	@if $(TOP_VIEWS) FLOW_ARRANGEMENT=2x2 FLOW_IN=$(FLOW)/checks/bad_2x2/floorplan_2x2_bad.odb \
+	    FLOW_LEVEL=top FLOW_DESIGN=blw_top FLOW_SDC=$(TOP_SDC) \
+	    FLOW_SETTINGS=tests/cases/floorplan_2x2_bad_settings.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(FLOW)/checks/bad_2x2/check.txt 2>&1; \
+	then echo "check_floorplan passed a spoiled derivative"; exit 1; fi
+	@missed=0; while read -r line; do \
+	    case "$$line" in ""|"#"*) continue ;; esac; \
+	    grep -qF -- "$$line" $(FLOW)/checks/bad_2x2/check.txt \
+	        || { echo "check_floorplan missed: $$line"; missed=1; }; \
+	done < tests/cases/floorplan_2x2_bad.expected; test $$missed = 0
+	@grep -c "^FAIL" $(FLOW)/checks/bad_2x2/check.txt \
+	    | sed 's/^/check_floorplan: failures on the spoiled derivative: /'
+else
+check-floorplan-2x2-fails:
+	@$(MAKE) --no-print-directory ARRANGEMENT=2x2 $@
+endif
+
+# The floorplan check on the stitched placement, the first checkpoint
+# that holds the chains. CI runs it on the derivative, placed on the
+# pair's placed abstract because CI does not route the pair.
+check-floorplan-stitch: $(TOP)/stitch/stitch.odb
+	$(call run_check,scripts/check_floorplan.tcl,$(TOP)/stitch/stitch.odb,top,$(TOP_SDC),top$(TOP_SUFFIX)_stitch_floorplan)
+
+ci-floorplan-2x2:
+	@$(MAKE) --no-print-directory ARRANGEMENT=2x2 TOP_PAIR_VIEWS=$(PAIR)/abstract check-floorplan-stitch
 
 # The CI check must fail on a spoiled copy of the pair's global placement.
 ci-place-fails: $(PAIR)/global/global.odb
