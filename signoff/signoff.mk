@@ -92,6 +92,7 @@ else
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
 	$(MAKE) check-floorplan-top
+	$(MAKE) check-floorplan-2x2-fails
 	$(MAKE) spare-check-one SPARE_DB=$(TOP)/route/route.odb SPARE_LEVEL=top SPARE_LOG=top_route
 	$(MAKE) handoff-check
 	$(MAKE) pin-order-check
@@ -109,5 +110,5 @@ signoff: signoff-pair signoff-top own-checks signoff-derivative
 # --------------------------------------------------------------------------
 ci: signoff-function-pair signoff-function-top model-check aligner-check aligner-proof gate-model \
     gate-model-fails pair-table-check pair-table-check-fails ci-place spare-check-pair equiv-pair \
-    check-floorplan signoff-early-pair signoff-early-top signoff-early-derivative
+    check-floorplan signoff-early-pair signoff-early-top signoff-early-derivative ci-floorplan-2x2
 	@echo "ci: every step passed"
