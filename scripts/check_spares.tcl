@@ -44,10 +44,10 @@ set tie_limit    7
 
 # The pair has a grid of at least 5 rows by 4 columns over its logic and an
 # island at each SRAM's pin edge, all on pclk. The top has dsp_clk islands
-# numbered west to east along the spine at a pitch of at most 220 um, and
-# one island each on cfg_clk and ref_clk. Islands added for reach beyond
-# these (x<NN> in the pair, cfg<NN> and ref<NN> at the top) are checked
-# like the others.
+# along the spine at a pitch of at most 220 um, in one row or in one row
+# for each half of the spine, and one island each on cfg_clk and ref_clk.
+# Islands added for reach beyond these (x<NN> in the pair, cfg<NN> and
+# ref<NN> at the top) are checked like the others.
 if {$level eq "pair"} {
     set island_pattern {^(g[0-9][0-9]|sram_c|sram_u|x[0-9][0-9])$}
     set extra_pattern  {^x[0-9][0-9]$}
@@ -186,22 +186,48 @@ puts ""
 check [expr {![llength $missing]}] "every island present, [llength $expected] expected [first $missing]"
 check [expr {![llength $short]}] "every island holds its cells, less those used and at least one of each kind [first $short]"
 
+# The dsp_clk islands are numbered west to east along a row, and row by
+# row from south to north. A row ends where the numbers turn back west,
+# and every island of a row must lie north of every island of the row
+# before it, so that a turn within one row still fails.
 if {$level eq "top"} {
-    set centres {}
+    set rows   {}
+    set row    {}
+    set last_x -1e12
     foreach island $expected {
         if {![string match dsp* $island] || ![dict exists $spares $island]} continue
-        set sum 0.0
+        set sum   0.0
         set count 0
+        set low   1e12
+        set high  -1e12
         dict for {kind insts} [dict get $spares $island] {
             foreach inst $insts {
-                set box [$inst getBBox]
-                set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+                set box  [$inst getBBox]
+                set sum  [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+                set low  [expr {min($low, [$box yMin])}]
+                set high [expr {max($high, [$box yMax])}]
                 incr count
             }
         }
-        lappend centres [expr {$sum / $count / $dbu}]
+        set x [expr {$sum / $count / $dbu}]
+        if {$x < $last_x} {
+            lappend rows $row
+            set row {}
+        }
+        lappend row [list $island $low $high]
+        set last_x $x
     }
-    check [expr {$centres eq [lsort -real $centres]}] "dsp_clk islands numbered west to east"
+    lappend rows $row
+    set overlaps {}
+    for {set index 1} {$index < [llength $rows]} {incr index} {
+        set below [lindex $rows [expr {$index - 1}]]
+        set above [lindex $rows $index]
+        set top    [tcl::mathfunc::max {*}[lmap item $below {lindex $item 2}]]
+        set bottom [tcl::mathfunc::min {*}[lmap item $above {lindex $item 1}]]
+        if {$bottom <= $top} { lappend overlaps [lindex $above 0 0] }
+    }
+    set order [expr {[llength $rows] == 1 ? "in one row" : "in each of [llength $rows] rows, south row first"}]
+    check [expr {![llength $overlaps]}] "dsp_clk islands numbered west to east $order [first $overlaps]"
 }
 
 # --------------------------------------------------------------------------
