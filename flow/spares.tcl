@@ -466,6 +466,20 @@ foreach island $islands {
         [lindex $tie 1] setDoNotTouch 1
     }
 
+    # A port register region is a fence, which would push an island on its
+    # site out into the channels and out of reach of the pins' buffers. The
+    # island joins the region instead.
+    if {[info exists spare_join_regions] && $spare_join_regions} {
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {[um $x] < [$box xMin] || [um $x] > [$box xMax] || [um $y] < [$box yMin] || [um $y] > [$box yMax]} continue
+                set group [lindex [$region getGroups] 0]
+                foreach inst $cells { $group addInst $inst }
+                puts "spares: island $name joins region [$region getName]"
+            }
+        }
+    }
+
     # Block of cells, four to a row, centred on the site. Kinds with one
     # cell an island take the middle slots, so that they stand nearest the
     # site, from which the reach was planned.

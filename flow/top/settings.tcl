@@ -143,4 +143,7 @@ if {$arrangement eq "2x2"} {
     # push out every buffer that repair adds among them.
     set end_region_width    240.0
     set end_region_gap      15.0
+
+    # An island whose site falls in a port register region joins it
+    set spare_join_regions  1
 }
