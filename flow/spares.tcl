@@ -254,7 +254,7 @@ if {$::env(FLOW_LEVEL) eq "pair"} {
         set x     [expr {$pin_x + $side * ([lindex $macro_halo 0] + $spare_sram_gap)}]
         add_island sram_$name pclk $x $pin_y
     }
-} else {
+} elseif {$arrangement eq "row"} {
     # Row along the spine, one island at the banks and the executor. The
     # row's height is that of every point of logic, the partitions' pins
     # below the spine and the ports above it included.
@@ -299,6 +299,83 @@ if {$::env(FLOW_LEVEL) eq "pair"} {
         set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
         add_island $name $domain $x $y
         dict set island_count $domain 0
+    }
+} else {
+    # Rows of each clock over the extent of its own logic. A row serves a
+    # band of that logic, so its pitch is twice the reach less the margins
+    # and half the band's height. Each clock takes the number of rows that
+    # needs the fewest islands, which gives dsp_clk one row in each half of
+    # the spine, because a single row cannot reach both channels.
+    foreach {domain name patterns} $spare_anchor_other {
+        set plain_name($domain) $name
+        set anchor_patterns($domain) $patterns
+    }
+    foreach domain $domains {
+        set xs    [lmap point $domain_points($domain) {lindex $point 0}]
+        set ys    [lmap point $domain_points($domain) {lindex $point 1}]
+        set west  [tcl::mathfunc::min {*}$xs]
+        set east  [tcl::mathfunc::max {*}$xs]
+        set south [tcl::mathfunc::min {*}$ys]
+        set north [tcl::mathfunc::max {*}$ys]
+        set best  {}
+        for {set rows 1} {$rows <= 4} {incr rows} {
+            set pitch [expr {2.0 * ($spare_reach - $spare_margin - ($north - $south) / (2.0 * $rows) - $spare_row_slack)}]
+            if {$pitch <= 0} continue
+            set columns [expr {max(1, int(ceil(($east - $west) / $pitch)))}]
+            if {$best eq "" || $rows * $columns < [lindex $best 0] * [lindex $best 1]} {
+                set best [list $rows $columns $pitch]
+            }
+        }
+        if {$best eq ""} { error "spares: $domain logic is too tall for rows of islands" }
+        lassign $best rows columns pitch
+        set step_x [expr {($east - $west) / $columns}]
+        set step_y [expr {($north - $south) / $rows}]
+        puts [format "spares: %s islands in %s of %d, %.0f um apart (pitch at most %.0f um), %.0f um of height a row" \
+                  $domain [expr {$rows == 1 ? "one row" : "$rows rows"}] $columns $step_x $pitch $step_y]
+
+        # Sites south row first, each row west to east
+        set sites {}
+        for {set row 0} {$row < $rows} {incr row} {
+            for {set column 0} {$column < $columns} {incr column} {
+                lappend sites [list [expr {$west + ($column + 0.5) * $step_x}] [expr {$south + ($row + 0.5) * $step_y}]]
+            }
+        }
+
+        # The site nearest a clock's own anchor logic takes the clock's
+        # plain name (cfg beside the configuration decoder), and the others
+        # are numbered in order.
+        set nearest -1
+        if {[info exists anchor_patterns($domain)]} {
+            set points {}
+            foreach inst [$block getInsts] {
+                foreach pattern $anchor_patterns($domain) {
+                    if {[string match $pattern [$inst getName]]} { lappend points [centre $inst] }
+                }
+            }
+            set anchor_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set anchor_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            set best_distance 1e12
+            for {set index 0} {$index < [llength $sites]} {incr index} {
+                lassign [lindex $sites $index] x y
+                set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set nearest $index
+                }
+            }
+        }
+        set prefix [dict get $spare_prefix $domain]
+        set number [expr {$nearest < 0 ? 0 : 1}]
+        for {set index 0} {$index < [llength $sites]} {incr index} {
+            lassign [lindex $sites $index] x y
+            if {$index == $nearest} {
+                add_island $plain_name($domain) $domain $x $y
+            } else {
+                add_island [format %s%02d $prefix $number] $domain $x $y
+                incr number
+            }
+        }
+        dict set island_count $domain [expr {[llength $sites] - 1}]
     }
 }
 

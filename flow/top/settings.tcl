@@ -144,6 +144,9 @@ if {$arrangement eq "2x2"} {
     set end_region_width    240.0
     set end_region_gap      15.0
 
-    # An island whose site falls in a port register region joins it
+    # Spare islands of each clock stand in rows over its own logic, as many
+    # rows as need the fewest islands (flow/spares.tcl), which gives dsp_clk
+    # one row in each half of the spine. The end islands fall in the port
+    # register regions and join them.
     set spare_join_regions  1
 }
