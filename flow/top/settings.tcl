@@ -145,4 +145,10 @@ if {$arrangement eq "2x2"} {
     # the fence's corner (run top_2x2_place_first).
     set end_region_density  0.45
     set end_region_gap      15.0
+
+    # Spare islands of each clock stand in rows over its own logic, as many
+    # rows as need the fewest islands (flow/spares.tcl), which gives dsp_clk
+    # one row in each half of the spine. The end islands fall in the port
+    # register regions and join them.
+    set spare_join_regions  1
 }
