@@ -125,62 +125,79 @@ register. Shift therefore never clears a flop.
 4.1 Outline
 -----------
 
-The die is 3,064.80 x 1,530.90 um (4.69 mm2, aspect 2.00). The four
-partitions stand in a row along the south, and a spine 182 um tall runs
-along the north edge and holds all of the top's logic. The regions are
-listed below in um, rounded to the micron, with the origin at the
-south-west corner.
+The die is 3,064.80 x 1,568.70 um (4.81 mm2, aspect 1.95), the outline of
+every release from 1.2 on. The four partitions stand in a row along the
+south, and a spine 182 um tall runs along the north edge and holds all of
+the top's logic. The regions are listed below in um, rounded to the
+micron, with the origin at the south-west corner, as placed in the routed
+top of release 1.6 (run release_1_6).
 
 =========================  ==============  ==============  ===========
 Region                     x               y               Size
 =========================  ==============  ==============  ===========
-``u_pair_a``                  50 to   776     40 to 1,329    726 x 1,289
-``u_pair_b``                 796 to 1,523     40 to 1,329    726 x 1,289
-``u_pair_c``               1,543 to 2,269     40 to 1,329    726 x 1,289
-``u_pair_d``               2,289 to 3,015     40 to 1,329    726 x 1,289
-channel below the spine        0 to 3,065  1,329 to 1,349  3,065 x 20
-spine                          0 to 3,065  1,349 to 1,531  3,065 x 182
+``u_pair_a``                  50 to   776     40 to 1,367    726 x 1,327
+``u_pair_b``                 796 to 1,523     40 to 1,367    726 x 1,327
+``u_pair_c``               1,543 to 2,269     40 to 1,367    726 x 1,327
+``u_pair_d``               2,289 to 3,015     40 to 1,367    726 x 1,327
+channel below the spine        0 to 3,065  1,367 to 1,387  3,065 x 20
+spine                          0 to 3,065  1,387 to 1,569  3,065 x 182
 =========================  ==============  ==============  ===========
 
 The outline follows from two conditions. The die must be about twice as
 wide as it is tall, and the partition must hold its cells at 53%
-utilization (section 5.2). With a partition outline of W x H, the die is
-4W + 3 x 20 + 2 x 50 = 4W + 160 um wide and 40 + H + 20 + 180 = H + 240 um
-tall, so a 2:1 die needs H = 2W - 160. The partition's area at 53% is
-about 936,000 um2, and W x (2W - 160) = 936,000 gives W = 726 um and
-H = 1,292 um.
+utilization within one point (section 5.2). With a partition outline of
+W x H, the die is 4W + 3 x 20 + 2 x 50 = 4W + 160 um wide and
+40 + H + 20 + 180 = H + 240 um tall, so a 2:1 die needs H = 2W - 160.
+Release 1.0's partition needed about 936,000 um2 at 53%, and
+W x (2W - 160) = 936,000 gives W = 726 um and H = 1,292 um. The
+partition's core was therefore set 722.40 um wide, the nearest width on
+the 0.48 um site grid, and every later release keeps that width.
 
-The partition's core is therefore set 722.40 um wide, the nearest width on
-the 0.48 um site grid, and its height is derived by the floorplan from the
-synthesized netlist (section 5.2). That gives a partition of 726.24 x
-1,288.98 um (936,110 um2, within the sign-off goal of 965,000 um2). The die
-is 4 x 726.24 + 160 = 3,064.96 um wide, which the site grid makes 3,064.80
-um, and 40 + 1,288.98 + 20 + 180 = 1,528.98 um tall, rounded up to whole
-rows of 3.78 um, which gives 1,530.90 um (4,691,895 um2, within the goal of
-4,850,000 um2). The spine is then 181.92 um tall.
+The height was set by the area in release 1.2, when the core took the
+spare islands as well and was sized for 53.5%. That gave 349 rows of
+3.78 um, which every later release keeps (section 5.2), and a core of
+722.40 x 1,319.22 um. The floorplan keeps one row clear along the south
+and north edges and 1.92 um along the west and east edges, so the
+partition is 726.24 x 1,326.78 um (963,561 um2, within the sign-off goal
+of 965,000 um2). The die is 4 x 726.24 + 160 = 3,064.96 um wide, which
+the site grid makes 3,064.80 um, and 40 + 1,326.78 + 20 + 180 =
+1,566.78 um tall, rounded up to 415 whole rows of 3.78 um, which gives
+1,568.70 um (4,807,752 um2, within the goal of 4,850,000 um2). The spine
+takes the rounding and is 1,568.70 - 40 - 1,326.78 - 20 = 181.92 um
+tall. The aspect is 3,064.80 / 1,568.70 = 1.95, inside the range of 1.9
+to 2.1 that the floorplan check allows (run release_1_6).
 
-The partitions are separated by channels of 20 um, within the
-specification's 30 um. The channel below the spine gives the top's wires
-room to reach the partition pins. The margins of 50 um at the west and east
+Each partition's west edge is rounded to the site grid, which puts the
+partitions at x = 49.92, 796.32, 1,542.72 and 2,288.64 um. The
+channels between them are 20.16, 20.16 and 19.68 um wide, within the
+specification's 30 um, and the east margin is 49.92 um (run
+release_1_6). The channel below the spine gives the top's wires room to
+reach the partition pins. The margins of about 50 um at the west and east
 ends and 40 um along the south keep the partitions clear of the die edge.
 
-Earlier layouts used a partition of 804.00 x 1,168.02 um, whose width was
-set by the SRAMs lying flat across it, and a die of 3,375.84 x 1,409.94 um
-(aspect 2.39, run top_signoff_pass). Section 4.4 describes the change.
+Releases 1.0 and 1.1 used a partition of 726.24 x 1,288.98 um, whose core
+of 339 rows was sized without islands, and a die of 3,064.80 x 1,530.90 um
+(aspect 2.00) with the same spine of 181.92 um (run release_1_0).
+Release 1.2 added ten rows, 37.80 um, to the partition and to the die
+(section 12). Earlier layouts used a partition of 804.00 x 1,168.02 um,
+whose width was set by the SRAMs lying flat across it, and a die of
+3,375.84 x 1,409.94 um (aspect 2.39, run top_signoff_pass). Section 4.4
+describes that change.
 
 The top routes signals up to TopMetal1, which is vertical, and partitions use
 TopMetal1 for their own grid. No horizontal top signal can therefore cross a
 partition, and every path between the west and east edges runs in the spine.
 
-The routed top of run top_signoff_upright is shown below, drawn by ``make
-picture-top``. The partitions are drawn as their abstracts, and the top's
-signal wires are drawn faintly.
+The routed top of release 1.6 (run release_1_6) is shown below, drawn by
+``make picture-top``. The partitions are drawn as their abstracts, the
+spare islands in green and the clock trunk in red, and the top's signal
+wires are drawn faintly.
 
 .. figure:: images/blw_top_routed.png
    :width: 640
    :alt: floorplan of the routed top, four partitions in a row under the spine
 
-   Routed top, run top_signoff_upright
+   Routed top, run release_1_6
 
 4.2 Spine
 ---------
@@ -197,18 +214,20 @@ the clock-stop and reset controller sit at the centre of the spine beside
 their pins.
 
 The spine has about 430 horizontal tracks on each of Metal3 and Metal5
-(181.92 um at a pitch of 0.42 um), over its whole length of 3,064.80 um. Its busiest cut, between two partitions,
-carries about 210 signals: the samples of up to three pairs, decisions and
-restored samples of one or two pairs, and the command and response buses
-(an estimate from the port widths). That is about a quarter of the tracks,
-before the top's power straps are taken out. Global route of the top left no
-gcell edge over its real capacity, and the detailed route of the top has
-no violation (run top_route_upright).
+(181.92 um at a pitch of 0.42 um) over its whole length of 3,064.80 um.
+Its busiest cut, between two partitions, carries about 210 signals: the
+samples of up to three pairs, decisions and restored samples of one or two
+pairs, and the command and response buses (an estimate from the port
+widths). That is about a quarter of the tracks, before the top's power
+straps are taken out. The top's global route of release 1.6 has no
+overflow, and its detailed route has no violation (run release_1_6), as in
+release 1.0 (run top_route_upright).
 
 4.3 Pin edges
 -------------
 
-The pins of each edge are listed below.
+The pins of each edge are listed below, as counted in the routed top of
+release 1.6 (run release_1_6).
 
 ========  ===============================================================  ====
 Edge      Ports                                                            Pins
@@ -220,10 +239,13 @@ south     none                                                             0
 ========  ===============================================================  ====
 
 The west and east pins are placed on the spine's part of their edge, beside
-their registers, on Metal3 and Metal5. ``dsp_clk`` enters at the centre of the
-north edge, so that the trunk to the farthest clock gate, above
-``u_pair_a`` or ``u_pair_d``, is about 1.15 mm long. The configuration and
-stop pins are placed beside the centre of the north edge, and the scan pins
+their registers, on Metal3 and Metal5, between 1,387 and 1,467 um above
+the south edge. Every pin keeps its place in release 1.1's order along its
+edge (section 12). ``dsp_clk`` enters near the centre of the north edge,
+at x = 1,706 um with ``cfg_clk``, ``ref_clk`` and ``scan_clk`` beside it.
+The farthest clock gate, above ``u_pair_a``, stands 1,372 um west of the
+pin and 196 um below it (run release_1_6). The configuration and stop
+pins are placed beside the centre of the north edge, and the scan pins
 beside the partitions that their chains serve.
 
 Each partition has 344 pins, every one on its north edge facing the spine, on
@@ -238,13 +260,17 @@ The two SRAMs stand upright in the south-west and south-east corners of the
 partition, flush with the core's edges, with their pins facing the logic
 between them. Copy C is placed in R90 on the west edge, and copy U in MXR90
 on the east edge. Each is 136.97 um wide and 702.83 um tall, which leaves a
-column of 448.46 um between them and 578.59 um of full-width rows above
-them. The ports, the input stage, the restorer, the aligner and the monitor
-fill the rows above, and the canceller and the table logic fill the column
-between the copies. Placement draws the logic toward the ports, so the
-lowest 250 um or so of the column holds few cells (run
-pair_signoff_upright), and the wires from the lower SRAM pins run up into
-the column.
+column of 448.46 um between them and 616.39 um of full-width rows above
+them (578.59 um in release 1.0). The ports, the input stage, the restorer,
+the aligner and the monitor fill the rows above, and the canceller and the
+table logic fill the column between the copies. From release 1.4 the
+aligner also reaches down into the upper part of the column. Placement
+draws the logic toward the ports. In release 1.6 the column holds about
+4,900 um2 of cells below 500 um from the south edge, besides its spare
+islands, against 22,000 to 34,000 um2 in each 100 um band from there up
+to 1,300 um (routed partition, run release_1_6). In release 1.0 the
+lowest 250 um or so held few cells (run pair_signoff_upright). The wires
+from the lower SRAM pins run up into the column.
 
 The arrangement was chosen from the data flow of the tables:
 
@@ -280,16 +306,17 @@ the least delay at fast. Hold is repaired at both corners with a margin of
 after repair (run pair_signoff_pass). The SRAM read word is registered at the
 macro with no logic after it in that cycle.
 
-The routed partition of run pair_signoff_upright is shown below, drawn by ``make
-picture-pair``. The clock tree is drawn in red, with the leaf nets to the
-registers lighter than the trunk.
+The routed partition is shown below, drawn by ``make picture-pair`` from
+release 1.4's layout, which releases 1.5 and 1.6 keep byte for byte (run
+release_1_6). The clock tree is drawn in red, with the leaf nets to the
+registers lighter than the trunk, and the spare islands in green.
 
 .. figure:: images/blw_pair_routed.png
    :width: 400
    :alt: routed partition with copy C on the west edge, copy U on the east
          edge and the clock tree over the cells
 
-   Routed partition, run pair_signoff_upright
+   Routed partition, releases 1.4 to 1.6
 
 4.5 Routing layers
 ------------------
@@ -358,45 +385,81 @@ estimate assumed. A scan flop (``sg13g2_sdfrbp_1``) alone is 68.9 um2.
 5.2 Partition core
 ------------------
 
-Utilization counts standard cells (without fill) and macros over the core, on
-the routed database, and its target is 53%. The floorplan derives the core
-from the synthesized netlist. The figures of run pair_signoff_pass are:
+Utilization counts standard cells (without fill) and macros over the core,
+on the routed database. Its target is 53%, and the project's check holds it
+within one point. The core is 722.40 um wide (section 4.1) and 349 rows of
+3.78 um tall, 722.40 x 1,319.22 um (953,005 um2). The rows were derived in
+release 1.2, and from release 1.4 on they are a setting, so that the block
+drops into the chip's floorplan unchanged. The floorplan still estimates
+the routed area from the synthesized netlist and prints it against the
+held core. Its figures for the netlist of release 1.6 (run release_1_6)
+are:
 
-- standard cells at synthesis: 205,918 um2
-- growth of the 2,957 flops to scan flops: 59,017 um2
-- clock tree, hold and timing repair: 12.5% of both, the growth measured
-  from placement to routing in run pair_route_first (264,429 um2 to
-  297,460 um2)
+- standard cells at synthesis: 223,590 um2
+- growth of the flops to q-only scan flops (``sg13g2_sdfrbpq_1``):
+  42,994 um2
+- clock tree, hold and timing repair: 16.5% of both, the growth measured
+  on the first routed partition with islands (run spare_islands,
+  264,935 um2 to 309,658 um2, 16.9%)
+- spare islands: 30 of 284.9 um2, 8,546 um2
 - SRAMs: 2 x 702.83 x 136.97 um2 = 192,533 um2
-- core: ((205,918 + 59,017) x 1.125 + 192,533) / 0.53 = 925,632 um2
+- estimate: (223,590 + 42,994) x 1.165 + 8,546 + 192,533 = 511,649 um2,
+  which is 53.7% of the core
 
-At the width of 722.40 um (section 4.1) that is 1,281.3 um, rounded up to
-339 rows of 3.78 um, so the core is 722.40 x 1,281.42 um (0.926 mm2). The
-routed partition holds 305,414 um2 of cells, and its utilization is
+The routed partition of release 1.6 holds 319,790 um2 of standard cells,
+8,546 um2 of them in its islands, and its utilization is
+(319,790 + 192,533) / 953,005 = 53.76% (run release_1_6). The estimate of
+319,116 um2 of cells lies 0.2% below it. At 53.5% this netlist would need
+351 rows, two more than the held core, in which its estimate of 53.7% is
+still within a point of the 53% target.
+
+The rows come from release 1.2, which added the islands (run
+spare_islands). Its first build kept release 1.0's sizing, 53% with a
+growth of 12.5%, added the islands' area, and routed at 54.2% in a core
+1,304.10 um tall, because the routed cells grew by 16.9% over the scan
+netlist. At 53% and that growth the partition would have been about
+969,000 um2, over its goal of 965,000 um2, so the core was sized for 53.5%
+with a growth of 16.5%. That gave 349 rows, and release 1.2 routed at
+53.9% (run release_1_2). Release 1.3 changed metal only, and releases 1.4
+to 1.6 route at 53.8% in the same core (runs release_1_4 to release_1_6).
+
+Release 1.0 sized its core for 53% from the figures of run
+pair_signoff_pass: 205,918 um2 of standard cells at synthesis, 59,017 um2
+of growth of its 2,957 flops to scan flops, 12.5% for the clock tree and
+repair (the growth from placement to routing in run pair_route_first,
+264,429 um2 to 297,460 um2) and the SRAMs. A core of
+((205,918 + 59,017) x 1.125 + 192,533) / 0.53 = 925,632 um2 gave 339 rows,
+722.40 x 1,281.42 um, which routed at
 (305,414 + 192,533) / 925,699 = 53.8% (run pair_route_upright). With the
 SRAMs flat across the partition (run pair_signoff_pass), the core was
-800.16 x 1,160.46 um and the utilization 53.6%.
+800.16 x 1,160.46 um and the utilization 53.6%. The first routed partition
+(run pair_route_first) took an 18% share for repair and reached only 51.4%
+in a core 1,190.70 um tall, and the outline was then sized again with the
+measured 12.5%.
 
-The first routed partition (run pair_route_first) took an 18% share for
-repair and reached only 51.4% in a core 1,190.70 um tall. The outline was
-then sized again with the measured 12.5%.
-
-The width is set by the die's aspect (section 4.1), and the height follows
-from the area. One aligner stage holds 67
+In release 1.0 the aligner was a shift register, and one stage held 67
 bits (two 12-bit samples, an 8-bit address, the 34-bit U and valid), which
-is 67 x 68.9 = 4,620 um2 of scan flops. The trial syntheses have 2,153 flops
-at ``ALIGN_DEPTH`` 16 against 2,957 at 28, which is 12 x 67. At 16 the core
-would be at least 12 x 4,620 x 1.125 / 0.53 / 722.40 = 163 um shorter
-(estimate, flops only).
+is 67 x 68.9 = 4,620 um2 of scan flops. The trial syntheses have 2,153
+flops at ``ALIGN_DEPTH`` 16 against 2,957 at 28, which is 12 x 67. On
+release 1.0's sizing the core at 16 would have been at least
+12 x 4,620 x 1.125 / 0.53 / 722.40 = 163 um shorter (estimate, flops
+only). From release 1.4 the outline is held, and the depth no longer
+moves it.
 
 5.3 Spine
 ---------
 
-The spine is 3,064.80 x 181.92 um = 0.558 mm2. The routed top holds
-about 206,000 um2 of cells at placement (run top_route_upright), about 33%
-of the spine and the channel below it together (3,064.80 x 201.92 um). That leaves room for the repeaters of the long
-spine wires and the hold cells of the port registers. The plan estimated
-0.216 mm2 and 36%.
+The spine is 3,064.80 x 181.92 um = 0.558 mm2 (section 4.1). Release 1.2
+raised the partition and the die by the same 37.80 um and left the spine
+as tall as in release 1.0. The top's cells stand in the 53 rows above the
+partitions, from 1,368.36 um up to the north edge. The routed top of
+release 1.6 holds 223,810 um2 of cells (run release_1_6), 214,979 um2 of
+logic and 8,831 um2 in its 31 spare islands. That is 36.2% of the spine
+and the channel below it together (3,064.80 x 201.92 um = 618,845 um2),
+which leaves room for the repeaters of the long spine wires and the hold
+cells of the port registers. The plan estimated 0.216 mm2 and 36%. In
+release 1.0 the top held about 206,000 um2 of cells at placement, about
+33% of the same area (run top_route_upright).
 
 5.4 SRAM
 --------
@@ -472,12 +535,12 @@ total                                               4.6 ns  3.11 ns             
 
 The partition's share was made the larger, because its tree runs from the
 north edge down to the SRAM clock pins, about 340 um above the south edge
-and 950 um from the pin, beside macros that block Metal1 to Metal4. The
-top's part is the flat arrival at the partitions' sinks (2.68 to 2.97 ns)
-less the partition's own tree (1.05 to 1.31 ns, with the 5% late derate),
-so the top's trunk takes about 0.05 ns more than its share, which the
-margin covers. The top's registers are balanced to the partitions' mean
-arrival.
+and 990 um from the pin (950 um in release 1.0), beside macros that block
+Metal1 to Metal4. The top's part is the flat arrival at the partitions'
+sinks (2.68 to 2.97 ns) less the partition's own tree (1.05 to 1.31 ns,
+with the 5% late derate), so the top's trunk takes about 0.05 ns more than
+its share, which the margin covers. The top's registers are balanced to
+the partitions' mean arrival.
 
 The 0.7 ns skew limit is split into 0.35 ns inside a partition and 0.35 ns for
 the spread of the four ``pclk`` arrivals and the top's registers about the
@@ -550,12 +613,12 @@ registers lie within 0.12 ns of their mean arrival (run top_signoff_pass).
 --------------
 
 Each pair reset runs from its register above the partition's centre to the
-reset pins of all its flops, the farthest about 1.75 mm away (363 um across,
-1,289 um down and about 100 um in the spine). It must recover within one
-period, which leaves about 8.00 - 0.24 - 0.70 - 0.45 - 0.50 = 6.1 ns for
-the wire and its buffer tree. The 0.5 ns of recovery time at the reset pins
-at slow is an estimate for a slow reset edge. Removal is checked at fast
-against the same tree.
+reset pins of all its flops, the farthest about 1.79 mm away (363 um across,
+1,327 um down and about 100 um in the spine), against 1.75 mm in release
+1.0's outline. It must recover within one period, which leaves about
+8.00 - 0.24 - 0.70 - 0.45 - 0.50 = 6.1 ns for the wire and its buffer
+tree. The 0.5 ns of recovery time at the reset pins at slow is an estimate
+for a slow reset edge. Removal is checked at fast against the same tree.
 
 The pair resets meet recovery at slow with 2.97 to 4.67 ns to spare and
 removal at fast with 0.50 to 1.23 ns in flat timing of the routed top (run
