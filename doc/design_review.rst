@@ -657,3 +657,51 @@ D7    The plan's fixed names listed only        low       The modes are ``func``
       locked limits bind it in ``capture``                levels (on the ``pclk`` port inside the
       too.                                                partition).
 ====  ========================================  ========  ========================================  ==============================
+
+12. Review of the release 1.7 plan
+==================================
+
+Release 1.7 adds the derivative ``blw_top_2x2``, the release 1.6 RTL of the
+top with four release 1.6 partitions two by two about a spine across the
+middle of a die for a second PHY's slot ("Listowel-BLW plan", section 17).
+The review of that plan showed the faults listed below, each of which
+changed the plan.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+V1    Rounded up to whole rows of 3.78 um, a    medium    The die is 822 rows, 3,107.16 um, the     the ``die_height_um`` and
+      die of two partitions, two channels, a              tallest within the slot, so the spine     ``die_width_um`` goals of the
+      40 um margin at each end and a spine of             and both end margins take at most         derivative's sign-off, and the
+      336 um is 823 rows, 3,110.94 um, over               413.6 um; with margins of 40 um the       outline lines of the floorplan
+      the slot's 3,110 um.                                spine is 333.60 um. The width is          check (run release_1_7)
+                                                          1,532.64 um on the site grid.
+
+V2    The top's layout configuration held the   medium    Split into a common file that both tops   the ir, crossings and equiv
+      crossings, scan entry and port budgets              include and a supply-point file for       items of both tops' sign-offs
+      of every top with the supply points of              each top, written by                      (run release_1_7)
+      the 3,064.80 um die. Included by the                ``scripts/power_sources.py`` from that
+      derivative, half its points lie outside             top's routed grid. ``blw_top``'s
+      a 1,532.64 um die; an included file                 configuration holds the same entries
+      can't be overridden.                                as before.
+
+V3    The derivative's outline (about 1:2,      medium    The plan, README and integration notes    the floorplan check of each top
+      two by two, configuration and clocks on             say that the derivative follows the       in ``make signoff`` and its
+      the west edge) departs from the                     second PHY's slot in its own locked       failing case
+      specification's floorplan section, and              limits in place of that section. The      (``make check-floorplan-2x2-fails``),
+      the floorplan check would fail it or be             floorplan check has targets for each      and ``make ci-floorplan-2x2`` in
+      loosened for both tops.                             top: ``blw_top`` keeps the 1.9 to 2.1     CI (run release_1_7)
+                                                          aspect, the row and the north edge.
+
+V4    The clock path lengths were understated:  low       The figures were corrected; an            the derivative's clock check
+      the ``blw_top`` pin stands at x =                   insertion close to release 1.6's          against the 3.9 and 0.50 ns
+      1,705.9 um, and the derivative's path               still follows.                            goals (run release_1_7)
+      counts the ``pclk`` pin's place and
+      half the spine, about 1,380 um each,
+      not 1,140 um.
+
+V5    "TopMetal1 is vertical" no longer keeps   low       The cause is the partition abstract's     the routing item of the
+      top signals off the partitions, since a             obstruction of every layer it uses over   derivative's sign-off (run
+      vertical TopMetal1 wire could cross a               its whole area.                           release_1_7)
+      partition in a two-by-two layout.
+====  ========================================  ========  ========================================  ==============================

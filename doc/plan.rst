@@ -1224,3 +1224,169 @@ bit is written through the stitch's chain order. The clock gates follow
 their loaded enables, the spare flops take their tied inputs where their
 clock pulses, and the registers that depend on SRAM outputs are masked and
 counted.
+
+17. Release 1.7 derivative top
+==============================
+
+A second PHY gives the block a slot at most 1,560 um wide and 3,110 um
+tall, with its equalizer to the west, its decoder to the east, and its
+clocks, management and test signals arriving from the west. Release 1.7
+adds a derivative for that slot, ``blw_top_2x2``: the RTL and synthesized
+netlist of ``blw_top`` (release 1.6), four instances of release 1.6's
+partition, and a top layout of its own. Its function, ports, clocks,
+modes, constraints, port budgets, IR-drop share, layers and limits are
+those of ``blw_top``; its outline, partition places, pins, grid, trees,
+placement, scan stitch and routing are new. Both are the cell
+``blw_top``, so a chip takes one of them.
+
+The derivative departs from the specification's floorplan section, which
+asks for a die of about 2:1 with the partitions in a row and the
+configuration, requests and clocks on the north edge. That section
+describes the first PHY's slot. The derivative's outline and edges are
+this section's and its own locked limits' (``die_width_um`` at most 1,560,
+``die_height_um`` at most 3,110, in place of the 2:1 die's area goal).
+``blw_top`` keeps the specification's floorplan and its checks.
+``blw_top`` and the partition are rebuilt in the same ``make signoff`` and
+shown equal to release 1.6 by checksums (``make top-unchanged``, ``make
+partition-unchanged``).
+
+17.1 Arrangement
+----------------
+
+The partitions stand in two columns of two about a spine across the
+middle of the die. The north row is mirrored about the x axis (MX), so
+that its pins, on the partition's north edge, face south onto the spine;
+the south row is upright (R0) with its pins facing north. The regions are
+listed below in um, with the origin at the south-west corner.
+
+=========================  ==============  ==============  =============  ======
+Region                     x               y               Size           Turn
+=========================  ==============  ==============  =============  ======
+``u_pair_c``                  30 to   756     40 to 1,367  726 x 1,327    R0
+``u_pair_d``                 777 to 1,503     40 to 1,367  726 x 1,327    R0
+south channel                  0 to 1,533  1,367 to 1,387  1,533 x 20
+spine                          0 to 1,533  1,387 to 1,720  1,533 x 334
+north channel                  0 to 1,533  1,720 to 1,740  1,533 x 20
+``u_pair_a``                  30 to   756  1,740 to 3,067  726 x 1,327    MX
+``u_pair_b``                 777 to 1,503  1,740 to 3,067  726 x 1,327    MX
+=========================  ==============  ==============  =============  ======
+
+Each long edge of the spine carries 688 partition pins. No top signal
+crosses a partition, because the partition's abstract obstructs every
+layer up to TopMetal1 over its whole area, and TopMetal2 carries only the
+supply. The flow takes the arrangement as a setting (``make
+ARRANGEMENT=2x2``), and its floorplan, pin, grid and tree scripts find the
+partitions, their ``pclk`` pins and their straps by query.
+
+17.2 Sizes
+----------
+
+The die is 2 x 726.24 + 20 + 2 x 30 = 1,532.48 um wide, which the 0.48 um
+site grid makes 1,532.64 um, with 20.16 um between the columns. Its
+height is 2 x 1,326.78 + 2 x 20 + S + 2 x 40 um for a spine of height S,
+in whole rows of 3.78 um. The tallest die within 3,110 um is 822 rows,
+3,107.16 um, so S is at most 333.60 um with margins of 40 um at the north
+and south edges. A spine of 336 um would round up to 823 rows, 3,110.94
+um, over the slot.
+
+The spine's height was set from the top's placed cell area by region in
+release 1.6, measured by ``scripts/spine_density.tcl`` on its routed
+database. Each pair's local logic (its register bank, clock gate, enable
+and awake registers and reset register) is about 10,100 um2, and the
+busiest region of ``blw_top``, the spine over ``u_pair_c``, holds its
+cells at 50.4%. The whole top is 223,810 um2. Over the spine and its two
+channels (1,532.64 x 373.60 um = 0.573 mm2) that is 39%, and a column of
+the derivative, which holds two pairs' local logic, the pipelines of its
+pairs and half of the shared logic, is expected at about that density
+too. A spine of 250 um would already put the top at 50% on average, with
+the west column, which holds the configuration decoder and bridge, above
+it. The spine therefore takes the whole 333.60 um that the slot leaves.
+Run top_2x2_place_first measured each column's halves at 41.8% and 41.0%
+(west) and 30.8% and 29.6% (east) on the routed derivative.
+
+17.3 Regions and pins
+---------------------
+
+The port registers are fenced at their ends of the spine, beside their
+pins: the inputs of samples and transmit symbols at the west, and the
+inputs of decisions and the outputs of restored samples at the east. Each
+fence is as wide as its registers' synthesized area needs at 45%, and
+leaves a strip of 15 um along the die's edge for the port buffers and the
+clock roots: 50.4 um at the west and 51.8 um at the east. Each pair's
+local logic is not fenced. It follows its partition's pins into its
+column and its half of the spine. The configuration decoder, the command
+bridge and the clock-stop controller are not fenced either. They settle by
+connection between their pins in the middle of the west edge and the
+register banks of all four pairs, from about x = 430 um (the decoder) to
+960 um (the clock-stop controller). Fenced at the west end, they crowded
+global routing at the fence's corner to 431% (run top_2x2_place_first).
+
+The pins of each edge are listed below. Every signal pin lies within the
+spine and its channels (1,366.78 to 1,740.38 um), on Metal3 and Metal5 in
+turn, 1.68 um apart.
+
+========  ===============================================================  ====
+Edge      Ports                                                            Pins
+========  ===============================================================  ====
+west      ``rx_sample``, ``rx_valid``, ``tx_symbol``, ``cfg_in_*``,       188
+          ``cfg_out_*``, ``pwr_*``, clocks, resets, scan
+east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``     113
+north     none                                                             0
+south     none                                                             0
+========  ===============================================================  ====
+
+Each edge lists its pins from north to south: the north pairs' samples
+and symbols, the shared ports, then the south pairs'. On the west edge the
+shared ports are the configuration stream, the resets, the stop and wake
+ports, the four clocks and the scan ports, with ``dsp_clk`` on the spine's
+middle line (y = 1,553.58 um) and ``scan_clk``, ``ref_clk`` and
+``cfg_clk`` beside it. The pins span 1,390.62 to 1,704.78 um on the west
+edge and 1,459.50 to 1,647.66 um on the east. The order is the committed
+file ``flow/handoff/release_1_7/blw_top_2x2_pins.csv``, which the pin order
+check holds.
+
+17.4 Clock
+----------
+
+``dsp_clk`` enters at the west edge on the spine's middle line. Its root
+mux stands beside the pin, and a trunk of ``sg13g2_buf_16`` runs along the
+middle line to the point halfway between the two columns' taps (about x
+= 690 um). Two equal arms reach a tap at each column's ``pclk`` x (314.9 and
+1,061.3 um), and each tap drives the column's two clock gates, which face
+each other across the spine two rows off their partitions' edges, and the
+two pairs' register branches. The port registers' branches start at the
+trunk's middle, so that both arms carry the same load. As in ``blw_top``,
+each branch of the top's registers gets a chain of ``sg13g2_buf_2`` that
+delays it to the middle of the partition's measured spread behind the
+``pclk`` pins (``flow/top/clock_tree.tcl``, extended for the two-by-two
+arrangement). ``cfg_clk``, ``ref_clk`` and ``scan_clk`` enter beside
+``dsp_clk``.
+
+The path from the pin to a gate is about 690 um of trunk, 373 um of arm
+and 190 um from the middle line to the gate, about 1,250 um in all,
+against about 1,370 um from ``blw_top``'s pin at x = 1,705.9 um on its
+north edge to its outermost gates. Row V4 of the design review estimated 1,380 um
+with the taps at the columns' centres; they stand at the ``pclk`` pins,
+284.64 um from each partition's west edge, instead. The goals of release
+1.5 stand: at slow, insertion at most 3.9 ns and skew at most 0.50 ns,
+against limits of 4.6 and 0.7 ns.
+
+17.5 Power grid, scan and repair
+--------------------------------
+
+TopMetal2 straps 8 um wide at a pitch of 60 um run east to west over the
+whole die, onto the partitions' TopMetal1 pins and the spine's grid, with
+the supply pins at the west and east ends (210 supply points). The straps
+are half as long as in ``blw_top``, and the IR-drop check of the
+derivative's first route gave 0.08% on VDD against the top's share of
+1.0% (0.29% in ``blw_top``). The grid script of ``blw_top`` is therefore
+kept: narrower or sparser straps would free nothing, since no signal uses
+TopMetal2, and the chip's grid meets these straps at both edges.
+
+The top's four chains are stitched again by location, and the partitions'
+sixteen chains are unchanged. Hold is repaired in ``func``, ``shift`` and
+``capture`` as in ``blw_top``, with 0.1 ns more uncertainty on the 118
+registers that take data from another domain. Spare islands stand in rows
+over each clock's logic: two rows of nine for ``dsp_clk``, one in each
+half of the spine, two rows of five for ``cfg_clk`` and one row of four
+for ``ref_clk`` (32 islands, 576 cells).

@@ -166,6 +166,16 @@ doc/images/$(TOP_CONFIG)_routed.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow
 	@$(PICTURE_RUN) flow/top/picture.py -rd routed=$(TOP)/route/route.def \
 	    -rd lefs="$(TOP_LEFS)" -rd png=$@
 
+# The placed top before the tree, for the run records:
+#   make ARRANGEMENT=2x2 picture-top-placed
+.PHONY: picture-top-placed
+picture-top-placed: doc/images/$(TOP_CONFIG)_placed.png
+
+doc/images/$(TOP_CONFIG)_placed.png: $(TOP)/place/place.odb $(TOP_PAIR_LEF) flow/top/picture.py
+	@mkdir -p $(@D)
+	@$(PICTURE_RUN) flow/top/picture.py -rd routed=$(TOP)/place/place.def \
+	    -rd lefs="$(TOP_LEFS)" -rd png=$@
+
 # The dsp_clk tree from its pin, drawn as lines from each driver to its
 # loads over the spine.
 doc/images/$(TOP_CONFIG)_clock_tree.png: $(TOP)/route/route.odb $(TOP_PAIR_LEF) flow/top/clock_picture.py

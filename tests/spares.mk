@@ -63,3 +63,20 @@ endef
 spare-check-fails: $(PAIR)/place/place.odb tests/cases/spares_spoil.tcl
 	$(call spare_fault,island,^FAIL .*every island present.*g21[^0-9])
 	$(call spare_fault,open,^FAIL .*spare gates on a spare tie.*spare_g00_nand20/B)
+
+# The top's island numbering must fail on two islands of one row swapped,
+# on the routed top of the arrangement.
+.PHONY: spare-check-order-fails
+spare-check-order-fails: $(TOP)/route/route.odb tests/cases/spares_spoil.tcl
+	@mkdir -p $(SPARE_BAD)
+	@FLOW_IN=$< FLOW_OUT=$(SPARE_BAD) SPARE_FAULT=order \
+	    $(PNR_RUN) tests/cases/spares_spoil.tcl > $(SPARE_BAD)/spoil_order.txt 2>&1 \
+	    || { tail -5 $(SPARE_BAD)/spoil_order.txt; exit 1; }
+	@if FLOW_BLOCK_LIB_slow=$(SPARE_VIEWS)/blw_pair_slow.lib FLOW_IN=$(SPARE_BAD)/spares_order.odb \
+	    FLOW_LEVEL=top FLOW_DESIGN=blw_top FLOW_SDC=constraints/blw_top.func.sdc \
+	    $(PNR_RUN) scripts/check_spares.tcl > $(SPARE_BAD)/check_order.txt 2>&1; then \
+	    echo "spare-check-order-fails: the check passed a top with two islands swapped"; exit 1; fi
+	@grep -E "^FAIL .*dsp_clk islands numbered west to east.*dsp0" $(SPARE_BAD)/check_order.txt \
+	    || { grep -E "^FAIL|^Error" $(SPARE_BAD)/check_order.txt; \
+	         echo "spare-check-order-fails: the check failed for another reason"; exit 1; }
+	@echo "spare-check-order-fails: the check failed on two islands swapped, as it must"

@@ -4,7 +4,8 @@
 # Run on the partition's placed database with SPARE_FAULT set. The fault
 # "island" removes island g21 and closes the scan chains round its flops,
 # so that only the island is missing. The fault "open" takes input B of
-# spare_g00_nand20 off its tie.
+# spare_g00_nand20 off its tie. The fault "order", on a top, swaps the
+# names of islands dsp01 and dsp02, so that one row's numbers turn back.
 
 read_db $::env(FLOW_IN)
 set block [ord::get_db_block]
@@ -49,6 +50,19 @@ if {$fault eq "island"} {
     release $inst
     [$inst findITerm B] disconnect
     puts "spoil: spare_g00_nand20/B left open"
+} elseif {$fault eq "order"} {
+    set renamed 0
+    foreach {from to} {dsp01 swap dsp02 dsp01 swap dsp02} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string match spare_${from}_* $name]} {
+                $inst rename [string map [list spare_${from}_ spare_${to}_] $name]
+                incr renamed
+            }
+        }
+    }
+    if {!$renamed} { error "spoil: no islands dsp01 and dsp02" }
+    puts "spoil: islands dsp01 and dsp02 swapped, $renamed names"
 } else {
     error "spoil: unknown fault $fault"
 }
