@@ -20,11 +20,13 @@ die = [int(value) / units for value in
 components = content.split("\nCOMPONENTS ", 1)[1].split("\nEND COMPONENTS", 1)[0]
 location = {}
 master = {}
-for name, cell, x, y in re.findall(r"^ *- (\S+) (\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
-                                   components, re.M):
+turn = {}
+for name, cell, x, y, orient in re.findall(r"^ *- (\S+) (\S+) .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                                           components, re.M):
     name = name.replace("\\", "")
     location[name] = (int(x) / units, int(y) / units)
     master[name] = cell
+    turn[name] = orient
 
 with open(lef) as text:
     pair_width, pair_height = [float(value) for value in
@@ -79,7 +81,8 @@ while queue:
             continue
         if master[inst] == "blw_pair":
             box = location[inst]
-            edges.append((start, (start[0], box[1] + pair_height), "gates and partitions"))
+            pin_edge = box[1] if turn[inst] == "FS" else box[1] + pair_height
+            edges.append((start, (start[0], pin_edge), "gates and partitions"))
             continue
         edges.append((start, location[inst], kind(inst)))
         if kind(inst) == "registers":
@@ -91,7 +94,9 @@ while queue:
 # Drawing
 # --------------------------------------------------------------------------
 # The spine is drawn three times taller than its width scale, over the
-# north edge of the partitions.
+# north edge of the partitions. In the two-by-two arrangement, whose north
+# row is mirrored (FS in DEF), the spine between the rows is drawn at the
+# width's scale.
 styles = {"trunk and taps":       ("#d01010", 3),
           "gates and partitions": ("#7a1f9a", 3),
           "branch delays":        ("#e08a00", 2),
@@ -101,7 +106,12 @@ width = 1400
 scale_x = width / die[2]
 scale_y = 3 * scale_x
 low = min(y for name, (x, y) in location.items() if master[name] == "blw_pair") + pair_height - 60.0
-height = int((die[3] - low) * scale_y) + 120
+top = die[3]
+mirrored = [name for name in master if master[name] == "blw_pair" and turn[name] == "FS"]
+if mirrored:
+    scale_y = scale_x
+    top = min(location[name][1] for name in mirrored) + 60.0
+height = int((top - low) * scale_y) + 120
 
 image = pya.QImage(width, height, pya.QImage.Format_ARGB32)
 image.fill(pya.QColor("#ffffff"))
@@ -109,7 +119,7 @@ painter = pya.QPainter(image)
 painter.setRenderHint(pya.QPainter.Antialiasing)
 
 def pixel(point):
-    return pya.QPointF(point[0] * scale_x, (die[3] - point[1]) * scale_y)
+    return pya.QPointF(point[0] * scale_x, (top - point[1]) * scale_y)
 
 def pen(colour, line_width):
     result = pya.QPen(pya.QColor(colour))
@@ -117,12 +127,17 @@ def pen(colour, line_width):
     return result
 
 painter.setPen(pen("#404040", 1))
-painter.drawRect(pya.QRectF(pixel((0, die[3])), pixel((die[2], low))))
+painter.drawRect(pya.QRectF(pixel((0, top)), pixel((die[2], low))))
 painter.setBrush(pya.QBrush(pya.QColor("#e4edf7")))
 painter.setPen(pen("#2f5f98", 1))
 for name, cell in master.items():
     if cell == "blw_pair":
         x, y = location[name]
+        if turn[name] == "FS":
+            painter.drawRect(pya.QRectF(pixel((x, top)), pixel((x + pair_width, y))))
+            painter.drawText(pya.QRectF(pixel((x, top)), pixel((x + pair_width, y + 10))),
+                             int(pya.Qt.AlignCenter), name)
+            continue
         painter.drawRect(pya.QRectF(pixel((x, y + pair_height)), pixel((x + pair_width, low))))
         painter.drawText(pya.QRectF(pixel((x, y + pair_height - 10)), pixel((x + pair_width, low))),
                          int(pya.Qt.AlignCenter), name)
@@ -147,8 +162,10 @@ for kind_name, (colour, line_width) in styles.items():
     painter.drawText(pya.QRectF(x + 36, y - 10, 220, 20), int(pya.Qt.AlignLeft | pya.Qt.AlignVCenter),
                      kind_name)
     x += 260
+scale_note = "the spine is drawn at the width's scale" if mirrored else \
+    "the spine is drawn three times taller than its width scale"
 painter.drawText(pya.QRectF(20, y + 18, width - 40, 24), int(pya.Qt.AlignLeft | pya.Qt.AlignVCenter),
-                 "dsp_clk from its pin: each line joins a driver to one load; the spine is drawn "
-                 "three times taller than its width scale; %d registers" % len(sinks))
+                 "dsp_clk from its pin: each line joins a driver to one load; %s; %d registers"
+                 % (scale_note, len(sinks)))
 painter.end()
 image.save(png)
