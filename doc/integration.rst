@@ -807,3 +807,119 @@ The checks that were not made on the block are listed below.
   256 SRAM read registers masked (section 8). The testbench runs the block
   in scan mode with ``scan_en`` low through its ports.
 - Dynamic IR drop. The drop is static, on the workload's average power.
+
+17. Derivative ``blw_top_2x2``
+==============================
+
+Release 1.7 adds a derivative of the block for a second PHY's slot, at
+most 1,560 um wide and 3,110 um tall, with its equalizer to the west, its
+decoder to the east, and its clocks, management and test signals arriving
+from the west ("Listowel-BLW plan", section 17). It is the RTL and
+synthesized netlist of ``blw_top`` of release 1.6 with four instances of
+release 1.6's partition, in a layout of its own. Its ports, function,
+latencies, registers, clocks, modes, constraints and port budgets are
+those of ``blw_top``, and sections 2 and 4 to 9 hold for it as written,
+with the figures of this section where they differ. Both layouts are the
+cell ``blw_top``, so a chip takes one of them, never both.
+
+The derivative departs from the specification's floorplan section, which
+asks for a die of about 2:1, the partitions in a row, and configuration,
+requests and clocks on the north edge. That section describes the first
+PHY's slot. The derivative follows the second PHY's slot in its own locked
+limits instead, and ``blw_top`` keeps the specification's floorplan.
+
+17.1 Outline and partitions
+---------------------------
+
+The die is 1,532.64 x 3,107.16 um (4.76 mm2). The partitions stand in two
+columns of two about a spine across the middle of the die, as listed below
+in um from the south-west corner.
+
+=============  ====================  ===========  ========================
+Instance       Origin of its outline  Orientation  Pins face
+=============  ====================  ===========  ========================
+``u_pair_a``   30.24, 1,740.38        MX           south, onto the spine
+``u_pair_b``   776.64, 1,740.38       MX           south, onto the spine
+``u_pair_c``   30.24, 40.00           R0           north, onto the spine
+``u_pair_d``   776.64, 40.00          R0           north, onto the spine
+=============  ====================  ===========  ========================
+
+The spine runs from 1,386.78 to 1,720.38 um, with a channel of 20 um
+between it and each row, and the columns are 20.16 um apart. The top's
+cells stay between the rows (1,366.78 to 1,740.38 um). No top signal
+crosses a partition, since the partition's abstract obstructs every layer
+up to TopMetal1 over its whole area, and the derivative's LEF obstructs
+Metal1 to TopMetal2 over the die, as ``blw_top``'s does.
+
+17.2 Edges and pin order
+------------------------
+
+The pins of each edge are listed below. Every signal pin lies between
+1,366.78 and 1,740.38 um, on Metal3 or Metal5, 1.68 um from its
+neighbours.
+
+========  ===============================================================  ====
+Edge      Ports                                                            Pins
+========  ===============================================================  ====
+west      ``rx_sample``, ``rx_valid``, ``tx_symbol``, ``cfg_in_*``,       188
+          ``cfg_out_*``, ``pwr_*``, ``dsp_clk``, ``cfg_clk``,
+          ``ref_clk``, ``scan_clk``, ``rst_n``, ``cfg_rst_n``, scan
+east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``     113
+north     none                                                             0
+south     none                                                             0
+========  ===============================================================  ====
+
+Each edge runs from north to south through the north pairs' data (pairs
+a and b), the shared ports, and the south pairs' data (pairs c and d). The
+west pins span 1,390.62 to 1,704.78 um and the east pins 1,459.50 to
+1,647.66 um. The derivative's pin order is in its hand-off set as
+``blw_top_pins.csv``, in the format of section 3.4, and equals the
+committed ``flow/handoff/release_1_7/blw_top_2x2_pins.csv`` (``make
+ARRANGEMENT=2x2 pin-order-check``). The supply pins are the ends of
+TopMetal2 straps, 8 um wide at a pitch of 60 um, at the west and east
+edges over the whole height.
+
+17.3 Clock entry
+----------------
+
+``dsp_clk`` enters on the west edge on the spine's middle line, at y =
+1,553.58 um, with ``scan_clk`` (1,551.90 um), ``ref_clk`` (1,555.26 um)
+and ``cfg_clk`` (1,556.94 um) beside it. Its trunk runs east along the
+middle line to two equal arms, one to each column's tap, which drives the
+column's two clock gates across the spine. The insertion at slow is 3.09
+ns and the skew 0.33 ns over 13,223 sinks (1.24 and 0.12 ns at fast),
+against 3.29 and 0.37 ns in ``blw_top`` (run release_1_7). The mean
+``scan_clk`` arrival at the top's registers, from which the port budgets
+count, is 3.05 ns at slow and 1.29 ns at fast.
+
+17.4 Hand-off set and figures
+-----------------------------
+
+``make ARRANGEMENT=2x2 handoff`` builds the derivative's views into
+``build/handoff_2x2/``, with the files of section 3 under the same names:
+GDS, LEF, Liberty at three corners, the netlists of both levels, SPEF of
+both levels at three corners, the constraints of the three modes and the
+pin order. ``make ARRANGEMENT=2x2 handoff-check`` times them against flat
+timing and the derivative's sign-off, and passed in run release_1_7. The
+partition's files are those of ``blw_top``'s set.
+
+The figures that differ from ``blw_top``'s are listed below (run
+release_1_7).
+
+======================================  ==================  ==================
+Figure                                  ``blw_top``         ``blw_top_2x2``
+======================================  ==================  ==================
+setup slack, func, slow                 0.896 ns            1.410 ns
+hold slack, func, fast                  0.088 ns            0.096 ns
+capture hold and removal, fast          0.129, 0.128 ns     0.112, 0.148 ns
+power of the block, typical             151.2 mW            148.4 mW
+static IR drop, VDD                     0.29%               0.08%
+top's chains                            562, 561, 791, 27   564, 555, 795, 29
+``scan_en`` latest arrival, slow/fast   8.11, 3.07 ns       10.03, 3.90 ns
+masked capture bits                     2,080               2,304
+======================================  ==================  ==================
+
+A tester shifts the derivative's chains for at least 795 ``scan_clk``
+cycles, its longest chain, in step 3 of section 8. Its chains and masked
+bit positions are its own, so its patterns are generated from its own
+netlists, ``build/handoff_2x2/blw_top.v`` and ``blw_pair.v``.

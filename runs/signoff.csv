@@ -30,6 +30,22 @@ blw_top,setup_slack_ns,0.89623
 blw_top,synth_cells,7436
 blw_top,timed_endpoints,22230
 blw_top,wire_length_um,1.73283e+06
+blw_top_2x2,bench_loop_latency_cycles,5
+blw_top_2x2,bench_symbols_per_cycle,1
+blw_top_2x2,bench_wake_latency_cycles,12
+blw_top_2x2,cell_area_um2,214286
+blw_top_2x2,core_area_um2,4.76216e+06
+blw_top_2x2,die_area_um2,4.76216e+06
+blw_top_2x2,excepted_endpoints,4176
+blw_top_2x2,exceptions,22
+blw_top_2x2,hold_slack_ns,0.095792
+blw_top_2x2,max_delays_ns,8
+blw_top_2x2,period_ns,8
+blw_top_2x2,power_mw,148.379
+blw_top_2x2,setup_slack_ns,1.40985
+blw_top_2x2,synth_cells,7436
+blw_top_2x2,timed_endpoints,22244
+blw_top_2x2,wire_length_um,1.16147e+06
 blw_top_eco,bench_loop_latency_cycles,5
 blw_top_eco,bench_symbols_per_cycle,1
 blw_top_eco,bench_wake_latency_cycles,12
