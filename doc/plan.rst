@@ -1377,9 +1377,9 @@ against limits of 4.6 and 0.7 ns.
 TopMetal2 straps 8 um wide at a pitch of 60 um run east to west over the
 whole die, onto the partitions' TopMetal1 pins and the spine's grid, with
 the supply pins at the west and east ends (210 supply points). The straps
-are half as long as in ``blw_top``, and the IR-drop check of the
-derivative's first route gave 0.08% on VDD against the top's share of
-1.0% (0.29% in ``blw_top``). The grid script of ``blw_top`` is therefore
+are half as long as in ``blw_top``, and the derivative's IR-drop check
+gives 0.083% on VDD and 0.084% on VSS against the top's share of 1.0%
+(0.29% in ``blw_top``, run release_1_7). The grid script of ``blw_top`` is therefore
 kept: narrower or sparser straps would free nothing, since no signal uses
 TopMetal2, and the chip's grid meets these straps at both edges.
 
@@ -1390,3 +1390,32 @@ registers that take data from another domain. Spare islands stand in rows
 over each clock's logic: two rows of nine for ``dsp_clk``, one in each
 half of the spine, two rows of five for ``cfg_clk`` and one row of four
 for ``ref_clk`` (32 islands, 576 cells).
+
+17.6 Measured figures
+---------------------
+
+The derivative's figures are listed below against its goals, from run
+release_1_7.
+
+==================================  ===============  =======================
+Figure                              Goal or limit    Measured
+==================================  ===============  =======================
+die                                 1,560 x 3,110    1,532.64 x 3,107.16 um
+                                    um at most
+``dsp_clk`` insertion, slow         3.9 ns (4.6)     3.09 ns
+``dsp_clk`` skew, slow              0.50 ns (0.7)    0.33 ns
+``pclk`` pins, slow                                  1.08 to 1.10 ns
+power of the block, typical         159.0 mW         148.4 mW
+static IR drop, top                 1.0%             0.084%
+busiest half of a column, routed    50.4%            41.8%
+setup and hold slack, func          0 ns or more     1.410 ns (slow),
+                                                     0.096 ns (fast)
+capture hold and removal, fast      0 ns or more     0.112 and 0.148 ns
+wire length                                          1,161,472 um
+cell area of the top                                 214,286 um2
+==================================  ===============  =======================
+
+The insertion is 0.20 ns shorter than ``blw_top``'s, since the trunk and
+arms from the west edge are shorter than those along a 3 mm spine, and
+the wire length is a third shorter, which takes the block's power from
+151.2 to 148.4 mW.
