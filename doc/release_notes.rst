@@ -6,7 +6,67 @@
 Listowel-BLW release notes
 ============================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 adds a derivative of the block for a second PHY's slot, at
+most 1,560 um wide and 3,110 um tall, with its equalizer to the west, its
+decoder to the east, and its clocks, management and test signals arriving
+from the west: ``blw_top_2x2``, the RTL and synthesized netlist of
+``blw_top`` of release 1.6 with four instances of release 1.6's partition,
+in a layout of its own ("Listowel-BLW plan", section 17). The partitions
+stand in two columns of two about a spine across the middle of a die of
+1,532.64 x 3,107.16 um, the north row mirrored so that its pins face the
+spine, and every signal pin lies on the west edge (188) or the east edge
+(113) beside the spine. The derivative departs from the specification's
+floorplan section, which describes the first PHY's slot, and follows the
+second PHY's slot in its own locked limits. Both layouts are the cell
+``blw_top``, so a chip takes one of them.
+
+``blw_top`` and ``blw_pair`` are release 1.6's. The same ``make signoff``
+rebuilds them and shows them equal to release 1.6 by checksums of their
+netlists, routed DEF, GDS, LEF, Liberty views, SPEF and pin orders
+(``make top-unchanged``, ``make partition-unchanged``). The top's layout
+scripts take the arrangement as a setting, and the derivative builds,
+hands off and is checked in folders of its own (``make ARRANGEMENT=2x2``).
+The top's sign-off configuration is split into a part that both tops
+include and a file of supply points for each, and ``blw_top``'s sign-off
+gives release 1.6's figures after the split.
+
+The release figures come from run release_1_7: one ``make signoff`` from a
+clean checkout of commit 5a55b3f. The derivative's results are listed
+below beside ``blw_top``'s, at fast unless a corner is named.
+
+=================================  ===============  ===================  ===================
+Requirement                        Limit (goal)     ``blw_top``          ``blw_top_2x2``
+=================================  ===============  ===================  ===================
+die                                slot 1,560 x                          1,532.64 x
+                                   3,110 um                              3,107.16 um
+die area (goal of ``blw_top``)     4,850,000 um2    4,807,752 um2        4,762,158 um2
+setup slack, three modes, slow     0 ns or more     0.896 ns             1.410 ns
+hold slack, three modes            0 ns or more     0.088 ns             0.096 ns
+capture hold and removal           0 ns or more     0.129 and 0.128 ns   0.112 and 0.148 ns
+flat setup (slow) and hold         0 ns or more     0.466 and 0.084 ns   0.466 and 0.084 ns
+``dsp_clk`` insertion, slow        4.6 ns (3.9 ns)  3.29 ns              3.09 ns
+``dsp_clk`` skew, slow             0.7 ns (0.50)    0.37 ns              0.33 ns
+power of the block                 (159.0 mW)       151.2 mW             148.4 mW
+static IR drop, VDD                1.0%             0.29%                0.08%
+top hold cells                                      280                  353
+top cell area                                       223,810 um2          214,286 um2
+wire length                                         1,732,829 um         1,161,472 um
+=================================  ===============  ===================  ===================
+
+The derivative's own checks passed: flat timing in all three modes with
+recovery and removal, the clock check with both goals met, its floorplan
+check and its failing case, the spare islands and their reach (32
+islands), the four-state reset simulation and the scan shift through all
+20 chains on its hand-off netlists, the capture simulation (446,688 bits
+compared, 2,304 masked) and its two planted faults, the hand-off check and
+its pin order. ``blw_pair``, ``blw_top`` and ``blw_top_2x2`` then passed
+the sign-off command's release bars (``signoff run --release``) on the
+build of run release_1_7. At release 1.7 ``signoff/pending`` is empty.
+
+2. Release 1.6
 ==============
 
 Release 1.6 makes scan capture a signed-off mode of both levels
@@ -70,7 +130,7 @@ release 1.6 ``signoff/pending`` is empty. ``blw_pair`` and ``blw_top``
 passed the sign-off command's release bars (``signoff run --release``) on
 the build of run release_1_6.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is a new implementation of both levels from the RTL of
@@ -137,7 +197,7 @@ clock-tree power and hold cells. At release 1.5 ``signoff/pending`` is
 empty. ``blw_pair`` and ``blw_top`` passed the sign-off command's release
 bars (``signoff run --release``) on the build of run release_1_5.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is a new implementation of both levels from the RTL that
@@ -194,7 +254,7 @@ section 2. At release 1.4 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_4, with every main figure within
 2% of the recorded one.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is release 1.2 with one metal-only change of the top. While
@@ -272,7 +332,7 @@ At release 1.3 ``signoff/pending`` is empty. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_3.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is a new implementation of both levels from the RTL, which now
@@ -320,7 +380,7 @@ At release 1.2 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_2, with every main figure within
 2% of the recorded one (section 3 of its record).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
@@ -370,7 +430,7 @@ case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -386,7 +446,7 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-8. Delivered
+9. Delivered
 ============
 
 The block is delivered as the repository at the release commit and the
@@ -397,8 +457,10 @@ pins keep release 1.1's order. In release 1.3 the top is the ECO'd top,
 whose LEF and pin order equal release 1.2's. In release 1.4 both levels
 are built again from the RTL, and both LEFs, apart from their pins'
 antenna figures, and both pin orders equal release 1.3's, as they equal
-release 1.4's in release 1.5 and release 1.5's in release 1.6. The files
-are listed below.
+release 1.4's in release 1.5 and release 1.5's in release 1.6. Release
+1.7 keeps release 1.6's ``blw_top`` byte for byte and adds the
+derivative's set, which ``make ARRANGEMENT=2x2 handoff`` builds under the
+same names into its own folder. The files are listed below.
 "Listowel-BLW integration notes", section 3, describes each.
 
 ======================================  ==================================================
@@ -427,10 +489,13 @@ parasitics                              each level at slow, typical and fast
 constraints for the chip                ``blw_top.func.sdc``, ``blw_top.shift.sdc`` and
                                         ``blw_top.capture.sdc``
 pin order                               ``blw_top_pins.csv``
+derivative ``blw_top_2x2``              the same files in ``build/handoff_2x2/``, its pin
+                                        order also committed as
+                                        ``flow/handoff/release_1_7/blw_top_2x2_pins.csv``
 ======================================  ==================================================
 
-9. Results of release 1.0
-=========================
+10. Results of release 1.0
+==========================
 
 The results of run release_1_0 are listed below against the
 specification. Flat timing, insertion and skew are the project's own
@@ -464,7 +529,7 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-10. Known limitations
+11. Known limitations
 =====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
@@ -542,11 +607,23 @@ estimates.
   registers are masked whenever their gate is open, and the block's data
   outputs are not observed. A register moved to another clock root cannot
   show in it, since every root carries ``scan_clk`` (run capture_sim_1_6).
+- Release 1.7: the derivative's configuration decoder, command bridge and
+  clock-stop controller are not fenced at the west end, as the plan first
+  placed them, because a fence there crowded global routing to 431% at its
+  corner. They settle between the west edge's pins and the register banks
+  (run top_2x2_place_first).
+- Release 1.7: the derivative's ``scan_en`` reaches its last pin 10.03 ns
+  after the block's pin at slow (8.11 ns in ``blw_top``), since it enters
+  at the west edge and runs to the east column. Capture setup keeps 18.16
+  ns at slow.
+- Release 1.7: the derivative's port regions are 50 um wide and hold their
+  registers, port buffers, clock roots and port hold cells at 55% to 64%
+  of their rows, the densest parts of its spine.
 
-11. Open items
+12. Open items
 ==============
 
-Nothing is pending at release 1.6, nor was at release 1.5, 1.4, 1.3, 1.2 or 1.0:
+Nothing is pending at release 1.7, nor was at release 1.6, 1.5, 1.4, 1.3, 1.2 or 1.0:
 ``signoff/pending`` is empty. At release 1.1 it held the model check's
 gain case, which is corrected in release 1.2 (run model_check_gain).
 At release 1.0 both levels passed the sign-off command's release bars (``signoff run

@@ -63,3 +63,6 @@ top_2x2_place_first,blw_top_2x2,global placement (floorplan 1: local logic fence
 top_2x2_place_first,blw_top_2x2,detailed route (floorplan 2: port regions 240 um),1.447,0.000,0.069,2,0,215514,not recorded,64b18ba
 top_2x2_place_first,blw_top_2x2,global route (floorplan 3: decoder and bridge fenced),not timed,not timed,not timed,8106,not routed,not recorded,not recorded,not committed
 top_2x2_place_first,blw_top_2x2,detailed route (floorplan 4: port regions by area),1.374,0.000,0.105,0,0,214286,not recorded,5a55b3f
+release_1_7,blw_pair,sign-off,0.195,0.000,0.087,0,0,319790,53.8,5a55b3f
+release_1_7,blw_top,sign-off,0.896,0.000,0.088,0,0,223810,not recorded,5a55b3f
+release_1_7,blw_top_2x2,sign-off,1.410,0.000,0.096,0,0,214286,not recorded,5a55b3f
