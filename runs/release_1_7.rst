@@ -40,7 +40,11 @@ time, closed as below.
    SIGNOFF PASS blw_top_2x2: 32 passed; not applicable: frozen, rebuilt
 
 Each compared every recorded figure with the new one (record 17 of 17
-items for the partition, 18 of 18 for each top).
+items for the partition, 18 of 18 for each top). CI (``.ci/run`` from a
+clean clone of commit 685d0ce, with an empty home folder, after the
+release bars) passed in 10 min 25 s, with the derivative's early check and
+its floorplan check on its stitched placement over the partition's
+abstract among its steps.
 
 The derivative's sign-off passed every item: lock (its locked limits, 2
 of 2), DRC and LVS with the partitions as black boxes (3 of 3, 10 of 10),
