@@ -6,6 +6,7 @@
     "rtl/blw_canceller.sv",
     "rtl/blw_clock_gate.sv",
     "rtl/blw_input.sv",
+    "rtl/blw_mbist.sv",
     "rtl/blw_monitor.sv",
     "rtl/blw_pair.sv",
     "rtl/blw_restorer.sv",

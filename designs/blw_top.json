@@ -11,6 +11,7 @@
     "rtl/blw_cmd_exec.sv",
     "rtl/blw_cmd_fifo.sv",
     "rtl/blw_input.sv",
+    "rtl/blw_mbist.sv",
     "rtl/blw_monitor.sv",
     "rtl/blw_pair.sv",
     "rtl/blw_pair_gate.sv",

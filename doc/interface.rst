@@ -89,43 +89,50 @@ of its register (section 4.2), and ``rst_n`` also opens the partition's
 internal clock gates while it is low, so that every register behind a gate
 takes its reset value at a clock edge as well. The partition's ports are listed below.
 
-====================  =====  =========  ==========================================
-Port                  Width  Direction  Function
-====================  =====  =========  ==========================================
-``pclk``              1      in         gated ``dsp_clk`` (``scan_clk`` in shift)
-``rst_n``             1      in         pair reset, active low
-``in_sample``         24     in         two samples
-``in_valid``          1      in         samples valid
-``in_tx``             3      in         transmitted symbol
-``in_dec``            3      in         decision
-``in_dec_valid``      1      in         decision valid
-``out_sample``        24     out        two restored samples
-``out_valid``         1      out        restored samples valid
-``reg_tbl_adapt``     1      in         table adaptation enable
-``reg_gain_adapt``    1      in         gain adaptation enable
-``reg_leak``          4      in         integrator leak shift L
-``reg_tbl_mu``        4      in         table step shift
-``reg_gain_mu``       5      in         gain step shift
-``reg_mon_window``    4      in         monitor window, 2^(N+4) symbols
-``reg_level_p0``      60     in         five 12-bit levels of phase 0
-``reg_level_p1``      60     in         five 12-bit levels of phase 1
-``tbl_req``           1      in         table request
-``tbl_write``         1      in         request is a write
-``tbl_addr``          8      in         table address
-``tbl_wdata``         32     in         table write word
-``tbl_ack``           1      out        table response
-``tbl_busy``          1      out        request refused
-``tbl_rdata``         32     out        table read word
-``sts_err_power``     26     out        last monitor result
-``sts_gain``          16     out        integrator gain
-``sts_baseline``      16     out        integer part of the baseline
-``sts_clearing``      1      out        table clear in progress
-``sts_idle``          1      out        update pipeline empty
-``scan_en``           1      in         scan shift enable
-``scan_mode``         1      in         scan mode
-``scan_in``           4      in         chain inputs
-``scan_out``          4      out        chain outputs
-====================  =====  =========  ==========================================
+==========================  =====  =========  ==========================================
+Port                        Width  Direction  Function
+==========================  =====  =========  ==========================================
+``pclk``                    1      in         gated ``dsp_clk`` (``scan_clk`` in shift)
+``rst_n``                   1      in         pair reset, active low
+``in_sample``               24     in         two samples
+``in_valid``                1      in         samples valid
+``in_tx``                   3      in         transmitted symbol
+``in_dec``                  3      in         decision
+``in_dec_valid``            1      in         decision valid
+``out_sample``              24     out        two restored samples
+``out_valid``               1      out        restored samples valid
+``reg_tbl_adapt``           1      in         table adaptation enable
+``reg_gain_adapt``          1      in         gain adaptation enable
+``reg_leak``                4      in         integrator leak shift L
+``reg_tbl_mu``              4      in         table step shift
+``reg_gain_mu``             5      in         gain step shift
+``reg_mon_window``          4      in         monitor window, 2^(N+4) symbols
+``reg_level_p0``            60     in         five 12-bit levels of phase 0
+``reg_level_p1``            60     in         five 12-bit levels of phase 1
+``tbl_req``                 1      in         table request
+``tbl_write``               1      in         request is a write
+``tbl_addr``                8      in         table address
+``tbl_wdata``               32     in         table write word
+``tbl_ack``                 1      out        table response
+``tbl_busy``                1      out        request refused
+``tbl_rdata``               32     out        table read word
+``sts_err_power``           26     out        last monitor result
+``sts_gain``                16     out        integrator gain
+``sts_baseline``            16     out        integer part of the baseline
+``sts_clearing``            1      out        table clear in progress
+``sts_idle``                1      out        update pipeline empty
+``reg_mbist_start``         1      in         self-test start, one cycle (from release 1.8)
+``sts_mbist_running``       1      out        self-test running
+``sts_mbist_done``          1      out        self-test ended
+``sts_mbist_fail``          2      out        mismatch in copy C (bit 0) or copy U (bit 1)
+``sts_mbist_address``       8      out        address of the first mismatch
+``sts_mbist_background``    1      out        background of the first mismatch
+``sts_mbist_element``       3      out        element of the first mismatch
+``scan_en``                 1      in         scan shift enable
+``scan_mode``               1      in         scan mode
+``scan_in``                 4      in         chain inputs
+``scan_out``                4      out        chain outputs
+==========================  =====  =========  ==========================================
 
 Level k of a phase (k = 0 to 4, for symbols -2 to +2) is in bits
 ``[12k+11:12k]`` of ``reg_level_p0`` or ``reg_level_p1``.
@@ -290,8 +297,9 @@ partition answers every request with a one-cycle ``tbl_ack`` exactly four
 cycles after ``tbl_req`` at its pins. The request is served only when the
 registered ``reg_tbl_adapt`` is 0, the update pipeline is empty
 (``sts_idle`` = 1) and the table is not being cleared, all as seen in the
-cycle after the request is at the pins. Otherwise ``tbl_busy`` is 1 with the
-acknowledge and nothing is accessed.
+cycle after the request is at the pins, and from release 1.8 only when no self-test is
+running (section 4.10). Otherwise ``tbl_busy`` is 1 with the acknowledge
+and nothing is accessed.
 
 A served write stores ``tbl_wdata`` in both copies. A served read returns in
 ``tbl_rdata`` the word of copy U at ``tbl_addr``, as left by every earlier
@@ -303,6 +311,76 @@ valid for the table update. Table requests, gain updates and the clear do
 not count, so requests made back to back are all served. Table requests
 pass through the same three-edge read pipeline as updates, so requests and
 updates are served in order.
+
+4.10 Memory self-test
+---------------------
+
+From release 1.8 each partition holds a March C- test of both table copies
+at the pair clock. The test drives the macros through their functional
+ports only: its reads and writes travel the table request path, and copy
+C's port A takes the test's address in place of the table address while
+the test runs. The macros' BIST inputs stay inactive.
+
+A one-cycle ``reg_mbist_start`` at the pins in cycle s starts a run when
+no run is active, and is ignored otherwise. ``sts_mbist_running`` is 1 in
+cycles s+2 to s+5169, exactly 5,168 cycles of the pair's clock, and
+``sts_mbist_done`` rises in cycle s+5170. The start also sets every other
+result output to 0 in cycle s+2.
+
+Each run applies March C- under two data backgrounds, alternating columns
+first and solid last. The words that stand for 0 and 1 are listed below.
+
+==============  ==============  ==============  =========================
+Background      Value           0 is written    1 is written
+==============  ==============  ==============  =========================
+alternating     0               0x5555_5555     0xAAAA_AAAA
+solid           1               0x0000_0000     0xFFFF_FFFF
+==============  ==============  ==============  =========================
+
+The test makes one operation in each cycle. Under each background it runs
+the six elements listed below in order, and each element is followed by
+four cycles without an operation. In an element of two operations, the
+read of an address is followed by the write of the same address in the
+next cycle, and then comes the next address. Cycle offsets are counted
+from the first cycle of the background, which is the first cycle of the
+run for the alternating background and 2,584 cycles later for the solid
+one.
+
+=======  ================  ==========  ==========
+Element  Operations        Order       Cycles
+=======  ================  ==========  ==========
+0        write 0           0 to 255    0-255
+1        read 0, write 1   0 to 255    260-771
+2        read 1, write 0   0 to 255    776-1287
+3        read 0, write 1   255 to 0    1292-1803
+4        read 1, write 0   255 to 0    1808-2319
+5        read 0            0 to 255    2324-2579
+=======  ================  ==========  ==========
+
+A read of address a in cycle c reads both copies and compares each word
+with the word expected there. The result is visible on the outputs from
+cycle c+3. ``sts_mbist_fail`` bit 0 is 1 once any read of copy C has
+differed, and bit 1 once any read of copy U has differed. The address,
+background and element outputs hold those of the first read that differed
+in either copy, and stay 0 while no read has differed. A run that finds no
+fault leaves every word of both copies at 0, as after the clear.
+
+While ``sts_mbist_running`` is 1 the partition behaves as during the
+clear, except that copy C is read by the test:
+
+- A sample whose table address register holds its address in a cycle in
+  which ``sts_mbist_running`` is 1 gets a correction of 0.
+- An update cycle in which ``sts_mbist_running`` is 1 is not valid for
+  the table or the gain update. ``sts_idle`` is not changed by the test.
+- A table request is refused (section 4.9).
+- Samples, decisions and the monitor keep running.
+
+Every pair reset ends a run at once, sets every result output to 0 and
+starts the clear. A pair whose clock is stopped holds the run, which goes
+on from the same operation when the clock returns. In scan mode both ports
+of every macro stay idle, so a run there compares the macros' last
+outputs and its results mean nothing. The self-test's registers are scan
+flops on the pair's chains.
 
 5. Top
 ======
@@ -407,6 +485,10 @@ Address  Name         Type     Fields                                           
 0x11     ERR_POWER    RO       25:0 ``sts_err_power``                            
 0x12     GAIN         RO       ``sts_gain``, sign-extended                       
 0x13     BASELINE     RO       ``sts_baseline``, sign-extended                   
+0x14     MBIST        W, RO    write: 0 START                                    0x00000000
+                               read: 0 running, 1 done, 2 fail C, 3 fail U,
+                               15:8 address, 16 background, 19:17 element
+                               (from release 1.8)
 =======  ===========  =======  ================================================  ============
 
 Bits of a RW register that no field uses read 0. Every field of a register
@@ -448,6 +530,31 @@ After a pair reset the host reloads the table in three steps:
 
 A table load during the clear is answered BUSY and writes nothing (section
 4.9).
+
+MBIST starts the pair's memory self-test (section 4.10) and reads its
+results straight from the partition's ``sts_mbist_*`` outputs. A write with
+bit 0 set starts a run only if, in the cycle in which the write is
+executed, the pair's gate is open, its stop request is not asserted and its
+reset is released (as for a table command, section 5.4), and its bank holds
+TBL_ADAPT and GAIN_ADAPT at 0, STATUS shows clearing at 0 and idle at 1,
+and MBIST shows running at 0. Otherwise the write is answered BUSY and
+nothing starts. An accepted write executed in cycle k puts the one-cycle
+start on ``reg_mbist_start`` in cycle k+1, so MBIST reads running from
+cycle k+3 to k+5170 and done from cycle k+5171 while the pair's clock
+runs. A write with bit 0 at 0 changes nothing and is answered OK. Because
+idle reads 0 in the first cycle after a pair reset and clearing reads 1
+for the next 256, a start before the clear has ended is refused.
+
+A host tests the tables in four steps:
+
+1. Write CTRL with TBL_ADAPT and GAIN_ADAPT at 0.
+2. Write MBIST with bit 0 set, and read the response status. BUSY means
+   that the pair was not ready, and the host tries again later.
+3. Read MBIST until bit 1 (done) reads 1, at least 42 us later at
+   125 MHz.
+4. The tables pass if bits 3:2 read 0. Otherwise the failing copy, address,
+   background and element are in the register. Every word is 0 after a
+   run that passed, so the host reloads the table or sets TBL_ADAPT.
 
 5.4 Command bridge
 ------------------
@@ -628,6 +735,8 @@ update read and a write still in flight          newest in-flight word forwarded
                                                  the write lands at the read's edge
 table request while adaptation is on             BUSY, nothing accessed
 table request during the clear                   BUSY
+table request during a self-test                 BUSY (section 4.10)
+self-test start to a pair that is not ready      BUSY, nothing starts (section 5.3)
 table request to a stopped or reset pair         BUSY from the top, no ``tbl_req``
 stop request with a table request in flight      gate closes after the acknowledge
 pair reset with a table request in flight        request ends BUSY, late acknowledge ignored

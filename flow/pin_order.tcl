@@ -1,8 +1,8 @@
 # ==========================================================================
-# pin_order.tcl : signal pins at release 1.1's places
+# pin_order.tcl : signal pins at their released places
 # ==========================================================================
 
-# Each signal pin goes to its edge and place of release 1.1, which the
+# Each signal pin goes to its edge and place of its pin order file, which the
 # outline change would otherwise reorder. Along the north edge a pin keeps
 # its x; along the west and east edges its y moves with the die's north
 # edge, since those pins face the spine. Pin shapes keep the size that
@@ -56,7 +56,7 @@ proc follow_pin_order {file} {
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
         incr placed
     }
-    puts [format "pin order: %d signal pins at release 1.1's places, west and east moved %.2f um" $placed $shift]
+    puts [format "pin order: %d signal pins at their released places, west and east moved %.2f um" $placed $shift]
 }
 
 # The derivative's pins go down a west or east edge in a given order, from

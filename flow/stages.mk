@@ -28,7 +28,7 @@ RTL         := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(w
 
 PAIR_SDC    := constraints/blw_pair.func.sdc
 TOP_SDC     := constraints/blw_top.func.sdc
-PAIR_TCL    := flow/setup.tcl flow/pair/settings.tcl flow/pin_order.tcl flow/handoff/release_1_1/blw_pair_pins.csv
+PAIR_TCL    := flow/setup.tcl flow/pair/settings.tcl flow/pin_order.tcl flow/handoff/release_1_8/blw_pair_pins.csv
 TOP_TCL     := flow/setup.tcl flow/top/settings.tcl flow/pin_order.tcl \
                $(if $(filter row,$(ARRANGEMENT)),$(TOP_PIN_ORDER)) \
                $(FLOW)/pair/abstract/blw_pair.lef \

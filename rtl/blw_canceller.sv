@@ -29,6 +29,17 @@ module blw_canceller (
   output logic        tbl_busy,
   output logic [31:0] tbl_rdata,
 
+  // Self-test operations and read words
+  input  logic        mbist_active,
+  input  logic        mbist_read,
+  input  logic        mbist_write,
+  input  logic [7:0]  mbist_address,
+  input  logic        mbist_data,
+  input  logic        mbist_alternate,
+  output logic [31:0] mbist_word_c,
+  output logic [31:0] mbist_word_u,
+  output logic [7:0]  mbist_word_address,
+
   // Status
   output logic        clearing,
   output logic        idle
@@ -72,12 +83,15 @@ module blw_canceller (
   // Cancellation read of copy C
   // ===========================================================================
 
+  logic [7:0]  cancel_address;
   logic        cancel_collision;
   logic        cancel_read_enable;
   logic [31:0] cancel_read_data;
   logic        cancel_read_made;
   logic        cancel_hit_early;
   logic        cancel_hit_late;
+  logic        mbist_stage_a;
+  logic        mbist_stage_b;
   logic [31:0] cancel_forward_early;
   logic [31:0] cancel_forward_late;
   logic [31:0] cancel_word;
@@ -89,16 +103,18 @@ module blw_canceller (
   logic        cancel_word_clk;
 
   // No reads during the clear keeps the word register at its reset value
-  // of zero, which is the correction the clear calls for.
-  assign cancel_collision = port_b_write & (port_b_address == table_address);
-  assign cancel_read_enable = ~clearing & ~cancel_collision;
+  // of zero, which is the correction the clear calls for. The self-test
+  // takes port A over and its reads give zero corrections.
+  assign cancel_address = mbist_active ? mbist_address : table_address;
+  assign cancel_collision = port_b_write & (port_b_address == cancel_address);
+  assign cancel_read_enable = (mbist_active ? mbist_read : ~clearing) & ~cancel_collision;
 
   blw_table_ram u_table_c (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_mode     (scan_mode),
     .read_enable   (cancel_read_enable),
-    .read_address  (table_address),
+    .read_address  (cancel_address),
     .read_data     (cancel_read_data),
     .write_enable  (port_b_write),
     .write_address (port_b_address),
@@ -115,6 +131,8 @@ module blw_canceller (
       cancel_read_made <= 1'b0;
       cancel_hit_early <= 1'b0;
       cancel_hit_late <= 1'b0;
+      mbist_stage_a <= 1'b0;
+      mbist_stage_b <= 1'b0;
     end else begin
       address_latched <= table_address;
       address_read <= address_latched;
@@ -123,6 +141,8 @@ module blw_canceller (
       cancel_read_made <= cancel_read_enable;
       cancel_hit_early <= cancel_collision;
       cancel_hit_late <= cancel_hit_early;
+      mbist_stage_a <= mbist_active;
+      mbist_stage_b <= mbist_stage_a;
     end
   end
 
@@ -173,13 +193,24 @@ module blw_canceller (
     end
   end
 
-  assign correction = cancel_hit_late ? cancel_forward_late : cancel_word;
+  always_comb begin
+    if (mbist_stage_b) begin
+      correction = '0;
+    end else if (cancel_hit_late) begin
+      correction = cancel_forward_late;
+    end else begin
+      correction = cancel_word;
+    end
+  end
+
+  assign mbist_word_c = cancel_word;
 
   // ===========================================================================
   // Issue: update or table request in the update cycle
   // ===========================================================================
 
   logic        issue_update;
+  logic        issue_request;
   logic        issue_serve;
   logic        issue_write;
   logic        issue_read;
@@ -190,12 +221,14 @@ module blw_canceller (
   logic [31:0] update_read_data;
 
   // Adaptation on and table requests exclude each other, so a served
-  // request never meets an update in the same cycle.
-  assign issue_update = error_valid & tbl_adapt & ~clearing;
-  assign issue_serve = request & ~tbl_adapt & idle & ~clearing;
-  assign issue_write = issue_serve & request_write;
-  assign issue_read = issue_update | (issue_serve & ~request_write);
-  assign issue_address = issue_serve ? request_address : aligned_address;
+  // request never meets an update in the same cycle. The self-test is
+  // served alone.
+  assign issue_update = error_valid & tbl_adapt & ~clearing & ~mbist_active;
+  assign issue_request = request & ~tbl_adapt & idle & ~clearing & ~mbist_active;
+  assign issue_serve = issue_request | mbist_read | mbist_write;
+  assign issue_write = (issue_request & request_write) | mbist_write;
+  assign issue_read = issue_update | (issue_request & ~request_write) | mbist_read;
+  assign issue_address = mbist_active ? mbist_address : issue_request ? request_address : aligned_address;
   assign issue_collision = port_b_write & (port_b_address == issue_address);
   assign issue_hit = issue_read & issue_collision;
   assign update_read_enable = issue_read & ~issue_collision;
@@ -225,6 +258,7 @@ module blw_canceller (
   logic [7:0]  stage_a_address;
   logic [31:0] stage_a_forward;
   logic [31:0] stage_a_wdata;
+  logic [31:0] mbist_pattern;
   logic        stage_a_forward_clk;
   logic        stage_a_wdata_clk;
 
@@ -270,9 +304,14 @@ module blw_canceller (
     .gated_clk   (stage_a_wdata_clk)
   );
 
+  // Alternating columns start with bit 0 set (0x5555_5555 for a 0)
+  assign mbist_pattern = {16{mbist_data, mbist_data ^ mbist_alternate}};
+
   always_ff @(posedge stage_a_wdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_a_wdata <= '0;
+    end else if (mbist_active) begin
+      stage_a_wdata <= mbist_pattern;
     end else begin
       stage_a_wdata <= request_data;
     end
@@ -355,6 +394,9 @@ module blw_canceller (
       stage_b_raw <= update_read_data;
     end
   end
+
+  assign mbist_word_u = stage_b_raw;
+  assign mbist_word_address = stage_b_address;
 
   // Errors of an update, or the word of a table write
   blw_clock_gate u_gate_stage_b_operand (
@@ -477,8 +519,8 @@ module blw_canceller (
       idle <= 1'b0;
     end else begin
       tbl_ack <= stage_b_request;
-      tbl_busy <= stage_b_request & ~stage_b_serve;
-      tbl_rdata <= stage_b_read ? base_word : 32'd0;
+      tbl_busy <= stage_b_request & (~stage_b_serve | mbist_stage_b);
+      tbl_rdata <= stage_b_read & ~mbist_stage_b ? base_word : 32'd0;
       idle <= ~(issue_update | stage_a_update | stage_b_update);
     end
   end

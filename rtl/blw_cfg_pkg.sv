@@ -29,6 +29,7 @@ package blw_cfg_pkg;
   localparam logic [5:0] REG_ERR_POWER = 6'h11;
   localparam logic [5:0] REG_GAIN      = 6'h12;
   localparam logic [5:0] REG_BASELINE  = 6'h13;
+  localparam logic [5:0] REG_MBIST     = 6'h14;
 
   // Operations carried through the command FIFO. OP_END carries no access
   // and only closes a packet whose last byte completed no command.

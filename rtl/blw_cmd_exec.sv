@@ -23,6 +23,7 @@ module blw_cmd_exec
   input  logic [3:0]       gate_open,
   input  logic [3:0]       stop_request,
   input  logic [3:0]       pair_running,
+  input  logic [3:0]       mbist_ready,
 
   // Table access
   output logic [3:0]       tbl_req,
@@ -68,7 +69,9 @@ module blw_cmd_exec
   logic        starts_packet;
   logic        packet_idle;
   logic        is_table;
+  logic        is_mbist_start;
   logic        table_allowed;
+  logic        start_refused;
   logic        issue;
   logic        refuse;
   logic        abort;
@@ -110,9 +113,13 @@ module blw_cmd_exec
   // Execution
   // ===========================================================================
 
-  // Register access
+  // Register access. A self-test start has the conditions of table access
+  // and those of its bank, and a refused one is not written.
+  assign is_mbist_start = command_op == OP_WRITE && command_address[5:0] == REG_MBIST && command_data[0];
+  assign start_refused = is_mbist_start && !(table_allowed && mbist_ready[command_pair]);
+
   for (genvar x = 0; x < 4; x++) begin : g_bank_write
-    assign bank_write[x] = command_valid && command_op == OP_WRITE && command_pair == 2'(x);
+    assign bank_write[x] = command_valid && command_op == OP_WRITE && command_pair == 2'(x) && !start_refused;
   end
 
   assign bank_address = command_address[5:0];
@@ -123,7 +130,7 @@ module blw_cmd_exec
   assign is_table = command_op == OP_TABLE_WRITE || command_op == OP_TABLE_READ;
   assign table_allowed = gate_open[command_pair] && !stop_request[command_pair] && pair_running[command_pair];
   assign issue = command_valid && is_table && table_allowed;
-  assign refuse = command_valid && is_table && !table_allowed;
+  assign refuse = command_valid && (is_table ? !table_allowed : start_refused);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -43,6 +43,15 @@ module blw_pair #(
   output logic        sts_clearing,
   output logic        sts_idle,
 
+  // Self-test
+  input  logic        reg_mbist_start,
+  output logic        sts_mbist_running,
+  output logic        sts_mbist_done,
+  output logic [1:0]  sts_mbist_fail,
+  output logic [7:0]  sts_mbist_address,
+  output logic        sts_mbist_background,
+  output logic [2:0]  sts_mbist_element,
+
   // Scan, chains stitched after placement
   input  logic        scan_en,
   input  logic        scan_mode,
@@ -84,6 +93,15 @@ module blw_pair #(
   logic               request_write;
   logic [7:0]         request_address;
   logic [31:0]        request_data;
+  logic               mbist_read;
+  logic               mbist_write;
+  logic [7:0]         mbist_address;
+  logic               mbist_data;
+  logic               mbist_alternate;
+  logic [31:0]        mbist_word_c;
+  logic [31:0]        mbist_word_u;
+  logic [7:0]         mbist_word_address;
+  logic               gain_hold;
 
   // ===========================================================================
   // Units
@@ -134,28 +152,61 @@ module blw_pair #(
   );
 
   blw_canceller u_canceller (
-    .clk              (pclk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .scan_mode        (scan_mode),
-    .table_address    (table_address),
-    .correction       (correction),
-    .restored_address (restored_address),
-    .aligned_address  (aligned_address),
-    .error_valid      (error_valid),
-    .tbl_adapt        (tbl_adapt),
-    .tbl_mu           (tbl_mu),
-    .error_pair       (error_stage),
-    .request          (request),
-    .request_write    (request_write),
-    .request_address  (request_address),
-    .request_data     (request_data),
-    .tbl_ack          (tbl_ack),
-    .tbl_busy         (tbl_busy),
-    .tbl_rdata        (tbl_rdata),
-    .clearing         (sts_clearing),
-    .idle             (sts_idle)
+    .clk                (pclk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
+    .table_address      (table_address),
+    .correction         (correction),
+    .restored_address   (restored_address),
+    .aligned_address    (aligned_address),
+    .error_valid        (error_valid),
+    .tbl_adapt          (tbl_adapt),
+    .tbl_mu             (tbl_mu),
+    .error_pair         (error_stage),
+    .request            (request),
+    .request_write      (request_write),
+    .request_address    (request_address),
+    .request_data       (request_data),
+    .tbl_ack            (tbl_ack),
+    .tbl_busy           (tbl_busy),
+    .tbl_rdata          (tbl_rdata),
+    .mbist_active       (sts_mbist_running),
+    .mbist_read         (mbist_read),
+    .mbist_write        (mbist_write),
+    .mbist_address      (mbist_address),
+    .mbist_data         (mbist_data),
+    .mbist_alternate    (mbist_alternate),
+    .mbist_word_c       (mbist_word_c),
+    .mbist_word_u       (mbist_word_u),
+    .mbist_word_address (mbist_word_address),
+    .clearing           (sts_clearing),
+    .idle               (sts_idle)
   );
+
+  blw_mbist u_mbist (
+    .clk             (pclk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .start           (reg_mbist_start),
+    .active          (sts_mbist_running),
+    .read            (mbist_read),
+    .write           (mbist_write),
+    .address         (mbist_address),
+    .data            (mbist_data),
+    .alternate       (mbist_alternate),
+    .word_c          (mbist_word_c),
+    .word_u          (mbist_word_u),
+    .word_address    (mbist_word_address),
+    .done            (sts_mbist_done),
+    .fail            (sts_mbist_fail),
+    .fail_address    (sts_mbist_address),
+    .fail_background (sts_mbist_background),
+    .fail_element    (sts_mbist_element)
+  );
+
+  // No gain update during the clear or a self-test
+  assign gain_hold = sts_clearing | sts_mbist_running;
 
   blw_restorer u_restorer (
     .clk               (pclk),
@@ -171,7 +222,7 @@ module blw_pair #(
     .leak              (leak),
     .gain_adapt        (gain_adapt),
     .gain_mu           (gain_mu),
-    .clearing          (sts_clearing),
+    .clearing          (gain_hold),
     .error_valid       (error_valid),
     .error_phase0      (error_phase0),
     .error_phase1      (error_phase1),

@@ -24,6 +24,12 @@ module blw_reg_bank
   input  logic [15:0] sts_baseline,
   input  logic        sts_clearing,
   input  logic        sts_idle,
+  input  logic        sts_mbist_running,
+  input  logic        sts_mbist_done,
+  input  logic [1:0]  sts_mbist_fail,
+  input  logic [7:0]  sts_mbist_address,
+  input  logic        sts_mbist_background,
+  input  logic [2:0]  sts_mbist_element,
 
   // Settings
   output logic        soft_reset,
@@ -34,7 +40,11 @@ module blw_reg_bank
   output logic [4:0]  reg_gain_mu,
   output logic [3:0]  reg_mon_window,
   output logic [59:0] reg_level_p0,
-  output logic [59:0] reg_level_p1
+  output logic [59:0] reg_level_p1,
+
+  // Self-test
+  output logic        mbist_ready,
+  output logic        reg_mbist_start
 );
 
   // Levels of symbols -2 to +2 after reset
@@ -107,6 +117,18 @@ module blw_reg_bank
     end
   end
 
+  // MBIST.START, a one-cycle pulse. The executor answers a start that
+  // the pair's state refuses and does not write it.
+  assign mbist_ready = ~reg_tbl_adapt & ~reg_gain_adapt & ~sts_clearing & sts_idle & ~sts_mbist_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_mbist_start <= 1'b0;
+    end else begin
+      reg_mbist_start <= write_enable && address == REG_MBIST && write_data[0];
+    end
+  end
+
   // Read mux
   always_comb begin
     case (address)
@@ -121,6 +143,8 @@ module blw_reg_bank
       REG_ERR_POWER: read_data = {6'd0, sts_err_power};
       REG_GAIN:      read_data = {{16{sts_gain[15]}}, sts_gain};
       REG_BASELINE:  read_data = {{16{sts_baseline[15]}}, sts_baseline};
+      REG_MBIST:     read_data = {12'd0, sts_mbist_element, sts_mbist_background, sts_mbist_address,
+                                  4'd0, sts_mbist_fail, sts_mbist_done, sts_mbist_running};
       default:       read_data = 32'd0;
     endcase
   end

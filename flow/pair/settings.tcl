@@ -36,7 +36,7 @@ set macro_halo          {3.84 3.78}
 # Pins and layers
 # --------------------------------------------------------------------------
 set pin_edge            top
-set pin_order_file      flow/handoff/release_1_1/blw_pair_pins.csv
+set pin_order_file      flow/handoff/release_1_8/blw_pair_pins.csv
 set pin_layers_h        Metal3
 set pin_layers_v        {Metal2 Metal4}
 set signal_layers       Metal2-Metal5
