@@ -130,13 +130,15 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 
 
 # --------------------------------------------------------------------------
-# Pin order against release 1.1
+# Pin order against the released files
 # --------------------------------------------------------------------------
 # The outlines and LEFs changed in release 1.2, but every signal pin keeps
-# its edge and its place along it. The files of release 1.1 were written
-# by top.tcl from that release's routed levels. The derivative is held to
-# its own file of release 1.7 (TOP_PIN_ORDER), written the same way.
-PIN_RELEASE := flow/handoff/release_1_1
+# its edge and its place along it. blw_top is held to release 1.1's file,
+# written by top.tcl from that release's routed top, and the derivative to
+# its own file of release 1.7 (TOP_PIN_ORDER). The partition gained the
+# self-test pins in release 1.8, so it is held to release 1.8's file,
+# which scripts/pin_order_successor.py wrote from release 1.1's.
+PIN_RELEASE := flow/handoff/release_1_8
 PIN_WORK    := $(HANDOFF_WORK)/pins
 
 .PHONY: pin-order-check pin-order-check-fails
@@ -163,17 +165,17 @@ pin-order-check-fails: $(PIN_WORK)/blw_pair_pins.csv
 	@echo "pin order check failed on two swapped pins, as it must"
 
 # --------------------------------------------------------------------------
-# Abstracts and pin order against release 1.5
+# Abstracts and pin order against release 1.8
 # --------------------------------------------------------------------------
-# Both pin orders must equal release 1.5's byte for byte, and so must both
+# Both pin orders must equal release 1.8's byte for byte, and so must both
 # LEFs without their ANTENNA lines: outline, pins, layers and obstructions.
 # The antenna figures of each pin describe the level's own wiring behind
 # it, which a new implementation changes, so they are left out and only
-# counted. The list was written from a build of release 1.5's commit, with
+# counted. Releases 1.4 to 1.7 were held to release 1.5's list. Release 1.8
+# adds partition pins, so the list was written again from its build, with
 # the LEFs filtered as below, by
-#   scripts/release_checksums.sh write flow/handoff/release_1_5.sha256 BUILD FILE...
-# It equals release 1.4's list, which release 1.5 was held to.
-UNCHANGED_SUMS  := flow/handoff/release_1_5.sha256
+#   scripts/release_checksums.sh write flow/handoff/release_1_8_abstracts.sha256 BUILD FILE...
+UNCHANGED_SUMS  := flow/handoff/release_1_8_abstracts.sha256
 UNCHANGED_LEFS  := $(PAIR)/views/blw_pair.lef $(HANDOFF)/blw_top.lef
 UNCHANGED_PINS  := $(PIN_WORK)/blw_pair_pins.csv $(HANDOFF)/blw_top_pins.csv
 UNCHANGED_WORK  := $(HANDOFF_WORK)/unchanged
@@ -206,14 +208,14 @@ handoff-unchanged-fails: $(UNCHANGED_LEFS) $(UNCHANGED_PINS) $(UNCHANGED_SUMS)
 	@echo "handoff-unchanged-fails: the check failed on a changed pin order, as it must"
 
 # --------------------------------------------------------------------------
-# Partition against release 1.6
+# Partition against release 1.8
 # --------------------------------------------------------------------------
-# The partition's layout scripts are release 1.5's, so its netlists,
-# routed DEF, GDS, LEF, timing views, parasitics and clock figures must
-# be release 1.6's byte for byte, which were release 1.5's. The list was
-# written from a build of release 1.6's commit by
-#   scripts/release_checksums.sh write flow/handoff/release_1_6_pair.sha256 BUILD FILE...
-PARTITION_SUMS  := flow/handoff/release_1_6_pair.sha256
+# A build of the partition must give release 1.8's netlists, routed DEF,
+# GDS, LEF, timing views, parasitics and clock figures byte for byte.
+# Releases 1.6 and 1.7 were held to release 1.6's list. The list was
+# written again from a build of release 1.8 by
+#   scripts/release_checksums.sh write flow/handoff/release_1_8_pair.sha256 BUILD FILE...
+PARTITION_SUMS  := flow/handoff/release_1_8_pair.sha256
 PARTITION_FILES := $(PAIR)/synth/blw_pair.v $(PAIR)/route/route.def $(PAIR)/gds/blw_pair.gds \
                    $(addprefix $(PAIR)/views/,blw_pair.v blw_pair.gds blw_pair.lef \
                        blw_pair_slow.lib blw_pair_typ.lib blw_pair_fast.lib blw_pair_slow.spef \
@@ -242,17 +244,18 @@ partition-unchanged-fails: $(PARTITION_FILES) $(PARTITION_SUMS)
 	$(call unchanged_fails,$(PARTITION_SUMS),$(PARTITION_FILES),$(PARTITION_BAD),flow/pair/route/route.def,partition-unchanged-fails)
 
 # --------------------------------------------------------------------------
-# Top against release 1.6
+# Top against release 1.8
 # --------------------------------------------------------------------------
-# blw_top keeps release 1.6's layout while the derivative shares its
+# blw_top must keep its released layout while the derivative shares its
 # scripts, so its synthesized and final netlists, routed DEF, GDS, LEF,
 # timing views, parasitics and pin order, in its layout folders and its
-# hand-off set, must be release 1.6's byte for byte. The list was written
-# from the build of release 1.6's release run by
-#   scripts/release_checksums.sh write flow/handoff/release_1_6_top.sha256 BUILD FILE...
+# hand-off set, must be release 1.8's byte for byte. Release 1.7 was held
+# to release 1.6's list. The list was written again from a build of
+# release 1.8 by
+#   scripts/release_checksums.sh write flow/handoff/release_1_8_top.sha256 BUILD FILE...
 TOP_ROW          := $(FLOW)/top
 TOP_ROW_HANDOFF  := build/handoff
-TOP_SUMS         := flow/handoff/release_1_6_top.sha256
+TOP_SUMS         := flow/handoff/release_1_8_top.sha256
 TOP_FILES        := $(TOP_SYNTH)/blw_top.v $(TOP_ROW)/route/route.def $(TOP_ROW)/gds/blw_top.gds \
                     $(addprefix $(TOP_ROW)/views/,blw_top.v blw_top.lef blw_top_slow.lib blw_top_typ.lib \
                         blw_top_fast.lib blw_top.spef) \

@@ -196,8 +196,8 @@ proc nearest_logic {x y} {
 
 set islands {}
 set island_count [dict create $spare_default_domain -1]
-proc add_island {name domain x y} {
-    if {$::spare_snap_to_logic} {
+proc add_island {name domain x y {snap 1}} {
+    if {$::spare_snap_to_logic && $snap} {
         lassign [nearest_logic $x $y] x y
     }
     lappend ::islands [list $name $domain $x $y]
@@ -421,16 +421,18 @@ proc cover {points domain} {
         # The middle can fall where no logic stands, and the nearest logic
         # can then lie out of the seed's reach. The island then goes to
         # the seed itself.
+        set snap 1
         if {$::spare_snap_to_logic} {
             lassign [nearest_logic $x $y] snap_x snap_y
             if {abs($snap_x - $seed_x) + abs($snap_y - $seed_y) > $reach} {
                 set x $seed_x
                 set y $seed_y
+                set snap 0
             }
         }
         set owner [expr {$domain eq "" ? $::spare_default_domain : $domain}]
         dict incr ::island_count $owner
-        add_island [format %s%02d [dict get $::spare_prefix $owner] [dict get $::island_count $owner]] $owner $x $y
+        add_island [format %s%02d [dict get $::spare_prefix $owner] [dict get $::island_count $owner]] $owner $x $y $snap
         incr added
         if {$added > 40} { error "spares: reach not met after 40 added islands" }
     }

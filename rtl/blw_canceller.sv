@@ -36,6 +36,7 @@ module blw_canceller (
   input  logic [7:0]  mbist_address,
   input  logic        mbist_data,
   input  logic        mbist_alternate,
+  output logic        mbist_word_valid,
   output logic [31:0] mbist_word_c,
   output logic [31:0] mbist_word_u,
   output logic [7:0]  mbist_word_address,
@@ -395,8 +396,6 @@ module blw_canceller (
     end
   end
 
-  assign mbist_word_u = stage_b_raw;
-  assign mbist_word_address = stage_b_address;
 
   // Errors of an update, or the word of a table write
   blw_clock_gate u_gate_stage_b_operand (
@@ -506,6 +505,15 @@ module blw_canceller (
       port_b_word <= new_word;
     end
   end
+
+  // ===========================================================================
+  // Self-test read words
+  // ===========================================================================
+
+  // Only the self-test's reads are served in stage B two cycles into a run
+  assign mbist_word_valid = stage_b_read & mbist_stage_b;
+  assign mbist_word_u = stage_b_raw;
+  assign mbist_word_address = stage_b_address;
 
   // ===========================================================================
   // Table access answer and idle status

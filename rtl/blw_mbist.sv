@@ -19,6 +19,7 @@ module blw_mbist (
   output logic        alternate,
 
   // Read words, two cycles after the read
+  input  logic        word_valid,
   input  logic [31:0] word_c,
   input  logic [31:0] word_u,
   input  logic [7:0]  word_address,
@@ -44,9 +45,7 @@ module blw_mbist (
   logic       background;
   logic       second;
   logic       gap;
-  logic [1:0] gap_count;
-  logic       read_a;
-  logic       read_b;
+  logic       gap_end;
 
   assign in_reset = !rst_n;
 
@@ -87,6 +86,7 @@ module blw_mbist (
   assign element_end = last_address & (second | ~(has_read & has_write));
   assign next_element = element == LAST_ELEMENT ? 3'd0 : element + 3'd1;
   assign next_descending = next_element == 3'd3 || next_element == 3'd4;
+  assign gap_end = gap & address == 8'd3;
 
   assign read = active & ~gap & has_read & ~second;
   assign write = active & ~gap & has_write & (second | ~has_read);
@@ -101,7 +101,6 @@ module blw_mbist (
       address <= '0;
       second <= 1'b0;
       gap <= 1'b0;
-      gap_count <= '0;
     end else if (launch) begin
       active <= 1'b1;
       element <= '0;
@@ -109,22 +108,22 @@ module blw_mbist (
       address <= '0;
       second <= 1'b0;
       gap <= 1'b0;
-      gap_count <= '0;
-    end else if (gap) begin
-      // Four idle cycles drain the request path before the next element
-      gap_count <= gap_count + 2'd1;
-      if (gap_count == 2'd3) begin
-        gap <= 1'b0;
-        element <= next_element;
-        address <= next_descending ? 8'd255 : 8'd0;
-        if (element == LAST_ELEMENT) begin
-          background <= 1'b1;
-          active <= ~background;
-        end
+    end else if (gap_end) begin
+      gap <= 1'b0;
+      element <= next_element;
+      address <= next_descending ? 8'd255 : 8'd0;
+      if (element == LAST_ELEMENT) begin
+        background <= 1'b1;
+        active <= ~background;
       end
+    end else if (gap) begin
+      address <= address + 8'd1;
     end else if (element_end) begin
+      // Four idle cycles, counted on the address, drain the request path
+      // before the next element
       gap <= 1'b1;
       second <= 1'b0;
+      address <= '0;
     end else if (has_read & has_write & ~second) begin
       second <= 1'b1;
     end else begin
@@ -143,16 +142,6 @@ module blw_mbist (
   logic match_u;
   logic mismatch;
 
-  always_ff @(posedge mbist_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_a <= 1'b0;
-      read_b <= 1'b0;
-    end else begin
-      read_a <= read;
-      read_b <= read_a;
-    end
-  end
-
   // The element and background cannot change before the last read of an
   // element is compared, because the gap is longer than the read latency.
   assign expected = element == 3'd2 || element == 3'd4;
@@ -170,7 +159,7 @@ module blw_mbist (
 
   assign match_c = word_matches(word_c, expected_even, expected);
   assign match_u = word_matches(word_u, expected_even, expected);
-  assign mismatch = read_b & ~(match_c & match_u);
+  assign mismatch = word_valid & ~(match_c & match_u);
 
   // ===========================================================================
   // Results, held until the next run or pair reset
@@ -190,8 +179,8 @@ module blw_mbist (
       fail_background <= 1'b0;
       fail_element <= '0;
     end else begin
-      done <= done | (gap & gap_count == 2'd3 & element == LAST_ELEMENT & background);
-      fail <= fail | {read_b & ~match_u, read_b & ~match_c};
+      done <= done | (gap_end & element == LAST_ELEMENT & background);
+      fail <= fail | {word_valid & ~match_u, word_valid & ~match_c};
       if (mismatch && fail == 2'b00) begin
         fail_address <= word_address;
         fail_background <= background;

@@ -98,6 +98,7 @@ module blw_pair #(
   logic [7:0]         mbist_address;
   logic               mbist_data;
   logic               mbist_alternate;
+  logic               mbist_word_valid;
   logic [31:0]        mbist_word_c;
   logic [31:0]        mbist_word_u;
   logic [7:0]         mbist_word_address;
@@ -177,6 +178,7 @@ module blw_pair #(
     .mbist_address      (mbist_address),
     .mbist_data         (mbist_data),
     .mbist_alternate    (mbist_alternate),
+    .mbist_word_valid   (mbist_word_valid),
     .mbist_word_c       (mbist_word_c),
     .mbist_word_u       (mbist_word_u),
     .mbist_word_address (mbist_word_address),
@@ -195,6 +197,7 @@ module blw_pair #(
     .address         (mbist_address),
     .data            (mbist_data),
     .alternate       (mbist_alternate),
+    .word_valid      (mbist_word_valid),
     .word_c          (mbist_word_c),
     .word_u          (mbist_word_u),
     .word_address    (mbist_word_address),

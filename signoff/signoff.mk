@@ -54,12 +54,13 @@ signoff-top: top
 # two planted faults, flat timing across the levels in every mode, insertion
 # and skew against their goals, the top's floorplan, its spare islands, the
 # hand-off views against sign-off's figures and the top's pin order.
-# blw_top adds the checks of what both tops share or of its release: the
-# reset simulation on the RTL, the partition's scan shift, utilization,
-# floorplan and views, both abstracts and pin orders against release 1.5's,
-# the partition and blw_top against release 1.6's, the partition's pin
-# order against release 1.1's, and the bench with the aligner's checks
-# bound.
+# Both tops also run the failing case of the spare check's numbering and
+# the comparison of the project's SRAM model with the kit's. blw_top adds
+# the checks of what both tops share or of its release: the reset
+# simulation on the RTL, the partition's scan shift, utilization,
+# floorplan and views, both abstracts and pin orders, the partition and
+# blw_top against release 1.8's files, and the bench with the aligner's
+# checks bound.
 own-checks: top
 ifeq ($(ARRANGEMENT),row)
 	$(MAKE) handoff
@@ -83,6 +84,9 @@ ifeq ($(ARRANGEMENT),row)
 	$(MAKE) top-unchanged-fails
 	$(MAKE) pin-order-check
 	$(MAKE) aligner-checks
+	$(MAKE) spare-check-order-fails
+	$(MAKE) sram-model
+	$(MAKE) sram-model-fails
 else
 	$(MAKE) handoff
 	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
@@ -96,6 +100,9 @@ else
 	$(MAKE) spare-check-one SPARE_DB=$(TOP)/route/route.odb SPARE_LEVEL=top SPARE_LOG=top_route
 	$(MAKE) handoff-check
 	$(MAKE) pin-order-check
+	$(MAKE) spare-check-order-fails
+	$(MAKE) sram-model
+	$(MAKE) sram-model-fails
 endif
 
 # The derivative is signed off and checked after blw_top, in a make of its
