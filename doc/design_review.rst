@@ -705,3 +705,72 @@ V5    "TopMetal1 is vertical" no longer keeps   low       The cause is the parti
       vertical TopMetal1 wire could cross a               its whole area.                           release_1_7)
       partition in a two-by-two layout.
 ====  ========================================  ========  ========================================  ==============================
+
+13. Review of the release 1.8 plan
+==================================
+
+Release 1.8 adds a March test of both table copies in each partition,
+started and read through the register bank ("Listowel-BLW plan", section
+18). A first plan of the release, which made the error-power monitor skip
+the table clear, was reviewed first and dropped (rows W1 to W4). The
+review of the self-test plan showed the faults in rows W5 to W9, each of
+which changed the plan.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+W1    The first plan of release 1.8 made the    high      That change was dropped, as in review M1  not applicable: the plan was
+      error-power monitor skip the table                  of release 1.3. The host learns of every  replaced by the memory self-
+      clear. With ``ALIGN_DEPTH`` 28 the                  reset from RESET_SEEN.                    test
+      clear's zero corrections reach update
+      cycles 33 to 288, so with a window of 0
+      or 1 the first result after a reset is
+      still made of clear-time samples, and
+      the table stays at zero until reloaded.
+
+W2    The ``converge`` run and the model check  medium    None needed, since the change was         not applicable
+      count the clear's cycles in the monitor,            dropped.
+      and planted faults rely on it; the
+      dropped change would have broken them.
+
+W3    The tops cannot take new partition views  high      Release 1.8 builds every level again, so  not applicable
+      without being rebuilt: both include one             the case does not arise.
+      macro entry for the partition, whose
+      views every top stage hashes.
+
+W4    The nets of a partition ECO would likely  medium    Release 1.8 is no metal-only change, so   not applicable
+      reach Metal5, outside the masks of a                the case does not arise.
+      metal-only change.
+
+W5    Driving the macros' BIST inputs switches  high      The controller drives the macros through  the wrapper's collision
+      ``*_BIST_EN`` beside functional                     their functional ports as one more        assertion in every bench run
+      accesses, which the datasheet forbids               source of the request path and of copy    and the self-test cases on the
+      and no timing check sees.                           C's address, and every ``*_BIST_EN``      project's SRAM model (run
+                                                          stays 0.                                  function_mbist_1_8)
+
+W6    Raising the partition's and               high      The lock and both outlines stand. The     the area goals of the three
+      ``blw_top``'s locked area goals relaxes             controller uses the functional ports and  sign-offs and the utilization
+      a target and moves ``blw_top`` off the              the request path, and the partition is    check (runs pair_fit_1_8 and
+      first PHY's floorplan.                              routed at 53.76% (run pair_fit_1_8).      release_1_8)
+
+W7    The bench has no run to spare and may     medium    The self-test cases go into existing      ``make sram-model`` and its
+      not reach inside the design, so it                  runs, and the project's own SRAM model,   failing case, and the bench
+      cannot plant a stuck bit, an alias or a             declared as the macro's model, reads its  runs with the planted
+      coupling in the kit's SRAM model.                   faults from a package of the bench. It    controller faults (run
+                                                          is compared with the kit's model with no  function_mbist_1_8)
+                                                          fault set.
+
+W8    ``make signoff`` holds the levels to      medium    The checksum lists of the partition,      ``make signoff`` of run
+      release 1.5's abstracts and pin orders,             ``blw_top`` and both abstracts and pin    release_1_8
+      release 1.6's files and release 1.1's               orders are written again from release
+      partition pin order, so every such check            1.8's build, and the partition's pin
+      fails once partition pins are added.                order file has a successor with the
+                                                          self-test pins. Both tops keep their pin
+                                                          order files.
+
+W9    The plan said that bits 0 to 2 of a       low       The reason was restated: copy C has no    the plan's section 18
+      correction never reach a port, but they             readback, words 225 to 255 of copy C are
+      decide ``out_sample`` whenever bit 3 is             never read by cancellation, and nothing
+      1, and every bit matters with a                     tests the macros at speed.
+      baseline.
+====  ========================================  ========  ========================================  ==============================

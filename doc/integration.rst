@@ -835,14 +835,14 @@ The die is 1,532.64 x 3,107.16 um (4.76 mm2). The partitions stand in two
 columns of two about a spine across the middle of the die, as listed below
 in um from the south-west corner.
 
-=============  ====================  ===========  ========================
+=============  =====================  ===========  ========================
 Instance       Origin of its outline  Orientation  Pins face
-=============  ====================  ===========  ========================
+=============  =====================  ===========  ========================
 ``u_pair_a``   30.24, 1,740.38        MX           south, onto the spine
 ``u_pair_b``   776.64, 1,740.38       MX           south, onto the spine
 ``u_pair_c``   30.24, 40.00           R0           north, onto the spine
 ``u_pair_d``   776.64, 40.00          R0           north, onto the spine
-=============  ====================  ===========  ========================
+=============  =====================  ===========  ========================
 
 The spine runs from 1,386.78 to 1,720.38 um, with a channel of 20 um
 between it and each row, and the columns are 20.16 um apart. The top's
@@ -858,16 +858,16 @@ The pins of each edge are listed below. Every signal pin lies between
 1,366.78 and 1,740.38 um, on Metal3 or Metal5, 1.68 um from its
 neighbours.
 
-========  ===============================================================  ====
-Edge      Ports                                                            Pins
-========  ===============================================================  ====
-west      ``rx_sample``, ``rx_valid``, ``tx_symbol``, ``cfg_in_*``,       188
+========  ==================================================================  ====
+Edge      Ports                                                               Pins
+========  ==================================================================  ====
+west      ``rx_sample``, ``rx_valid``, ``tx_symbol``, ``cfg_in_*``,           188
           ``cfg_out_*``, ``pwr_*``, ``dsp_clk``, ``cfg_clk``,
           ``ref_clk``, ``scan_clk``, ``rst_n``, ``cfg_rst_n``, scan
-east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``     113
-north     none                                                             0
-south     none                                                             0
-========  ===============================================================  ====
+east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``        113
+north     none                                                                0
+south     none                                                                0
+========  ==================================================================  ====
 
 Each edge runs from north to south through the north pairs' data (pairs
 a and b), the shared ports, and the south pairs' data (pairs c and d). The
@@ -923,3 +923,68 @@ A tester shifts the derivative's chains for at least 795 ``scan_clk``
 cycles, its longest chain, in step 3 of section 8. Its chains and masked
 bit positions are its own, so its patterns are generated from its own
 netlists, ``build/handoff_2x2/blw_top.v`` and ``blw_pair.v``.
+
+18. Release 1.8 memory self-test
+================================
+
+Release 1.8 adds a March C- test of both table copies in each partition
+("Listowel-BLW interface and function", sections 4.10 and 5.3). The top's
+ports, clocks, modes and functional timing targets are release 1.7's, and
+both tops keep their outlines, edges and pin orders. The partition gains
+the pins listed below, all on its north edge between x = 570.72 and
+586.08 um on Metal2 (``flow/handoff/release_1_8/blw_pair_pins.csv``), so
+its LEF, netlists and views change, and both tops are built again around
+it.
+
+=========================  =====  =========  ==================================
+Pin                        Width  Direction  Function
+=========================  =====  =========  ==================================
+``reg_mbist_start``        1      in         start, one cycle
+``sts_mbist_running``      1      out        run active
+``sts_mbist_done``         1      out        run ended
+``sts_mbist_fail``         2      out        copy C (bit 0), copy U (bit 1)
+``sts_mbist_address``      8      out        first failing address
+``sts_mbist_background``   1      out        its background
+``sts_mbist_element``      3      out        its element
+=========================  =====  =========  ==================================
+
+18.1 Production test
+--------------------
+
+The tables are tested at speed through the configuration port, with
+``dsp_clk`` at 125 MHz and every pair out of reset with its clear ended.
+For each pair x, whose register addresses carry x in bits 7:6, the tester
+sends the packets listed below. Each packet waits for the response of the
+one before it.
+
+====  ===============================  ===========================================
+Step  Packet (bytes in hex)            Expected response and action
+====  ===============================  ===========================================
+1     ``01 x0 00 00 00 00``            OK; CTRL written with adaptation off
+2     ``01 x14 00 00 00 01``           OK; the run starts. BUSY means that the
+                                       pair was not ready: repeat step 2
+3     wait 42 us                       5,170 ``dsp_clk`` cycles after step 2
+4     ``02 x14``                       OK with data 0x0000_0002 passes
+====  ===============================  ===========================================
+
+Here ``x0`` and ``x14`` stand for the register address bytes 0x00 and
+0x14 with the pair in bits 7:6 (0x00, 0x40, 0x80 and 0xC0 for CTRL, and
+0x14, 0x54, 0x94 and 0xD4 for MBIST). The four pairs can run at once: the
+tester sends steps 1 and 2 for every pair, waits once and reads all four.
+If step 4 shows bit 0 (running) at 1, the run has not ended and the read
+is repeated. Any other value fails the pair: bits 2 and 3 name the failing
+copy, and bits 15:8, 16 and 19:17 give the first failing address, its
+background and its element. A stop request or a clock loss during the
+run must be avoided, because a stop holds the run and a clock loss resets
+the pair and discards it.
+
+Every word of both copies is 0 after a run that passed, as after a pair
+reset. The host then sets CTRL again and reloads or adapts the table.
+
+18.2 Scan
+---------
+
+The self-test's 33 registers are scan flops on the partition's chains,
+which changes the chains of both tops. Scan patterns must be generated
+again from the release 1.8 netlists of each top (``build/handoff`` and
+``build/handoff_2x2``).

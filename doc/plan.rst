@@ -229,14 +229,14 @@ release 1.0 (run top_route_upright).
 The pins of each edge are listed below, as counted in the routed top of
 release 1.6 (run release_1_6).
 
-========  ===============================================================  ====
-Edge      Ports                                                            Pins
-========  ===============================================================  ====
-west      ``rx_sample``, ``rx_valid``, ``tx_symbol``                       109
-east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``     113
-north     ``cfg_in_*``, ``cfg_out_*``, ``pwr_*``, clocks, resets, scan     79
-south     none                                                             0
-========  ===============================================================  ====
+========  ==================================================================  ====
+Edge      Ports                                                               Pins
+========  ==================================================================  ====
+west      ``rx_sample``, ``rx_valid``, ``tx_symbol``                          109
+east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``        113
+north     ``cfg_in_*``, ``cfg_out_*``, ``pwr_*``, clocks, resets, scan        79
+south     none                                                                0
+========  ==================================================================  ====
 
 The west and east pins are placed on the spine's part of their edge, beside
 their registers, on Metal3 and Metal5, between 1,387 and 1,467 um above
@@ -1325,15 +1325,15 @@ The pins of each edge are listed below. Every signal pin lies within the
 spine and its channels (1,366.78 to 1,740.38 um), on Metal3 and Metal5 in
 turn, 1.68 um apart.
 
-========  ===============================================================  ====
-Edge      Ports                                                            Pins
-========  ===============================================================  ====
-west      ``rx_sample``, ``rx_valid``, ``tx_symbol``, ``cfg_in_*``,       188
+========  ==================================================================  ====
+Edge      Ports                                                               Pins
+========  ==================================================================  ====
+west      ``rx_sample``, ``rx_valid``, ``tx_symbol``, ``cfg_in_*``,           188
           ``cfg_out_*``, ``pwr_*``, clocks, resets, scan
-east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``     113
-north     none                                                             0
-south     none                                                             0
-========  ===============================================================  ====
+east      ``dec_symbol``, ``dec_valid``, ``out_sample``, ``out_valid``        113
+north     none                                                                0
+south     none                                                                0
+========  ==================================================================  ====
 
 Each edge lists its pins from north to south: the north pairs' samples
 and symbols, the shared ports, then the south pairs'. On the west edge the
@@ -1419,3 +1419,108 @@ The insertion is 0.20 ns shorter than ``blw_top``'s, since the trunk and
 arms from the west edge are shorter than those along a 3 mm spine, and
 the wire length is a third shorter, which takes the block's power from
 151.2 to 148.4 mW.
+
+18. Release 1.8 memory self-test
+================================
+
+Up to release 1.7 the SRAMs had no production test beyond software
+through the configuration port. Copy U can be written and read back word
+by word, but copy C has no readback: testing it through the ports needs a
+table load and a stream of samples for every word and pattern, read back
+through the restorer's rounding, and words 225 to 255 of copy C are never
+read by cancellation. Nothing tests the macros at speed. Release 1.8 adds
+a March test in each partition, started and read through the register
+bank, and builds the partition, ``blw_top`` and ``blw_top_2x2`` again from
+RTL in their released outlines. The register, the start rule and the
+run's cycles are given in "Listowel-BLW interface and function", sections
+4.10 and 5.3.
+
+18.1 Controller
+---------------
+
+One controller, ``blw_mbist``, stands in each partition on ``pclk``
+behind a clock gate that opens only for a run. It applies March C-
+({any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}) to
+both copies at once, first with alternating columns (0x5555_5555 and its
+inverse) and then with solid words, so that a run that finds no fault
+leaves every word at zero, as after the clear. A run is 2 x 10 x 256
+operations, one a cycle, plus four idle cycles after each element: 5,168
+cycles, 41.3 us at 125 MHz. All four pairs can run at once.
+
+The controller drives the macros through their functional inputs as one
+more source beside cancellation, the update and the table request. Every
+``*_BIST_EN`` stays 0, so no guard cycle around a change of the BIST
+inputs is needed, and the test also covers the paths that the function
+uses. The sources are listed below.
+
+=======================  ====================================================
+Access                   Path
+=======================  ====================================================
+reads of copy U          the table request's issue stage, in its address mux
+writes of both copies    the request path: the write word enters stage A
+                         through a mux and reaches port B at the third edge
+reads of copy C          port A's address mux, in front of cancellation's
+                         address, with its read enable
+compare                  copy C's word register and copy U's raw word
+                         register, in stage B, against the expected word
+=======================  ====================================================
+
+The four idle cycles after an element let the request path drain, so no
+read of a run meets a write of the same address in flight, no word is
+forwarded, and every compare reads the macro itself. The element and
+background registers cannot change before the last read of an element is
+compared. The wrapper's collision assertion sits on the macro's ports and
+covers every source.
+
+While a run is active the partition answers as during the clear:
+corrections are zero, update cycles are not valid for the table or the
+gain, and table requests are refused. Two registers mark the run's cycles
+two stages on, for the zero correction and for the refusal at stage B.
+The executor at the top accepts a start only under the conditions of table
+access and of its bank (TBL_ADAPT and GAIN_ADAPT at 0, the clear ended,
+the update pipeline idle, no run active), and answers BUSY otherwise. A
+packet holds one command, so the bank's view of those conditions is never
+older than the partition's.
+
+18.2 Pins and area
+------------------
+
+The partition has 17 new pins, placed by
+``scripts/pin_order_successor.py`` into the widest gap among the register
+and status pins of the north edge, on Metal2 at x = 570.72 to 586.08 um.
+Every pin of release 1.1 keeps its edge, layer and place, and the file
+``flow/handoff/release_1_8/blw_pair_pins.csv`` succeeds release 1.1's as
+the partition's pin order.
+
+Release 1.7 left 2,299 um2 of cell area below 54.0%, the top of the
+utilization check's window around the specification's 53%. The
+controller has 33 registers (31 in ``blw_mbist`` and two in the
+canceller) and adds about 3,800 um2 of cells after the scan swap. The
+first build reached 54.05%. The controller was then made smaller by
+taking its compare flag from the request path and counting the idle
+cycles on its address, and the second build routed at 53.76%, because
+its repair needed 5,300 um2 fewer buffers and hold cells than release
+1.7's (run pair_fit_1_8). The outline is not grown.
+
+18.3 Levels
+-----------
+
+Every level is built again from RTL, because the partition's pins, LEF and
+netlists change. ``blw_top`` keeps its row, and the derivative its two by
+two arrangement, with release 1.7's floorplans, trees, grids and scripts.
+The top's placement now puts each synchronizer's first stage beside its
+second, after the derivative's stop synchronizer was buffered over 324 um.
+
+The checks that hold a level to an earlier release's files are based
+again on release 1.8, because each must fail on the new partition:
+
+================================  ==================  ==================
+Check                             Up to release 1.7   From release 1.8
+================================  ==================  ==================
+``make handoff-unchanged``        release 1.5's list  release 1.8's list
+``make partition-unchanged``      release 1.6's list  release 1.8's list
+``make top-unchanged``            release 1.6's list  release 1.8's list
+partition's pin order             release 1.1's file  release 1.8's file
+================================  ==================  ==================
+
+Both tops keep their pin order files, since the top's ports do not change.

@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. pair_fit_1_8.rst : the self-test within the partition's outline
+.. ===========================================================================
+
+=================
+Run pair_fit_1_8
+=================
+
+Release 1.8 adds the memory self-test to the partition at release 1.7's
+726.24 x 1,326.78 um, whose core holds 953,005 um2. Release 1.7 was routed
+at 53.76%, which left 2,299 um2 of cell area below 54.0%, the top of the
+utilization check's window around 53%. Each build below ran the whole
+partition flow with eight threads from synthesis, on the working tree
+after commit 5d81db3. The figures are the flow's own
+(``build/flow/pair/final/figures.rpt``) and the utilization check's.
+
+1. First build
+==============
+
+The controller of commit 5d81db3 had 37 registers: 31 in ``blw_mbist``,
+two that delayed the read flag to the compare, two in the canceller that
+mark the self-test's cycles two stages on, and the start register.
+Synthesis gave 11,164 cells and 2,999 registers against 10,932 and 2,962,
+and 3,469 um2 more cells at the typical Liberty's areas, of which 1,813
+um2 are the new flops before the scan swap. Four clock gates came in: the
+controller's own and three that synthesis inferred for its result
+registers.
+
+The routed partition reached 54.05% (cell area 322,553 um2) and failed the
+utilization check by 464 um2:
+
+.. code-block:: text
+
+   FAIL utilization u_pair_a 54.0% (target 53%, within 1 point)
+   cells 16445, cell area 322553 um2, SRAM area 192533 um2, fill 430947 um2
+
+2. Smaller controller
+=====================
+
+Two of the controller's registers duplicated state that the request path
+already holds, and two more counted the idle cycles between elements:
+
+- The compare now takes its valid flag from the canceller. A read of
+  copy U served in stage B while the self-test flag of that stage is set
+  can only be the self-test's, because table requests are refused while
+  a run is active and the flag lags the run by the same two stages.
+- The four idle cycles after each element are counted on the address
+  counter, which no operation uses in those cycles.
+
+The controller now has 31 registers in ``blw_mbist`` and two in the
+canceller. Synthesis gave 11,146 cells, 2,995 registers and 3,336 um2 more
+cells than release 1.7, about 3,800 um2 once the 33 flops are scan flops.
+
+This build stopped in the spare islands stage (``spares: reach not met
+after 40 added islands``). The controller's flops stand in the south band
+between the two SRAMs, as planned, and one of them lay farther than the
+reach from every combinational cell. The stage put an island at such a
+seed only if the nearest logic was out of reach, and then moved it to that
+logic all the same, so the flop stayed uncovered and islands were added
+until the limit. An island that falls back to its seed now stays there
+(``flow/spares.tcl``). No earlier build met the case, so release 1.7's
+islands are unchanged by the fix.
+
+3. Result
+=========
+
+The partition routed at 53.76%, 5 um2 of cells above release 1.7, with
+30 spare islands against 28. The repair of the layout put in 4,289 um2
+fewer rebuffers, 494 um2 fewer hold cells and 980 um2 fewer fanout and
+remapping buffers than release 1.7's, and the clock tree's insertion fell
+from 1.92 to 1.62 ns at slow. The cause of the smaller repair was not
+traced. It follows a new placement of the whole partition, and the first
+build, with only four more flops, needed 2,758 um2 more, so the margin of
+2,294 um2 below 54.0% may not survive another change of the partition.
+
+========================  ===========  ===========  ===========
+Figure                    release 1.7  first build  second build
+========================  ===========  ===========  ===========
+registers at synthesis    2,962        2,999        2,995
+cells, routed             16,028       16,445       15,982
+cell area, routed         319,790 um2  322,553 um2  319,795 um2
+utilization               53.76%       54.05%       53.76%
+spare islands             28           28           30
+setup slack, slow         0.217 ns     0.146 ns     0.264 ns
+hold slack, fast          0.088 ns     0.088 ns     0.114 ns
+insertion, slow           1.916 ns     1.950 ns     1.619 ns
+skew, slow                0.288 ns     0.311 ns     0.320 ns
+========================  ===========  ===========  ===========
+
+The worst paths through the new sources of the macros and registers,
+timed on the routed partition at slow with the flow's extraction, all
+keep more than 1.4 ns of setup slack and 0.39 ns of hold slack at slow:
+
+=====================================  ========  ========
+Endpoint                               Setup     Hold
+=====================================  ========  ========
+copy C ``A_ADDR`` (address mux)        6.030 ns  0.506 ns
+copy C ``A_MEN`` (read enable)         2.892 ns  1.529 ns
+copy U ``A_ADDR`` (issue mux)          3.779 ns  0.394 ns
+``stage_a_wdata`` (write word mux)     4.592 ns  0.566 ns
+fail flags (compare)                   3.521 ns  0.794 ns
+corrected samples (zero correction)    1.455 ns  0.509 ns
+=====================================  ========  ========
+
+The compare's latest path runs from the element register through the
+expected word and a 16-bit AND tree of copy C's word to ``fail[0]``, 3.83
+ns after the clock. Hold at fast and the sign-off's own figures are in
+run release_1_8.
