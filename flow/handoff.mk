@@ -275,3 +275,19 @@ top-unchanged-fails: $(TOP_SUMS)
 	$(if $(filter row,$(ARRANGEMENT)),,$(error top-unchanged checks blw_top, ARRANGEMENT=row))
 	@$(MAKE) -s $(TOP_FILES)
 	$(call unchanged_fails,$(TOP_SUMS),$(TOP_FILES),$(TOP_BAD),flow/top/route/route.def,top-unchanged-fails)
+
+# --------------------------------------------------------------------------
+# Release lists
+# --------------------------------------------------------------------------
+# Writes the three lists above from the current build of blw_top, after a
+# release's build. The lists are committed before the release run, which
+# must then give every file again.
+.PHONY: release-lists
+release-lists: $(UNCHANGED_LEFS) $(UNCHANGED_PINS) $(PARTITION_FILES)
+	$(if $(filter row,$(ARRANGEMENT)),,$(error release-lists reads blw_top, ARRANGEMENT=row))
+	@$(MAKE) -s $(TOP_FILES)
+	$(call unchanged_copy,$(UNCHANGED_WORK))
+	@scripts/release_checksums.sh write $(UNCHANGED_SUMS) $(UNCHANGED_WORK) \
+	    $(patsubst build/%,%,$(UNCHANGED_LEFS) $(UNCHANGED_PINS))
+	@scripts/release_checksums.sh write $(PARTITION_SUMS) build $(patsubst build/%,%,$(PARTITION_FILES))
+	@scripts/release_checksums.sh write $(TOP_SUMS) build $(patsubst build/%,%,$(TOP_FILES))

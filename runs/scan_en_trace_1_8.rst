@@ -295,11 +295,15 @@ Not run or not traced:
   0.12 ns in the derivative at the partition pin, the view read's arrival
   against the flat one. The flat checks of run release_1_7 ran in the
   router's timer and report 2,378 and 2,392 unannotated drivers and no
-  partially annotated one. Which nets those are was not looked at, so
-  whether the flat checks (``scripts/flat_design.tcl``) share the gap is
-  open. The estimates of section 1 (8.195 and 9.929 ns) lie within
-  0.11 ns of the router's figures, which would fit boundary nets that the
-  router's timer does annotate. Nothing was changed.
+  partially annotated one. On release 1.8's hand-off files the router's
+  timer, with ``scripts/flat_design.tcl``, lists 2,444 unannotated drivers
+  for ``blw_top`` at slow: the outputs of the spare cells of both levels
+  (2,184), the unconnected ``B_DOUT`` pins of the eight SRAMs (256) and
+  one partition buffer in each instance (``rebuffer127``), and no driver
+  of a net that crosses a partition boundary, so the flat checks do not
+  share the gap. The estimates of section 1 (8.195 and
+  9.929 ns) lie within 0.11 ns of the router's figures, which fits. Nothing
+  was changed.
 - The estimates in section 1 add a partition timed from its constraints'
   ``sg13g2_buf_4`` driver, whose slew differs from that of the top's
   ``buf_1``.

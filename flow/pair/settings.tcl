@@ -63,8 +63,9 @@ set sync_first_pattern  {}
 # SRAM pins between the two copies.
 # Islands are added where a cell is farther than the reach less the margin
 # from every island, and named x00 onwards. The area estimate allows for
-# the islands planned, two more than the 28 of release 1.3, since the
-# placement of the logic decides how many the reach needs.
+# the islands planned, since the placement of the logic decides how many
+# the reach needs: 28 in release 1.3, 30 planned up to release 1.7, and 31
+# from release 1.8, whose self-test stands among the SRAM pins.
 set spare_grid            {4 5}
 set spare_extent_trim     {0.0 0.0 0.03 0.0}
 set spare_extent_to_die    0
@@ -75,4 +76,4 @@ set spare_margin          14.0
 set spare_sram_gap        4.0
 set spare_default_domain  pclk
 set spare_prefix          {pclk x}
-set spare_islands_planned 30
+set spare_islands_planned 31
