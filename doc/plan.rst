@@ -1498,9 +1498,11 @@ controller has 33 registers (31 in ``blw_mbist`` and two in the
 canceller) and adds about 3,800 um2 of cells after the scan swap. The
 first build reached 54.05%. The controller was then made smaller by
 taking its compare flag from the request path and counting the idle
-cycles on its address, and the second build routed at 53.76%, because
-its repair needed 5,300 um2 fewer buffers and hold cells than release
-1.7's (run pair_fit_1_8). The outline is not grown.
+cycles on its address, and the partition's global placement, still
+weighted by timing, no longer buffers the netlist before cells have
+legal places. That buffering had moved the routed area by up to 3,000
+um2 between nearly equal builds. The partition now routes at 53.37%,
+5,958 um2 below 54.0% (run pair_fit_1_8). The outline is not grown.
 
 18.3 Levels
 -----------

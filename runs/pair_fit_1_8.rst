@@ -61,48 +61,82 @@ until the limit. An island that falls back to its seed now stays there
 (``flow/spares.tcl``). No earlier build met the case, so release 1.7's
 islands are unchanged by the fix.
 
-3. Result
-=========
+3. Repair cells left unloaded
+=============================
 
-The partition routed at 53.76%, 5 um2 of cells above release 1.7, with
-30 spare islands against 28. The repair of the layout put in 4,289 um2
-fewer rebuffers, 494 um2 fewer hold cells and 980 um2 fewer fanout and
-remapping buffers than release 1.7's, and the clock tree's insertion fell
-from 1.92 to 1.62 ns at slow. The cause of the smaller repair was not
-traced. It follows a new placement of the whole partition, and the first
-build, with only four more flops, needed 2,758 um2 more, so the margin of
-2,294 um2 below 54.0% may not survive another change of the partition.
+The second build routed at 53.76%, 5 um2 of cells above release 1.7,
+with 30 spare islands against 28. Its repair put in 4,289 um2 fewer
+rebuffers than release 1.7's, and its tree's insertion fell from 1.92 to
+1.62 ns at slow, for no traced reason. The margin of 2,294 um2 below 54.0%
+was of the size of those changes.
 
-========================  ===========  ===========  ===========
-Figure                    release 1.7  first build  second build
-========================  ===========  ===========  ===========
-registers at synthesis    2,962        2,999        2,995
-cells, routed             16,028       16,445       15,982
-cell area, routed         319,790 um2  322,553 um2  319,795 um2
-utilization               53.76%       54.05%       53.76%
-spare islands             28           28           30
-setup slack, slow         0.217 ns     0.146 ns     0.264 ns
-hold slack, fast          0.088 ns     0.088 ns     0.114 ns
-insertion, slow           1.916 ns     1.950 ns     1.619 ns
-skew, slow                0.288 ns     0.311 ns     0.320 ns
-========================  ===========  ===========  ===========
+The flat check's parasitic annotation then showed an inverter in each
+partition whose output reached no pin (``rebuffer127``; release 1.7 had
+two). Timing-driven global placement had buffered the tie nets of the
+SRAMs' constant pins, and ``repair_design`` later gave each of those pins
+a tie of its own, which left the end of one buffer chain and, once the
+buffers were removed, its tie without a load. Two builds removed such
+cells after setup repair:
+
+- removing the unloaded repair cells alone (six) gave 53.78%, with the
+  unloaded tie left;
+- removing the tie too gave 54.1% (cell area 323,139 um2), because the
+  whole partition was placed again and its repair grew by 2,542 um2 of
+  rebuffers.
+
+A change of one cell thus moved the routed area by 3,146 um2. The global
+placement stage itself had put 2,238 rebuffers (19,189 um2) into the
+partition before any cell had a legal place, and those stayed.
+
+4. Placement without its own buffering
+======================================
+
+Global placement is still weighted by timing, but now leaves the netlist
+alone (``-keep_resize_below_overflow 0`` in ``flow/pair/global.tcl``),
+so that buffering is done by the placement stage's repair from legal
+places. No tie net is buffered, no cell is left unloaded, and the removal
+above was dropped. The routed partition needs 3,658 um2 less than
+release 1.7's, with better setup slack. The logic spread further into the
+south band among the SRAM pins, so the reach needed 31 spare islands, and
+the floorplan's estimate now plans for 31 (``spare_islands_planned``).
+
+========================  ===========  ===========  ===========  ===========
+Figure                    release 1.7  first build  second       final
+                                                    build        build
+========================  ===========  ===========  ===========  ===========
+registers at synthesis    2,962        2,999        2,995        2,995
+cells, routed             16,028       16,445       15,982       15,437
+cell area, routed         319,790 um2  322,553 um2  319,795 um2  316,132 um2
+utilization               53.76%       54.05%       53.76%       53.37%
+spare islands             28           28           30           31
+setup slack, slow         0.217 ns     0.146 ns     0.264 ns     0.359 ns
+hold slack, fast          0.088 ns     0.088 ns     0.114 ns     0.078 ns
+insertion, slow           1.916 ns     1.950 ns     1.619 ns     1.854 ns
+skew, slow                0.288 ns     0.311 ns     0.320 ns     0.298 ns
+========================  ===========  ===========  ===========  ===========
+
+The final build leaves 5,958 um2 below 54.0%, about twice the largest
+change seen between neighbouring builds.
+
+5. Paths through the new sources
+================================
 
 The worst paths through the new sources of the macros and registers,
-timed on the routed partition at slow with the flow's extraction, all
-keep more than 1.4 ns of setup slack and 0.39 ns of hold slack at slow:
+timed on the final build at slow with the flow's extraction, all keep
+more than 1.5 ns of setup slack and 0.23 ns of hold slack at slow:
 
 =====================================  ========  ========
 Endpoint                               Setup     Hold
 =====================================  ========  ========
-copy C ``A_ADDR`` (address mux)        6.030 ns  0.506 ns
-copy C ``A_MEN`` (read enable)         2.892 ns  1.529 ns
-copy U ``A_ADDR`` (issue mux)          3.779 ns  0.394 ns
-``stage_a_wdata`` (write word mux)     4.592 ns  0.566 ns
-fail flags (compare)                   3.521 ns  0.794 ns
-corrected samples (zero correction)    1.455 ns  0.509 ns
+copy C ``A_ADDR`` (address mux)        5.365 ns  0.376 ns
+copy C ``A_MEN`` (read enable)         2.490 ns  1.435 ns
+copy U ``A_ADDR`` (issue mux)          4.015 ns  0.235 ns
+``stage_a_wdata`` (write word mux)     4.303 ns  0.495 ns
+fail flags (compare)                   2.985 ns  0.793 ns
+corrected samples (zero correction)    1.597 ns  0.514 ns
 =====================================  ========  ========
 
 The compare's latest path runs from the element register through the
-expected word and a 16-bit AND tree of copy C's word to ``fail[0]``, 3.83
+expected word and a 16-bit AND tree of copy C's word to ``fail[0]``, 4.37
 ns after the clock. Hold at fast and the sign-off's own figures are in
 run release_1_8.
