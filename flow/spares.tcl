@@ -108,7 +108,11 @@ set fanout [walk $ends up]
 set fanin  [walk $starts down]
 # Repeaters go on long nets later, so a net of a clock longer than the
 # step below also counts at points along the way from its driver to each
-# data load. Loads on resets and the scan path need no spare flop.
+# data load. Loads on resets and the scan path need no spare flop. In the
+# partition the points lie on both L-shaped paths from driver to load,
+# because nets to the SRAM pins run along the channel between the copies
+# and their repeaters stood up to 230 um from the diagonal (run
+# pair_fit_1_8). The top's spine keeps the diagonal.
 set net_step 60.0
 proc pin_point {term} {
     if {[string match *dbBTerm $term]} {
@@ -141,11 +145,25 @@ proc net_points {net} {
     lassign $driver x0 y0
     foreach load $loads {
         lassign $load x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set steps [expr {int($length / $::net_step)}]
-        for {set step 1} {$step <= $steps} {incr step} {
-            set share [expr {$step / double($steps + 1)}]
-            lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        if {$::env(FLOW_LEVEL) ne "pair"} {
+            set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $::net_step)}]
+            for {set step 1} {$step <= $steps} {incr step} {
+                set share [expr {$step / double($steps + 1)}]
+                lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+            }
+            lappend points $load
+            continue
+        }
+        foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+            lassign $corner xc yc
+            foreach {xa ya xb yb} [list $x0 $y0 $xc $yc $xc $yc $x1 $y1] {
+                set steps [expr {int((abs($xb - $xa) + abs($yb - $ya)) / $::net_step)}]
+                for {set step 1} {$step <= $steps} {incr step} {
+                    set share [expr {$step / double($steps + 1)}]
+                    lappend points [list [expr {$xa + $share * ($xb - $xa)}] [expr {$ya + $share * ($yb - $ya)}]]
+                }
+            }
+            lappend points $corner
         }
         lappend points $load
     }

@@ -251,6 +251,27 @@ puts $report [format "%s insertion %.3f ns, skew %.3f ns, %d sinks" $clock $inse
 # --------------------------------------------------------------------------
 # The launch clock of a path from the sink's clock pin gives each stage:
 # late arrivals on a setup path, early ones on a hold path.
+proc clock_lines {text name segment} {
+    set lines {}
+    set inside 0
+    foreach line [split $text "\n"] {
+        if {[string match "*clock $::clock (*edge)*" $line]} {
+            if {$segment eq "capture"} { set lines {} }
+            set inside 1
+        }
+        if {$inside} { lappend lines $line }
+        if {$inside && [string first " $name " "$line "] >= 0} break
+    }
+    if {![llength $lines] || [string first $name [lindex $lines end]] < 0} {
+        return {}
+    }
+    return $lines
+}
+
+# A clock pin that launches nothing, such as an SRAM's write port with its
+# outputs unused, is reached as the capture clock of a check at its address
+# pins instead: the setup check's capture clock is early, the hold check's
+# late.
 proc clock_path {sink kind} {
     set name [lindex $sink 0]
     set delay [expr {$kind eq "latest" ? "max" : "min"}]
@@ -258,15 +279,14 @@ proc clock_path {sink kind} {
         report_checks -from [get_pins $name] -path_delay $delay -unconstrained \
             -format full_clock_expanded -fields {fanout cap slew} -digits 3
     }
-    set lines {}
-    set inside 0
-    foreach line [split $text "\n"] {
-        if {[string match "*clock $::clock (*edge)*" $line]} { set inside 1 }
-        if {$inside} { lappend lines $line }
-        if {$inside && [string first " $name " "$line "] >= 0} break
-    }
-    if {![llength $lines] || [string first $name [lindex $lines end]] < 0} {
-        return {}
+    set lines [clock_lines $text $name launch]
+    if {![llength $lines] && [regsub {CLK$} $name ADDR* address]} {
+        set delay [expr {$kind eq "latest" ? "min" : "max"}]
+        with_output_to_variable text {
+            report_checks -to [get_pins $address] -path_delay $delay \
+                -format full_clock_expanded -fields {fanout cap slew} -digits 3
+        }
+        set lines [clock_lines $text $name capture]
     }
     return $lines
 }

@@ -51,10 +51,12 @@ if {$side eq "flat"} {
 set_input_delay  0 -clock pclk [delete_from_list [all_inputs] [get_ports pclk]]
 set_output_delay 0 -clock pclk [all_outputs]
 
+# The paths come one for each path group, asynchronous first, so the
+# worst is taken over all of them: rst_n also reaches clock gate enables.
 proc worst {kind args} {
     set paths [find_timing_paths -path_delay $kind {*}$args]
     if {![llength $paths]} { return "" }
-    get_property [lindex $paths 0] slack
+    tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
 }
 
 set report [open $out/$side.$corner.txt w]

@@ -64,8 +64,9 @@ set sync_first_pattern  {}
 # Islands are added where a cell is farther than the reach less the margin
 # from every island, and named x00 onwards. The area estimate allows for
 # the islands planned, since the placement of the logic decides how many
-# the reach needs: 28 in release 1.3, 30 planned up to release 1.7, and 31
-# from release 1.8, whose self-test stands among the SRAM pins.
+# the reach needs: 28 in release 1.3 and 30 planned up to release 1.7.
+# Release 1.8 plans 35, since the reach now also covers both L-shaped
+# paths of every net.
 set spare_grid            {4 5}
 set spare_extent_trim     {0.0 0.0 0.03 0.0}
 set spare_extent_to_die    0
@@ -76,4 +77,4 @@ set spare_margin          14.0
 set spare_sram_gap        4.0
 set spare_default_domain  pclk
 set spare_prefix          {pclk x}
-set spare_islands_planned 31
+set spare_islands_planned 35
