@@ -268,10 +268,75 @@ proc clock_lines {text name segment} {
     return $lines
 }
 
+# Stages back from a pin to the clock port, each with its early or late
+# arrival of the rising clock edge, which falls at an inverter's input,
+# through the input of each driver that carries the clock.
+proc edge_arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 5 $pin }
+    foreach line [split $text "\n"] {
+        if {[string first "($::clock ^)" $line] < 0} continue
+        foreach transition {r f} {
+            if {[regexp " $transition (-?\[0-9.\]+):(-?\[0-9.\]+)" $line -> early late]} {
+                return [list $early $late]
+            }
+        }
+    }
+    return {}
+}
+
+proc clock_walk {name kind} {
+    set side [expr {$kind eq "latest" ? 1 : 0}]
+    set lines {}
+    set pin [get_pins $name]
+    for {set stage 0} {$stage < 200} {incr stage} {
+        set at [edge_arrival [get_full_name $pin]]
+        if {![llength $at]} { return {} }
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        set lines [linsert $lines 0 [format "%10.3f   %s (%s)" [lindex $at $side] [get_full_name $pin] $cell]]
+        if {[get_property $pin direction] eq "input"} {
+            set net [get_nets -of_objects $pin]
+            set port [get_ports -quiet -of_objects $net]
+            if {[llength $port]} {
+                return [linsert $lines 0 [format "%10.3f   %s (port)" 0.0 [get_full_name $port]]]
+            }
+            set driver {}
+            foreach loop {1 2} {
+                foreach other [get_pins -of_objects $net] {
+                    if {[get_property $other direction] eq "output" && ![get_property $other is_hierarchical]} {
+                        set driver $other
+                    }
+                }
+                if {[llength $driver]} break
+
+                # A partition's clock pin, named as its net inside: the net
+                # outside it
+                set boundary [get_pins -quiet [get_full_name $net]]
+                if {![llength $boundary] || ![get_property $boundary is_hierarchical]} { return {} }
+                set net [get_nets -of_objects $boundary]
+                set port [get_ports -quiet -of_objects $net]
+                if {[llength $port]} {
+                    return [linsert $lines 0 [format "%10.3f   %s (port)" 0.0 [get_full_name $port]]]
+                }
+            }
+            if {![llength $driver]} { return {} }
+            set pin $driver
+        } else {
+            set next {}
+            foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+                if {[llength [edge_arrival [get_full_name $input]]]} { set next $input; break }
+            }
+            if {![llength $next]} { return {} }
+            set pin $next
+        }
+    }
+    return {}
+}
+
 # A clock pin that launches nothing, such as an SRAM's write port with its
 # outputs unused, is reached as the capture clock of a check at its address
 # pins instead: the setup check's capture clock is early, the hold check's
-# late.
+# late. Where no check is timed either, as at an SRAM in scan mode, the
+# stages are walked back from the pin.
 proc clock_path {sink kind} {
     set name [lindex $sink 0]
     set delay [expr {$kind eq "latest" ? "max" : "min"}]
@@ -287,6 +352,9 @@ proc clock_path {sink kind} {
                 -format full_clock_expanded -fields {fanout cap slew} -digits 3
         }
         set lines [clock_lines $text $name capture]
+    }
+    if {![llength $lines]} {
+        set lines [clock_walk $name $kind]
     }
     return $lines
 }
