@@ -17,5 +17,6 @@ include tests/spares.mk
 include tests/aligner_checks.mk
 include tests/aligner/aligner.mk
 include tests/gate_model.mk
+include tests/sram_model.mk
 include tests/pair_table.mk
 include tests/capture.mk

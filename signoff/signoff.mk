@@ -109,6 +109,7 @@ signoff: signoff-pair signoff-top own-checks signoff-derivative
 # Continuous integration
 # --------------------------------------------------------------------------
 ci: signoff-function-pair signoff-function-top model-check aligner-check aligner-proof gate-model \
-    gate-model-fails pair-table-check pair-table-check-fails ci-place spare-check-pair equiv-pair \
-    check-floorplan signoff-early-pair signoff-early-top signoff-early-derivative ci-floorplan-2x2
+    gate-model-fails sram-model sram-model-fails pair-table-check pair-table-check-fails ci-place \
+    spare-check-pair equiv-pair check-floorplan signoff-early-pair signoff-early-top \
+    signoff-early-derivative ci-floorplan-2x2
 	@echo "ci: every step passed"
