@@ -41,7 +41,8 @@ against   = "mean"
 
 # Table copies C and U
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/blw_sram_faults_pkg.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # Scan
 [[inserted]]

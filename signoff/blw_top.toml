@@ -16,7 +16,8 @@ gds   = "build/flow/top/gds/blw_top.gds"
 # --------------------------------------------------------------------------
 # Table copies C and U inside each pair
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/blw_sram_faults_pkg.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # --------------------------------------------------------------------------
 # Power goal of release 1.5

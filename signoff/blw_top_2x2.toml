@@ -20,7 +20,8 @@ gds   = "build/flow/top_2x2/gds/blw_top.gds"
 # --------------------------------------------------------------------------
 # Table copies C and U inside each pair
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/blw_sram_faults_pkg.sv", "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # --------------------------------------------------------------------------
 # Power goal
