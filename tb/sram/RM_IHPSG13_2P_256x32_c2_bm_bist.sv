@@ -78,8 +78,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   // =========================================================================
   // Words and output registers power up unknown. Each port reads the array
   // as it stood before the edge, so a read beside a write of the other port
-  // to the same word returns the old word. When both ports write one word at
-  // one edge, port B's write is scheduled last and stands.
+  // to the same word returns the old word. Two writes of one word at one
+  // edge are left to the simulator's order of processes, as in the kit's
+  // model, so port B's process stays last, which keeps port B's word in
+  // both of the project's simulators.
   logic [31:0] words [0:255];
   logic [31:0] a_out;
   logic [31:0] b_out;
