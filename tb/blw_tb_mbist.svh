@@ -1,0 +1,150 @@
+// ===========================================================================
+// blw_tb_mbist.svh : memory self-test steps of the testbench
+// ===========================================================================
+
+// Polls of MBIST stop this many cycles after the start
+localparam int MBIST_LIMIT = MBIST_CYCLES + 600;
+
+// Table words read back after a run: both ends, words that only a load
+// reaches, and words spread over the symbol addresses
+localparam int ZERO_ADDRESSES [8] = '{0, 37, 90, 112, 187, 224, 225, 255};
+
+// =========================================================================
+// Commands on known edges
+// =========================================================================
+// Once the command latency is measured at both phases of cfg_clk, the edge
+// that executes a packet is known when its last byte is taken, and every
+// candidate of the model is made to run it at that edge.
+function automatic longint edge_time_ps(longint target);
+  return picoseconds(dsp_rise) + (target - edge_no) * picoseconds(dsp_period);
+endfunction
+
+function automatic void pin_command(int pair, int packet, longint target);
+  blw_slot_model set [$];
+  int            pinned = 0;
+  get_set(pair, set);
+  foreach (set[i]) begin
+    foreach (set[i].commands[j]) begin
+      if (set[i].commands[j].packet == 16'(packet)) begin
+        set[i].commands[j].ready_ps = 64'(edge_time_ps(target) - 1000);
+        set[i].commands[j].waited   = '0;
+        set[i].commands[j].limit    = '0;
+        pinned++;
+      end
+    end
+  end
+  check(pinned == set.size(), $sformatf("packet %0d is queued in %0d of %0d candidates of pair %s", packet,
+                                        pinned, set.size(), pair_name(pair)));
+endfunction
+
+task automatic transact_pinned(packet_t bytes, output logic [55:0] response, output longint executed);
+  bit    got;
+  string what = $sformatf("packet %02h %02h", bytes[0], bytes[1]);
+  int    pair = (bytes[0] == CODE_WRITE || bytes[0] == CODE_READ) ? int'(bytes[1][7:6]) : int'(bytes[1][1:0]);
+  packet_id++;
+  send_packet(bytes, packet_id);
+  executed = executed_edge();
+  pin_command(pair, packet_id, executed);
+  wait_response(response, got);
+  if (!got) begin
+    fail($sformatf("%s: no response", what));
+    return;
+  end
+  check_header(response, bytes, what);
+  void'(answer(pair, packet_id, response[47:40], response[31:0], what));
+endtask
+
+// The packet runs at the first edge from first on that its timing allows
+task automatic transact_placed(packet_t bytes, longint first, output logic [55:0] response,
+                               output longint executed);
+  longint planned;
+  place_packet(bytes.size(), first, planned);
+  transact_pinned(bytes, response, executed);
+  check(executed == planned, $sformatf("packet placed at edge %0d ran at %0d", planned, executed));
+endtask
+
+// Command latency at both phases, from two soft resets of one pair, which
+// is left running with adaptation off
+task automatic measure_latency(int pair);
+  for (int phase = 0; phase < 2; phase++) begin
+    soft_reset(pair, phase);
+    write_register(pair, REG_CTRL, 32'h0);
+    wait_cycles(40);
+  end
+endtask
+
+// =========================================================================
+// Register steps
+// =========================================================================
+task automatic mbist_start(int pair, logic [7:0] expected, string what);
+  logic [55:0] response;
+  transact(write_packet(pair, REG_MBIST, 32'h1), response);
+  check(response[47:40] == expected, $sformatf("MBIST start of pair %s %s: status %0d", pair_name(pair), what,
+                                               response[47:40]));
+endtask
+
+// A start on a known edge, which the function gives
+task automatic mbist_start_pinned(int pair, string what, output longint executed);
+  logic [55:0] response;
+  transact_pinned(write_packet(pair, REG_MBIST, 32'h1), response, executed);
+  check(response[47:40] == STATUS_OK, $sformatf("MBIST start of pair %s %s: status %0d", pair_name(pair), what,
+                                                response[47:40]));
+endtask
+
+task automatic expect_mbist(int pair, logic [31:0] expected, string what);
+  logic [31:0] value;
+  read_register(pair, REG_MBIST, value);
+  check(value == expected, $sformatf("MBIST of pair %s %s reads %08h, not %08h", pair_name(pair), what, value,
+                                     expected));
+endtask
+
+// Reads MBIST until done, and gives the last value
+task automatic mbist_finish(int pair, longint started, string what, output logic [31:0] value);
+  do read_register(pair, REG_MBIST, value);
+  while (!value[1] && edge_no < started + MBIST_LIMIT);
+  check(value[1] && !value[0], $sformatf("MBIST of pair %s %s reads %08h %0d cycles after the start",
+                                         pair_name(pair), what, value, edge_no - started));
+endtask
+
+// Copy U read back; copy C shows in the restored samples, which the model
+// checks in every cycle
+task automatic expect_zero_table(int pair, string what);
+  logic [31:0] value;
+  logic [7:0]  status;
+  foreach (ZERO_ADDRESSES[i]) begin
+    table_read(pair, ZERO_ADDRESSES[i], value, status);
+    check(status == STATUS_OK && value == 0, $sformatf("word %0d of pair %s %s: status %0d %08h",
+                                                       ZERO_ADDRESSES[i], pair_name(pair), what, status, value));
+  end
+endtask
+
+// First cycle in which the pair shows done, if its clock keeps running
+function automatic longint mbist_end(int pair);
+  blw_slot_model set [$];
+  longint        end_cycle = -1;
+  get_set(pair, set);
+  foreach (set[i]) begin
+    longint cycle = edge_no + MBIST_CYCLES - longint'(set[i].p.st.mb_offset);
+    if (!set[i].p.running()) cycle = -1;
+    if (i > 0 && cycle != end_cycle) begin
+      fail($sformatf("candidates of pair %s end the self-test at cycles %0d and %0d", pair_name(pair), end_cycle,
+                     cycle));
+      return -1;
+    end
+    end_cycle = cycle;
+  end
+  return end_cycle;
+endfunction
+
+// Whether a packet of two bytes sent from now on can run at this edge
+function automatic bit reachable(longint target);
+  for (int n = 2; n < 4000; n++) begin
+    real    at = cfg_rise + n * cfg_period;
+    longint taken = edge_no + longint'($floor((at - dsp_rise) / dsp_period));
+    int     latency = command_latency[phase_at(at)];
+    if (latency < 0) return 1'b0;
+    if (taken + latency == target) return 1'b1;
+    if (taken + latency > target + 4) return 1'b0;
+  end
+  return 1'b0;
+endfunction
