@@ -148,3 +148,154 @@ function automatic bit reachable(longint target);
   end
   return 1'b0;
 endfunction
+
+// =========================================================================
+// Faults of the table macros
+// =========================================================================
+// A fault is set in the SRAM model's package and in every candidate of the
+// model between two edges, so that both see it from the next edge on.
+function automatic table_fault_t stuck_fault(int copy_index, int address, int bit_index, int value);
+  table_fault_t fault = '0;
+  fault.kind      = TABLE_FAULT_STUCK;
+  fault.copy      = copy_index[0];
+  fault.address   = 8'(address);
+  fault.bit_index = 5'(bit_index);
+  fault.value     = value[0];
+  return fault;
+endfunction
+
+function automatic table_fault_t alias_fault(int copy_index, int address, int target);
+  table_fault_t fault = '0;
+  fault.kind    = TABLE_FAULT_ALIAS;
+  fault.copy    = copy_index[0];
+  fault.address = 8'(address);
+  fault.target  = 8'(target);
+  return fault;
+endfunction
+
+function automatic table_fault_t coupling_fault(int copy_index, int address, int aggressor, int victim, int rising,
+                                                int effect);
+  table_fault_t fault = '0;
+  fault.kind      = TABLE_FAULT_COUPLING;
+  fault.copy      = copy_index[0];
+  fault.address   = 8'(address);
+  fault.bit_index = 5'(aggressor);
+  fault.victim    = 5'(victim);
+  fault.rising    = rising[0];
+  fault.effect    = 2'(effect);
+  return fault;
+endfunction
+
+function automatic void plant_fault(int pair, table_fault_t fault);
+  blw_slot_model set [$];
+  case (fault.kind)
+    TABLE_FAULT_STUCK:
+      blw_sram_faults_pkg::set_stuck(pair, int'(fault.copy), int'(fault.address), int'(fault.bit_index),
+                                     int'(fault.value));
+    TABLE_FAULT_ALIAS:
+      blw_sram_faults_pkg::set_alias(pair, int'(fault.copy), int'(fault.address), int'(fault.target));
+    default:
+      blw_sram_faults_pkg::set_coupling(pair, int'(fault.copy), int'(fault.address), int'(fault.bit_index),
+                                        int'(fault.victim), int'(fault.rising), int'(fault.effect));
+  endcase
+  get_set(pair, set);
+  foreach (set[i]) set[i].p.plant(fault);
+endfunction
+
+function automatic void clear_faults();
+  blw_sram_faults_pkg::clear_all();
+  for (int x = 0; x < 4; x++) begin
+    blw_slot_model set [$];
+    get_set(x, set);
+    foreach (set[i]) set[i].p.remove_faults();
+  end
+endfunction
+
+// Fault cases of the monitor run, each kind in each copy, then faults in
+// both copies at once, two words that a descending element finds, and
+// single bits that only one input of the compare sees, with the MBIST value
+// at the end of the run: element in 19:17, background in 16, address in
+// 15:8, fail U and C in 3:2 and done in 1. An alias between words one or
+// two apart is not found: the read of the next two words latches before
+// the write of the word lands on port B, and the macro then gives the word
+// as it was before the write.
+localparam int FAULT_CASES = 14;
+
+function automatic void fault_case(int index, output table_fault_t faults [$], output logic [31:0] result,
+                                   output string name);
+  faults.delete();
+  case (index)
+    0: begin
+      faults.push_back(stuck_fault(COPY_C, 130, 21, 0));
+      result = 32'h0004_8206;
+      name   = "copy C, word 130, bit 21 stuck at 0";
+    end
+    1: begin
+      faults.push_back(stuck_fault(COPY_U, 45, 12, 0));
+      result = 32'h0002_2D0A;
+      name   = "copy U, word 45, bit 12 stuck at 0";
+    end
+    2: begin
+      faults.push_back(alias_fault(COPY_U, 12, 240));
+      result = 32'h0002_F00A;
+      name   = "copy U, address 12 decoded as 240";
+    end
+    3: begin
+      faults.push_back(stuck_fault(COPY_C, 200, 8, 1));
+      result = 32'h0004_C806;
+      name   = "copy C, word 200, bit 8 stuck at 1";
+    end
+    4: begin
+      faults.push_back(stuck_fault(COPY_U, 7, 31, 1));
+      result = 32'h0002_070A;
+      name   = "copy U, word 7, bit 31 stuck at 1";
+    end
+    5: begin
+      faults.push_back(coupling_fault(COPY_C, 64, 6, 7, 0, EFFECT_INVERT));
+      result = 32'h0004_4006;
+      name   = "copy C, word 64, bit 6 falling inverts bit 7";
+    end
+    6: begin
+      faults.push_back(coupling_fault(COPY_U, 181, 15, 14, 1, EFFECT_FORCE_0));
+      result = 32'h0005_B50A;
+      name   = "copy U, word 181, bit 15 rising clears bit 14";
+    end
+    7: begin
+      faults.push_back(alias_fault(COPY_C, 90, 17));
+      result = 32'h0002_5A06;
+      name   = "copy C, address 90 decoded as 17";
+    end
+    8: begin
+      faults.push_back(alias_fault(COPY_U, 13, 12));
+      result = 32'h0000_0002;
+      name   = "copy U, address 13 decoded as 12";
+    end
+    9: begin
+      faults.push_back(alias_fault(COPY_C, 52, 50));
+      result = 32'h0000_0002;
+      name   = "copy C, address 52 decoded as 50";
+    end
+    10: begin
+      faults.push_back(stuck_fault(COPY_U, 30, 3, 1));
+      faults.push_back(stuck_fault(COPY_C, 20, 3, 0));
+      result = 32'h0002_1E0E;
+      name   = "copy U, word 30, bit 3 stuck at 1 and copy C, word 20, bit 3 stuck at 0";
+    end
+    11: begin
+      faults.push_back(coupling_fault(COPY_C, 10, 15, 14, 0, EFFECT_FORCE_0));
+      faults.push_back(coupling_fault(COPY_C, 200, 15, 14, 0, EFFECT_FORCE_0));
+      result = 32'h0006_C806;
+      name   = "copy C, words 10 and 200, bit 15 falling clears bit 14";
+    end
+    12: begin
+      faults.push_back(stuck_fault(COPY_U, 60, 8, 0));
+      result = 32'h0002_3C0A;
+      name   = "copy U, word 60, bit 8 stuck at 0";
+    end
+    default: begin
+      faults.push_back(stuck_fault(COPY_C, 61, 9, 0));
+      result = 32'h0004_3D06;
+      name   = "copy C, word 61, bit 9 stuck at 0";
+    end
+  endcase
+endfunction
