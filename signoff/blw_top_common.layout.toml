@@ -178,3 +178,17 @@ fails = "bench:run/test=status"
 name  = "eco_scan_flag"
 patch = "tests/faults/eco_scan_flag.patch"
 fails = "bench:run/test=scan"
+
+# Self-test controller of release 1.8: a compare bit of copy U held at its
+# expected value, and element 3 of March C- skipped. The first misses the
+# stuck bit 12 of copy U that the monitor run plants, and the second ends
+# every run early with both copies failing.
+[[fault]]
+name  = "mbist_compare_bit"
+patch = "tests/faults/mbist_compare_bit.patch"
+fails = "bench:run/test=monitor"
+
+[[fault]]
+name  = "mbist_element_skip"
+patch = "tests/faults/mbist_element_skip.patch"
+fails = "bench:run/test=table"
