@@ -299,3 +299,49 @@ function automatic void fault_case(int index, output table_fault_t faults [$], o
     end
   endcase
 endfunction
+
+// =========================================================================
+// Every input of both compares
+// =========================================================================
+// Each round gives every pair one stuck bit at word 0 of each copy, so that
+// the bit is the only wrong one in its copy and one input of the compare
+// alone decides the copy's fail flag. Rounds 0 to 7 are found by element 1,
+// which reads 0x5555_5555 (stuck at 0 on even bits, then stuck at 1 on odd
+// bits), and rounds 8 to 15 by element 2, which reads 0xAAAA_AAAA (stuck at
+// 0 on odd bits, then stuck at 1 on even bits). A clock loss ends the runs.
+// The starts run on known edges, because the tables are at 0 and the
+// samples would not show the start of each run to the model.
+localparam int SWEEP_ROUNDS = 16;
+
+function automatic table_fault_t sweep_fault(int copy_index, int round, int pair);
+  int slot = 4 * round + pair;
+  int kind = slot / 16;
+  int index = slot % 16;
+  return stuck_fault(copy_index, 0, 2 * index + (kind == 1 || kind == 2), kind == 1 || kind == 3);
+endfunction
+
+task automatic compare_sweep();
+  logic [31:0] value;
+  measure_latency(0);
+  wait_cycles(300);
+  for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+    longint started;
+    for (int x = 0; x < 4; x++) begin
+      plant_fault(x, sweep_fault(COPY_C, round, x));
+      plant_fault(x, sweep_fault(COPY_U, round, x));
+    end
+    for (int x = 0; x < 4; x++) mbist_start_pinned(x, "with a stuck bit at word 0 of each copy", started);
+    wait_until(started + (round < 8 ? 300 : 820));
+    for (int x = 0; x < 4; x++) begin
+      read_register(x, REG_MBIST, value);
+      check(value[3:2] == 2'b11 && value[0], $sformatf("MBIST of pair %s reads %08h with bit %0d stuck at %0d at word 0 of both copies",
+                                                    pair_name(x), value, sweep_fault(COPY_C, round, x).bit_index,
+                                                    sweep_fault(COPY_C, round, x).value));
+    end
+    clear_faults();
+    stop_clock();
+    #1200;
+    restart_clock();
+    wait_cycles(320);
+  end
+endtask
