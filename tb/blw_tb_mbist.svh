@@ -305,38 +305,41 @@ endfunction
 // =========================================================================
 // Each round gives every pair one stuck bit at word 0 of each copy, so that
 // the bit is the only wrong one in its copy and one input of the compare
-// alone decides the copy's fail flag. Rounds 0 to 7 are found by element 1,
-// which reads 0x5555_5555 (stuck at 0 on even bits, then stuck at 1 on odd
-// bits), and rounds 8 to 15 by element 2, which reads 0xAAAA_AAAA (stuck at
-// 0 on odd bits, then stuck at 1 on even bits). A clock loss ends the runs.
-// The starts run on known edges, because the tables are at 0 and the
-// samples would not show the start of each run to the model.
-localparam int SWEEP_ROUNDS = 16;
+// alone decides the copy's fail flag. Every pair takes every input, because
+// the top's mutants are drawn in one pair at a time. Rounds 0 to 31 are
+// found by element 1, which reads 0x5555_5555 (stuck at 0 on even bits,
+// then stuck at 1 on odd bits), and rounds 32 to 63 by element 2, which
+// reads 0xAAAA_AAAA (stuck at 0 on odd bits, then stuck at 1 on even bits).
+// A clock loss ends the runs. The starts run on known edges, because the
+// tables are at 0 and the samples would not show the start of each run to
+// the model.
+localparam int SWEEP_ROUNDS = 64;
 
-function automatic table_fault_t sweep_fault(int copy_index, int round, int pair);
-  int slot = 4 * round + pair;
-  int kind = slot / 16;
-  int index = slot % 16;
+function automatic table_fault_t sweep_fault(int copy_index, int round);
+  int kind = round / 16;
+  int index = round % 16;
   return stuck_fault(copy_index, 0, 2 * index + (kind == 1 || kind == 2), kind == 1 || kind == 3);
 endfunction
 
 task automatic compare_sweep();
-  logic [31:0] value;
+  logic [31:0]  value;
+  table_fault_t fault;
   measure_latency(0);
   wait_cycles(300);
   for (int round = 0; round < SWEEP_ROUNDS; round++) begin
     longint started;
+    fault = sweep_fault(COPY_C, round);
     for (int x = 0; x < 4; x++) begin
-      plant_fault(x, sweep_fault(COPY_C, round, x));
-      plant_fault(x, sweep_fault(COPY_U, round, x));
+      plant_fault(x, sweep_fault(COPY_C, round));
+      plant_fault(x, sweep_fault(COPY_U, round));
     end
     for (int x = 0; x < 4; x++) mbist_start_pinned(x, "with a stuck bit at word 0 of each copy", started);
-    wait_until(started + (round < 8 ? 300 : 820));
+    wait_until(started + (round < 32 ? 300 : 820));
     for (int x = 0; x < 4; x++) begin
       read_register(x, REG_MBIST, value);
-      check(value[3:2] == 2'b11 && value[0], $sformatf("MBIST of pair %s reads %08h with bit %0d stuck at %0d at word 0 of both copies",
-                                                    pair_name(x), value, sweep_fault(COPY_C, round, x).bit_index,
-                                                    sweep_fault(COPY_C, round, x).value));
+      check(value[3:2] == 2'b11 && value[0],
+            $sformatf("MBIST of pair %s reads %08h with bit %0d stuck at %0d at word 0 of both copies", pair_name(x),
+                      value, fault.bit_index, fault.value));
     end
     clear_faults();
     stop_clock();
@@ -344,4 +347,42 @@ task automatic compare_sweep();
     restart_clock();
     wait_cycles(320);
   end
+  $display("compare sweep: %0d rounds, each input of both compares of every pair seen alone", SWEEP_ROUNDS);
+endtask
+
+// =========================================================================
+// Results of every pair
+// =========================================================================
+// A stuck bit set in each pair while element 5 of the solid background
+// runs, after element 4 has passed its word, is found first by element 5.
+// With the words below, every result field of every pair is seen at 1
+// over the cases of the testbench, and a clock loss then clears them.
+localparam int LATE_WORDS [4] = '{248, 252, 85, 170};
+
+task automatic late_faults();
+  longint      started [4];
+  logic [31:0] value;
+  logic [31:0] result;
+  for (int x = 0; x < 4; x++) mbist_start_pinned(x, "before a late fault", started[x]);
+  for (int x = 0; x < 4; x++) begin
+    wait_until(started[x] + 2 + BACKGROUND_CYCLES + 2276);
+    plant_fault(x, stuck_fault(x % 2, LATE_WORDS[x], 0, 1));
+  end
+  wait_until(started[3] + MBIST_CYCLES);
+  for (int x = 0; x < 4; x++) begin
+    result = {12'h0, 3'd5, 1'b1, 8'(LATE_WORDS[x]), 4'h0, x % 2 == 1, x % 2 == 0, 1'b1, 1'b0};
+    mbist_finish(x, started[x], "with a late fault", value);
+    $display("self-test of pair %s with bit 0 of word %0d of copy %s stuck at 1 late in the run: MBIST %08h",
+             pair_name(x), LATE_WORDS[x], x % 2 == 0 ? "C" : "U", value);
+    check(value == result, $sformatf("MBIST of pair %s reads %08h with a late fault at word %0d, not %08h",
+                                     pair_name(x), value, LATE_WORDS[x], result));
+  end
+  clear_faults();
+
+  // A clock loss clears every result field
+  stop_clock();
+  #1200;
+  restart_clock();
+  wait_cycles(40);
+  for (int x = 0; x < 4; x++) expect_mbist(x, 32'h0, "after a clock loss that followed a late fault");
 endtask
