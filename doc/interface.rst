@@ -365,6 +365,13 @@ background and element outputs hold those of the first read that differed
 in either copy, and stay 0 while no read has differed. A run that finds no
 fault leaves every word of both copies at 0, as after the clear.
 
+A write of address a reaches the macro at the fourth edge after its
+cycle, while a read is latched at the first, so the reads of the next two
+addresses of an element are made before the write of a has landed. A
+fault that makes two addresses one or two apart select one word is
+therefore not found: each read of either address returns the word as it
+was before the write of the other.
+
 While ``sts_mbist_running`` is 1 the partition behaves as during the
 clear, except that copy C is read by the test:
 

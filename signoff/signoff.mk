@@ -4,6 +4,11 @@
 
 SIGNOFF_OUT := build/signoff
 
+# Each sign-off run takes THREADS cores. From release 1.8 the bench takes
+# about 3.5 GB to compile, and the fault check builds one bench a core, so
+# fifteen at once ran out of the machine's 48 GB (run release_1_8).
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
+
 .PHONY: signoff-function-pair signoff-function-top signoff-early-pair signoff-early-top \
         signoff-pair signoff-top own-checks signoff-derivative signoff-early-derivative signoff ci
 
@@ -15,10 +20,10 @@ SIGNOFF_OUT := build/signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function-pair:
-	$(SIGNOFF) run signoff/blw_pair.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/pair_function
+	$(SIGNOFF_RUN) signoff/blw_pair.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/pair_function
 
 signoff-function-top:
-	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG)_function
+	$(SIGNOFF_RUN) signoff/$(TOP_CONFIG).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG)_function
 
 # --------------------------------------------------------------------------
 # Early checks of constraints
@@ -26,10 +31,10 @@ signoff-function-top:
 # The pair is judged on its global placement; each top, which CI does not
 # place, on its synthesized netlist (ARRANGEMENT=2x2 for the derivative).
 signoff-early-pair: $(PAIR)/global/global.odb
-	$(SIGNOFF) run signoff/blw_pair.toml --early $(PAIR)/global/global.def --out $(SIGNOFF_OUT)/pair_early
+	$(SIGNOFF_RUN) signoff/blw_pair.toml --early $(PAIR)/global/global.def --out $(SIGNOFF_OUT)/pair_early
 
 signoff-early-top: $(TOP_SYNTH)/blw_top.v
-	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml --early $(TOP_SYNTH)/blw_top.v --out $(SIGNOFF_OUT)/$(TOP_CONFIG)_early
+	$(SIGNOFF_RUN) signoff/$(TOP_CONFIG).toml --early $(TOP_SYNTH)/blw_top.v --out $(SIGNOFF_OUT)/$(TOP_CONFIG)_early
 
 signoff-early-derivative:
 	$(MAKE) ARRANGEMENT=2x2 signoff-early-top
@@ -43,10 +48,10 @@ signoff-early-derivative:
 SIGNOFF_FLAGS ?=
 
 signoff-pair: pair
-	$(SIGNOFF) run signoff/blw_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_pair
+	$(SIGNOFF_RUN) signoff/blw_pair.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/blw_pair
 
 signoff-top: top
-	$(SIGNOFF) run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG)
+	$(SIGNOFF_RUN) signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_CONFIG)
 
 # The project's own checks of what the command leaves to it, on each top:
 # the four-state reset simulation on the hand-off netlists, the scan shift
