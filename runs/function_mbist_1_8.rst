@@ -224,6 +224,27 @@ Before the last two tests the top stood at 29 of 30 and 19 of 20 (commit
 4.5 s (``monitor``) in the top's bench check. The top's four uncovered lines
 and branches are all in the configuration decoder.
 
+With the sign-off seed in run release_1_8, the top's draw stood at 30 of
+30 and 19 of 20. Its survivor was 111, ``tbl_adapt`` of pair d taken as 0
+in ``issue_request``, which serves table requests while table adaptation
+is on. The ``table`` run asked for table access with adaptation on only
+while decisions arrived, and the request was then refused anyway, because
+``sts_idle`` was 0. The run now stops the decisions and, in each pair in
+turn, turns TBL_ADAPT on alone, reads STATUS as idle, expects BUSY for a
+TBL_READ and a one-word TBL_LOAD, and reads the word back unchanged once
+adaptation is off. The top's mutant check on that testbench (``--only
+mutants -j 4``, 449 s) caught 111 in ``table`` and passed both bars with
+30 of 30 and 20 of 20. The twelve runs took 23.3 s in the top's bench
+check, with ``table`` at 4.7 s as in run release_1_8, and the partition's
+bench check passed as well.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 449 s
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+   111,control,caught,test=table,"rtl/blw_canceller.sv:228: u_pair_d.u_input.tbl_adapt stuck at 0 in '~tbl_adapt', ..."
+   ERROR at 190133.3 ns, cycle 23766: packet 04 03 on pair d: status 0 data ff2bfdb0, the model expects status 1 data 00000000
+
 6. Not checked
 ==============
 
