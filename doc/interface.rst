@@ -321,8 +321,9 @@ ports only: its reads and writes travel the table request path, and copy
 C's port A takes the test's address in place of the table address while
 the test runs. The macros' BIST inputs stay inactive.
 
-A one-cycle ``reg_mbist_start`` at the pins in cycle s starts a run when
-no run is active, and is ignored otherwise. ``sts_mbist_running`` is 1 in
+A one-cycle ``reg_mbist_start`` at the pins in cycle s starts a run unless
+``sts_mbist_running`` is 1 in cycle s+1, and is ignored otherwise, so a
+start in the last running cycle of a run starts the next one. ``sts_mbist_running`` is 1 in
 cycles s+2 to s+5169, exactly 5,168 cycles of the pair's clock, and
 ``sts_mbist_done`` rises in cycle s+5170. The start also sets every other
 result output to 0 in cycle s+2.

@@ -1501,8 +1501,14 @@ taking its compare flag from the request path and counting the idle
 cycles on its address, and the partition's global placement, still
 weighted by timing, no longer buffers the netlist before cells have
 legal places. That buffering had moved the routed area by up to 3,000
-um2 between nearly equal builds. The partition now routes at 53.37%,
-5,958 um2 below 54.0% (run pair_fit_1_8). The outline is not grown.
+um2 between nearly equal builds. The partition now routes at 53.33%,
+6,397 um2 below 54.0%, with 35 spare islands, since the islands' reach now
+also covers both L-shaped paths of each net (run pair_fit_1_8). The
+outline is not grown. No region was set for the controller: the placer
+put it beside the table request path, along the east side of the logic
+just above copy U, and not in the south band between the two SRAMs where
+this section first placed its sequencer. The band holds the SRAMs' pin
+drivers and clock branches.
 
 18.3 Levels
 -----------
@@ -1526,3 +1532,41 @@ partition's pin order             release 1.1's file  release 1.8's file
 ================================  ==================  ==================
 
 Both tops keep their pin order files, since the top's ports do not change.
+
+18.4 Measured figures
+---------------------
+
+The figures of the three levels are listed below against release 1.7's,
+from run release_1_8, at slow for setup and fast for hold.
+
+==================================  ===================  ===================  ===================
+Figure                              ``blw_pair``         ``blw_top``          ``blw_top_2x2``
+                                    1.7 / 1.8            1.7 / 1.8            1.7 / 1.8
+==================================  ===================  ===================  ===================
+setup, func                         0.195 / 0.130        0.896 / 1.064        1.410 / 1.407
+hold, func                          0.087 / 0.097        0.088 / 0.100        0.096 / 0.013
+minimum period at ``pclk``                               0.466 / 0.017        0.466 / 0.017
+setup, capture                      7.424 / 7.530        20.035 / 19.280      18.164 / 19.101
+hold, capture                       0.130 / 0.134        0.129 / 0.123        0.112 / 0.106
+removal, capture                    0.239 / 0.240        0.128 / 0.137        0.148 / 0.114
+flat setup, func, slow                                   0.466 / 0.017        0.466 / 0.017
+flat hold, func, fast                                    0.084 / 0.085        0.084 / 0.085
+``dsp_clk`` insertion, slow                              3.29 / 3.01          3.09 / 2.84
+``dsp_clk`` skew, slow                                   0.37 / 0.31          0.33 / 0.31
+power, typical (mW)                 33.71 / 33.95        151.2 / 152.6        148.4 / 149.6
+static IR drop, VDD                 0.061% / 0.036%      0.29% / 0.30%        0.08% / 0.09%
+cell area (um2)                     319,790 / 315,693    223,810 / 229,865    214,286 / 215,837
+utilization                         53.76% / 53.33%
+wire length (um)                    890,634 / 845,110    1,732,829 /          1,161,472 /
+                                                         1,825,523            1,211,377
+placed instances                    16,028 / 15,330      13,216 / 13,914      12,438 / 12,350
+spare islands                       30 / 35              31 / 35              32 / 33
+==================================  ===================  ===================  ===================
+
+The controller's 33 registers and their logic take 3,026 um2 of each
+partition and 0.04 mW of its 33.95 mW in the workload, in which its clock
+gate stays closed. The partition's setup slack fell from 0.195 to 0.130 ns
+on the restorer's gain multiply, which flat timing across the levels puts
+at 0.017 ns, with the derates on the top's part of the clock path; the
+top's sign-off reads the same figure as the partition view's minimum
+period at ``pclk``.

@@ -6,7 +6,72 @@
 Listowel-BLW release notes
 ============================
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 adds a memory self-test to each partition: a March C- test of
+both table copies at the pair clock, started and read through a new
+register, 0x14 MBIST, of each pair's bank ("Listowel-BLW interface and
+function", sections 4.10 and 5.3, and "Listowel-BLW plan", section 18).
+The test drives the macros through their functional ports, as one more
+source of the table request path and of copy C's read address, and leaves
+every ``*_BIST_EN`` at 0. A run takes 5,168 pair cycles (41.3 us at
+125 MHz), all four pairs may run at once, and a run that passes leaves
+every word at 0. The production test is given in the integration notes,
+section 18.1.
+
+The partition gains 17 pins on its north edge, so its LEF, netlists and
+views change, and every level is built again from RTL in its released
+outline: the partition at 726.24 x 1,326.78 um, ``blw_top`` at 3,064.80 x
+1,568.70 um and the derivative ``blw_top_2x2`` at 1,532.64 x 3,107.16
+um, each with release 1.7's floorplan, trees and grid. ``blw_top``'s LEF
+without its antenna lines and its pin order equal release 1.5's. The
+checks that held the levels to release 1.5's, 1.6's and 1.1's files are
+based again on release 1.8's (plan, section 18.3).
+
+The release figures come from run release_1_8: one ``make signoff`` from a
+clean checkout of commit c25091d. The three levels are listed below beside
+release 1.7, at slow for setup and fast for hold.
+
+==================================  ===================  ===================  ===================
+Figure                              ``blw_pair``         ``blw_top``          ``blw_top_2x2``
+                                    1.7 / 1.8            1.7 / 1.8            1.7 / 1.8
+==================================  ===================  ===================  ===================
+setup, func                         0.195 / 0.130        0.896 / 1.064        1.410 / 1.407
+hold, func                          0.087 / 0.097        0.088 / 0.100        0.096 / 0.013
+minimum period at ``pclk``                               0.466 / 0.017        0.466 / 0.017
+setup, capture                      7.424 / 7.530        20.035 / 19.280      18.164 / 19.101
+hold, capture                       0.130 / 0.134        0.129 / 0.123        0.112 / 0.106
+removal, capture                    0.239 / 0.240        0.128 / 0.137        0.148 / 0.114
+flat setup, func, slow                                   0.466 / 0.017        0.466 / 0.017
+flat hold, func, fast                                    0.084 / 0.085        0.084 / 0.085
+``dsp_clk`` insertion, slow                              3.29 / 3.01          3.09 / 2.84
+``dsp_clk`` skew, slow                                   0.37 / 0.31          0.33 / 0.31
+power, typical (mW)                 33.71 / 33.95        151.2 / 152.6        148.4 / 149.6
+static IR drop, VDD                 0.061% / 0.036%      0.29% / 0.30%        0.08% / 0.09%
+cell area (um2)                     319,790 / 315,693    223,810 / 229,865    214,286 / 215,837
+utilization                         53.76% / 53.33%
+wire length (um)                    890,634 / 845,110    1,732,829 /          1,161,472 /
+                                                         1,825,523            1,211,377
+placed instances                    16,028 / 15,330      13,216 / 13,914      12,438 / 12,350
+spare islands                       30 / 35              31 / 35              32 / 33
+==================================  ===================  ===================  ===================
+
+The own checks of both tops passed, with the comparison of the project's
+SRAM model with the kit's (``make sram-model`` and its failing case) and
+the failing case of the spare check's numbering, which release 1.7 ran by
+hand, now among them. ``blw_pair``, ``blw_top`` and ``blw_top_2x2`` then
+passed the sign-off command's release bars (``signoff run --release``) on
+the build of run release_1_8. At release 1.8 ``signoff/pending`` is empty.
+
+The self-test finds a stuck bit in either copy, a coupling between
+neighbouring columns, and two addresses that select one word when they are
+three or more apart, each with its copy, address, background and element.
+An alias of two addresses one or two apart is not found, because a write
+reaches the macro four edges after its cycle while the next two reads are
+latched earlier (section 12 and run function_mbist_1_8).
+
+2. Release 1.7
 ==============
 
 Release 1.7 adds a derivative of the block for a second PHY's slot, at
@@ -66,7 +131,7 @@ its pin order. ``blw_pair``, ``blw_top`` and ``blw_top_2x2`` then passed
 the sign-off command's release bars (``signoff run --release``) on the
 build of run release_1_7. At release 1.7 ``signoff/pending`` is empty.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 makes scan capture a signed-off mode of both levels
@@ -130,7 +195,7 @@ release 1.6 ``signoff/pending`` is empty. ``blw_pair`` and ``blw_top``
 passed the sign-off command's release bars (``signoff run --release``) on
 the build of run release_1_6.
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 is a new implementation of both levels from the RTL of
@@ -197,7 +262,7 @@ clock-tree power and hold cells. At release 1.5 ``signoff/pending`` is
 empty. ``blw_pair`` and ``blw_top`` passed the sign-off command's release
 bars (``signoff run --release``) on the build of run release_1_5.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is a new implementation of both levels from the RTL that
@@ -254,7 +319,7 @@ section 2. At release 1.4 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_4, with every main figure within
 2% of the recorded one.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 is release 1.2 with one metal-only change of the top. While
@@ -332,7 +397,7 @@ At release 1.3 ``signoff/pending`` is empty. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_3.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is a new implementation of both levels from the RTL, which now
@@ -380,7 +445,7 @@ At release 1.2 ``signoff/pending`` is empty. ``blw_pair`` and
 --release``) on the build of run release_1_2, with every main figure within
 2% of the recorded one (section 3 of its record).
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 with one functional ECO in the top. STATUS
@@ -430,7 +495,7 @@ case in the patched copy. ``blw_pair``, ``blw_top`` and
 ``blw_top_eco`` passed the sign-off command's release bars (``signoff run
 --release``) on the build of run release_1_1 (section 5 of its record).
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 delivers Listowel-BLW, the four-pair baseline-wander and
@@ -446,8 +511,8 @@ clean checkout of commit 2148f92, which rebuilt both levels from the
 RTL to GDS, ran the sign-off command on each and then the project's own
 checks.
 
-9. Delivered
-============
+10. Delivered
+=============
 
 The block is delivered as the repository at the release commit and the
 views that ``make handoff`` builds from its routed databases. In release
@@ -460,7 +525,10 @@ antenna figures, and both pin orders equal release 1.3's, as they equal
 release 1.4's in release 1.5 and release 1.5's in release 1.6. Release
 1.7 keeps release 1.6's ``blw_top`` byte for byte and adds the
 derivative's set, which ``make ARRANGEMENT=2x2 handoff`` builds under the
-same names into its own folder. The files are listed below.
+same names into its own folder. In release 1.8 every level is built again
+with the partition's self-test pins: the partition's LEF, pin order and
+netlists change, and ``blw_top``'s LEF without its antenna lines and its
+pin order equal release 1.5's. The files are listed below.
 "Listowel-BLW integration notes", section 3, describes each.
 
 ======================================  ==================================================
@@ -494,7 +562,7 @@ derivative ``blw_top_2x2``              the same files in ``build/handoff_2x2/``
                                         ``flow/handoff/release_1_7/blw_top_2x2_pins.csv``
 ======================================  ==================================================
 
-10. Results of release 1.0
+11. Results of release 1.0
 ==========================
 
 The results of run release_1_0 are listed below against the
@@ -529,7 +597,7 @@ cells per partition and 6,762 at the top, against estimates of 16,800 and
 9,000, with ``ALIGN_DEPTH`` at 28. Nothing was added to reach the
 estimates.
 
-11. Known limitations
+12. Known limitations
 =====================
 
 - The block has no metal fill, and the PDK's density rules were not run.
@@ -619,11 +687,27 @@ estimates.
 - Release 1.7: the derivative's port regions are 50 um wide and hold their
   registers, port buffers, clock roots and port hold cells at 55% to 64%
   of their rows, the densest parts of its spine.
+- Release 1.8: the self-test does not find two addresses one or two apart
+  that select one word, because a write reaches the macro four edges after
+  its cycle and the reads of the next two addresses are latched before it
+  lands (run function_mbist_1_8). Aliases three or more apart are found.
+- Release 1.8: the self-test's results in scan mode are meaningless, since
+  both ports of every macro stay idle there. Words 225 to 255 of copy C,
+  which cancellation never reads, are tested by the self-test alone, and
+  their zeros after a run are seen at no port.
+- Release 1.8: in ``blw_top`` one input of a spare island's cell is tied
+  to another tie net of its island, because sign-off's extraction split
+  the first net in two although LVS and the router's extraction find it
+  whole (``spare_reties`` in the top's settings, run release_1_8).
+- Release 1.8: the partition is routed at 53.33%, 6,397 um2 of cells below
+  54.0%, after its global placement stopped buffering the netlist; builds
+  that differed in a few cells had moved the routed area by up to
+  3,000 um2 (run pair_fit_1_8).
 
-12. Open items
+13. Open items
 ==============
 
-Nothing is pending at release 1.7, nor was at release 1.6, 1.5, 1.4, 1.3, 1.2 or 1.0:
+Nothing is pending at release 1.8, nor was at release 1.7, 1.6, 1.5, 1.4, 1.3, 1.2 or 1.0:
 ``signoff/pending`` is empty. At release 1.1 it held the model check's
 gain case, which is corrected in release 1.2 (run model_check_gain).
 At release 1.0 both levels passed the sign-off command's release bars (``signoff run

@@ -16,6 +16,14 @@ not changed. The model's own cases pass (``make model-check``, 65 checks
 of the self-test among them), and every run of both design files passes
 in ``make bench``.
 
+The testbench and model were written on the controller of commit 5d81db3,
+the first one. Commit 562241e, which the release carries, made the
+controller smaller: its compare flag comes from the request path and its
+idle cycles between elements are counted on the address. The behaviour at
+the ports is the same, and every run passes on both. The checks of
+sections 3 to 5 ran on the first controller; the draws over the released
+one are in section 4.1, and the release's bars in run release_1_8.
+
 The sign-off's checks below ran on commit a1b84fa, one at a time on four
 cores, each into a folder of its own outside the project:
 
@@ -196,6 +204,36 @@ draws a mutant in one pair alone: a compare input of pair c (30) and pair
 d's capture of the background (90). The sweep now covers every pair, and
 the late faults give each pair a result in the solid background.
 
+4.1 Draws over the released controller
+--------------------------------------
+
+The same three seeds were drawn again over ``blw_mbist`` of commit 562241e
+with the testbench of commit a1b84fa. Each draw passed both bars. The three
+survivors are registers whose value reaches no output outside a run: the
+controller's clock gate opens only for a start, a run or a reset, a start
+loads ``address`` and ``element``, and both are used only while the run is
+active.
+
+=====  ===============  ===============  ==========================================
+Seed   All              Control          Survivor
+=====  ===============  ===============  ==========================================
+0      30 of 30         19 of 20         109: the held value of ``active`` taken
+                                         as 1 where the last element ends, which
+                                         only a clock edge outside a run could load
+1      29 of 30         20 of 20         17: ``address`` never reset
+2      29 of 30         20 of 20         27: ``element`` never reset
+=====  ===============  ===============  ==========================================
+
+With the sign-off seed in run release_1_8, the partition's draw left two
+survivors in the self-test's logic: 16, ``~second`` taken as 1 in the read
+enable, which adds a read of the address in its write cycle that returns
+the same word as the read before it, since the write lands four edges
+later; and 95, ``mbist_stage_b`` taken as 1 in the compare flag, which
+would compare a table read served in the two cycles before a start. The
+top never serves one there, because a start is a packet of its own. The
+partition's bars were 29 of 30 and 19 of 20 there, against 30 of 30 and 19
+of 20 on the first controller.
+
 5. Function bars
 ================
 
@@ -251,12 +289,14 @@ bench check passed as well.
 - The gate-level runs failed in both function checks, because this build
   holds no netlist of release 1.8 (``there is no file
   build/flow/pair/synth/blw_pair.v``). They need the layout flow.
-- A start at the partition's pins in the last running cycle is ignored by
-  the specification and starts a new run in the RTL. The top never sends
-  one, since it refuses a start while MBIST reads running, so only a probe
-  of the partition alone outside the testbench showed it (running again
-  at s+5171 after starts at s and s+5169). The model follows the
-  specification.
+- A start at the partition's pins in the last running cycle was ignored
+  by the specification as first written and starts a new run in the RTL.
+  The top never sends one, since it refuses a start while MBIST reads
+  running, so only a probe of the partition alone outside the testbench
+  showed it (running again at s+5171 after starts at s and s+5169). The
+  specification now gives the RTL's behaviour; the model, which works at
+  the block's ports, keeps the first wording, which no port can tell
+  apart.
 - Words 225 to 255 of copy C are read by no cancellation and have no
   readback, so their zeros after a run are not seen.
 - A start refused only for idle at 0 cannot be sent. No table request was

@@ -52,9 +52,9 @@ canceller. Synthesis gave 11,146 cells, 2,995 registers and 3,336 um2 more
 cells than release 1.7, about 3,800 um2 once the 33 flops are scan flops.
 
 This build stopped in the spare islands stage (``spares: reach not met
-after 40 added islands``). The controller's flops stand in the south band
-between the two SRAMs, as planned, and one of them lay farther than the
-reach from every combinational cell. The stage put an island at such a
+after 40 added islands``). One ``pclk`` flop of that placement lay
+farther than the reach from every combinational cell; which flop it was
+was not recorded. The stage put an island at such a
 seed only if the nearest logic was out of reach, and then moved it to that
 logic all the same, so the flop stayed uncovered and islands were added
 until the limit. An island that falls back to its seed now stays there
@@ -96,33 +96,47 @@ alone (``-keep_resize_below_overflow 0`` in ``flow/pair/global.tcl``),
 so that buffering is done by the placement stage's repair from legal
 places. No tie net is buffered, no cell is left unloaded, and the removal
 above was dropped. The routed partition needs 3,658 um2 less than
-release 1.7's, with better setup slack. The logic spread further into the
-south band among the SRAM pins, so the reach needed 31 spare islands, and
-the floorplan's estimate now plans for 31 (``spare_islands_planned``).
+release 1.7's, with better setup slack. The placement changed with it,
+and the reach needed 31 spare islands.
 
-========================  ===========  ===========  ===========  ===========
-Figure                    release 1.7  first build  second       final
-                                                    build        build
-========================  ===========  ===========  ===========  ===========
-registers at synthesis    2,962        2,999        2,995        2,995
-cells, routed             16,028       16,445       15,982       15,437
-cell area, routed         319,790 um2  322,553 um2  319,795 um2  316,132 um2
-utilization               53.76%       54.05%       53.76%       53.37%
-spare islands             28           28           30           31
-setup slack, slow         0.217 ns     0.146 ns     0.264 ns     0.359 ns
-hold slack, fast          0.088 ns     0.088 ns     0.114 ns     0.078 ns
-insertion, slow           1.916 ns     1.950 ns     1.619 ns     1.854 ns
-skew, slow                0.288 ns     0.311 ns     0.320 ns     0.298 ns
-========================  ===========  ===========  ===========  ===========
+The spare check of that build then found a repeater 229.9 um from every
+island: ``rebuffer17673``, at the south edge between the SRAMs, on the
+net from ``port_b_word[0]`` at (600, 877) um to copy C's ``B_DIN[0]`` at
+(139, 13) um. The islands are placed before the placement stage's repair,
+at points along the straight line from each driver to each load, and this
+net runs south and then west along the channel between the copies. The
+points in the partition now lie on both L-shaped paths from driver to
+load (``flow/spares.tcl``), which needs 35 islands, and the floorplan's
+estimate plans for 35 (``spare_islands_planned``). The top keeps the
+straight line.
 
-The final build leaves 5,958 um2 below 54.0%, about twice the largest
-change seen between neighbouring builds.
+The builds are compared below. The last column is the released
+partition, with 35 islands; its slacks are the flow's own, and those of
+sign-off are in run release_1_8.
+
+========================  ===========  ===========  ===========  ===========  ===========
+Figure                    release 1.7  first build  second       no gpl       released
+                                                    build        buffering
+========================  ===========  ===========  ===========  ===========  ===========
+registers at synthesis    2,962        2,999        2,995        2,995        2,995
+cells, routed             16,028       16,445       15,982       15,437       15,330
+cell area, routed         319,790 um2  322,553 um2  319,795 um2  316,132 um2  315,693 um2
+utilization               53.76%       54.05%       53.76%       53.37%       53.33%
+spare islands             28           28           30           31           35
+setup slack, slow         0.217 ns     0.146 ns     0.264 ns     0.359 ns     0.213 ns
+hold slack, fast          0.088 ns     0.088 ns     0.114 ns     0.078 ns     0.095 ns
+insertion, slow           1.916 ns     1.950 ns     1.619 ns     1.854 ns     1.706 ns
+skew, slow                0.288 ns     0.311 ns     0.320 ns     0.298 ns     0.275 ns
+========================  ===========  ===========  ===========  ===========  ===========
+
+The released partition leaves 6,397 um2 below 54.0%, about twice the
+largest change seen between neighbouring builds.
 
 5. Paths through the new sources
 ================================
 
 The worst paths through the new sources of the macros and registers,
-timed on the final build at slow with the flow's extraction, all keep
+timed on the build without placement buffering at slow with the flow's extraction, all keep
 more than 1.5 ns of setup slack and 0.23 ns of hold slack at slow:
 
 =====================================  ========  ========
@@ -140,3 +154,15 @@ The compare's latest path runs from the element register through the
 expected word and a 16-bit AND tree of copy C's word to ``fail[0]``, 4.37
 ns after the clock. Hold at fast and the sign-off's own figures are in
 run release_1_8.
+
+6. Place of the controller
+==========================
+
+No region was set for the controller. In the released partition its 48
+named cells (its registers and clock gate) stand along the east side of
+the logic from x = 499 to 579 um and y = 703 to 1,062 um, just above
+copy U and beside the canceller's request path, not in the south band
+between the two SRAMs where the plan put its sequencer. The band holds
+the SRAMs' pin drivers, clock branches and spare islands (``doc/images/
+blw_pair_routed.png``).
+

@@ -66,3 +66,9 @@ top_2x2_place_first,blw_top_2x2,detailed route (floorplan 4: port regions by are
 release_1_7,blw_pair,sign-off,0.195,0.000,0.087,0,0,319790,53.8,5a55b3f
 release_1_7,blw_top,sign-off,0.896,0.000,0.088,0,0,223810,not recorded,5a55b3f
 release_1_7,blw_top_2x2,sign-off,1.410,0.000,0.096,0,0,214286,not recorded,5a55b3f
+pair_fit_1_8,blw_pair,detailed route (first build: controller of 37 registers),0.146,0.000,0.088,not recorded,not recorded,322553,54.1,5d81db3
+pair_fit_1_8,blw_pair,detailed route (second build: controller of 33 registers),0.264,0.000,0.114,not recorded,not recorded,319795,53.8,562241e
+pair_fit_1_8,blw_pair,detailed route (global placement without its own buffering),0.359,0.000,0.078,not recorded,not recorded,316132,53.4,e552c56
+release_1_8,blw_pair,sign-off,0.130,0.000,0.097,0,0,315693,53.3,c25091d
+release_1_8,blw_top,sign-off,1.064,0.000,0.100,0,0,229865,not recorded,c25091d
+release_1_8,blw_top_2x2,sign-off,1.407,0.000,0.013,0,0,215837,not recorded,c25091d

@@ -2,50 +2,50 @@ name,figure,value
 blw_pair,bench_loop_latency_cycles,5
 blw_pair,bench_symbols_per_cycle,1
 blw_pair,bench_wake_latency_cycles,12
-blw_pair,cell_area_um2,319790
+blw_pair,cell_area_um2,315693
 blw_pair,core_area_um2,953005
 blw_pair,die_area_um2,963561
 blw_pair,excepted_endpoints,0
 blw_pair,exceptions,5
-blw_pair,hold_slack_ns,0.087398
+blw_pair,hold_slack_ns,0.096808
 blw_pair,period_ns,8
-blw_pair,power_mw,33.7144
-blw_pair,setup_slack_ns,0.195314
-blw_pair,synth_cells,10930
-blw_pair,timed_endpoints,30685
-blw_pair,wire_length_um,890634
+blw_pair,power_mw,33.95
+blw_pair,setup_slack_ns,0.129913
+blw_pair,synth_cells,11144
+blw_pair,timed_endpoints,31149
+blw_pair,wire_length_um,845110
 blw_top,bench_loop_latency_cycles,5
 blw_top,bench_symbols_per_cycle,1
 blw_top,bench_wake_latency_cycles,12
-blw_top,cell_area_um2,223810
+blw_top,cell_area_um2,229865
 blw_top,core_area_um2,4.80775e+06
 blw_top,die_area_um2,4.80775e+06
-blw_top,excepted_endpoints,4172
+blw_top,excepted_endpoints,4196
 blw_top,exceptions,22
-blw_top,hold_slack_ns,0.087644
+blw_top,hold_slack_ns,0.100214
 blw_top,max_delays_ns,8
 blw_top,period_ns,8
-blw_top,power_mw,151.159
-blw_top,setup_slack_ns,0.89623
-blw_top,synth_cells,7436
-blw_top,timed_endpoints,22230
-blw_top,wire_length_um,1.73283e+06
+blw_top,power_mw,152.555
+blw_top,setup_slack_ns,1.06421
+blw_top,synth_cells,7398
+blw_top,timed_endpoints,22338
+blw_top,wire_length_um,1.82552e+06
 blw_top_2x2,bench_loop_latency_cycles,5
 blw_top_2x2,bench_symbols_per_cycle,1
 blw_top_2x2,bench_wake_latency_cycles,12
-blw_top_2x2,cell_area_um2,214286
+blw_top_2x2,cell_area_um2,215837
 blw_top_2x2,core_area_um2,4.76216e+06
 blw_top_2x2,die_area_um2,4.76216e+06
-blw_top_2x2,excepted_endpoints,4176
+blw_top_2x2,excepted_endpoints,4188
 blw_top_2x2,exceptions,22
-blw_top_2x2,hold_slack_ns,0.095792
+blw_top_2x2,hold_slack_ns,0.013381
 blw_top_2x2,max_delays_ns,8
 blw_top_2x2,period_ns,8
-blw_top_2x2,power_mw,148.379
-blw_top_2x2,setup_slack_ns,1.40985
-blw_top_2x2,synth_cells,7436
-blw_top_2x2,timed_endpoints,22244
-blw_top_2x2,wire_length_um,1.16147e+06
+blw_top_2x2,power_mw,149.587
+blw_top_2x2,setup_slack_ns,1.40736
+blw_top_2x2,synth_cells,7398
+blw_top_2x2,timed_endpoints,22310
+blw_top_2x2,wire_length_um,1.21138e+06
 blw_top_eco,bench_loop_latency_cycles,5
 blw_top_eco,bench_symbols_per_cycle,1
 blw_top_eco,bench_wake_latency_cycles,12
