@@ -751,7 +751,7 @@ W5    Driving the macros' BIST inputs switches  high      The controller drives 
 W6    Raising the partition's and               high      The lock and both outlines stand. The     the area goals of the three
       ``blw_top``'s locked area goals relaxes             controller uses the functional ports and  sign-offs and the utilization
       a target and moves ``blw_top`` off the              the request path, and the partition is    check (runs pair_fit_1_8 and
-      first PHY's floorplan.                              routed at 53.76% (run pair_fit_1_8).      release_1_8)
+      first PHY's floorplan.                              routed at 53.33% (run pair_fit_1_8).      release_1_8)
 
 W7    The bench has no run to spare and may     medium    The self-test cases go into existing      ``make sram-model`` and its
       not reach inside the design, so it                  runs, and the project's own SRAM model,   failing case, and the bench
