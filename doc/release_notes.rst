@@ -30,7 +30,8 @@ checks that held the levels to release 1.5's, 1.6's and 1.1's files are
 based again on release 1.8's (plan, section 18.3).
 
 The release figures come from run release_1_8: one ``make signoff`` from a
-clean checkout of commit c25091d. The three levels are listed below beside
+clean checkout of commit c25091d, which ended with exit 0 after 102 min
+59 s. The three levels are listed below beside
 release 1.7, at slow for setup and fast for hold.
 
 ==================================  ===================  ===================  ===================
