@@ -62,6 +62,7 @@ module blw_pair_table_tb;
     .sts_baseline   (sts_baseline),
     .sts_clearing   (sts_clearing),
     .sts_idle       (sts_idle),
+    .reg_mbist_start (1'b0),
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
     .scan_in        (4'd0),
