@@ -62,10 +62,19 @@ module blw_canceller (
   logic [31:0] port_b_word;
   logic        clear_run;
   logic        clear_continue;
+  logic        clear_write;
+  logic [7:0]  clear_address;
+  logic [7:0]  clear_address_next;
 
   // The port B registers come out of reset holding a write of zero to
   // address 0, so the clear lands its first word at the first edge.
-  assign clear_continue = clear_run & (port_b_address != 8'd255);
+  assign clear_continue = clear_run & (clear_address != 8'd255);
+  assign clear_address_next = clear_address + 8'd1;
+
+  // A self-test started during the clear takes port B whole, because the
+  // clear's writes would drop the run's and carry its last pattern. The
+  // clear counts on, and the run, which outlasts it, leaves every word at 0.
+  assign clear_write = clear_continue & ~mbist_active;
 
   // The status follows the clear by one cycle, so that it reads 0 in reset
   // like every other output. Nothing can reach the table in the first
@@ -73,9 +82,13 @@ module blw_canceller (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_run <= 1'b1;
+      clear_address <= '0;
       clearing <= 1'b0;
     end else begin
       clear_run <= clear_continue;
+      if (clear_continue) begin
+        clear_address <= clear_address_next;
+      end
       clearing <= clear_run;
     end
   end
@@ -481,9 +494,9 @@ module blw_canceller (
     if (!rst_n) begin
       port_b_write <= 1'b1;
       port_b_address <= '0;
-    end else if (clear_continue) begin
+    end else if (clear_write) begin
       port_b_write <= 1'b1;
-      port_b_address <= port_b_address + 8'd1;
+      port_b_address <= clear_address_next;
     end else begin
       port_b_write <= stage_b_store;
       port_b_address <= stage_b_address;

@@ -49,6 +49,8 @@ module blw_cfg_decoder
   logic        in_start;
   logic        in_end;
   logic [3:0]  next_tag;
+  logic [3:0]  next_tag_d;
+  logic        tag_known;
 
   state_t      state;
   logic [7:0]  code;
@@ -93,13 +95,19 @@ module blw_cfg_decoder
     in_end   <= cfg_in_end;
   end
 
-  // The tag counter is reset by rst_n only, so the late response of a
-  // packet dropped by cfg_rst_n cannot match a newer packet.
+  // A packet takes the tag after the previous packet's. After a reset of
+  // the decoder it takes the tag after the last one pushed, which a
+  // register reset by rst_n only holds, so the late response of a dropped
+  // packet cannot match a newer one. That register follows the pushes
+  // alone, because cfg_rst_n clears the decoder between clock edges and
+  // would tear a count of packets.
+  assign next_tag_d = push_done ? push_tag + 4'd1 : next_tag;
+
   always_ff @(posedge clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
       next_tag <= 4'd0;
-    end else if (begin_packet) begin
-      next_tag <= next_tag + 4'd1;
+    end else begin
+      next_tag <= next_tag_d;
     end
   end
 
@@ -221,6 +229,7 @@ module blw_cfg_decoder
       table_address <= 8'd0;
       data_shift    <= 24'd0;
       packet_tag    <= 4'd0;
+      tag_known     <= 1'b0;
       malformed     <= 1'b0;
       refused_seen  <= 1'b0;
       wait_count    <= 8'd0;
@@ -237,7 +246,8 @@ module blw_cfg_decoder
         byte_count   <= 11'd1;
         word_phase   <= 2'd0;
         word_count   <= 9'd0;
-        packet_tag   <= next_tag;
+        packet_tag   <= tag_known ? packet_tag + 4'd1 : next_tag_d;
+        tag_known    <= 1'b1;
         malformed    <= 1'b0;
         refused_seen <= 1'b0;
       end
