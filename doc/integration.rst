@@ -311,7 +311,11 @@ released, each pair leaves reset after a synchronizer and 16 counted
 decoder.
 
 A loss of ``dsp_clk`` is handled inside the block. All four pairs are reset
-and restart 16 cycles after the clock returns. Their settings are kept, but
+and restart 30 to 43 ``dsp_clk`` cycles after the clock returns, at the
+rated clocks. The watchdog's toggle changes within eight cycles, the change
+crosses two ``ref_clk`` stages before the clock-loss flag clears, and two
+``dsp_clk`` stages and 16 counted edges follow ("Listowel-BLW interface and
+function", sections 6.2 and 6.3). The pairs' settings are kept, but
 their tables, gains and baselines restart from zero, so a table that the
 chip loaded must be loaded again.
 
@@ -385,8 +389,11 @@ When the request is released, ``out_valid[x]`` returns within 40 ``dsp_clk``
 cycles. ``pwr_awake[x]`` is 1 while the pair's clock runs and its reset is
 released. For ``ALIGN_DEPTH`` + 4 = 32 cycles after the wake the pair ignores
 decisions for adaptation, so the decoder needs no special handling. The
-testbench measured 12 cycles at worst from the release of the request to
-the first valid sample (run pair_signoff_pass).
+latency is at most 15 cycles from the release of the request to the first
+valid sample. A request released just after a ``ref_clk`` edge waits up to
+five ``dsp_clk`` cycles for the next ``ref_clk`` edge to register it, and
+the two synchronizer stages, the gate enable, five ``pclk`` edges and the
+top's output register take ten more.
 
 8. Scan
 =======

@@ -191,8 +191,9 @@ phase p, with correction c_p read from copy C at address A, and baseline S
 ``R_p = sat_12(((Y_p <<< 12) - S + 2^15) >>> 16)``
 
 c_p is 0 whenever the read of A was made while the table was being cleared
-(section 4.7). ``out_valid`` of the partition is ``in_valid`` delayed by the
-same five partition edges.
+(section 4.7). Every sample is restored, valid or not, and the output
+register loads in every cycle. ``out_valid`` of the partition is
+``in_valid`` delayed by the same five partition edges.
 
 4.4 Integrators
 ---------------
@@ -206,8 +207,9 @@ the two integrators load at edge T+1:
 
 ``U <= U - (U >>> L) + (d <<< 16)`` (34 bits, wraps, units 2^-16 symbol)
 
-L is ``reg_leak`` (0 to 15) and G is the gain (section 4.6). Both
-integrators close in one cycle. The restored sample register loads at edge
+L is ``reg_leak`` (0 to 15) and G is the gain (section 4.6). L and the
+levels are taken as registered in the update cycle T. Both integrators
+close in one cycle. The restored sample register loads at edge
 T+2 with the new S, so a decision at ``dec_symbol`` in cycle 0 first shows
 in ``out_sample`` in cycle 5.
 
@@ -283,7 +285,9 @@ With N = ``reg_mon_window`` + 4, the monitor sums ``E_0^2 + E_1^2`` over
 2^N monitor-valid update cycles and then loads ``sts_err_power`` with the sum
 shifted right by N (the mean square error per symbol, both phases added).
 The sum then restarts from zero. The square is registered at edge T+2 and
-added at edge T+3, and N is taken as registered in cycle T+2. A window that
+added at edge T+3, and N is taken as registered in cycle T+2.
+``sts_err_power`` loads at edge T+3 of the window's last monitor-valid
+update cycle. A window that
 is shortened while it runs ends at the next monitor-valid cycle in which
 the count has reached 2^N - 1 or more, and its result is clamped to 26 bits. The accumulator is 45 bits and the result 26 bits, so
 neither can overflow. The window count, the accumulator and the result are
@@ -301,7 +305,9 @@ cycle after the request is at the pins, and from release 1.8 only when no self-t
 running (section 4.10). Otherwise ``tbl_busy`` is 1 with the acknowledge
 and nothing is accessed.
 
-A served write stores ``tbl_wdata`` in both copies. A served read returns in
+A served write stores ``tbl_wdata`` in both copies, which latch it at edge
+r+5 for ``tbl_req`` at the pins in cycle r, timed like an update whose
+update cycle is r+1. A served read returns in
 ``tbl_rdata`` the word of copy U at ``tbl_addr``, as left by every earlier
 request. ``tbl_rdata`` is 0 in every cycle other than the acknowledge of
 a served read.
@@ -414,7 +420,8 @@ Command     Code    Bytes after the code                           Length
 ==========  ======  =============================================  =======
 WRITE       0x01    register address, data bits 31:24 to 7:0       6
 READ        0x02    register address                               2
-TBL_LOAD    0x03    pair, start address, then 4 bytes per word     3 + 4n
+TBL_LOAD    0x03    pair, start address, then 4 bytes per word,    3 + 4n
+                    bits 31:24 first
 TBL_READ    0x04    pair, table address                            3
 ==========  ======  =============================================  =======
 
@@ -433,13 +440,14 @@ Byte  Content
 ====  ==============================================================
 0     command code with bit 7 set
 1     status
-2     byte 1 of the packet (register address or pair)
+2     byte 1 of the packet (register address or pair), 0 for a packet
+      of one byte
 3-6   data, bits 31:24 first
 ====  ==============================================================
 
 The data is the register value for READ, the table word for TBL_READ, the
-number of words written for TBL_LOAD and 0 for WRITE. The status codes are
-listed below.
+number of words written for TBL_LOAD and 0 for WRITE. The data of a BUSY
+answer is free. The status codes are listed below.
 
 ======  =========  ===========================================================
 Code    Name       Meaning
@@ -456,7 +464,8 @@ over BUSY and BUSY over OK. For TBL_LOAD the status is OK if every word was
 written, BUSY if any was refused by the pair, and REFUSED if a word could
 not be queued. A TBL_LOAD that turns out MALFORMED (cut inside a word, or
 too long) still writes the complete words before the fault, and its data
-gives their number. Words that were written stay written. When the last
+gives the number of them that were written. Words refused BUSY are not
+counted. Words that were written stay written. When the last
 command of a packet cannot be queued, the answer REFUSED is sent at once
 with data 0, even if earlier words of the packet were queued and will
 still be written.
@@ -475,7 +484,8 @@ Each pair has its own bank, addressed by bits 7:6 of the register address.
 The bank runs on ``dsp_clk`` and is reset by ``rst_n`` only, so settings
 survive a pair reset and a loss of ``dsp_clk``. The registers are listed
 below. Unlisted addresses read 0, and writes to them are ignored with
-status OK.
+status OK, as are writes to the RO registers ERR_POWER, GAIN and
+BASELINE.
 
 =======  ===========  =======  ================================================  ============
 Address  Name         Type     Fields                                            Reset
@@ -588,13 +598,19 @@ stop request (as synchronized into ``dsp_clk``) is asserted or its reset is
 asserted. Otherwise it raises
 ``tbl_req``, and several requests may be in flight. If the pair's reset is
 asserted while requests are in flight, they end as BUSY and the pair's later
-acknowledges are ignored until its reset has ended.
+acknowledges are ignored until its reset has ended. A table command
+executed in cycle k is in flight in cycles k+1 to k+6, up to the cycle
+after the acknowledge at the partition's pins, both for this BUSY ending
+and for the stop's gate enable (section 6.4). A table read whose
+acknowledge came just before the reset returns the word it read.
 
 When the last command of a packet has completed, the ``dsp_clk`` side
 returns a response with the packet's 4-bit sequence tag through a toggle
 handshake. The ``cfg_clk`` side waits up to 256 cycles for the response with
 its own tag, counted from the cycle in which the decoder takes the
-packet's last byte, and otherwise sends TIMEOUT. A response with another tag is
+packet's last byte, and otherwise sends TIMEOUT. For the last byte at
+``cfg_in`` in cycle b, the decoder waits in cycles b+2 to b+257, and the
+first byte of TIMEOUT is in cycle b+259. A response with another tag is
 dropped. The tag counter is reset by ``rst_n`` only.
 
 While ``dsp_clk`` is lost (section 6.3), as seen through a synchronizer in
