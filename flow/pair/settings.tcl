@@ -66,7 +66,8 @@ set sync_first_pattern  {}
 # the islands planned, since the placement of the logic decides how many
 # the reach needs: 28 in release 1.3 and 30 planned up to release 1.7.
 # Release 1.8 plans 35, since the reach now also covers both L-shaped
-# paths of every net.
+# paths of every net, and release 1.9 plans 37 for the placement of its
+# netlist.
 set spare_grid            {4 5}
 set spare_extent_trim     {0.0 0.0 0.03 0.0}
 set spare_extent_to_die    0
@@ -77,4 +78,4 @@ set spare_margin          14.0
 set spare_sram_gap        4.0
 set spare_default_domain  pclk
 set spare_prefix          {pclk x}
-set spare_islands_planned 35
+set spare_islands_planned 37
