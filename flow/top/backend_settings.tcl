@@ -85,10 +85,3 @@ set slew_margin           15
 set antenna_margin        10
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Spare inputs moved to another tie net of their island after detailed
-# routing, each with its new net, because sign-off's extraction split the
-# old tie net in two although it is connected (run release_1_8).
-set spare_reties [dict get {
-    row {spare_dsp12_a21oi0/B1 spare_dsp12_low3}
-    2x2 {}
-} $arrangement]
