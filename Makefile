@@ -19,4 +19,5 @@ include tests/aligner/aligner.mk
 include tests/gate_model.mk
 include tests/sram_model.mk
 include tests/pair_table.mk
+include tests/pair_mbist.mk
 include tests/capture.mk
