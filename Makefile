@@ -20,4 +20,5 @@ include tests/gate_model.mk
 include tests/sram_model.mk
 include tests/pair_table.mk
 include tests/pair_mbist.mk
+include tests/tag_tear.mk
 include tests/capture.mk
