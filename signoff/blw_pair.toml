@@ -13,3 +13,13 @@ design  = "designs/blw_pair.json"
 [[goal]]
 figure = "power_mw"
 max    = 35.4
+
+# --------------------------------------------------------------------------
+# Partition bench
+# --------------------------------------------------------------------------
+# Self-test starts during the table clear, which the top's bench cannot
+# make because the top refuses a start while the pair clears
+[[extra_bench]]
+top      = "blw_pair_mbist_tb"
+files    = ["tests/pair_mbist/blw_pair_mbist_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -61,10 +61,17 @@ reason = "flops are swapped to scan flops after the floorplan and chains are sti
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["rst_n", "cfg_rst_n", "u_power_ctrl.clock_lost"]
+from   = ["cfg_rst_n"]
+to     = ["u_decoder_reset_sync.*"]
+reason = "cfg_rst_n into the decoder's reset synchronizer, which asserts the decoder's reset at once and releases it at the second cfg_clk edge. The decoder's registers are therefore cleared between edges, and no register that only rst_n resets takes its next value from them unguarded: the command staging pushes a capture only while the synchronized decoder reset has stayed inactive for three cycles, and the tag register loads one more than each pushed tag"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "u_power_ctrl.clock_lost"]
 to     = ["u_dsp_reset_sync.*", "u_bridge_reset_sync.*", "u_decoder_reset_sync.*",
           "u_ref_reset_sync.*", "u_pair_reset.u_relock_reset_sync.*"]
-reason = "asynchronous resets that release through two-stage reset synchronizers: rst_n into each domain's, rst_n and cfg_rst_n into the decoder's, and the clock-loss flag of ref_clk into the dsp_clk relock synchronizer"
+reason = "asynchronous resets that release through two-stage reset synchronizers: rst_n into each domain's and the decoder's, and the clock-loss flag of ref_clk into the dsp_clk relock synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -192,3 +199,18 @@ fails = "bench:run/test=monitor"
 name  = "mbist_element_skip"
 patch = "tests/faults/mbist_element_skip.patch"
 fails = "bench:run/test=table"
+
+# The self-test started during the clear cannot be made through the top,
+# and the torn tag count cannot be seen without delays, so these two are
+# caught by the project's own checks of rows X1 and X2.
+[[fault]]
+name    = "x1_clear_port_b"
+patch   = "tests/cases/pair_mbist_clear.patch"
+command = "make pair-mbist-check"
+says    = "sts_mbist_fail is 3"
+
+[[fault]]
+name    = "x2_tag_begin_count"
+patch   = "tests/cases/tag_tear_begin_count.patch"
+command = "make tag-tear-check"
+says    = "taken as unknown"

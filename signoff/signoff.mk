@@ -64,8 +64,9 @@ signoff-top: top
 # the checks of what both tops share or of its release: the reset
 # simulation on the RTL, the partition's scan shift, utilization,
 # floorplan and views, both abstracts and pin orders, the partition and
-# blw_top against release 1.8's files, and the bench with the aligner's
-# checks bound.
+# blw_top against release 1.8's files, the bench with the aligner's
+# checks bound, the partition's self-test started during the clear and
+# cfg_rst_n against the tag register, each with its failing case.
 own-checks: top
 ifeq ($(ARRANGEMENT),row)
 	$(MAKE) handoff
@@ -92,6 +93,10 @@ ifeq ($(ARRANGEMENT),row)
 	$(MAKE) spare-check-order-fails
 	$(MAKE) sram-model
 	$(MAKE) sram-model-fails
+	$(MAKE) pair-mbist-check
+	$(MAKE) pair-mbist-check-fails
+	$(MAKE) tag-tear-check
+	$(MAKE) tag-tear-check-fails
 else
 	$(MAKE) handoff
 	$(MAKE) xprop NETLIST="$(HANDOFF)/blw_top.v $(HANDOFF)/blw_pair.v"
@@ -121,7 +126,8 @@ signoff: signoff-pair signoff-top own-checks signoff-derivative
 # Continuous integration
 # --------------------------------------------------------------------------
 ci: signoff-function-pair signoff-function-top model-check aligner-check aligner-proof gate-model \
-    gate-model-fails sram-model sram-model-fails pair-table-check pair-table-check-fails ci-place \
+    gate-model-fails sram-model sram-model-fails pair-table-check pair-table-check-fails \
+    pair-mbist-check pair-mbist-check-fails tag-tear-check tag-tear-check-fails ci-place \
     spare-check-pair equiv-pair check-floorplan signoff-early-pair signoff-early-top \
     signoff-early-derivative ci-floorplan-2x2
 	@echo "ci: every step passed"
