@@ -173,7 +173,7 @@ pin-order-check-fails: $(PIN_WORK)/blw_pair_pins.csv
 # it, which a new implementation changes, so they are left out and only
 # counted. Releases 1.4 to 1.7 were held to release 1.5's list. Release 1.8
 # adds partition pins, so the list was written again from its build, with
-# the LEFs filtered as below, by
+# the LEFs filtered as below, and release 1.9 gives the same files, by
 #   scripts/release_checksums.sh write flow/handoff/release_1_8_abstracts.sha256 BUILD FILE...
 UNCHANGED_SUMS  := flow/handoff/release_1_8_abstracts.sha256
 UNCHANGED_LEFS  := $(PAIR)/views/blw_pair.lef $(HANDOFF)/blw_top.lef
@@ -208,14 +208,14 @@ handoff-unchanged-fails: $(UNCHANGED_LEFS) $(UNCHANGED_PINS) $(UNCHANGED_SUMS)
 	@echo "handoff-unchanged-fails: the check failed on a changed pin order, as it must"
 
 # --------------------------------------------------------------------------
-# Partition against release 1.8
+# Partition against release 1.9
 # --------------------------------------------------------------------------
-# A build of the partition must give release 1.8's netlists, routed DEF,
+# A build of the partition must give release 1.9's netlists, routed DEF,
 # GDS, LEF, timing views, parasitics and clock figures byte for byte.
-# Releases 1.6 and 1.7 were held to release 1.6's list. The list was
-# written again from a build of release 1.8 by
-#   scripts/release_checksums.sh write flow/handoff/release_1_8_pair.sha256 BUILD FILE...
-PARTITION_SUMS  := flow/handoff/release_1_8_pair.sha256
+# Releases 1.6 and 1.7 were held to release 1.6's list and release 1.8 to
+# its own. The list was written again from a build of release 1.9 by
+#   scripts/release_checksums.sh write flow/handoff/release_1_9_pair.sha256 BUILD FILE...
+PARTITION_SUMS  := flow/handoff/release_1_9_pair.sha256
 PARTITION_FILES := $(PAIR)/synth/blw_pair.v $(PAIR)/route/route.def $(PAIR)/gds/blw_pair.gds \
                    $(addprefix $(PAIR)/views/,blw_pair.v blw_pair.gds blw_pair.lef \
                        blw_pair_slow.lib blw_pair_typ.lib blw_pair_fast.lib blw_pair_slow.spef \
@@ -244,18 +244,18 @@ partition-unchanged-fails: $(PARTITION_FILES) $(PARTITION_SUMS)
 	$(call unchanged_fails,$(PARTITION_SUMS),$(PARTITION_FILES),$(PARTITION_BAD),flow/pair/route/route.def,partition-unchanged-fails)
 
 # --------------------------------------------------------------------------
-# Top against release 1.8
+# Top against release 1.9
 # --------------------------------------------------------------------------
 # blw_top must keep its released layout while the derivative shares its
 # scripts, so its synthesized and final netlists, routed DEF, GDS, LEF,
 # timing views, parasitics and pin order, in its layout folders and its
-# hand-off set, must be release 1.8's byte for byte. Release 1.7 was held
-# to release 1.6's list. The list was written again from a build of
-# release 1.8 by
-#   scripts/release_checksums.sh write flow/handoff/release_1_8_top.sha256 BUILD FILE...
+# hand-off set, must be release 1.9's byte for byte. Release 1.7 was held
+# to release 1.6's list and release 1.8 to its own. The list was written
+# again from a build of release 1.9 by
+#   scripts/release_checksums.sh write flow/handoff/release_1_9_top.sha256 BUILD FILE...
 TOP_ROW          := $(FLOW)/top
 TOP_ROW_HANDOFF  := build/handoff
-TOP_SUMS         := flow/handoff/release_1_8_top.sha256
+TOP_SUMS         := flow/handoff/release_1_9_top.sha256
 TOP_FILES        := $(TOP_SYNTH)/blw_top.v $(TOP_ROW)/route/route.def $(TOP_ROW)/gds/blw_top.gds \
                     $(addprefix $(TOP_ROW)/views/,blw_top.v blw_top.lef blw_top_slow.lib blw_top_typ.lib \
                         blw_top_fast.lib blw_top.spef) \

@@ -64,7 +64,8 @@ signoff-top: top
 # the checks of what both tops share or of its release: the reset
 # simulation on the RTL, the partition's scan shift, utilization,
 # floorplan and views, both abstracts and pin orders, the partition and
-# blw_top against release 1.8's files, the bench with the aligner's
+# blw_top against release 1.9's files (the abstracts and pin orders against
+# release 1.8's), the bench with the aligner's
 # checks bound, the partition's self-test started during the clear and
 # cfg_rst_n against the tag register, each with its failing case.
 own-checks: top
