@@ -774,3 +774,35 @@ W9    The plan said that bits 0 to 2 of a       low       The reason was restate
       1, and every bit matters with a                     tests the macros at speed.
       baseline.
 ====  ========================================  ========  ========================================  ==============================
+
+14. Faults found after release 1.8
+==================================
+
+Two faults of the RTL were found after release 1.8 and are mended in
+release 1.9, which builds every level again. Each row below is covered by
+a check that fails on the RTL before the mend (run tests_1_9) and by a
+planted fault of both tops' sign-off.
+
+====  ========================================  ========  ========================================  ==============================
+Row   Failing case                              Severity  Fix or reason for none                    Covered by
+====  ========================================  ========  ========================================  ==============================
+X1    A self-test started at the partition's    medium    The clear counts in an address register   ``make pair-mbist-check`` and
+      pins in cycles 0 to 250 after a pair                of its own and writes only while no run   its failing case, the extra
+      reset failed element 1 on fault-free                is active, so the run holds port B        bench of ``blw_pair``'s
+      macros (``sts_mbist_fail`` 3, address               whole. ``sts_clearing`` is unchanged.     sign-off, and planted fault
+      0). The clear counted its addresses in              The top refuses a start while the pair    ``x1_clear_port_b``
+      port B's address register and took                  clears, so the fault shows only at the
+      port B ahead of the test's writes.                  partition's pins.
+
+X2    The tag register, reset by ``rst_n``      high      The register loads one more than each     ``make tag-tear-check`` and
+      only, counted packet starts, which                  pushed tag, which only registers reset    its failing case, planted
+      depend on the decoder state that                    by ``rst_n`` and guarded by the staging   fault ``x2_tag_begin_count``,
+      ``cfg_rst_n`` clears between edges. A               (row S1) drive, and a packet takes the    and the crossing entry of
+      start byte waiting during another                   tag after the previous packet's, or       ``cfg_rst_n`` into the
+      packet's answer and ``cfg_rst_n`` just              after a decoder reset the tag after the   decoder's reset synchronizer
+      before an edge could tear the count                 last one pushed. The staging registers
+      into the waiting packet's tag, and its              are the only other registers reset by
+      late response would then answer the                 ``rst_n`` alone that sample the decoder,
+      next packet.                                        and S1 drops what they take around the
+                                                          decoder's reset.
+====  ========================================  ========  ========================================  ==============================

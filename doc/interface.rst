@@ -270,8 +270,10 @@ written or forwarded word is used instead.
 
 After every pair reset the partition writes zero to both copies at
 addresses 0 to 255, one per edge, at the first 256 edges after the reset is
-released. Counting the release as edge 0, ``sts_clearing`` is 1 in cycles 1
-to 256 and 0 in reset. In every cycle in which it is 1, a cancellation read
+released. A self-test started during the clear takes port B from it, and
+the clear writes no word while the test runs (section 4.10). Counting the
+release as edge 0, ``sts_clearing`` is 1 in cycles 1 to 256 and 0 in
+reset, with or without a self-test. In every cycle in which it is 1, a cancellation read
 gives corrections of 0, the update cycle is not valid for the table or the
 gain update, and a table request is refused.
 
@@ -332,7 +334,8 @@ A one-cycle ``reg_mbist_start`` at the pins in cycle s starts a run unless
 start in the last running cycle of a run starts the next one. ``sts_mbist_running`` is 1 in
 cycles s+2 to s+5169, exactly 5,168 cycles of the pair's clock, and
 ``sts_mbist_done`` rises in cycle s+5170. The start also sets every other
-result output to 0 in cycle s+2.
+result output to 0 in cycle s+2. A start is also taken during the clear
+(section 4.7), and the run then gives the same results as after it.
 
 Each run applies March C- under two data backgrounds, alternating columns
 first and solid last. The words that stand for 0 and 1 are listed below.
@@ -611,7 +614,13 @@ its own tag, counted from the cycle in which the decoder takes the
 packet's last byte, and otherwise sends TIMEOUT. For the last byte at
 ``cfg_in`` in cycle b, the decoder waits in cycles b+2 to b+257, and the
 first byte of TIMEOUT is in cycle b+259. A response with another tag is
-dropped. The tag counter is reset by ``rst_n`` only.
+dropped. A packet takes the tag after the previous packet's. After a reset
+of the decoder, the first packet takes the tag after the last one pushed
+into the FIFO, which a register reset by ``rst_n`` only holds, so the late
+response of a packet dropped by ``cfg_rst_n`` never matches a newer
+packet. Because ``cfg_rst_n`` clears the decoder between two ``cfg_clk``
+edges, that register loads only from the staging registers, never from
+the decoder.
 
 While ``dsp_clk`` is lost (section 6.3), as seen through a synchronizer in
 ``cfg_clk``, or while the FIFO is full, a command is not queued and the
