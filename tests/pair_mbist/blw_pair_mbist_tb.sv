@@ -17,11 +17,18 @@ module blw_pair_mbist_tb;
   localparam int CASE_CYCLES   = READ_FIRST + WORDS + ACK_DELAY + 4;
   localparam int FIXED_STARTS  = 14;
   localparam int RANDOM_STARTS = 3;
-  localparam int CASES         = FIXED_STARTS + RANDOM_STARTS;
+  localparam int READ_STARTS   = 2;
+  localparam int CASES         = FIXED_STARTS + RANDOM_STARTS + 2 * READ_STARTS;
   localparam int CASE_REPORTS  = 3;
 
   // Start cycles, counted from the release of the pair reset
   localparam int STARTS [FIXED_STARTS] = '{0, 1, 2, 5, 50, 100, 200, 249, 250, 251, 255, 256, 257, 300};
+
+  // Starts after the clear that meet a served table read made one cycle
+  // before the start or in its cycle. The read is still in stage B in the
+  // first two running cycles, where the self-test must not take it for one
+  // of its own reads.
+  localparam int AFTER_CLEAR [READ_STARTS] = '{257, 300};
 
   // ===========================================================================
   // Pins
@@ -127,6 +134,9 @@ module blw_pair_mbist_tb;
   int    errors = 0;
   int    case_errors = 0;
   int    start = 0;
+  bit    read_placed = 1'b0;
+  int    read_offset = 0;
+  int    read_address = 0;
   int    cycle = 0;
   int    zero_words = 0;
   int    failed_cases = 0;
@@ -201,7 +211,9 @@ module blw_pair_mbist_tb;
   // ===========================================================================
 
   task automatic run_case(input int reset_cycles);
-    int read_cycle [$];
+    int    read_cycle [$];
+    int    reads;
+    string placed;
     case_errors = 0;
     zero_words = 0;
     first_error = "";
@@ -231,17 +243,24 @@ module blw_pair_mbist_tb;
       read_index = cycle - start - READ_FIRST;
       tbl_req = read_index >= 0 && read_index < WORDS;
       tbl_addr = 8'(read_index);
+      if (read_placed && cycle == start + read_offset) begin
+        tbl_req = 1'b1;
+        tbl_addr = 8'(read_address);
+      end
       if (tbl_req) read_cycle.push_back(cycle);
       drive_traffic();
     end
 
-    if (zero_words != WORDS) fail($sformatf("%0d of %0d words of copy U read back as 0", zero_words, WORDS));
+    reads = read_placed ? WORDS + 1 : WORDS;
+    placed = !read_placed ? "" :
+             $sformatf("table read of word %0d in cycle %0d, ", read_address, start + read_offset);
+    if (zero_words != reads) fail($sformatf("%0d of %0d reads of copy U gave 0", zero_words, reads));
     if (case_errors == 0) begin
-      $display("pair-mbist: start %0d: running %0d to %0d, done from %0d, no fault found, clearing 1 in 1 to 256, %0d words of copy U read 0: pass",
-               start, start + RUNNING_FIRST, start + RUNNING_LAST, start + DONE_FIRST, zero_words);
+      $display("pair-mbist: start %0d: %srunning %0d to %0d, done from %0d, no fault found, clearing 1 in 1 to 256, %0d reads of copy U gave 0: pass",
+               start, placed, start + RUNNING_FIRST, start + RUNNING_LAST, start + DONE_FIRST, zero_words);
     end else begin
       failed_cases++;
-      $display("pair-mbist: start %0d: FAIL, %0d errors, first at %s", start, case_errors, first_error);
+      $display("pair-mbist: start %0d: FAIL, %s%0d errors, first at %s", start, placed, case_errors, first_error);
     end
   endtask
 
@@ -263,6 +282,19 @@ module blw_pair_mbist_tb;
       start = starts[k];
       run_case($urandom_range(4, 7));
     end
+
+    // Served table reads at the start
+    foreach (AFTER_CLEAR[k]) begin
+      for (int offset = -1; offset <= 0; offset++) begin
+        start = AFTER_CLEAR[k];
+        read_placed = 1'b1;
+        read_offset = offset;
+        read_address = $urandom_range(255);
+        run_case($urandom_range(4, 7));
+        starts.push_back(start);
+      end
+    end
+    read_placed = 1'b0;
 
     $display("pair-mbist: seed %0d, %0d starts, %0d failed, %0d errors", seed, starts.size(), failed_cases, errors);
     if (errors == 0) begin
