@@ -995,3 +995,23 @@ The self-test's 33 registers are scan flops on the partition's chains,
 which changes the chains of both tops. Scan patterns must be generated
 again from the release 1.8 netlists of each top (``build/handoff`` and
 ``build/handoff_2x2``).
+
+19. Release 1.9 mends
+=====================
+
+Release 1.9 mends two faults of release 1.8's RTL ("Listowel-BLW release
+notes", section 1). The top's ports, clocks, modes, timing targets,
+outlines, edges and pin orders are release 1.8's, and so are the
+partition's pins and both abstracts without their antenna lines. Every
+netlist, layout and view is built again, so the hand-off files of both
+tops are new.
+
+A chip that uses the block through its ports sees one change. After
+``cfg_rst_n``, the late response of a dropped packet can no longer answer
+the next packet, whatever the timing of the reset against ``cfg_clk``.
+The self-test mend matters only where a partition is used through its own
+pins, where a start during the table clear now runs as after it.
+
+The partition gains 8 registers and the top one, all scan flops on their
+level's chains. Scan patterns must be generated again from the release 1.9
+netlists of each top (``build/handoff`` and ``build/handoff_2x2``).

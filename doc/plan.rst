@@ -1570,3 +1570,82 @@ on the restorer's gain multiply, which flat timing across the levels puts
 at 0.017 ns, with the derates on the top's part of the clock path; the
 top's sign-off reads the same figure as the partition view's minimum
 period at ``pclk``.
+
+19. Release 1.9 mends
+=====================
+
+Release 1.9 mends the two faults of rows X1 and X2 of the design review
+and builds the partition, ``blw_top`` and ``blw_top_2x2`` again from RTL
+in their released outlines, floorplans, trees and grids. No pin moves, so
+both abstracts without their antenna lines and both pin orders stay
+release 1.8's, and the checksum lists of the partition and ``blw_top`` are
+written again from the new build.
+
+19.1 Mends
+----------
+
+The clear gets an 8-bit address register of its own, which counts from
+the release as the port B address register did, so ``sts_clearing`` keeps
+cycles 1 to 256. Port B takes the clear's write only while no self-test
+runs. A run outlasts the clear (5,168 against 256 cycles) and can end only
+by completing or by a pair reset, which restarts the clear, so the clear
+never writes after a run that it yielded to, and the run's last elements
+leave every word at zero.
+
+The decoder's tag register keeps its ``rst_n``-only reset and loads one
+more than the tag of each command that the FIFO's staging pushes. A
+decoder register, cleared with the decoder, remembers whether a packet
+has begun since the decoder's reset: a packet takes the previous packet's
+tag plus one, and the first packet after a decoder reset takes the tag
+register. A command of a dropped packet can still be pushed up to two
+cycles after ``cfg_rst_n`` falls, and the decoder releases two edges after
+``cfg_rst_n`` rises, so the tag register is read with that push's tag
+taken in, and the first packet's tag is newer than every tag still
+queued. At most 13 tags are queued or under way (eight FIFO entries,
+three staging stages, the command executing and the response in its
+handshake), so the 4-bit tag never wraps onto one of them.
+
+19.2 Layout
+-----------
+
+The mended netlist places differently, and the partition's spare reach
+needs 37 islands, so the outline's area estimate plans 37 (35 before).
+``blw_top``'s layout passes sign-off's parasitics item without release
+1.8's re-tie of one spare input, which leaves the route stage for
+``eco/release_1_8/``.
+
+19.3 Measured figures
+---------------------
+
+The three levels of run release_1_9 are listed below beside release 1.8,
+at slow for setup and fast for hold, in ns unless given otherwise.
+
+==================================  ===================  ===================  ===================
+Figure                              ``blw_pair``         ``blw_top``          ``blw_top_2x2``
+                                    1.8 / 1.9            1.8 / 1.9            1.8 / 1.9
+==================================  ===================  ===================  ===================
+setup, func                         0.130 / 0.252        1.064 / 0.950        1.407 / 1.426
+hold, func                          0.097 / 0.072        0.100 / 0.045        0.013 / 0.061
+minimum period at ``pclk``                               0.017 / 0.242        0.017 / 0.242
+setup, capture                      7.530 / 7.631        19.280 / 20.327      19.101 / 18.799
+hold, capture                       0.134 / 0.126        0.123 / 0.120        0.106 / 0.117
+removal, capture                    0.240 / 0.214        0.137 / 0.171        0.114 / 0.123
+flat setup, func, slow                                   0.017 / 0.242        0.017 / 0.242
+flat hold, func, fast                                    0.085 / 0.075        0.085 / 0.075
+``dsp_clk`` insertion, slow                              3.01 / 2.86          2.84 / 2.67
+``dsp_clk`` skew, slow                                   0.31 / 0.35          0.31 / 0.30
+power, typical (mW)                 33.95 / 33.67        152.6 / 151.2        149.6 / 148.5
+static IR drop                      0.036% / 0.065%      0.30% / 0.29%        0.09% / 0.09%
+cell area (um2)                     315,693 / 316,190    229,865 / 226,816    215,837 / 214,896
+utilization                         53.33% / 53.38%
+wire length (um)                    845,110 / 838,601    1,825,523 /          1,211,377 /
+                                                         1,819,089            1,199,987
+placed instances                    15,330 / 15,253      13,914 / 13,530      12,350 / 12,383
+spare islands                       35 / 37              35 / 39              33 / 34
+==================================  ===================  ===================  ===================
+
+The partition's cell area grew by 497 um2 for the clear's address
+register and the reach's two more islands, and it routes at 53.38%. The
+partition's setup and the flat setup of the restorer's gain multiply
+recovered to 0.252 and 0.242 ns, and the thinnest margin moved to the
+hold of a scan port into a partition at fast, 0.045 ns in ``blw_top``.

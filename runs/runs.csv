@@ -72,3 +72,6 @@ pair_fit_1_8,blw_pair,detailed route (global placement without its own buffering
 release_1_8,blw_pair,sign-off,0.130,0.000,0.097,0,0,315693,53.3,c25091d
 release_1_8,blw_top,sign-off,1.064,0.000,0.100,0,0,229865,not recorded,c25091d
 release_1_8,blw_top_2x2,sign-off,1.407,0.000,0.013,0,0,215837,not recorded,c25091d
+release_1_9,blw_pair,sign-off,0.252,0.000,0.072,0,0,316190,53.4,f6de0f7
+release_1_9,blw_top,sign-off,0.950,0.000,0.045,0,0,226816,not recorded,f6de0f7
+release_1_9,blw_top_2x2,sign-off,1.426,0.000,0.061,0,0,214896,not recorded,f6de0f7
