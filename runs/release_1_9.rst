@@ -17,7 +17,12 @@ RTL to GDS, ran the sign-off command on the partition, on ``blw_top`` and
 on ``blw_top_2x2`` in ``func``, ``shift`` and ``capture`` at every corner,
 and ran the project's own checks on each top. It ended with exit 0 after
 115 min 18 s (6,918 s). The release bars (``signoff run --release``) were
-then started on the same build and did not end (section 6).
+then started on the same build and did not end, because the machine
+stopped and the build was lost. The same command was run again from a new
+clean clone of commit f6de0f7 with an empty build folder (section 7). It
+ended with exit 0 after 193 min 47 s (11,627 s), with a sign-off record
+equal to the first run's in every figure, and the release bars were run
+on its build.
 
 1. A first attempt
 ==================
@@ -49,7 +54,17 @@ The closing lines of the three sign-off runs, in order, are below.
    SIGNOFF PASS blw_top: 31 passed; not applicable: frozen, rebuilt, record
    SIGNOFF PASS blw_top_2x2: 31 passed; not applicable: frozen, rebuilt, record
 
-The release bars have no verdict on record (section 6).
+The release bars, run on the second build (section 7), one configuration
+at a time and each into a folder of its own, closed as below, in 1,671 s and 3,724 s; the derivative's had not ended when this record
+was written.
+
+.. code-block:: text
+
+   SIGNOFF PASS blw_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS blw_top: 32 passed; not applicable: frozen, rebuilt
+
+Each compared every recorded figure with the new one (record 17 of 17
+items for the partition, 18 of 18 for ``blw_top``).
 
 Each top's fault check passed 20 of 20. The two new faults are caught by
 the project's own checks, which the fault entries run: the clear as it
@@ -182,7 +197,23 @@ release 1.8), and the partition's own setup rose from 0.130 to 0.252 ns.
   re-tie of a spare input on a build at four threads and again in this
   run at eight. Why release 1.8's route split in sign-off's extraction was
   not traced.
-- The release bars were started on this build after the run, one
-  configuration at a time, each into a folder of its own. The machine
-  stopped while they ran, and the build folder was lost with it, so none
-  of their verdicts is on record.
+- The release bars started on the first build did not end: the machine
+  stopped while they ran, and the build folder was lost with it. They
+  were run on the second build of section 7.
+- Why the second build took 193 min against the first's 115 was not
+  traced. Its release bars for ``blw_top`` and the derivative shared the
+  machine with a run of the CI's test command at four threads, which
+  lengthened them; the build itself ran alone.
+
+7. Second build
+===============
+
+The second build is the same ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8``, run from a new clean clone of commit f6de0f7 beside the
+project, with an empty build folder. It ended with exit 0, with SIGNOFF
+PASS for the three levels, 29, 31 and 31 items as in section 2, and each
+top's 20 of 20 planted faults. Its sign-off record (``runs/signoff.csv``)
+equals the first run's in every line, every closing line of the own
+checks quoted in section 3 came out again, and the checksum checks passed
+on the same 37 files, so the build gave every file of the lists again.
+The figures of sections 3 to 5 stand for both builds.
