@@ -68,12 +68,12 @@ Each top's fault check passed 20 of 20, the clear and the tag register as
 they were before the mends among them, caught by the project's own checks
 (``make pair-mbist-check`` and ``make tag-tear-check``). The own checks of
 both tops passed, with the checksum checks against release 1.9's lists and
-release 1.8's abstracts and pin orders. The release bars (``signoff run --release``) started on that build did not
-end, as the machine stopped. A second build of the same commit by the same
-command gave the same sign-off record in every figure, and on it the
-release bars gave SIGNOFF PASS for ``blw_pair`` (30) and ``blw_top`` (32), each with every
-recorded figure met (17 of 17 and 18 of 18); the derivative's bars had not
-ended when this was written. At release 1.9
+release 1.8's abstracts and pin orders. The release bars (``signoff run
+--release``) started on that build did not end, as the machine stopped. A
+second build of the same commit by the same command gave the same sign-off
+record in every figure, and on it the release bars gave SIGNOFF PASS for
+``blw_pair`` (30), ``blw_top`` (32) and ``blw_top_2x2`` (32), each with
+every recorded figure met (17 of 17 and 18 of 18). At release 1.9
 ``signoff/pending`` is empty.
 
 2. Release 1.8

@@ -55,16 +55,17 @@ The closing lines of the three sign-off runs, in order, are below.
    SIGNOFF PASS blw_top_2x2: 31 passed; not applicable: frozen, rebuilt, record
 
 The release bars, run on the second build (section 7), one configuration
-at a time and each into a folder of its own, closed as below, in 1,671 s and 3,724 s; the derivative's had not ended when this record
-was written.
+at a time and each into a folder of its own, closed as below, in 1,671 s,
+3,724 s and 3,577 s.
 
 .. code-block:: text
 
    SIGNOFF PASS blw_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS blw_top: 32 passed; not applicable: frozen, rebuilt
+   SIGNOFF PASS blw_top_2x2: 32 passed; not applicable: frozen, rebuilt
 
 Each compared every recorded figure with the new one (record 17 of 17
-items for the partition, 18 of 18 for ``blw_top``).
+items for the partition, 18 of 18 for each top).
 
 Each top's fault check passed 20 of 20. The two new faults are caught by
 the project's own checks, which the fault entries run: the clear as it
@@ -204,6 +205,14 @@ release 1.8), and the partition's own setup rose from 0.130 to 0.252 ns.
   traced. Its release bars for ``blw_top`` and the derivative shared the
   machine with a run of the CI's test command at four threads, which
   lengthened them; the build itself ran alone.
+- The targets of the CI's test command (``make ci``) were run on commit
+  ef36637, which changes documents only, from a clean clone with an
+  empty ``HOME`` at four threads beside the release bars. The function
+  checks of both levels passed; ``aligner-check`` then stopped on a
+  missing cell model because that run had been started with an emptied
+  environment, without ``PDK_ROOT``; the remaining targets, run again
+  with the environment kept, all passed in 731 s. The test command was not
+  timed at the CI's eight threads on a free machine.
 
 7. Second build
 ===============
